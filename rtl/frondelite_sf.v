@@ -69,6 +69,30 @@ module frondelite_sf #(
     );
 
     // ------------------------------------------------------------------------
+    // Port handshakes in reset
+    // ------------------------------------------------------------------------
+
+    // The synchronized reset asserts at once, so these gates close every
+    // handshake from the first edge of a reset, before the registers clear.
+    wire w_req_ready_q;
+    wire w_rwd_ready_q;
+    wire w_birsp_ready_q;
+    wire w_bisnp_valid_q;
+    wire e_req_valid_q;
+    wire e_rwd_valid_q;
+    wire e_bicmp_valid_q;
+    wire e_bireq_ready_q;
+
+    assign w_req_ready = w_req_ready_q & rst_n;
+    assign w_rwd_ready = w_rwd_ready_q & rst_n;
+    assign w_birsp_ready = w_birsp_ready_q & rst_n;
+    assign w_bisnp_valid = w_bisnp_valid_q & rst_n;
+    assign e_req_valid = e_req_valid_q & rst_n;
+    assign e_rwd_valid = e_rwd_valid_q & rst_n;
+    assign e_bicmp_valid = e_bicmp_valid_q & rst_n;
+    assign e_bireq_ready = e_bireq_ready_q & rst_n;
+
+    // ------------------------------------------------------------------------
     // Nets
     // ------------------------------------------------------------------------
 
@@ -235,14 +259,14 @@ module frondelite_sf #(
         .rst_n                (rst_n),
         .scan_en              (scan_en),
         .w_req_valid          (w_req_valid),
-        .w_req_ready          (w_req_ready),
+        .w_req_ready          (w_req_ready_q),
         .w_req_hdr            (w_req_hdr),
         .w_rwd_valid          (w_rwd_valid),
-        .w_rwd_ready          (w_rwd_ready),
+        .w_rwd_ready          (w_rwd_ready_q),
         .w_rwd_hdr            (w_rwd_hdr),
         .w_rwd_data           (w_rwd_data),
         .w_birsp_valid        (w_birsp_valid),
-        .w_birsp_ready        (w_birsp_ready),
+        .w_birsp_ready        (w_birsp_ready_q),
         .w_birsp_msg          (w_birsp_msg),
         .bank_init_done       (bank_init_done),
         .cfg_quiet            (cfg_quiet),
@@ -367,7 +391,7 @@ module frondelite_sf #(
         .cmp_push              (cmp_push),
         .cmp_tag               (cmp_tag),
         .cmp_room              (cmp_room),
-        .w_bisnp_valid         (w_bisnp_valid),
+        .w_bisnp_valid         (w_bisnp_valid_q),
         .w_bisnp_ready         (w_bisnp_ready),
         .w_bisnp_hdr           (w_bisnp_hdr)
     );
@@ -558,9 +582,9 @@ module frondelite_sf #(
         .fwd_rwd_valid   (fwd_rwd_valid),
         .fwd_rwd_hdr     (fwd_hdr),
         .fwd_rwd_data    (fwd_data),
-        .e_req_valid     (e_req_valid),
+        .e_req_valid     (e_req_valid_q),
         .e_req_hdr       (e_req_hdr),
-        .e_rwd_valid     (e_rwd_valid),
+        .e_rwd_valid     (e_rwd_valid_q),
         .e_rwd_hdr       (e_rwd_hdr),
         .e_rwd_data      (e_rwd_data),
         .e_req_credit    (e_req_credit),
@@ -574,11 +598,11 @@ module frondelite_sf #(
         .cmp_push        (cmp_push),
         .cmp_tag         (cmp_tag),
         .cmp_room        (cmp_room),
-        .e_bicmp_valid   (e_bicmp_valid),
+        .e_bicmp_valid   (e_bicmp_valid_q),
         .e_bicmp_ready   (e_bicmp_ready),
         .e_bicmp_msg     (e_bicmp_msg),
         .e_bireq_valid   (e_bireq_valid),
-        .e_bireq_ready   (e_bireq_ready),
+        .e_bireq_ready   (e_bireq_ready_q),
         .e_bireq_msg     (e_bireq_msg),
         .bireq_open      (bireq_open),
         .b0_valid        (b0_valid),

@@ -427,8 +427,10 @@ module fsf_checker #(
             end
         end
         else if (l4_rwd) begin
-            next_pass = !l4_match_valid;
-            next_park = l4_match_valid;
+            // a replayed write-back waits only behind an answered entry, because a newer
+            // entry's BIRsp may itself wait for this write-back at the host
+            next_pass = !l4_match_valid || l4_match_state != ANSWERED;
+            next_park = l4_match_valid && l4_match_state == ANSWERED;
         end
         else if (l4_match_valid) begin
             next_park = 1'b1;

@@ -305,6 +305,7 @@ module fsf_ingress #(
     wire [6:0] headroom_base;
     wire [1:0] pushes;
     wire       headroom_ok;
+    wire       req_headroom_ok;
     reg  [6:0] headroom;
 
     assign req_take = {1'b0, req_push} + {1'b0, replay_req_issue};
@@ -336,6 +337,13 @@ module fsf_ingress #(
                        : (pushes == 2'd1) ? headroom_base >= 7'd3
                        : headroom_base >= 7'd4;
 
+    // Reqs leave the last 8 slots to write-backs, which park only behind an
+    // answered entry, so parked Reqs can never block the write-back that
+    // their BIRsp waits for.
+    assign req_headroom_ok = (pushes == 2'd0) ? headroom_base >= 7'd10
+                           : (pushes == 2'd1) ? headroom_base >= 7'd11
+                           : headroom_base >= 7'd12;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             headroom <= 7'd64;
@@ -356,7 +364,7 @@ module fsf_ingress #(
             w_birsp_ready <= 1'b0;
         end
         else begin
-            w_req_ready <= sweep_done && quiet_over && req_room && headroom_ok && req_credit_ok;
+            w_req_ready <= sweep_done && quiet_over && req_room && req_headroom_ok && req_credit_ok;
             w_rwd_ready <= sweep_done && quiet_over && rwd_room && headroom_ok && rwd_credit_ok;
             w_birsp_ready <= sweep_done && birsp_room;
         end

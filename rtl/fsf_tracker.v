@@ -14,7 +14,7 @@ module fsf_tracker #(
     input  wire [11:0]              cfg_bi_id,
     input  wire                     sweep_done,
     input  wire                     quiet_over,
-    output wire [5:0]               tracker_used,
+    output reg  [5:0]               tracker_used,
 
     // BI request from B0
     input  wire                     b0_valid,
@@ -194,7 +194,15 @@ module fsf_tracker #(
         end
     end
 
-    assign tracker_used = used_count[5:0];
+    // status only, so the count is registered to keep it off the read path
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tracker_used <= 6'd0;
+        end
+        else begin
+            tracker_used <= used_count[5:0];
+        end
+    end
 
     // the wait list may lag by a cycle, since a replay without an entry parks again
     always @(posedge clk) begin
