@@ -117,11 +117,12 @@ module fsf_csr (
     assign start = csr_req && request_armed && !busy && !ack && reg_side_rst_n;
     assign done  = busy && (ack_toggle_sync == request_toggle);
 
-    // The arm flag is set whenever csr_req is low and has no reset. A request
-    // held high across a reset is therefore never taken twice, while one
-    // raised during a reset is taken once both ends are out of it.
+    // The arm flag has no reset. It is set whenever csr_req is low, and again
+    // when a reset cuts a taken request before its acknowledge, so a request
+    // still held high is served once both ends are out of reset. A request
+    // that was already acknowledged is never taken twice.
     always @(posedge reg_clk) begin
-        request_armed <= (request_armed && !start) || !csr_req;
+        request_armed <= (request_armed && !start) || !csr_req || (!reg_side_rst_n && busy);
     end
 
     always @(posedge reg_clk) begin
