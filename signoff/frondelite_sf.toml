@@ -35,3 +35,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- budgets the limits leave open
+# The specification gives port budgets for the functional mode only. Scan
+# ports and the shift mode get the same budgets as their edges, and half a
+# shift cycle for the scan ports, which sit on the north edge.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "w_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "e_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

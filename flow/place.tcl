@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global placement, scan chains and placement repair
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_db $flow_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc report_stage {stage} {
+    estimate_parasitics -placement
+    puts "place: $stage"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -density $placement_density
+
+report_stage "global placement"
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
+    > $flow_dir/3_1_global_place_paths.txt
+write_db  $flow_dir/3_1_global_place.odb
+write_def $flow_dir/3_1_global_place.def
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/scan_stitch.tcl
+
+# ============================================================================
+# Repair and legal placement
+# ============================================================================
+
+# scan_en is held by case analysis in the functional constraints, so its
+# net is buffered only on request.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design -case_ports
+detailed_placement
+report_stage "design repair"
+
+repair_timing -setup
+detailed_placement
+check_placement
+report_stage "timing repair"
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# Every endpoint must be constrained and every supply pin connected.
+sta::with_output_to_variable unconstrained {
+    check_setup -unconstrained_endpoints
+}
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "place: the constraints leave endpoints open"
+}
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "place: $net has shapes or pins that are not connected"
+    }
+}
+
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $flow_dir/3_place_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
+    > $flow_dir/3_place_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $flow_dir/3_place_hold.txt
+
+write_db      $flow_dir/3_place.odb
+write_def     $flow_dir/3_place.def
+write_verilog -remove_cells [list $tap_master] $flow_dir/3_place.v
