@@ -362,7 +362,9 @@ module fsf_checker #(
     assign victim_state = victim_way ? way1_state : way0_state;
     assign victim_rid = victim_way ? way1_rid : way0_rid;
 
-    assign owner = l4_match_valid && l4_match_record
+    // Once its BIRsp is in, an entry's record is history: the host gave the
+    // line up, and the way holds whoever took it since.
+    assign owner = l4_match_valid && l4_match_record && l4_match_state != ANSWERED
                    ? (l4_match_record_state == STATE_A && l4_match_record_rid == rid)
                    : (hit && hit_state == STATE_A && hit_rid == rid);
 
