@@ -1,0 +1,899 @@
+Frondelite-SF Interface
+=======================
+
+1 Ports
+-------
+
+Frondelite-SF has four groups of ports. The west edge faces the link layer
+and carries the M2S Req, RwD and BIRsp channels in and the S2M BISnp channel
+out. The east edge faces the memory controller front end and carries the
+filtered Req and RwD out, BI requests in and BI completions out. The north
+edge carries the register port, the clocks, the resets and the scan ports.
+Every west and east port is synchronous to ``core_clk``, and every register
+port signal to ``reg_clk``.
+
+1.1 Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock, reset and test ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Main clock, 900 MHz in ``func``, 100 MHz in ``shift``
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 125 MHz in ``func`` and asynchronous to
+       ``core_clk``, 100 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in ``shift``, where it holds the synchronized resets inactive. 0 in
+       ``func``.
+   * - ``scan_in``
+     - in
+     - 8
+     - chain
+     - Scan chain inputs. Chains 0 to 6 are on ``core_clk`` and chain 7 on
+       ``reg_clk``. Unused in RTL.
+   * - ``scan_out``
+     - out
+     - 8
+     - chain
+     - Scan chain outputs, 0 in RTL
+
+1.2 West
+~~~~~~~~
+
+The west ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``w_req_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - M2S Req offered
+   * - ``w_req_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - M2S Req can be taken
+   * - ``w_req_hdr``
+     - in
+     - 128
+     - ``core_clk``
+     - M2S Req header (section 3.2)
+   * - ``w_rwd_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - M2S RwD offered
+   * - ``w_rwd_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - M2S RwD can be taken
+   * - ``w_rwd_hdr``
+     - in
+     - 128
+     - ``core_clk``
+     - M2S RwD header (section 3.2)
+   * - ``w_rwd_data``
+     - in
+     - 512
+     - ``core_clk``
+     - One 64-byte data beat
+   * - ``w_birsp_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - M2S BIRsp offered
+   * - ``w_birsp_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - M2S BIRsp can be taken
+   * - ``w_birsp_msg``
+     - in
+     - 64
+     - ``core_clk``
+     - M2S BIRsp (section 3.3)
+   * - ``w_bisnp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - S2M BISnp offered
+   * - ``w_bisnp_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - S2M BISnp can be taken
+   * - ``w_bisnp_hdr``
+     - out
+     - 128
+     - ``core_clk``
+     - S2M BISnp header (section 3.4)
+
+1.3 East
+~~~~~~~~
+
+The east ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``e_req_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Filtered Req, a one-cycle pulse per message
+   * - ``e_req_credit``
+     - in
+     - 1
+     - ``core_clk``
+     - One Req credit returned in each cycle in which it is 1
+   * - ``e_req_hdr``
+     - out
+     - 128
+     - ``core_clk``
+     - Req header, as received west
+   * - ``e_rwd_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Filtered RwD, a one-cycle pulse per message
+   * - ``e_rwd_credit``
+     - in
+     - 1
+     - ``core_clk``
+     - One RwD credit returned in each cycle in which it is 1
+   * - ``e_rwd_hdr``
+     - out
+     - 128
+     - ``core_clk``
+     - RwD header, as received west
+   * - ``e_rwd_data``
+     - out
+     - 512
+     - ``core_clk``
+     - RwD data beat, as received west
+   * - ``e_bireq_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - BI request offered
+   * - ``e_bireq_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - BI request can be taken
+   * - ``e_bireq_msg``
+     - in
+     - 64
+     - ``core_clk``
+     - BI request (section 3.5)
+   * - ``e_bicmp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - BI completion offered
+   * - ``e_bicmp_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - BI completion can be taken
+   * - ``e_bicmp_msg``
+     - out
+     - 16
+     - ``core_clk``
+     - BI completion (section 3.6)
+
+1.4 Register port
+~~~~~~~~~~~~~~~~~
+
+The register port signals are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``csr_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Access requested
+   * - ``csr_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - Byte address, bits 1:0 ignored
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Access done
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``csr_ack`` is 1
+
+2 Transfers
+-----------
+
+2.1 Valid and ready
+~~~~~~~~~~~~~~~~~~~
+
+Every west channel, the BI request channel and the completion channel use
+valid and ready. A transfer takes place at a rising edge of ``core_clk`` at
+which valid and ready are both 1. Once valid is raised, it is held with its
+payload unchanged until the transfer. The slice keeps this rule on
+``w_bisnp_*`` and ``e_bicmp_*``, and the link layer and the memory side must
+keep it on the inputs. A ready can rise and fall in any cycle without a
+transfer. The slice's ready outputs never depend on a valid input in the same
+cycle, and its valid outputs come from registers.
+
+2.2 East outputs and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``e_req_valid`` and ``e_rwd_valid`` are one-cycle pulses, with the header
+(and data) in the same cycle. The receiver must take every pulse, and the
+credits guarantee it room. Pulses can come in consecutive cycles, but at most
+one of ``e_req_valid`` and ``e_rwd_valid`` is 1 in any cycle, because the
+slice has one lookup lane. Forwarded headers and data are bit-for-bit those
+received west.
+
+The receiver returns credits separately for each class, one for each cycle in
+which ``e_req_credit`` or ``e_rwd_credit`` is 1. It returns one credit per
+buffer entry after reset and one for each message that it takes, once the
+entry is free again. The slice's credit counters start at 0 after core reset,
+and credits returned at the first four ``core_clk`` edges after
+``core_rst_n`` rises can be lost, so the initial credits must be returned
+after that, at any time before the ports open. The receiver must never have
+more than 255 credits outstanding per class. Full rate needs 12 credits per
+class (Frondelite-SF Specification, section 15.8). After a core reset of the
+slice, the receiver must return its full count again.
+
+2.3 Ready conditions
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's ready outputs are 1 only when all of the conditions in the table
+below hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Conditions
+   * - ``w_req_ready``
+     - Out of reset, sweep over, quiet time over, Req skid register not
+       full, Req credit counter above 0, free serializer slots more than the
+       host messages in W0 to E5
+   * - ``w_rwd_ready``
+     - As ``w_req_ready``, with the RwD skid register and RwD credit counter
+   * - ``w_birsp_ready``
+     - Out of reset, sweep over, BIRsp skid register not full. BIRsps taken
+       in the quiet time are dropped and counted.
+   * - ``e_bireq_ready``
+     - Out of reset, sweep over, quiet time over, free tracker entries more
+       than the BI requests in B0 to B2, and the BI request register empty or
+       moving on at the coming edge (not when a BI request waits at B2)
+
+2.4 Reset at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``core_clk`` ready output is 0 while ``core_rst_n`` is 0, and stays 0
+after its release until its conditions above hold. The valid outputs
+``w_bisnp_valid``, ``e_bicmp_valid``, ``e_req_valid`` and ``e_rwd_valid`` are
+0 from the first ``core_clk`` edge after ``core_rst_n`` falls. A BISnp or a
+completion offered when the reset comes is withdrawn without a transfer and
+is lost, and no valid output rises in reset. ``e_*_credit`` is ignored in
+reset. ``reg_rst_n`` alone has no effect on these ports. The effects of each
+reset inside the slice and their minimum length are given in the
+Frondelite-SF Specification, sections 2.2 and 2.3.
+
+2.5 Latency
+~~~~~~~~~~~
+
+A Req or RwD that is forwarded without contention, taken west at edge n, is
+valid east in the cycle after edge n+6 and is taken by the receiver at edge
+n+7. Its latency is 7 cycles, for hits and misses alike. What counts as
+contention is given in the Frondelite-SF Specification, section 10.
+
+A BI request that opens a new entry, taken east at edge 0, has its BISnp
+valid west in the cycle after edge 3. With ``w_bisnp_ready`` at 1 and no
+older BISnp waiting, the BISnp is taken at edge 4, within the specification's
+bound of 6 cycles.
+
+3 Message formats
+-----------------
+
+3.1 Line address
+~~~~~~~~~~~~~~~~
+
+The line address is ``Addr[51:6]``. Its bits are used as listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Line bits
+     - ``Addr`` bits
+     - Use
+   * - 1:0
+     - 7:6
+     - Slice, neither stored nor compared
+   * - 4:2
+     - 10:8
+     - Bank
+   * - 12:5
+     - 18:11
+     - Set
+   * - 45:13
+     - 51:19
+     - Tag (33 bits). Tag bit 0 (``Addr[19]``) chooses the victim way.
+
+The tracker compares line bits 45:2 (``Addr[51:8]``).
+
+3.2 M2S Req and RwD header
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Req and RwD headers share the layout in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Opcode. For a Req it is carried and not interpreted. For a RwD,
+       4'h4 is BIConflict and every other value is a write-back.
+   * - 5:4
+     - Meta value, the host's state after the request: 2'b00 I, 2'b10 A,
+       2'b11 S. The reserved 2'b01 is taken as I.
+   * - 51:6
+     - ``Addr[51:6]``
+   * - 63:52
+     - Requester ID
+   * - 127:64
+     - Carried unchanged
+
+3.3 M2S BIRsp
+~~~~~~~~~~~~~
+
+The BIRsp message is laid out as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Opcode. 4'h0 is BIRspI, and every other value is malformed.
+   * - 15:4
+     - BI-ID
+   * - 27:16
+     - BITag, with the generation in bits 27:22 and the entry index in
+       bits 21:16
+   * - 63:28
+     - Ignored
+
+3.4 S2M BISnp header
+~~~~~~~~~~~~~~~~~~~~
+
+The BISnp header is laid out as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 3:0
+     - 4'h0 (BISnpInv)
+   * - 5:4
+     - 2'b00
+   * - 7:6
+     - ``CTRL`` slice field (``Addr[7:6]``)
+   * - 51:8
+     - Line bits 45:2 of the entry (``Addr[51:8]``)
+   * - 63:52
+     - ``BI_ID`` register
+   * - 75:64
+     - BITag, with the generation in bits 75:70 and the entry index in
+       bits 69:64
+   * - 127:76
+     - 0
+
+3.5 BI request
+~~~~~~~~~~~~~~
+
+The BI request message is laid out as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 45:0
+     - Line address ``Addr[51:6]``. Bits 1:0 (the slice) are ignored.
+   * - 47:46
+     - Ignored
+   * - 63:48
+     - Request tag, 16 bits, not interpreted
+
+3.6 BI completion
+~~~~~~~~~~~~~~~~~
+
+The completion message is laid out as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Request tag of the completed BI request
+
+4 Register port
+---------------
+
+4.1 Handshake
+~~~~~~~~~~~~~
+
+An access is a four-phase handshake on ``reg_clk``. The host raises
+``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and holds
+them until ``csr_ack`` rises. The slice performs the access in ``core_clk``
+and then raises ``csr_ack``. For a read, ``csr_rdata`` is valid while
+``csr_ack`` is high, and for a write it has no defined value. The host then
+lowers ``csr_req``, and the slice lowers ``csr_ack``. A new access may start
+only after ``csr_ack`` has fallen. The access time is not fixed, because the
+access crosses between the clocks in both directions.
+
+Either reset abandons an access in progress. ``csr_ack`` is 0 from the first
+``reg_clk`` edge after either reset falls, and no access is taken until both
+ends of the handshake are out of reset, at most 4 ``reg_clk`` cycles after the
+later release. An abandoned write may or may not have taken effect. A
+``csr_req`` that was taken before the reset and is still high is never taken
+again, so the host must lower ``csr_req`` and raise it again to repeat the
+access. A ``csr_req`` raised during the reset and not yet taken is taken once,
+when both ends are out of reset.
+
+4.2 Register map
+~~~~~~~~~~~~~~~~
+
+The registers are listed in the table below. All configuration and counters
+are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
+0 and ignore writes, and so do unlisted bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 9 13 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x46534601
+     - [31:0] identification
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [1:0] slice, sent in every BISnp as ``Addr[7:6]``
+   * - 0x08
+     - ``BI_ID``
+     - RW
+     - 0
+     - [11:0] BI-ID sent in every BISnp and required in every BIRsp
+   * - 0x0C
+     - ``QUIET``
+     - RW
+     - 0x00000800
+     - [15:0] quiet time after core reset, in ``core_clk`` cycles
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE,
+       [22:16] serializer slots in use
+   * - 0x14
+     - ``ERR_INJECT``
+     - RW
+     - 0
+     - [5:0] bit A, [13:8] bit B, [16] arm single, [17] arm double
+   * - 0x18
+     - ``SNAPSHOT``
+     - WO
+     -
+     - [0] copy every counter to its snapshot, [1] clear the counters. Reads
+       0.
+   * - 0x20
+     - ``DROP_WB_UNOWNED``
+     - RO
+     - 0
+     - [31:0] write-backs dropped because the requester does not own the line
+   * - 0x24
+     - ``DROP_BIRSP_NOMATCH``
+     - RO
+     - 0
+     - [31:0] BIRsps dropped for an index out of range or an entry not ISSUED
+   * - 0x28
+     - ``DROP_BIRSP_STALE``
+     - RO
+     - 0
+     - [31:0] BIRsps dropped for a wrong generation
+   * - 0x2C
+     - ``DROP_BIRSP_BADID``
+     - RO
+     - 0
+     - [31:0] BIRsps dropped for a wrong opcode or BI-ID
+   * - 0x30
+     - ``DROP_BIRSP_QUIET``
+     - RO
+     - 0
+     - [31:0] BIRsps dropped in the quiet time
+   * - 0x34
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - [31:0] ways read with a corrected error
+   * - 0x38
+     - ``ECC_UNCORRECTED``
+     - RO
+     - 0
+     - [31:0] ways read with an uncorrectable error
+
+4.3 Counters
+~~~~~~~~~~~~
+
+Each event has a 32-bit counter that saturates at 0xFFFFFFFF, and the
+registers at 0x20 to 0x38 read its snapshot. A write of ``SNAPSHOT`` with bit
+0 set copies every counter to its snapshot at once. With bit 1 set, the
+counters are then cleared, and an event in the cycle of the clear is kept in
+the new count. The BIRsp drop counters follow the priority in the
+Frondelite-SF Specification, section 5.4, and the ECC counters count each
+faulty way once per lookup that reads it (Frondelite-SF Specification,
+section 4).
+
+4.4 Error injection
+~~~~~~~~~~~~~~~~~~~
+
+While arm single is 1, the next table write that enters a bank's write buffer
+has bit A of its codeword flipped. While arm double is 1, it has bits A and B
+flipped. The arm bit clears when the injection is made, and ``ERR_INJECT``
+reads back the bit positions and the arm bits. At most one arm bit may be set,
+and for a double error bit B must differ from bit A. A write to
+``ERR_INJECT`` replaces an injection that has not been made. Bit positions
+are those of the macro word (Frondelite-SF Specification, section 4). The
+initialization sweep is never injected.
+
+5 Where requests meet
+---------------------
+
+This section gives the outcome wherever two requests meet on one address or
+one resource, or states that their order is free. The rules named R1 to R7,
+W1 to W5, P1, P2, U1 and U2 are the decision rules of the Frondelite-SF
+Specification, section 6. In every case, unless a core reset discards it,
+each Req taken west is forwarded east once, and each RwD taken west is
+either forwarded once or dropped and counted once. A parked message is
+forwarded at its replay, with no fixed latency.
+
+5.1 Same line
+~~~~~~~~~~~~~
+
+The outcomes for two requests on one line are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Req after Req, same requester, no entry for the line
+     - Both are decided in lane order, and the second sees the first's table
+       write at any distance. If the first took a way, the second hits it and
+       passes (R2), and the way takes the second's meta value.
+   * - RwD after Req, same requester, no entry for the line
+     - The RwD sees the Req's table write. If the line was left in A for this
+       requester, the RwD passes (W5) and the way takes the RwD's meta value.
+       If the line was left in S or I, the RwD is dropped (W2).
+   * - Req from another requester while the line is held
+     - Holder recall (R3). A new entry records the holder's ID and state, the
+       way becomes I, a BISnp is sent and the Req parks. After the BIRsp the
+       Req replays and misses.
+   * - Write-back by the owner, no entry for the line
+     - Passes (W5). The way takes the meta value, and meta I frees the way.
+   * - Write-back by a requester that does not own the line
+     - Dropped and counted in ``DROP_WB_UNOWNED`` (W2), whatever the entry's
+       state.
+   * - Write-back by the owner while the line's entry is ALLOCATED or ISSUED
+     - Passes at once (W3), without waiting for the BIRsp. Ownership is taken
+       from the entry's record if it has one, else from the table.
+   * - Write-back by the owner while the line's entry is ANSWERED
+     - Parks on the entry after its check (W4) and passes at replay (P2).
+   * - BIConflict, in any state
+     - Passes at once (W1), with no check and no table write. It is never
+       parked.
+   * - Req for a line with an ALLOCATED, ISSUED or ANSWERED entry
+     - Parks on the entry (R1) and replays after the BIRsp, in arrival order.
+   * - Request for a line whose entry is replaying
+     - Matches the ANSWERED entry and joins the end of its list, behind the
+       requests parked before it.
+   * - Write-back in L1 to L4 while a Req in E5 evicts its line
+     - The new victim entry becomes the write-back's match (late match). It is
+       checked against the victim record and, if it is the owner's, passes
+       (W3).
+
+5.2 Same set
+~~~~~~~~~~~~
+
+The outcomes for requests on different lines of one set are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Two Reqs that both miss, at any distance
+     - The second sees the first's allocation. It takes the other way if that
+       is free (R5), or else evicts the victim way (R6, R7), which can be the
+       line that the first has just taken.
+   * - Miss into a full set
+     - Passes at the fixed latency. The victim way, chosen by tag bit 0, takes
+       the new line at once. The victim's record moves into a tracker entry
+       (R6 or R7) and, with R7, a BISnp is sent for the victim's line.
+   * - Req for the victim's line after the eviction
+     - Parks on the victim entry (R1) until its BIRsp.
+   * - Write-back of the victim's line after the eviction
+     - Checked against the victim record. A former holder in state A passes
+       while the entry is ALLOCATED or ISSUED (W3) and parks once it is
+       ANSWERED (W4). Any other write-back is dropped (W2).
+   * - BIRsp for a victim entry
+     - Writes nothing (U2), since the way already holds the new line.
+   * - A way with an uncorrectable error
+     - Reads as I, so a miss can allocate it and overwrite it.
+
+5.3 Same bank
+~~~~~~~~~~~~~
+
+The outcomes for lookups that share a bank are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - The bank's count of reserved and buffered writes is 4
+     - No lookup for the bank enters L1 until an entry drains or a
+       reservation is released. The waiting message is contended. Whether a
+       message of the other channel for another bank enters L1 in the
+       meantime is free. No table write is lost.
+   * - Stream of writing lookups to one bank (a 4 KiB stride)
+     - Up to four back-to-back lookups, then one every two cycles. Every
+       message in it after the fourth is contended.
+   * - BIRsp update or replay for a bank without room
+     - Enters L1 only once the bank has room, and is contended like a host
+       message.
+
+5.4 BIRsp
+~~~~~~~~~
+
+The outcomes for a BIRsp that meets another message or a replay are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - BIRsp for an ISSUED entry with the right BI-ID and generation
+     - Accepted. The entry becomes ANSWERED, the BIRsp takes the lane (U1 or
+       U2) and the entry's parked requests replay.
+   * - Early BIRsp, before the BISnp handshake (right BITag, entry
+       ALLOCATED), or in the cycle of that handshake
+     - Dropped, ``DROP_BIRSP_NOMATCH``. The entry is unchanged and waits for
+       the BIRsp that follows its BISnp.
+   * - Duplicate BIRsp, one cycle or more after the first
+     - Dropped. While the entry is ANSWERED, FREE or ALLOCATED again it counts
+       in ``DROP_BIRSP_NOMATCH``, and once the entry is ISSUED again with a
+       new generation in ``DROP_BIRSP_STALE``. No second table write or
+       completion is made.
+   * - BIRsp for the entry whose requests are replaying
+     - A duplicate, dropped as above.
+   * - BIRsp for another entry during a replay
+     - Accepted. It takes the lane before the next replay, which waits a
+       cycle.
+   * - BIRsp with a wrong opcode or BI-ID
+     - Dropped, ``DROP_BIRSP_BADID``.
+   * - BIRsp in the quiet time
+     - Taken and dropped, ``DROP_BIRSP_QUIET``, whatever its content.
+   * - BIRsp and host message in the same cycle
+     - The accepted BIRsp takes the lane, and the host message is contended.
+
+5.5 BI request
+~~~~~~~~~~~~~~
+
+The outcome of a BI request at B2 depends on the non-superseded entry for its
+line, as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Entry for the line
+     - Outcome
+   * - None (FREE or superseded only)
+     - A new entry is allocated and its BISnp is sent. The completion leaves
+       after the BIRsp, once the entry's parked requests have passed E5.
+   * - ALLOCATED or ISSUED, without a BI request (victim or holder entry)
+     - Merged. The tag is stored, no BISnp is sent, and the completion leaves
+       when the entry is freed.
+   * - ALLOCATED or ISSUED, with a BI request
+     - Waits at B2, with ``e_bireq_ready`` at 0, until the entry is ANSWERED,
+       and then opens a new entry.
+   * - ANSWERED (a BIRsp accepted, replays pending or under way)
+     - Opens a new entry, and the answered entry is superseded. Its parked
+       requests still replay in order, but each parks again at the end of the
+       new entry's list, behind requests for the line that matched the new
+       entry first. Its own completion leaves when its list is empty.
+
+A BI request whose B2 cycle is also the cycle in which a BIRsp for the line's
+entry is accepted sees the entry as ISSUED, and is merged or waits as above.
+One that reaches B2 later sees it ANSWERED. Two BI requests for one line in
+consecutive cycles therefore give one BISnp each, the second after the first
+entry is ANSWERED. A BI request for a line that the table does not hold still
+sends a BISnp.
+
+5.6 Victims
+~~~~~~~~~~~
+
+The outcome of a victim choice at E5 depends on the non-superseded entry for
+the victim's line, as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Entry for the victim's line
+     - Outcome
+   * - None
+     - A new entry takes the victim record and sends a BISnp (R7). With no
+       free entry, the Req parks on the wait list and nothing is written.
+   * - ALLOCATED or ISSUED
+     - The victim record moves into that entry, with no new entry and no
+       BISnp (R6). Its BIRsp then writes nothing (U2).
+   * - ANSWERED
+     - A new entry takes the victim record and sends a BISnp (R7), and the
+       answered entry is superseded. A BIRsp update of the answered entry
+       still in the lane finds the line gone and writes nothing.
+
+5.7 Full resources
+~~~~~~~~~~~~~~~~~~
+
+The outcomes when a resource is full are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Resource
+     - Outcome
+   * - Tracker, from the BI request side
+     - ``e_bireq_ready`` is 0 while the free entries are no more than the BI
+       requests in B0 to B2.
+   * - Tracker, at a miss into a full set or a holder recall
+     - The Req parks on the wait list and nothing is written. The wait list
+       replays one request at a time whenever an entry is free. Its order
+       against newer requests for the same line is free.
+   * - Tracker, at the same cycle for B2 and E5
+     - B2 takes the lowest free entry, and E5 takes another or parks on the
+       wait list.
+   * - Serializer (replay buffer)
+     - ``w_req_ready`` and ``w_rwd_ready`` are 0 while the free slots are no
+       more than the host messages in W0 to E5. BIRsps and BI requests go on.
+   * - East credits of one class
+     - The west ready of that class is 0 while its counter is 0, and replays
+       of that class wait for a credit. The other class goes on.
+   * - Completion queue (``e_bicmp_ready`` held at 0)
+     - The queue holds 32 completions. Beyond that, entries with a BI request
+       stay ANSWERED after their replays, requests for their lines keep
+       parking on them (R1), and once the tracker is full ``e_bireq_ready``
+       falls. No completion is lost.
+   * - BISnp channel (``w_bisnp_ready`` held at 0)
+     - Entries stay ALLOCATED and their BISnps wait in allocation order.
+       BIRsps for them are dropped as early.
+
+5.8 Simultaneous arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes for requests that arrive in the same cycle are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Req and RwD in the same cycle
+     - Both can be taken at the same edge, into their own skid registers.
+       They enter L1 in consecutive cycles, so one of them has a latency of 8
+       cycles. Which goes first is free, and the two channels alternate while
+       both wait.
+   * - Accepted BIRsp, replay and host message waiting together
+     - The BIRsp enters L1 first, then the replay, then the host message.
+   * - BI request and host messages
+     - The BI request path does not use the lookup lane and is independent
+       of it.

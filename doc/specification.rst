@@ -1,0 +1,1077 @@
+Frondelite-SF Specification
+===========================
+
+1 Design
+--------
+
+Frondelite-SF is one slice of the CXL.mem back-invalidate security filter of
+the memory expander. The expander has four slices, interleaved by line
+address behind two x16 links. Each slice sits between the link layer on its
+west edge and the memory controller front end on its east edge.
+
+Host requests (M2S Req and M2S RwD) are looked up in an ownership table,
+checked, and forwarded east after a fixed latency of 7 cycles. Back-invalidate
+requests from the memory side are sent to the host as S2M BISnp, tracked until
+the host answers with M2S BIRsp, and then completed east. A BIRsp that does
+not answer a pending BISnp is dropped and counted, and so is a host write-back
+to a line that the host does not own. Host requests that meet a line with a
+back-invalidate in flight are parked and replayed in order.
+
+The slice is implemented flat on ASAP7 at 900 MHz. The top module and the
+sign-off level are both ``frondelite_sf``, with one parameter,
+``TRACKER_DEPTH`` (32, range 16 to 40). There is no hardened partition,
+because the tightest cycles (the tracker match and the bank read) run from
+registers into macros and back, and a partition boundary would cut exactly
+those paths.
+
+1.1 Units
+~~~~~~~~~
+
+The units are listed in the table below. Every module name carries the prefix
+``fsf_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Main storage
+   * - ``fsf_ingress``
+     - West skid registers for Req, RwD and BIRsp, and arbitration into the
+       lookup lane
+     - 2 entries per channel
+   * - ``fsf_tracker``
+     - Pending back-invalidate entries, address match of every lookup in one
+       cycle, BISnp output, victim and holder records
+     - ``TRACKER_DEPTH`` entries
+   * - ``fsf_bank`` (8)
+     - One ownership-table bank with its two way macros, tag compare, SEC-DED
+       correction, write buffer, merge and initialization sweep
+     - 2 x ``fsf_sram_256x64``, 4-entry write buffer
+   * - ``fsf_checker``
+     - Pass, drop or park decision, next table content, drop counters
+     -
+   * - ``fsf_serializer``
+     - Parked request headers, replay lists, wait list, replay buffer
+     - 64 headers in flip-flops, 2 x ``fsf_sram_64x256``
+   * - ``fsf_egress``
+     - East output registers, credit counters, completion queue, BI request
+       input register
+     - 32 completions
+   * - ``fsf_csr``
+     - Register port, configuration, counters and their snapshots
+     -
+   * - Wrappers
+     - ``fsf_sram_256x64``, ``fsf_sram_64x256``, ``fsf_clock_gate``,
+       ``fsf_sync``, ``fsf_reset_sync``
+     -
+
+The line address is ``Addr[51:6]`` (46 bits). Line bits 1:0 select the slice
+and are neither stored nor compared. Bits 4:2 select the bank, bits 12:5 the
+set, and bits 45:13 form the 33-bit tag. The tracker compares bits 45:2 (44
+bits). The bit positions in each message are given in the Frondelite-SF
+Interface, section 3.
+
+2 Clocks, resets and modes
+--------------------------
+
+2.1 Clocks and modes
+~~~~~~~~~~~~~~~~~~~~
+
+The clocks are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - 900 MHz (1.111 ns)
+     - Datapath, tables, tracker, serializer, configuration and counters
+   * - ``reg_clk``
+     - 125 MHz (8.0 ns)
+     - Register port only. Asynchronous to ``core_clk``.
+
+The slice has two modes. In ``func`` both clocks run at the frequencies above,
+and ``scan_en`` and ``test_mode`` are 0. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz (10.0 ns).
+
+The only crossing between the clocks is the register port. A register access
+is carried into ``core_clk`` by a request toggle through a two-stage
+synchronizer, and its end is carried back by an acknowledge toggle through
+another. Address, write data and read data are held stable while the toggles
+travel, so these paths are bounded to one ``core_clk`` period (1.111 ns) and
+have no hold check. The asynchronous reset inputs carry the same bound.
+
+2.2 Resets
+~~~~~~~~~~
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``.
+Each is asserted asynchronously and released through an ``fsf_reset_sync``
+(two flip-flops with asynchronous clear) in the clock that it resets. Control
+registers (valid bits, pointers, counters, state machines and configuration)
+have a synchronous reset from the synchronized reset, because ASAP7 has no
+scan flip-flop with an asynchronous reset. Data registers have no reset. In
+``shift``, ``test_mode`` holds every synchronized reset inactive.
+
+The register port's handshake has flip-flops in both clocks, so each raw reset
+is also synchronized into the other clock, and the handshake flip-flops at
+both ends are reset by either reset. The effect of each reset is given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - All ``core_clk`` logic is reset. Messages in flight, tracker entries,
+       parked requests and queued completions are discarded, credit counters
+       return to 0, configuration returns to its reset values and the
+       counters and snapshots to 0. The ownership table is swept and a quiet
+       time follows (section 11). The register port's handshake is reset at
+       both ends, so an access in progress is abandoned.
+   * - ``reg_rst_n`` alone
+     - Only the register port's handshake is reset, at both ends. An access in
+       progress is abandoned. Configuration, counters and traffic are not
+       affected.
+   * - Both
+     - As ``core_rst_n`` alone. The register port accepts an access once both
+       resets are released.
+
+No port accepts a transfer while the logic behind it is in reset, and after
+either reset ends the register port accepts no access until both of its ends
+are out of reset. The port-level rules are given in the Frondelite-SF
+Interface, sections 2 and 4.
+
+2.3 Minimum reset length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset, alone or with the other, must be held low for at least 4
+``reg_clk`` cycles (32 ns) with both clocks running. The length is set by the
+slower clock, because both resets must clear the register port's handshake in
+``reg_clk`` as well as in ``core_clk``. It is made up as shown in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``reg_clk`` cycles
+     - Reason
+   * - 1
+     - The reset is asynchronous to ``reg_clk``, so up to one cycle passes
+       before the first ``reg_clk`` edge after it falls.
+   * - 2
+     - The reset reaches the handshake through a two-stage reset synchronizer.
+       Its assertion is asynchronous, but the length does not depend on that
+       path alone and also covers a reset that passes both stages as a
+       sampled level.
+   * - 1
+     - The handshake flip-flops and the two-stage toggle synchronizers clear
+       synchronously, at an edge at which their synchronized reset is already
+       low. A toggle launched before the reset is cleared in the same edge.
+   * - 4 (32 ns)
+     - Total.
+
+The same steps in ``core_clk`` take 4 cycles (4.4 ns), well inside the 32 ns,
+so every ``core_clk`` pipeline stage and control register is cleared by a reset
+of this length.
+
+3 Pipeline
+----------
+
+3.1 Request lane
+~~~~~~~~~~~~~~~~
+
+The lookup lane takes one message per cycle: a host Req, a host RwD, an
+accepted BIRsp or a replay. Stage n is the register loaded at the n-th
+``core_clk`` edge after the west handshake (edge 0). The stages are listed in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Stage
+     - Work in the cycle before the edge
+     - Where
+   * - W0
+     - West handshake into the channel's 2-entry skid register
+     - West column
+   * - L1
+     - Arbitration (accepted BIRsp first, then a replay, then a host message,
+       with Req and RwD alternating when both wait), tracker match against
+       all entries, bank and set decode, write-buffer slot reserved in the
+       target bank
+     - West column
+   * - L2
+     - The bank's two way macros capture the set address (read)
+     - Bank tile
+   * - L3
+     - Both ways read, syndromes and raw data registered
+     - Bank tile
+   * - L4
+     - SEC-DED correction, hit per way, merge of the writes made after this
+       lookup's read (section 8)
+     - Bank tile
+   * - E5
+     - Decision (pass, drop or park), next table content, victim choice,
+       tracker allocation, merge of the lookup one stage ahead
+     - Central band
+   * - E6
+     - East output register (``e_req_*`` or ``e_rwd_*`` valid for one cycle),
+       table write into the bank's write buffer, park data into the replay
+       buffer
+     - East column and bank tile
+
+A forwarded message taken west at edge n is valid east from edge n+6 and is
+taken by the receiver at edge n+7, so the west-to-east latency is 7 cycles
+for hits and misses alike, misses into full sets included, when it meets no
+contention (section 10). The 512-bit data rides beside the header in the
+registers from W0 to E6.
+
+The bank keeps a latency of three cycles from L1 to L4 although its read now
+comes from two macros. The syndromes, error positions and raw data are
+registered in L3, so that L4 does only the correction, the hit and the merge,
+and the decision has the whole of E5.
+
+3.2 Back-invalidate path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A BI request from the memory side passes the stages listed in the table below,
+counted from its east handshake (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Stage
+     - Work in the cycle before the edge
+     - Where
+   * - B0
+     - East handshake into the BI request register
+     - East column
+   * - B1
+     - Crossing of the die
+     - Central band
+   * - B2
+     - Match against all entries, then merge or allocation
+     - West column
+   * - B3
+     - BISnp in the west output register (``w_bisnp_valid`` is 1)
+     - West column
+
+With ``w_bisnp_ready`` at 1 and no older BISnp waiting, the BISnp handshake is
+at edge 4, within the specification's bound of 6 cycles. BISnps leave in the
+order in which their entries were allocated, whether at B2 or at E5. The order
+between a B2 and an E5 allocation in the same cycle is free.
+
+4 Ownership table
+-----------------
+
+The table has 8 banks of 256 sets, and each set has two ways. Each way of a
+bank is one ``fsf_sram_256x64`` macro, addressed by the set. A way holds one
+64-bit SEC-DED codeword (extended Hamming) with 57 data bits, laid out as
+shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Data bits
+     - Field
+   * - 32:0
+     - Tag (line bits 45:13)
+   * - 34:33
+     - Host-held state: 2'b00 I, 2'b10 A, 2'b11 S. The value 2'b01 is never
+       written.
+   * - 46:35
+     - Requester ID
+   * - 56:47
+     - Reserved, written as 0
+
+The codeword places these bits in the macro word as shown in the table below.
+Macro word bit i is code position i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro word bits
+     - Content
+   * - 0
+     - Overall parity, over bits 1 to 63
+   * - 1, 2, 4, 8, 16, 32
+     - Hamming check bits. Check bit 2^k covers every position whose index
+       has bit k set.
+   * - 3, 5 to 7, 9 to 15, 17 to 31, 33 to 63
+     - Data bits 0 to 56, in increasing order (data bit 0 at position 3, data
+       bit 56 at position 63)
+
+The all-I codeword is the encoding of 57 zero bits, which is 64'b0. A read
+gives a 6-bit syndrome s and the overall parity p. With p = 1 there is a
+single error at position s (the parity bit itself when s = 0), which is
+corrected. With p = 0 and s not 0 there is a double error, which cannot be
+corrected.
+
+A way is valid when its corrected state is not I, and a lookup hits a way that
+is valid and whose tag equals the request's tag. Both ways of a set never hold
+the same valid tag. A way with a corrected error is used corrected. A way with
+an uncorrectable error is treated as I by that lookup. There is no scrubbing
+write. Every lookup that reads a bank (host messages, replays and BIRsp
+updates) counts each faulty way that it reads once, in ``ECC_CORRECTED`` or
+``ECC_UNCORRECTED``, even when a newer write to that way is merged over the
+read. A table write is made only when a way's content changes. Errors can be
+injected into the next table write through the ``ERR_INJECT`` register.
+
+5 Tracker
+---------
+
+5.1 Entries
+~~~~~~~~~~~
+
+The tracker holds ``TRACKER_DEPTH`` entries. Each entry holds the fields
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Field
+     - Bits
+     - Meaning
+   * - State
+     - 2
+     - FREE, ALLOCATED, ISSUED or ANSWERED
+   * - Line
+     - 44
+     - Line bits 45:2
+   * - Generation
+     - 6
+     - Incremented at every allocation of the entry, wrapping
+   * - Superseded
+     - 1
+     - A newer entry exists for the same line
+   * - Record valid, state, ID
+     - 1, 2, 12
+     - The former holder of the line (victim and holder entries)
+   * - Has BI request, tag
+     - 1, 16
+     - A memory-side request waits for this entry, with its tag
+
+An entry is allocated at B2 for a BI request, or at E5 for a victim (a miss in
+a full set, rule R7) or for a holder recall (a hit on a line held by another
+requester, rule R3). B2 takes the lowest free entry. An E5 allocation in the
+same cycle takes another free entry, or, if none is left, the request parks on
+the wait list (section 7).
+
+5.2 States and transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transitions of an entry are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - From
+     - Event
+     - To
+     - Where
+   * - FREE
+     - Allocation for a BI request (has BI request set, no record)
+     - ALLOCATED
+     - B2
+   * - FREE
+     - Allocation for a victim or a holder recall (record set, no BI request)
+     - ALLOCATED
+     - E5
+   * - ALLOCATED
+     - BISnp handshake
+     - ISSUED
+     - West port
+   * - ISSUED
+     - BIRsp accepted (section 5.4)
+     - ANSWERED
+     - L1
+   * - ANSWERED
+     - Its list of parked requests is empty, no request that matched it or
+       was replayed from it is in L1 to E5, and, if it has a BI request, the
+       completion queue has room. The completion tag is then queued.
+     - FREE
+     - 
+   * - ALLOCATED, ISSUED
+     - BI request for its line while it has no BI request, which is merged
+       (has BI request set, tag stored, no new BISnp)
+     - Unchanged
+     - B2
+   * - ALLOCATED, ISSUED
+     - Victim choice of its line, whose record moves into the entry
+     - Unchanged
+     - E5
+
+At every allocation the generation of the new entry is incremented, its
+superseded flag is cleared, and every other entry that is not FREE and holds
+the same line is marked superseded. At most one entry per line is not
+superseded.
+
+A BI request whose line matches a non-superseded ALLOCATED or ISSUED entry is
+merged into it if that entry has no BI request. If the entry already has one,
+the new BI request waits at B2, with the BI request path stalled, until that
+entry is ANSWERED, and then opens a new entry. A BI request whose line matches
+only an ANSWERED entry, or no entry, opens a new entry.
+
+5.3 Matching
+~~~~~~~~~~~~
+
+In L1, every lookup is compared with all entries in one cycle. A lookup
+matches the non-superseded entry that is ALLOCATED, ISSUED or ANSWERED and
+holds the lookup's line (44 bits). A replay never matches the entry that it
+was replayed from. At most one entry matches.
+
+When an entry is allocated for a line, at B2 or at E5, every lookup for that
+line in L1 to L4, and the one being matched in that cycle, takes the new entry
+as its match (late match). A lookup therefore never reaches E5 without the
+entry that was allocated for its line while it was in flight.
+
+5.4 BIRsp acceptance
+~~~~~~~~~~~~~~~~~~~~
+
+A BIRsp is matched in L1 by the entry index in its BITag. It is accepted only
+if the quiet time is over (section 11), its opcode is BIRspI, its BI-ID
+equals the ``BI_ID`` register, the index is below ``TRACKER_DEPTH``, the entry
+is ISSUED, and the generation equals the entry's. The entry becomes ANSWERED
+at the L1 edge, so a copy of the same BIRsp one cycle later is already
+dropped. Every other BIRsp is dropped and counted once, in the first counter
+of the table below whose condition holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counter
+     - Condition
+   * - ``DROP_BIRSP_QUIET``
+     - The quiet time is not over
+   * - ``DROP_BIRSP_BADID``
+     - The opcode is not BIRspI, or the BI-ID differs from ``BI_ID``
+   * - ``DROP_BIRSP_NOMATCH``
+     - The index is not below ``TRACKER_DEPTH``, or the entry is not ISSUED
+   * - ``DROP_BIRSP_STALE``
+     - The generation differs
+
+Because the generation has 6 bits, a stale BIRsp can be accepted only if its
+entry has been allocated again a multiple of 64 times since its BISnp and is
+ISSUED once more.
+
+6 Decisions at E5
+-----------------
+
+The decision is made at E5 from the lookup's match M (for a replay, not its
+own entry), the corrected and merged ways, and the message. The rules of each
+table are taken in order and the first that applies decides. "Pass" forwards
+the message east unchanged at E6. "Drop" discards it and counts it. "Park"
+holds the message in the serializer on the list of an entry, or on the wait
+list, for a later replay (section 7). The meta value is the host's state after
+the request (header bits 5:4), and the reserved value 2'b01 is taken as I.
+
+6.1 Host Req and Req replays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules for a Req, host or replayed, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 16 44
+
+   * - Rule
+     - Condition
+     - Outcome
+     - Table and tracker
+   * - R1
+     - M exists
+     - Park on M
+     - Nothing written
+   * - R2
+     - Hit, stored requester ID equals the request's
+     - Pass
+     - The way takes the meta value as its state (I frees the way)
+   * - R3
+     - Hit, another requester holds the line (holder recall)
+     - Park on the new entry
+     - A new entry is allocated with the record (stored ID, stored state),
+       the way becomes I, and the entry's BISnp is queued. With no free
+       entry, the Req parks on the wait list and nothing is written.
+   * - R4
+     - Miss, meta value I
+     - Pass
+     - Nothing written
+   * - R5
+     - Miss, a way is free
+     - Pass
+     - The lowest free way takes (tag, meta value, ID)
+   * - R6
+     - Miss, full set, the victim's line has a non-superseded ALLOCATED or
+       ISSUED entry
+     - Pass
+     - The victim's record moves into that entry, with no new entry and no
+       BISnp. The victim way takes (tag, meta value, ID).
+   * - R7
+     - Miss, full set, no such entry
+     - Pass
+     - A new entry is allocated with the victim's record and its BISnp is
+       queued. The victim way takes (tag, meta value, ID). With no free entry,
+       the Req parks on the wait list and nothing is written.
+
+The victim way is bit 0 of the request's tag (line bit 13).
+
+6.2 Host RwD
+~~~~~~~~~~~~
+
+A host RwD is a write-back unless its opcode is BIConflict. The requester owns
+the line when M has a record whose state is A and whose ID equals the
+request's, or, when M has no record or there is no M, when the request hits a
+way in state A whose stored ID equals the request's. The rules are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 24 36
+
+   * - Rule
+     - Condition
+     - Outcome
+     - Table
+   * - W1
+     - Opcode BIConflict
+     - Pass, never checked and never parked
+     - Nothing written
+   * - W2
+     - Not the owner
+     - Drop, counted in ``DROP_WB_UNOWNED``
+     - Nothing written
+   * - W3
+     - Owner, M is ALLOCATED or ISSUED
+     - Pass
+     - Nothing written
+   * - W4
+     - Owner, M is ANSWERED
+     - Park on M (checked now, not at replay)
+     - Nothing written
+   * - W5
+     - Owner, no M
+     - Pass
+     - The way takes the meta value as its state (I frees the way)
+
+W1 and W3 let the write-backs and conflicts on which the host's BIRsp depends
+leave without waiting for that BIRsp.
+
+6.3 RwD replays
+~~~~~~~~~~~~~~~
+
+A replayed RwD was checked when it was parked. The rules are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 24 36
+
+   * - Rule
+     - Condition
+     - Outcome
+     - Table
+   * - P1
+     - M exists
+     - Park on M, without a check
+     - Nothing written
+   * - P2
+     - No M
+     - Pass
+     - Nothing written
+
+6.4 BIRsp updates
+~~~~~~~~~~~~~~~~~
+
+An accepted BIRsp goes down the lane for its entry's line and is never
+forwarded. Its table write is given in the table below. It is the only table
+write made for the entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Table
+   * - U1
+     - The entry has no record (BI request entry)
+     - The way that holds the line, if any, becomes I
+   * - U2
+     - The entry has a record (victim or holder entry)
+     - Nothing written
+
+7 Replay and ordering
+---------------------
+
+The serializer has 64 slots. A parked request keeps its header and class in
+flip-flops and the data of an RwD in the replay buffer, at the address of its
+slot. Each tracker entry has a list of parked requests, in arrival order, and
+the wait list holds the requests that found no free tracker entry.
+
+When an entry is ANSWERED, its parked requests replay in arrival order. A
+replay is read one cycle before it enters L1, its header into a replay head
+register beside L1 and its data from the replay buffer into the L1 data
+register. A replay read waits for a cycle without a park write, because the
+replay buffer macros are single-port. A replay needs an east credit of its
+class, reserved when it is read. A request that matches an ANSWERED entry
+during its replay joins the end of that entry's list. Lists of different
+entries replay in a free order.
+
+The wait list replays one request at a time, whenever a tracker entry is
+free, and the next only after the previous one has passed E5. The order
+between a request on the wait list and a newer request for the same line is
+free.
+
+When a BI request, a victim or a holder recall opens a new entry for a line
+whose entry is ANSWERED, the older entry is superseded. Its parked requests
+still replay in order, but each matches the new entry and parks again at the
+end of its list, behind any request for the line that matched the new entry
+first.
+
+Outside these lists, every message is decided in lane order, and forwarded
+messages leave east in the order in which they passed E5. The completion of a
+BI request is queued when its entry is freed, that is after every request
+parked on the entry has passed E5, and completions leave east in that order.
+
+8 Write buffer and merges
+-------------------------
+
+Each bank has a 4-entry write buffer and a last-drained register. A table
+write enters the buffer at E6. In a cycle in which the bank is not read (no
+lookup for it in L1), the oldest entry is written into its way macro at the
+next edge and copied into the last-drained register.
+
+A lookup reserves a buffer entry when it loads L1, so that every write has an
+entry when it arrives. The bank's count is raised by one when a lookup for the
+bank loads L1, lowered by one at E5 when that lookup writes nothing, and
+lowered by one when an entry drains. A write entering the buffer does not
+change it. The arbiter sends a lookup to a bank only while the bank's count is
+below 4.
+
+A lookup must see every write to its set that was made after its own macro
+read. Where the write of an older lookup is when the younger lookup looks for
+it is given in the table below, with the stage that merges it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Older lookup's write
+     - Where it is during the younger's L4 cycle
+     - Merged at
+   * - Drained to the macro before the younger's read edge
+     - In the macro
+     - Read (L2)
+   * - Drained at or after the younger's read edge
+     - Last-drained register
+     - L4
+   * - Not yet drained
+     - Write buffer
+     - L4
+   * - Two stages ahead
+     - E5 register, entering the buffer at the next edge
+     - L4
+   * - One stage ahead
+     - Being decided in E5
+     - E5
+
+At L4 the bank applies, in age order over the corrected ways, the last-drained
+entry (if it drained at or after this lookup's read edge), each buffer entry
+for the set, and the write held in the E5 register, so that the newest write
+wins. At E5 the checker in the central band applies first the write held in
+the E5 register, if it is for the same bank and set. Macro chip enables are 0
+while ``scan_en`` is 1.
+
+9 Credits and completions
+-------------------------
+
+The east Req and RwD channels use credits, so that the lane never stalls
+between L1 and E6. Each class has an 8-bit counter that starts at 0 after core
+reset. The counter is changed at each edge as listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10
+
+   * - Event
+     - Change
+   * - ``e_req_credit`` or ``e_rwd_credit`` is 1 (ignored in reset)
+     - +1
+   * - West handshake of that class
+     - -1
+   * - Replay of that class read from the serializer
+     - -1
+   * - Host message or replay of that class dropped or parked at E5
+     - +1
+
+The ready conditions that follow from the counters are given in the
+Frondelite-SF Interface, section 2.3, and the number of credits needed for
+full rate is derived in section 15.8.
+
+Completions wait in a 32-entry queue in the order in which their entries were
+freed, and leave on the ``e_bicmp_*`` channel. An entry with a BI request is
+freed only while the queue has room.
+
+10 Contention
+-------------
+
+A message meets contention when it is not chosen for L1 in the cycle after its
+west handshake. This happens when one of the following holds in that cycle:
+
+* an accepted BIRsp or a replay takes the lane,
+* a message of the other host channel takes the lane (a Req and a RwD taken
+  in the same cycle enter L1 in consecutive cycles),
+* an older message waits in the same skid register,
+* the target bank's count is 4 (section 8).
+
+Every cycle of waiting adds one cycle to the message's west-to-east latency.
+A BIRsp counts as contention in every cycle in which it is presented at L1,
+whether it is accepted or dropped. A stream of lookups that all write the
+table, directed at one bank, is contention. After up to four back-to-back
+lookups it settles at one lookup every two cycles, because every write needs a
+cycle in which the bank is not read. The latency of a replayed message is not
+fixed.
+
+11 Operation after core reset
+-----------------------------
+
+After ``core_rst_n`` is released, every way of every bank is written with the
+all-I codeword, all banks in parallel, in 256 cycles. ``STATUS`` bit 0 shows
+the end of this sweep.
+
+A quiet time of ``QUIET`` cycles (2,048 at reset) is counted from the release,
+at the same time as the sweep. The counter is compared with the live register
+value, so a write to ``QUIET`` can shorten or end it. ``STATUS`` bit 1 shows
+its end. During the quiet time every BIRsp is taken and dropped, counted in
+``DROP_BIRSP_QUIET``, because any BIRsp arriving then answers a BISnp sent
+before the reset, whose generation may repeat. The Req, RwD and BI request
+ports stay closed until both the sweep and the quiet time are over, so no new
+BISnp can be sent and no valid BIRsp can arrive in the quiet time. The BIRsp
+port opens when the sweep is over.
+
+Configuration returns to its reset values, so ``CTRL`` and ``BI_ID`` must be
+written again before the ports open wherever the expander uses values other
+than 0.
+
+12 Memories
+-----------
+
+The macros are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 8 34
+
+   * - Wrapper
+     - Kit macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``fsf_sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 16
+     - One way of one bank
+   * - ``fsf_sram_64x256``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2
+     - Replay buffer, 256 data bits each
+
+The new SRAM release withdrew the 256x128 macro that first held both ways of a
+bank. Each bank now uses two 256x64 macros, one per way, read in the same
+cycle, and keeps its latency of three cycles from L1 to L4. The technology
+set-up removes the withdrawn macro from the run-time copy of the platform, and
+the build fails if an instance of it reaches a netlist or a layout.
+
+Both macros are single-port, with all pins on M4 along one vertical edge and
+obstructions on M1 to M4. Each is instantiated once in its wrapper, as
+``u_macro``. Their Liberty views are typical only, so they carry a 10% derate,
+and figures that rest on them are estimates. Both are simulated with the
+project's own models, in which a write replaces the word, because the kit
+model of ``fakeram_256x64`` ORs each write into the stored word and
+``fakeram7_64x256`` has none. In these models a read at an edge with the chip
+enable at 1 updates the read data, which holds otherwise. The design uses the
+read data only in the cycle after the read.
+
+13 Floorplan
+------------
+
+The core is a rectangle twice as wide, west to east, as it is tall, about
+300 x 150 um (section 15.1). It has three horizontal bands between a west and
+an east column, as listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - West column
+     - 40 wide
+     - Ingress skid registers, lane arbitration, tracker, BISnp output
+       register
+   * - North band
+     - 220 x 47.5
+     - Four bank tiles and one replay macro
+   * - Central band
+     - 220 x 55
+     - 640-bit request and data path, decision logic
+   * - South band
+     - 220 x 47.5
+     - Four bank tiles and one replay macro
+   * - East column
+     - 40 wide
+     - Serializer header store, egress registers, credit counters,
+       completion queue, BI request input (together with the east end of the
+       central band)
+   * - North-west corner
+     -
+     - Register port logic and its synchronizers, near their pins
+
+A bank tile holds the two way macros of one bank, mirrored so that their pin
+edges face a vertical channel of about 12 um between them. The channel holds
+the bank's registers, tag compare, ECC and write buffer. The replay macros
+stand at the east end of the two macro bands, with their pins facing east
+toward the serializer. Placing the tracker in the west column lets the
+one-cycle tracker match run from W0 without crossing the die.
+
+The west and east signal pins are on M4 and M6. The north pins (register
+port, clocks, resets and scan) are on M5 and M7, with ``core_clk`` at the
+middle of the north edge. Signals are routed on M1 to M7, and M8 and M9 carry
+only the supply mesh. The 512-bit bus runs horizontally in the central band on
+M2, M4 and M6 and is kept off the macro bands. The bank address and data
+routes leave the tile channels vertically on M3, M5 and M7, so the two sets of
+routes cross on different layers. Over the macros only M5 to M7 are free.
+Every region is planned at no more than the starting utilization, buffers
+and clock cells included.
+
+14 Clocking, power and scan
+---------------------------
+
+14.1 Clock tree and gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` tree is rooted in the middle of the central band, below the
+clock pin, and balanced across the die, because the west and east port
+registers are about 300 um apart and their skew must stay within 80 ps.
+Macro clock pins hang on the register tree, with no separate macro tree, so
+that the paths into and out of the macros see the same tree as their
+registers. ``reg_clk`` has a small tree in the north-west corner.
+
+Clock gates (``ICGx1`` and larger, behind ``fsf_clock_gate``) enable the data
+stages, tracker entries and serializer entries. Their test enable is
+``scan_en``.
+
+14.2 Power grid
+~~~~~~~~~~~~~~~
+
+The supplies are ``VDD`` and ``VSS``. Cell rails are on M1 and M2. The mesh is
+on M8 and M9, connected down to the rails and to the macros' M4 supply pins.
+No signal is routed above M7.
+
+14.3 Scan
+~~~~~~~~~
+
+Scan flip-flops (``SDFH``) replace the plain flip-flops after the floorplan
+and are stitched by location after global placement into 8 chains. Chains 0
+to 6 hold ``core_clk`` registers and chain 7 holds ``reg_clk`` registers. The
+reset synchronizer flip-flops keep their asynchronous clear and stay off the
+chains, and no chain ends on a synchronizer's first stage. In RTL,
+``scan_out`` is 0 and ``scan_in`` is unused. Macro chip enables are forced to
+0 while ``scan_en`` is 1, so a shift never writes the tables or the replay
+buffer.
+
+14.4 Threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells are mapped to RVT and LVT freely, and to SLVT only where timing needs
+it. SLVT cells must be at most 35% of the cell count, which is 17,500 cells
+at the planned 50,000.
+
+15 Sizes and margins
+--------------------
+
+No synthesis or layout figures exist yet. The sizes below are derived from
+the estimates, the macro views and the specification's limits, and are
+recomputed from the first synthesis.
+
+15.1 Outline
+~~~~~~~~~~~~
+
+The outline is sized from an estimate of 10,000 um2 of standard cells, scan
+flip-flops included, and 14,350 um2 of macros (16 x 16.72 x 42.00 um plus
+2 x 33.25 x 46.80 um), at a starting utilization of 53% (cells and macros over
+the core). The core area is then (10,000 + 14,350) / 0.53 = 45,900 um2. With
+the width twice the height, the height is the square root of 45,900 / 2, or
+151.6 um, and the width 303 um, so the core is about 300 x 150 um.
+
+The bands fit as follows. A bank tile is 2 x 16.72 + 12 = 45.4 um wide, so
+four tiles and a replay macro take 4 x 45.4 + 33.25 = 215.0 um of the 220 um
+between the columns. The replay macro, 46.80 um tall, is the tallest object in
+a macro band of (150 - 55) / 2 = 47.5 um.
+
+15.2 Pins
+~~~~~~~~~
+
+The west edge has 968 signal pins and the east edge 856, counted from the
+port list in the Frondelite-SF Interface, section 1. A 150 um edge offers
+3,125 tracks on M4 (48 nm pitch) and 2,343 on M6 (64 nm pitch), so the west
+pins use about one track in six of the two layers. The north edge has 97 pins
+on 300 um of M5 and M7.
+
+15.3 Port budgets
+~~~~~~~~~~~~~~~~~
+
+Port delays are counted from the mean clock arrival at the port registers.
+What is left inside the slice for the path between the pin and its first or
+last register is derived in the table below, with the setup uncertainty and a
+5% late derate taken off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 14 20 20
+
+   * - Ports
+     - Period (ps)
+     - Outside (ps)
+     - Left (ps)
+     - Less 35 ps uncertainty
+     - Less 5% derate
+   * - West (``w_*``)
+     - 1,111
+     - 500
+     - 611
+     - 576
+     - 549
+   * - East (``e_*``)
+     - 1,111
+     - 390
+     - 721
+     - 686
+     - 653
+   * - Register (``csr_*``)
+     - 8,000
+     - 4,000
+     - 4,000
+     - 3,965
+     - 3,776
+
+The west budget pays for the input buffering, the wire and the setup of the
+W0 register, or the clock-to-output and wire of an output register. It is the
+reason that W0, the BISnp register and the west ready logic sit in the west
+column, and the east registers in the east column. Every ready and valid
+output comes from a register with no more than a small gate after it.
+
+15.4 Clock budget
+~~~~~~~~~~~~~~~~~
+
+The clock margins are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value
+     - Reason
+   * - Setup uncertainty
+     - 35 ps
+     - Jitter and tree variation, from the specification's limits
+   * - Hold uncertainty
+     - 8 ps
+     - From the specification's limits
+   * - Skew between west and east port registers
+     - 80 ps (7.2% of the period)
+     - The port registers are about 300 um apart, and each port budget is
+       counted from the mean arrival
+   * - On-chip variation
+     - 5%, early and late
+     - On cells and nets
+   * - Macro derate
+     - 10%
+     - The macros have typical views only
+
+With the setup uncertainty and the late derate, a ``core_clk`` stage has
+(1,111 - 35) / 1.05 = 1,025 ps of path delay. Because every port register is
+within 80 ps of every other, none is more than 80 ps from the mean arrival,
+and a balanced tree keeps each within about 40 ps of it. That offset comes out
+of the port budgets in section 15.3. The tree is rooted at the middle so that
+the west and east branches are equally long, about 150 um each.
+
+15.5 IR drop
+~~~~~~~~~~~~
+
+The static drop is held to 3% of the supply on each rail, 21 mV on ``VDD``
+and 21 mV on ``VSS`` at the typical 0.70 V. The slice is one level, so the
+budget is not divided inside it. The macros are taken at 1.2 mW per
+``fakeram_256x64`` and 2.0 mW per ``fakeram7_64x256``, which gives
+16 x 1.2 + 2 x 2.0 = 23.2 mW, or 33 mA at 0.70 V, mostly in the two macro
+bands. The standard-cell current comes from the sustained workload's activity
+on the final netlist.
+
+15.6 Throughput
+~~~~~~~~~~~~~~~
+
+The slice takes one request and one 64-byte write beat per cycle, so its
+sustained write rate is 64 bytes per 1.111 ns, 57.6 GB/s. One lane is enough
+because the slice's share of two x16 links carries fewer than 900 million M2S
+messages per second. Accepted BIRsps and replays take lane cycles. At 53
+million back-invalidates per second, one BIRsp cycle each takes 5.9% of the
+lane and one replayed write-back each another 5.9%, so a write-back stream
+then runs at 50.8 to 54.2 GB/s, which is contention.
+
+15.7 Tracker depth
+~~~~~~~~~~~~~~~~~~
+
+An entry is held for about one host round trip, from its BISnp to its BIRsp.
+At a round trip of 600 ns, 32 entries sustain 32 / 600 ns, about 53 million
+back-invalidates per second. The accepted range of 16 to 40 entries gives
+about 27 to 67 million per second. The entry index has 6 bits, which allows
+at most 64 entries.
+
+15.8 East credits
+~~~~~~~~~~~~~~~~~
+
+A credit is taken at the west handshake (edge 0), and the message is taken
+east at edge 7. A receiver that returns the credit in the cycle after it takes
+the message raises the counter at edge 8, and the credit can be taken again at
+the handshake of edge 9. The shortest credit loop is therefore 9 cycles, and
+N credits give at most N / 9 of the full rate (two credits would give
+12.8 GB/s). Full rate needs 12 credits per class, which covers the 9-cycle
+loop and allows the receiver 3 further cycles between taking a message and
+returning its credit.
+
+15.9 Write buffer and serializer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a one-bank stream of writing lookups, a reservation lives 6 cycles, from
+the L1 edge to the drain of its write, so at one lookup every two cycles three
+are outstanding when the arbiter decides on the next. Four entries are
+therefore the least that sustain that rate. The serializer's 64 slots are
+the 64 rows of the replay buffer (two macros of 256 bits each, 512 bits per
+row).
+
+15.10 Estimates
+~~~~~~~~~~~~~~~
+
+The bank read stage (L2 to L3), the replay buffer read and the paths into the
+macros rest on typical-only macro views, derated by 10%. Their timing, the
+macro power in section 15.5 and the IR drop that follows from it are
+therefore estimates.
