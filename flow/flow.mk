@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis through global placement with scan
+# flow.mk : synthesis through routing, streaming and sign-off
 # ----------------------------------------------------------------------------
 
 FLOW_DIR       := build/flow
@@ -13,6 +13,7 @@ SYNTH_DONT_USE ?=
 RTL_FILES      := $(sort $(wildcard rtl/*.v))
 FUNC_SDC       := flow/constraints/func.sdc
 LAYOUT_COMMON  := flow/settings.tcl flow/libraries.tcl
+BACKEND_COMMON := flow/settings.tcl flow/corners.tcl
 
 PLATFORM_READY  := $(PLATFORM_DIR)/.ready
 SYNTH_NETLIST   := $(SYNTH_DIR)/frondelite_sf.v
@@ -20,18 +21,32 @@ FLOORPLAN_DEF   := $(FLOW_DIR)/2_floorplan.def
 PLACED_DEF      := $(FLOW_DIR)/3_place.def
 PLACED_NETLIST  := $(FLOW_DIR)/3_place.v
 EQUIV_PASS      := $(EQUIV_DIR)/pass
+CTS_DEF         := $(FLOW_DIR)/4_cts.def
+GLOBAL_ROUTE_DEF := $(FLOW_DIR)/5_1_global_route.def
+ROUTED_DEF      := $(FLOW_DIR)/5_route.def
+FINAL_DIR       := $(FLOW_DIR)/final
+FINAL_DEF       := $(FINAL_DIR)/frondelite_sf.def
+FINAL_GDS       := $(FINAL_DIR)/frondelite_sf.gds
+FINAL_PICTURE   := $(FLOW_DIR)/final.png
 
 export PLATFORM_DIR FLOW_DIR THREADS TRACKER_DEPTH
 export OMP_NUM_THREADS := $(THREADS)
 
 .PHONY: platform synth floorplan place equivalence early \
-        check-floorplan check-floorplan-fails check-256x128 check-256x128-fails FORCE
+        check-floorplan check-floorplan-fails check-256x128 check-256x128-fails FORCE \
+        cts global-route route final gds picture check-port-skew signoff-full
 
 platform:  $(PLATFORM_READY)
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place:     $(PLACED_DEF)
 equivalence: $(EQUIV_PASS)
+cts:       $(CTS_DEF)
+global-route: $(GLOBAL_ROUTE_DEF)
+route:     $(ROUTED_DEF)
+final:     $(FINAL_DEF)
+gds:       $(FINAL_GDS)
+picture:   $(FINAL_PICTURE)
 
 # ============================================================================
 # Input stamps
@@ -60,6 +75,18 @@ $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_DEF) FORCE
 	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl)
 
+$(FLOW_DIR)/cts.stamp: $(PLACED_DEF) FORCE
+	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl)
+
+$(FLOW_DIR)/global_route.stamp: $(CTS_DEF) FORCE
+	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/route.tcl)
+
+$(FLOW_DIR)/route.stamp: $(GLOBAL_ROUTE_DEF) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_DEF) $(BACKEND_COMMON) flow/route.tcl)
+
+$(FLOW_DIR)/final.stamp: $(ROUTED_DEF) FORCE
+	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl)
+
 $(FLOW_DIR)/equivalence.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB))
 
@@ -82,6 +109,33 @@ $(FLOORPLAN_DEF): $(FLOW_DIR)/floorplan.stamp
 $(PLACED_DEF): $(FLOW_DIR)/place.stamp
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 	@grep -E "^(place:|worst slack|tns|scan:|Design area)" $(FLOW_DIR)/3_place.log
+
+$(CTS_DEF): $(FLOW_DIR)/cts.stamp
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+	@grep -E "^(cts:|Design area)" $(FLOW_DIR)/4_cts.log
+
+$(GLOBAL_ROUTE_DEF): $(FLOW_DIR)/global_route.stamp
+	ROUTE_STEP=global $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.log)
+	@grep -E "^(route:|Design area)" $(FLOW_DIR)/5_1_global_route.log
+
+$(ROUTED_DEF): $(FLOW_DIR)/route.stamp
+	ROUTE_STEP=detailed $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
+	@grep -E "^(route:|Design area)" $(FLOW_DIR)/5_2_route.log
+
+$(FINAL_DEF): $(FLOW_DIR)/final.stamp
+	@mkdir -p $(FINAL_DIR)
+	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+	@grep -E "^(final:|Design area)" $(FLOW_DIR)/6_final.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+	$(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --def $(FINAL_DEF) --out $@ \
+	    > $(FLOW_DIR)/6_stream.log 2>&1 || { tail -n 20 $(FLOW_DIR)/6_stream.log; exit 1; }
+	@grep -E "^stream:" $(FLOW_DIR)/6_stream.log
+
+$(FINAL_PICTURE): $(FINAL_DEF) scripts/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 $(EQUIV_PASS): $(FLOW_DIR)/equivalence.stamp
 	$(run_equivalence)
@@ -113,7 +167,30 @@ check-256x128-fails:
 	! sh scripts/check_no_256x128.sh tests/cases/withdrawn_macro.v
 	! sh scripts/check_no_256x128.sh tests/cases/withdrawn_macro.def
 
+check-port-skew: $(FINAL_DEF)
+	FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
+	    $(call run_layout,scripts/check_port_skew.tcl,$(FLOW_DIR)/check_port_skew.log)
+	@grep -E "^(PASS|FAIL|check_port_skew)" $(FLOW_DIR)/check_port_skew.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff-full: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/frondelite_sf.toml --out build/signoff/full -j $(THREADS)
+
 early: $(PLACED_DEF)
 	signoff run signoff/frondelite_sf.toml --early $(PLACED_DEF)
 
 FORCE:
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# doc/figures/*.png are written by this target and committed with it.
+picture-placed: $(PLACED_DEF)
+	@mkdir -p doc/figures
+	DEF=$(PLACED_DEF) PNG=doc/figures/frondelite_sf_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture_placed.log; exit 1; }
