@@ -7,20 +7,20 @@ const
   LINE_COUNT           : 2;
   WAY_COUNT            : 1;
   ENTRY_COUNT          : 2;
-  SLOT_COUNT           : 2;
+  SLOT_COUNT           : 3;
   REQ_BUDGET           : 3;
   BI_BUDGET            : 2;
   ROGUE_BUDGET         : 1;
   VERSION_MAX          : 2;
 
-  -- Proposed rule changes, all off for the rules as decided.
+  -- Rules as built. The first rules were false, false and 0.
   -- RECORD_WHILE_PENDING: the owner test reads an entry's record only
   -- while the entry is allocated or issued.
   -- RWD_REPLAY_PASSES: a replayed write-back parks only on an answered entry.
   -- REQ_SLOT_RESERVE: serializer slots that a Req may not take.
-  RECORD_WHILE_PENDING : false;
-  RWD_REPLAY_PASSES    : false;
-  REQ_SLOT_RESERVE     : 0;
+  RECORD_WHILE_PENDING : true;
+  RWD_REPLAY_PASSES    : true;
+  REQ_SLOT_RESERVE     : 1;
 
   BIREQ_DEPTH          : BI_BUDGET + 1;
 

@@ -18,20 +18,10 @@ const
   -- pass grows much faster than the search.
   PROGRESS_CHECK  : true;
 
-  -- Proposed rule changes, all off for the rules as decided.
-  -- SAME_EDGE_ORDER: the E5 decision sees the entry that B2 allocates at
-  -- the same edge, both as the match of its own line and as the target
-  -- of a victim match.
-  SAME_EDGE_ORDER : false;
-  -- FREE_SEES_L1_MATCH: an entry does not free at an edge where the request
-  -- entering L1 matches it.
-  FREE_SEES_L1_MATCH : false;
-  -- E5_LEAVES_BI_ENTRIES: e_bireq_ready also keeps one free entry for E5,
-  -- and an E5 allocation leaves one free entry for each BI request in B0
-  -- and B1.
-  E5_LEAVES_BI_ENTRIES : false;
+  -- list index of the wait list
+  WAIT_LIST       : ENTRY_COUNT;
 
-  -- Events of one cycle
+  -- events of one cycle
   EVENT_IDLE      : 0;
   EVENT_REQ       : 1;
   EVENT_WB        : EVENT_REQ + LINE_COUNT * REQUESTER_COUNT * 2;
@@ -47,12 +37,14 @@ type
   WayOrNone   : -1..1;
   EntryId     : 0..ENTRY_COUNT-1;
   EntryOrNone : -1..ENTRY_COUNT-1;
+  ListId      : 0..ENTRY_COUNT;
   Generation  : 0..GENERATIONS-1;
   Event       : 0..EVENT_COUNT-1;
   Holding     : enum {HOLD_I, HOLD_A};
   Kind        : enum {KIND_REQ, KIND_WB, KIND_CONFLICT, KIND_BIRSP};
   Outcome     : enum {OUT_NONE, OUT_PASS, OUT_DROP, OUT_PARK, OUT_WAIT};
   EntryState  : enum {FREE, ALLOCATED, ISSUED, ANSWERED};
+  EntrySet    : array [EntryId] of boolean;
 
   WayContent : record
     state     : Holding;
@@ -69,6 +61,8 @@ type
     meta      : Holding;
   end;
 
+  -- The decision fields are those of the E5 register, which acts on the
+  -- tracker and the serializer one edge after the decision.
   Stage : record
     valid         : boolean;
     kind          : Kind;
@@ -81,10 +75,16 @@ type
     has_record    : boolean;
     match         : EntryOrNone;
     view          : SetContent;
+    outcome       : Outcome;
     write         : boolean;
     write_way     : Way;
     write_content : WayContent;
-    parks         : boolean;
+    target        : EntryOrNone;
+    alloc         : EntryOrNone;
+    alloc_line    : Line;
+    supersede     : EntrySet;
+    record_to     : EntryOrNone;
+    held          : WayContent;
   end;
 
   BufferEntry : record
@@ -98,8 +98,7 @@ type
     generation       : Generation;
     superseded       : boolean;
     record_valid     : boolean;
-    record_state     : Holding;
-    record_requester : Requester;
+    held             : WayContent;
     has_bireq        : boolean;
     list             : array [0..SLOT_COUNT-1] of Request;
     count            : 0..SLOT_COUNT;
@@ -118,16 +117,10 @@ type
     line  : Line;
   end;
 
-  Decision : record
-    outcome       : Outcome;
-    target        : EntryOrNone;
-    write         : boolean;
-    write_way     : Way;
-    write_content : WayContent;
-    alloc         : EntryOrNone;
-    alloc_line    : Line;
-    move          : EntryOrNone;
-    victim        : WayContent;
+  Replay : record
+    valid   : boolean;
+    list    : ListId;
+    request : Request;
   end;
 
 var
@@ -138,7 +131,7 @@ var
   rwd_count      : 0..SKID_DEPTH;
   birsp_skid     : array [0..SKID_DEPTH-1] of Answer;
   birsp_count    : 0..SKID_DEPTH;
-  prefer_rwd     : boolean;
+  last_rwd       : boolean;
 
   -- lane
   l1, l2, l3, l4, e5 : Stage;
@@ -152,18 +145,24 @@ var
   drained_valid  : boolean;
   drained_age    : 0..2;
 
-  -- tracker, serializer and BI path
+  -- tracker and BI path
   tracker        : array [EntryId] of Entry;
   issue_order    : array [0..ENTRY_COUNT-1] of EntryId;
   issue_count    : 0..ENTRY_COUNT;
   bisnp_valid    : boolean;
   bisnp_entry    : EntryId;
+  b0, b1         : BiStage;
+  bireq_open     : boolean;
+  entry_free     : boolean;
+
+  -- serializer
   wait_list      : array [0..SLOT_COUNT-1] of Request;
   wait_count     : 0..SLOT_COUNT;
   wait_busy      : boolean;
-  replay_valid   : boolean;
-  replay_source  : EntryOrNone;
-  b0, b1         : BiStage;
+  last_list      : ListId;
+  pick           : Replay;
+  head           : Replay;
+  data_read      : boolean;
 
   -- sequential reference and budgets
   reference      : SetContent;
@@ -180,6 +179,11 @@ begin
   return s = ALLOCATED | s = ISSUED;
 end;
 
+function live(e : EntryId) : boolean;
+begin
+  return tracker[e].state != FREE & !tracker[e].superseded;
+end;
+
 function is_request(s : Stage) : boolean;
 begin
   return s.valid & s.kind != KIND_BIRSP;
@@ -188,8 +192,7 @@ end;
 function match(line : Line; own : EntryOrNone) : EntryOrNone;
 begin
   for e : EntryId do
-    if tracker[e].state != FREE & !tracker[e].superseded
-       & tracker[e].line = line & e != own then
+    if live(e) & tracker[e].line = line & e != own then
       return e;
     endif;
   endfor;
@@ -197,44 +200,72 @@ begin
 end;
 
 function pending_match(line : Line) : EntryOrNone;
-var e : EntryOrNone;
-begin
-  e := match(line, -1);
-  if e != -1 & pending(tracker[e].state) then
-    return e;
-  endif;
-  return -1;
-end;
-
-function free_entry(taken : EntryOrNone) : EntryOrNone;
 begin
   for e : EntryId do
-    if tracker[e].state = FREE & e != taken then
+    if live(e) & pending(tracker[e].state) & tracker[e].line = line then
       return e;
     endif;
   endfor;
   return -1;
 end;
 
-function free_entries() : 0..ENTRY_COUNT;
+-- free and not held by the E5 register
+function available(e : EntryId) : boolean;
+begin
+  return tracker[e].state = FREE & !(e5.valid & e5.alloc = e);
+end;
+
+function available_count() : 0..ENTRY_COUNT;
 var n : 0..ENTRY_COUNT;
 begin
   n := 0;
   for e : EntryId do
-    if tracker[e].state = FREE then
+    if available(e) then
       n := n + 1;
     endif;
   endfor;
   return n;
 end;
 
-function slots_used() : 0..SLOT_COUNT * (ENTRY_COUNT + 1);
-var n : 0..SLOT_COUNT * (ENTRY_COUNT + 1);
+function lowest_available() : EntryOrNone;
+begin
+  for e : EntryId do
+    if available(e) then
+      return e;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function highest_available() : EntryOrNone;
+var h : EntryOrNone;
+begin
+  h := -1;
+  for e : EntryId do
+    if available(e) then
+      h := e;
+    endif;
+  endfor;
+  return h;
+end;
+
+function list_count(l : ListId) : 0..SLOT_COUNT;
+begin
+  if l = WAIT_LIST then
+    return wait_count;
+  endif;
+  return tracker[l].count;
+end;
+
+function slots_used() : 0..SLOT_COUNT * (ENTRY_COUNT + 1) + 2;
+var n : 0..SLOT_COUNT * (ENTRY_COUNT + 1) + 2;
 begin
   n := wait_count;
   for e : EntryId do
     n := n + tracker[e].count;
   endfor;
+  if pick.valid then n := n + 1; endif;
+  if head.valid then n := n + 1; endif;
   return n;
 end;
 
@@ -250,10 +281,11 @@ begin
   return n;
 end;
 
+-- One handshake per edge here, so one slot in hand is the plain rule.
 function west_ready() : boolean;
 begin
   return host_used < HOST_BUDGET
-         & SLOT_COUNT - slots_used() > requests_in_flight();
+         & slots_used() + requests_in_flight() < SLOT_COUNT;
 end;
 
 function hit_way(view : SetContent; line : Line) : WayOrNone;
@@ -296,187 +328,204 @@ begin
   return c;
 end;
 
+function busy(e : EntryId; s : Stage) : boolean;
+begin
+  return s.valid & (s.match = e | s.own = e);
+end;
+
+function replay_busy(e : EntryId; r : Replay) : boolean;
+begin
+  return r.valid & r.list = e;
+end;
+
 procedure clear_stage(var s : Stage);
 begin
   undefine s;
   s.valid := false;
 end;
 
-procedure set_write(var d : Decision; view : SetContent; w : Way; c : WayContent);
+procedure clear_replay(var r : Replay);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure set_write(var s : Stage; view : SetContent; w : Way; c : WayContent);
 begin
   if !same(view[w], c) then
-    d.write := true;
-    d.write_way := w;
-    d.write_content := c;
+    s.write := true;
+    s.write_way := w;
+    s.write_content := c;
   endif;
 end;
 
-function e5_free_entry(b2_entry : EntryOrNone) : EntryOrNone;
-var spare : 0..ENTRY_COUNT;
-    held  : 0..2;
+procedure apply(var view : SetContent; w : Way; c : WayContent);
 begin
-  spare := free_entries();
-  if b2_entry != -1 then
-    spare := spare - 1;
-  endif;
-  held := 0;
-  if b0.valid then
-    held := held + 1;
-  endif;
-  if b1.valid & b2_entry = -1 then
-    held := held + 1;
-  endif;
-  if E5_LEAVES_BI_ENTRIES & spare <= held then
-    return -1;
-  endif;
-  return free_entry(b2_entry);
+  view[w] := c;
 end;
 
 -- ----------------------------------------------------------------------------
--- Decision at E5
+-- Decision in the cycle before the E5 edge
 -- ----------------------------------------------------------------------------
 
-procedure decide(s : Stage; view : SetContent; b2_entry : EntryOrNone; var d : Decision);
-var m : EntryOrNone;
-    w : WayOrNone;
-    v : Way;
+-- m, m_state and m_record are the match as the checker sees it, late
+-- matches and a record moved from the E5 register at this edge included.
+procedure decide(var s : Stage; view : SetContent; m : EntryOrNone;
+                 m_state : EntryState; m_record : boolean; m_content : WayContent;
+                 b2_entry : EntryOrNone; b2_line : Line; spare : EntryOrNone);
+var w     : WayOrNone;
+    v     : Way;
     owner : boolean;
 begin
-  undefine d;
-  d.outcome := OUT_NONE;
-  d.target := -1;
-  d.write := false;
-  d.alloc := -1;
-  d.move := -1;
-  m := s.match;
+  s.outcome := OUT_NONE;
+  s.write := false;
+  s.target := -1;
+  s.alloc := -1;
+  s.record_to := -1;
 
   if s.kind = KIND_BIRSP then
     if !s.has_record then
       w := hit_way(view, s.line);
       if w != -1 then
-        set_write(d, view, w, empty_way());
+        set_write(s, view, w, empty_way());
       endif;
     endif;
     return;
   endif;
 
   if s.kind = KIND_CONFLICT then
-    d.outcome := OUT_PASS;
+    s.outcome := OUT_PASS;
     return;
   endif;
 
   w := hit_way(view, s.line);
 
-  if s.kind = KIND_WB & (s.own != -1) then
-    if m != -1 then
-      d.outcome := OUT_PARK;
-      d.target := m;
+  -- replayed write-back
+  if s.kind = KIND_WB & s.own != -1 then
+    if m != -1 & m_state = ANSWERED then
+      s.outcome := OUT_PARK;
+      s.target := m;
     else
-      d.outcome := OUT_PASS;
+      s.outcome := OUT_PASS;
     endif;
     return;
   endif;
 
+  -- host write-back
   if s.kind = KIND_WB then
-    if m != -1 & tracker[m].record_valid then
-      owner := tracker[m].record_state = HOLD_A & tracker[m].record_requester = s.requester;
+    if m != -1 & m_record & m_state != ANSWERED then
+      owner := m_content.state = HOLD_A & m_content.requester = s.requester;
     else
       owner := w != -1 & view[w].state = HOLD_A & view[w].requester = s.requester;
     endif;
     if !owner then
-      d.outcome := OUT_DROP;
-    elsif m != -1 & pending(tracker[m].state) then
-      d.outcome := OUT_PASS;
+      s.outcome := OUT_DROP;
+    elsif m != -1 & m_state != ANSWERED then
+      s.outcome := OUT_PASS;
     elsif m != -1 then
-      d.outcome := OUT_PARK;
-      d.target := m;
+      s.outcome := OUT_PARK;
+      s.target := m;
     else
-      d.outcome := OUT_PASS;
-      set_write(d, view, w, empty_way());
+      s.outcome := OUT_PASS;
+      set_write(s, view, w, empty_way());
     endif;
     return;
   endif;
 
   -- Req and Req replay
   if m != -1 then
-    d.outcome := OUT_PARK;
-    d.target := m;
+    s.outcome := OUT_PARK;
+    s.target := m;
 
   elsif w != -1 & view[w].requester = s.requester then
-    d.outcome := OUT_PASS;
+    s.outcome := OUT_PASS;
     if s.meta = HOLD_I then
-      set_write(d, view, w, empty_way());
+      set_write(s, view, w, empty_way());
     else
-      set_write(d, view, w, owned_way(s.line, s.requester));
+      set_write(s, view, w, owned_way(s.line, s.requester));
     endif;
 
   elsif w != -1 then
-    d.alloc := e5_free_entry(b2_entry);
-    if d.alloc = -1 then
-      d.outcome := OUT_WAIT;
+    -- holder recall
+    if spare = -1 then
+      s.outcome := OUT_WAIT;
     else
-      d.outcome := OUT_PARK;
-      d.target := d.alloc;
-      d.alloc_line := s.line;
-      d.victim := view[w];
-      set_write(d, view, w, empty_way());
+      s.outcome := OUT_PARK;
+      s.target := spare;
+      s.alloc := spare;
+      s.alloc_line := s.line;
+      for e : EntryId do
+        s.supersede[e] := s.own = e;
+      endfor;
+      s.record_to := spare;
+      s.held := view[w];
+      set_write(s, view, w, empty_way());
     endif;
 
   elsif s.meta = HOLD_I then
-    d.outcome := OUT_PASS;
+    s.outcome := OUT_PASS;
 
   elsif view[0].state = HOLD_I | view[1].state = HOLD_I then
-    d.outcome := OUT_PASS;
+    s.outcome := OUT_PASS;
     if view[0].state = HOLD_I then
-      set_write(d, view, 0, owned_way(s.line, s.requester));
+      set_write(s, view, 0, owned_way(s.line, s.requester));
     else
-      set_write(d, view, 1, owned_way(s.line, s.requester));
+      set_write(s, view, 1, owned_way(s.line, s.requester));
     endif;
 
   else
-    -- Victim way is bit 0 of the request tag.
+    -- victim way is bit 0 of the request tag
     v := s.line % 2;
-    d.victim := view[v];
-    d.move := pending_match(view[v].line);
-    if SAME_EDGE_ORDER & d.move = -1 & b2_entry != -1 & b1.line = view[v].line then
-      d.move := b2_entry;
+    s.held := view[v];
+    s.record_to := pending_match(view[v].line);
+    if s.record_to = -1 & b2_entry != -1 & b2_line = view[v].line then
+      s.record_to := b2_entry;
     endif;
-    if d.move = -1 then
-      d.alloc := e5_free_entry(b2_entry);
-      d.alloc_line := view[v].line;
+    if s.record_to = -1 & spare != -1 then
+      s.alloc := spare;
+      s.alloc_line := view[v].line;
+      for e : EntryId do
+        s.supersede[e] := live(e) & tracker[e].line = view[v].line;
+      endfor;
+      s.record_to := spare;
     endif;
-    if d.move = -1 & d.alloc = -1 then
-      d.outcome := OUT_WAIT;
+    if s.record_to = -1 then
+      s.outcome := OUT_WAIT;
+      undefine s.held;
     else
-      d.outcome := OUT_PASS;
-      set_write(d, view, v, owned_way(s.line, s.requester));
+      s.outcome := OUT_PASS;
+      set_write(s, view, v, owned_way(s.line, s.requester));
     endif;
   endif;
 end;
 
 -- ----------------------------------------------------------------------------
--- Tracker updates
+-- Tracker and serializer updates
 -- ----------------------------------------------------------------------------
 
-procedure allocate(e : EntryId; line : Line; var superseding : array [EntryId] of boolean);
+procedure allocate(e : EntryId; line : Line);
 begin
-  for other : EntryId do
-    if superseding[other] then
-      tracker[other].superseded := true;
-    endif;
-  endfor;
   tracker[e].state := ALLOCATED;
   tracker[e].line := line;
   tracker[e].generation := (tracker[e].generation + 1) % GENERATIONS;
   tracker[e].superseded := false;
   tracker[e].record_valid := false;
-  undefine tracker[e].record_state;
-  undefine tracker[e].record_requester;
+  undefine tracker[e].held;
   tracker[e].has_bireq := false;
   tracker[e].snooped := false;
   tracker[e].host_answered := false;
-  issue_order[issue_count] := e;
-  issue_count := issue_count + 1;
+end;
+
+procedure release(e : EntryId);
+begin
+  tracker[e].state := FREE;
+  undefine tracker[e].line;
+  tracker[e].superseded := false;
+  tracker[e].record_valid := false;
+  undefine tracker[e].held;
+  tracker[e].has_bireq := false;
+  tracker[e].snooped := false;
+  tracker[e].host_answered := false;
 end;
 
 procedure late_match(e : EntryId; line : Line; var s : Stage);
@@ -486,19 +535,62 @@ begin
   endif;
 end;
 
-procedure append(e : EntryId; s : Stage);
+function request_of(s : Stage) : Request;
+var r : Request;
+begin
+  r.kind := s.kind;
+  r.line := s.line;
+  r.requester := s.requester;
+  r.meta := s.meta;
+  return r;
+end;
+
+procedure append(e : EntryId; r : Request);
 begin
   assert tracker[e].count < SLOT_COUNT "serializer slot overflow";
-  tracker[e].list[tracker[e].count].kind := s.kind;
-  tracker[e].list[tracker[e].count].line := s.line;
-  tracker[e].list[tracker[e].count].requester := s.requester;
-  tracker[e].list[tracker[e].count].meta := s.meta;
+  tracker[e].list[tracker[e].count] := r;
   tracker[e].count := tracker[e].count + 1;
 end;
 
-procedure apply(var view : SetContent; w : Way; c : WayContent);
+procedure append_wait(r : Request; front : boolean);
 begin
-  view[w] := c;
+  assert wait_count < SLOT_COUNT "serializer slot overflow";
+  if front then
+    for i : 0..SLOT_COUNT-2 do
+      if SLOT_COUNT - 2 - i < wait_count then
+        wait_list[SLOT_COUNT - 1 - i] := wait_list[SLOT_COUNT - 2 - i];
+      endif;
+    endfor;
+    wait_list[0] := r;
+  else
+    wait_list[wait_count] := r;
+  endif;
+  wait_count := wait_count + 1;
+end;
+
+procedure pop_list(l : ListId; var r : Request);
+begin
+  if l = WAIT_LIST then
+    r := wait_list[0];
+    for i : 0..SLOT_COUNT-2 do
+      if i + 1 < wait_count then
+        wait_list[i] := wait_list[i+1];
+      endif;
+    endfor;
+    undefine wait_list[wait_count - 1];
+    wait_count := wait_count - 1;
+  else
+    alias t : tracker[l] do
+      r := t.list[0];
+      for i : 0..SLOT_COUNT-2 do
+        if i + 1 < t.count then
+          t.list[i] := t.list[i+1];
+        endif;
+      endfor;
+      undefine t.list[t.count - 1];
+      t.count := t.count - 1;
+    endalias;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -506,102 +598,155 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure clock(event : Event; bisnp_ready : boolean);
-var d            : Decision;
-    view         : SetContent;
+var view         : SetContent;
     merged       : SetContent;
     incoming     : Stage;
+    decided      : Stage;
     b2_entry     : EntryOrNone;
     b2_merge     : EntryOrNone;
-    b1_stall     : boolean;
-    free_now     : array [EntryId] of boolean;
-    old_state    : array [EntryId] of EntryState;
-    old_line     : array [EntryId] of Line;
-    superseding  : array [EntryId] of boolean;
+    b1_leave     : boolean;
+    b2_supersede : EntrySet;
+    freeing      : EntryOrNone;
+    eligible     : boolean;
+    expected     : EntryOrNone;
+    m            : EntryOrNone;
+    m_state      : EntryState;
+    m_record     : boolean;
+    m_content    : WayContent;
+    spare        : EntryOrNone;
+    free_any     : boolean;
+    open_next    : boolean;
     bank_read    : boolean;
     drain        : boolean;
     enters       : boolean;
     accept       : boolean;
+    consume      : boolean;
+    answer_entry : EntryOrNone;
     take_rwd     : boolean;
-    load_replay  : boolean;
-    source       : EntryOrNone;
+    grant_replay : boolean;
+    head_ready   : boolean;
+    head_load    : boolean;
+    pick_fire    : boolean;
+    chosen       : ListId;
+    found        : boolean;
+    park_write   : boolean;
+    macro_read   : boolean;
+    out_load     : boolean;
+    e5_alloc     : EntryOrNone;
     k            : 0..EVENT_COUNT;
     request      : Request;
     answer       : Answer;
 begin
-  -- entries that free at this edge
+  -- Values of the cycle before the edge
+
+  if e5.valid then
+    e5_alloc := e5.alloc;
+  else
+    e5_alloc := -1;
+  endif;
+  free_any := available_count() > 0;
+
+  -- B2 match, merge or allocation
+  b2_entry := -1;
+  b2_merge := -1;
+  b1_leave := false;
   for e : EntryId do
-    old_state[e] := tracker[e].state;
-    if tracker[e].state != FREE then
-      old_line[e] := tracker[e].line;
-    else
-      undefine old_line[e];
+    b2_supersede[e] := false;
+  endfor;
+  if b1.valid then
+    b2_merge := pending_match(b1.line);
+    if b2_merge = -1 & e5_alloc != -1 & e5.alloc_line = b1.line then
+      b2_merge := e5_alloc;
     endif;
-    free_now[e] := tracker[e].state = ANSWERED & tracker[e].count = 0
-                   & !(replay_valid & replay_source = e);
-    if (is_request(l1) & (l1.match = e | l1.own = e))
-       | (is_request(l2) & (l2.match = e | l2.own = e))
-       | (is_request(l3) & (l3.match = e | l3.own = e))
-       | (is_request(l4) & (l4.match = e | l4.own = e))
-       | (is_request(e5) & (e5.match = e | e5.own = e)) then
-      free_now[e] := false;
+    if b2_merge != -1 & tracker[b2_merge].has_bireq then
+      b2_merge := -1;
+    elsif b2_merge = -1 & free_any then
+      b2_entry := lowest_available();
+      for e : EntryId do
+        b2_supersede[e] := live(e) & tracker[e].line = b1.line;
+      endfor;
+    endif;
+    b1_leave := b2_merge != -1 | b2_entry != -1;
+  endif;
+  open_next := !(b1.valid & !b1_leave)
+               & available_count() > (b0.valid ? 1 : 0) + (b1.valid ? 1 : 0);
+
+  -- entry that frees at this edge, lowest first
+  freeing := -1;
+  for e : EntryId do
+    eligible := tracker[e].state = ANSWERED & tracker[e].count = 0
+                & !busy(e, l1) & !busy(e, l2) & !busy(e, l3) & !busy(e, l4)
+                & !busy(e, e5) & !replay_busy(e, pick) & !replay_busy(e, head);
+    if freeing = -1 & eligible then
+      freeing := e;
     endif;
   endfor;
 
-  -- B2 match and allocation
-  b2_entry := -1;
-  b2_merge := -1;
-  b1_stall := false;
-  if b1.valid then
-    b2_merge := pending_match(b1.line);
-    if b2_merge != -1 & tracker[b2_merge].has_bireq then
-      b1_stall := true;
-      b2_merge := -1;
-    elsif b2_merge = -1 then
-      b2_entry := free_entry(-1);
-      assert b2_entry != -1 "BI request finds no free entry";
-    endif;
-  endif;
-
-  -- E5 decision with the E5 merge
-  undefine d;
-  d.outcome := OUT_NONE;
-  d.write := false;
-  d.alloc := -1;
-  d.move := -1;
-  d.target := -1;
+  -- decision with the E5 merge
+  clear_stage(decided);
   if l4.valid then
+    decided := l4;
+    undefine decided.view;
     view := l4.view;
     if e5.valid & e5.write then
       apply(view, e5.write_way, e5.write_content);
     endif;
+    m := l4.match;
+    m_state := FREE;
+    m_record := false;
+    undefine m_content;
     if is_request(l4) then
       assert same_set(view, reference) "lookup decides on stale table content";
-      if !SAME_EDGE_ORDER | b2_entry = -1 | b1.line != l4.line then
-        assert l4.match = match(l4.line, l4.own) "match differs from the tracker";
+      if b2_entry != -1 & b1.line = l4.line then
+        expected := b2_entry;
+      elsif e5_alloc != -1 & e5.alloc_line = l4.line then
+        expected := e5_alloc;
+      else
+        expected := match(l4.line, l4.own);
       endif;
+      if b2_entry != -1 & b1.line = l4.line then
+        m := b2_entry;
+        m_state := ALLOCATED;
+      elsif e5_alloc != -1 & e5.alloc_line = l4.line then
+        m := e5_alloc;
+        m_state := ALLOCATED;
+        m_record := true;
+        m_content := e5.held;
+      elsif m != -1 then
+        m_state := tracker[m].state;
+        m_record := tracker[m].record_valid;
+        if m_record then
+          m_content := tracker[m].held;
+        endif;
+        if e5.valid & e5.record_to = m then
+          m_record := true;
+          m_content := e5.held;
+        endif;
+      endif;
+      assert m = expected "match differs from the tracker";
+      decided.match := m;
     endif;
-    if SAME_EDGE_ORDER & b2_entry != -1 & is_request(l4) & b1.line = l4.line then
-      l4.match := b2_entry;
+    if available_count() >= 2 | (available_count() = 1 & b2_entry = -1) then
+      spare := highest_available();
+    else
+      spare := -1;
     endif;
-    decide(l4, view, b2_entry, d);
-    if d.outcome = OUT_PARK then
-      assert d.target != l4.own "replay parks again on its own entry";
-      assert d.alloc = d.target | d.target = b2_entry | tracker[d.target].state != FREE
-        "park on a free entry";
+    decide(decided, view, m, m_state, m_record, m_content, b2_entry, b1.line, spare);
+    if decided.outcome = OUT_PARK then
+      assert decided.target != l4.own "replay parks again on its own entry";
     endif;
-    if l4.kind = KIND_REQ & l4.match = -1 & d.outcome = OUT_WAIT then
-      assert e5_free_entry(b2_entry) = -1 "miss parks while an entry is free";
-    endif;
-    if d.write then
-      apply(reference, d.write_way, d.write_content);
+    if decided.write then
+      apply(reference, decided.write_way, decided.write_content);
     endif;
   endif;
 
-  -- L1 arbitration
+  -- BIRsp at the skid head
+  accept := false;
+  consume := false;
+  answer_entry := -1;
   undefine incoming;
   incoming.valid := false;
   enters := false;
-  accept := false;
   bank_read := l1.valid;
   if birsp_count > 0 then
     answer := birsp_skid[0];
@@ -609,54 +754,77 @@ begin
               & tracker[answer.entry].generation = answer.generation;
     if accept then
       assert answer.honest "BIRsp accepted before its BISnp or twice";
-      if bank_count < BUFFER_DEPTH then
-        enters := true;
-        incoming.valid := true;
-        incoming.kind := KIND_BIRSP;
-        incoming.line := tracker[answer.entry].line;
-        incoming.entry := answer.entry;
-        incoming.has_record := tracker[answer.entry].record_valid;
-        incoming.own := -1;
-        incoming.from_wait := false;
-        incoming.match := -1;
-      endif;
     else
       assert !answer.honest "host answer dropped";
     endif;
-  elsif replay_valid & bank_count < BUFFER_DEPTH then
-    enters := true;
-    if replay_source = -1 then
-      request := wait_list[0];
-    else
-      request := tracker[replay_source].list[0];
+    if !accept | tracker[answer.entry].record_valid then
+      consume := true;
+      if accept then
+        answer_entry := answer.entry;
+      endif;
+    elsif bank_count < BUFFER_DEPTH then
+      consume := true;
+      answer_entry := answer.entry;
+      enters := true;
+      incoming.valid := true;
+      incoming.kind := KIND_BIRSP;
+      incoming.line := tracker[answer.entry].line;
+      incoming.entry := answer.entry;
+      incoming.has_record := false;
+      incoming.own := -1;
+      incoming.from_wait := false;
+      incoming.match := answer.entry;
     endif;
-    incoming.valid := true;
-    incoming.kind := request.kind;
-    incoming.line := request.line;
-    incoming.requester := request.requester;
-    incoming.meta := request.meta;
-    incoming.own := replay_source;
-    incoming.from_wait := replay_source = -1;
-  elsif req_count + rwd_count > 0 & bank_count < BUFFER_DEPTH then
-    enters := true;
-    take_rwd := rwd_count > 0 & (req_count = 0 | prefer_rwd);
-    if take_rwd then
-      request := rwd_skid[0];
-    else
-      request := req_skid[0];
-    endif;
-    incoming.valid := true;
-    incoming.kind := request.kind;
-    incoming.line := request.line;
-    incoming.requester := request.requester;
-    incoming.meta := request.meta;
-    incoming.own := -1;
-    incoming.from_wait := false;
   endif;
-  if is_request(incoming) then
-    incoming.match := match(incoming.line, incoming.own);
-    if FREE_SEES_L1_MATCH & incoming.match != -1 then
-      free_now[incoming.match] := false;
+
+  -- lookup candidate, chosen without the bank room
+  head_ready := head.valid & (head.request.kind != KIND_WB | data_read);
+  grant_replay := false;
+  take_rwd := false;
+  if !incoming.valid & !(birsp_count > 0 & !consume) then
+    if head_ready then
+      if bank_count < BUFFER_DEPTH then
+        grant_replay := true;
+        enters := true;
+        request := head.request;
+        incoming.valid := true;
+        if head.list = WAIT_LIST then
+          incoming.own := -1;
+        else
+          incoming.own := head.list;
+        endif;
+        incoming.from_wait := head.list = WAIT_LIST;
+      endif;
+    elsif req_count + rwd_count > 0 & bank_count < BUFFER_DEPTH then
+      enters := true;
+      take_rwd := rwd_count > 0 & (req_count = 0 | !last_rwd);
+      if take_rwd then
+        request := rwd_skid[0];
+      else
+        request := req_skid[0];
+      endif;
+      incoming.valid := true;
+      incoming.own := -1;
+      incoming.from_wait := false;
+    endif;
+    if incoming.valid then
+      incoming.kind := request.kind;
+      incoming.line := request.line;
+      incoming.requester := request.requester;
+      incoming.meta := request.meta;
+      if b2_entry != -1 & b1.line = incoming.line then
+        incoming.match := b2_entry;
+      elsif e5_alloc != -1 & e5.alloc_line = incoming.line then
+        incoming.match := e5_alloc;
+      else
+        incoming.match := -1;
+        for e : EntryId do
+          if live(e) & tracker[e].line = incoming.line & e != freeing
+             & e != incoming.own then
+            incoming.match := e;
+          endif;
+        endfor;
+      endif;
     endif;
   endif;
 
@@ -676,25 +844,39 @@ begin
     endif;
   endif;
 
-  -- Replay head read
-  load_replay := false;
-  source := -1;
-  if !replay_valid & !(e5.valid & e5.parks) then
-    for e : EntryId do
-      if !load_replay & tracker[e].state = ANSWERED & tracker[e].count > 0 then
-        load_replay := true;
-        source := e;
+  -- replay pick and head
+  park_write := e5.valid & (e5.outcome = OUT_PARK | e5.outcome = OUT_WAIT)
+                & e5.kind = KIND_WB;
+  head_load := pick.valid & (!head.valid | grant_replay)
+               & (pick.request.kind != KIND_WB | !park_write);
+  macro_read := (head_load & pick.request.kind = KIND_WB)
+                | (head.valid & head.request.kind = KIND_WB & !grant_replay & !park_write);
+  pick_fire := false;
+  chosen := 0;
+  if !pick.valid | head_load then
+    found := false;
+    for l : ListId do
+      if !found & l > last_list & list_count(l) > 0
+         & (l = WAIT_LIST ? entry_free & !wait_busy : tracker[l].state = ANSWERED) then
+        found := true;
+        chosen := l;
       endif;
     endfor;
-    if !load_replay & wait_count > 0 & free_entries() > 0 & !wait_busy then
-      load_replay := true;
-      source := -1;
-    endif;
+    for l : ListId do
+      if !found & list_count(l) > 0
+         & (l = WAIT_LIST ? entry_free & !wait_busy : tracker[l].state = ANSWERED) then
+        found := true;
+        chosen := l;
+      endif;
+    endfor;
+    pick_fire := found;
   endif;
+
+  out_load := issue_count > 0 & (!bisnp_valid | bisnp_ready);
 
   -- Edge
 
-  -- Drain or read, buffer entry from E6, reservations
+  -- drain or read, write from E6, reservations
   drain := !bank_read & buffer_count > 0;
   if drain then
     drained := buffer[0];
@@ -717,8 +899,7 @@ begin
     buffer[buffer_count].way := e5.write_way;
     buffer[buffer_count].content := e5.write_content;
     buffer_count := buffer_count + 1;
-  endif;
-  if l4.valid & !d.write then
+  elsif e5.valid then
     bank_count := bank_count - 1;
   endif;
   if enters then
@@ -726,17 +907,15 @@ begin
   endif;
   assert buffer_count <= bank_count "write without a reservation";
 
-  -- Handshake, answer and free
+  -- BISnp handshake, answer, free
   if bisnp_valid & bisnp_ready then
     tracker[bisnp_entry].state := ISSUED;
     tracker[bisnp_entry].snooped := true;
-    bisnp_valid := false;
-    undefine bisnp_entry;
   endif;
-  if birsp_count > 0 & (!accept | enters) then
-    if accept then
-      tracker[answer.entry].state := ANSWERED;
-    endif;
+  if answer_entry != -1 then
+    tracker[answer_entry].state := ANSWERED;
+  endif;
+  if consume then
     for i : 0..SKID_DEPTH-2 do
       if i + 1 < birsp_count then
         birsp_skid[i] := birsp_skid[i+1];
@@ -745,95 +924,85 @@ begin
     undefine birsp_skid[birsp_count - 1];
     birsp_count := birsp_count - 1;
   endif;
-  for e : EntryId do
-    if free_now[e] then
-      tracker[e].state := FREE;
-      undefine tracker[e].line;
-      tracker[e].superseded := false;
-      tracker[e].record_valid := false;
-      undefine tracker[e].record_state;
-      undefine tracker[e].record_requester;
-      tracker[e].has_bireq := false;
-      tracker[e].snooped := false;
-      tracker[e].host_answered := false;
-    endif;
-  endfor;
+  if freeing != -1 then
+    release(freeing);
+  endif;
 
-  -- B2 allocation or merge, then the E5 allocation
-  for e : EntryId do
-    superseding[e] := old_state[e] != FREE & b1.valid & !b1_stall
-                      & b2_merge = -1 & old_line[e] = b1.line;
-  endfor;
+  -- E5 register acts on the tracker, then B2
+  if e5_alloc != -1 then
+    assert tracker[e5_alloc].state = FREE "E5 allocates an entry that is not free";
+    for e : EntryId do
+      if e5.supersede[e] & e != b2_entry & e != e5_alloc then
+        tracker[e].superseded := true;
+      endif;
+    endfor;
+    allocate(e5_alloc, e5.alloc_line);
+  endif;
+  if e5.valid & e5.record_to != -1 then
+    tracker[e5.record_to].record_valid := true;
+    tracker[e5.record_to].held := e5.held;
+  endif;
   if b2_merge != -1 then
     tracker[b2_merge].has_bireq := true;
   elsif b2_entry != -1 then
-    allocate(b2_entry, b1.line, superseding);
+    assert tracker[b2_entry].state = FREE & b2_entry != e5_alloc
+      "B2 allocates an entry that is not free";
+    for e : EntryId do
+      if b2_supersede[e] then
+        tracker[e].superseded := true;
+      endif;
+    endfor;
+    allocate(b2_entry, b1.line);
     tracker[b2_entry].has_bireq := true;
-    late_match(b2_entry, b1.line, incoming);
+  endif;
+
+  -- late match in L1 to L3
+  if b2_entry != -1 then
     late_match(b2_entry, b1.line, l1);
     late_match(b2_entry, b1.line, l2);
     late_match(b2_entry, b1.line, l3);
   endif;
-  if d.move != -1 then
-    tracker[d.move].record_valid := true;
-    tracker[d.move].record_state := d.victim.state;
-    tracker[d.move].record_requester := d.victim.requester;
-  endif;
-  if d.alloc != -1 then
-    for e : EntryId do
-      superseding[e] := old_state[e] != FREE & old_line[e] = d.alloc_line;
-    endfor;
-    allocate(d.alloc, d.alloc_line, superseding);
-    tracker[d.alloc].record_valid := true;
-    tracker[d.alloc].record_state := d.victim.state;
-    tracker[d.alloc].record_requester := d.victim.requester;
-    late_match(d.alloc, d.alloc_line, incoming);
-    late_match(d.alloc, d.alloc_line, l1);
-    late_match(d.alloc, d.alloc_line, l2);
-    late_match(d.alloc, d.alloc_line, l3);
+  if e5_alloc != -1 then
+    if !(b2_entry != -1 & b1.line = e5.alloc_line) then
+      late_match(e5_alloc, e5.alloc_line, l1);
+      late_match(e5_alloc, e5.alloc_line, l2);
+      late_match(e5_alloc, e5.alloc_line, l3);
+    endif;
   endif;
 
-  -- parks
-  if d.outcome = OUT_PARK then
-    append(d.target, l4);
-  elsif d.outcome = OUT_WAIT then
-    assert wait_count < SLOT_COUNT "serializer slot overflow";
-    wait_list[wait_count].kind := l4.kind;
-    wait_list[wait_count].line := l4.line;
-    wait_list[wait_count].requester := l4.requester;
-    wait_list[wait_count].meta := l4.meta;
-    wait_count := wait_count + 1;
-  endif;
-  if l4.valid & l4.from_wait then
+  -- pick, then the park from the E5 register
+  if pick_fire then
+    last_list := chosen;
+    if chosen = WAIT_LIST then
+      wait_busy := true;
+    endif;
+  elsif e5.valid & e5.from_wait then
     wait_busy := false;
   endif;
+  if head_load then
+    head := pick;
+  elsif grant_replay then
+    clear_replay(head);
+  endif;
+  if pick_fire then
+    pick.valid := true;
+    pick.list := chosen;
+    pop_list(chosen, pick.request);
+  elsif head_load then
+    clear_replay(pick);
+  endif;
+  data_read := macro_read;
+  if e5.valid & e5.outcome = OUT_PARK then
+    assert tracker[e5.target].state != FREE "park on a free entry";
+    append(e5.target, request_of(e5));
+  elsif e5.valid & e5.outcome = OUT_WAIT then
+    append_wait(request_of(e5), e5.from_wait);
+  endif;
+  assert slots_used() <= SLOT_COUNT "serializer slot overflow";
 
-  -- west skids and replay sources give up their head
-  if enters & incoming.kind != KIND_BIRSP then
-    if incoming.own != -1 | incoming.from_wait then
-      if incoming.from_wait then
-        for i : 0..SLOT_COUNT-2 do
-          if i + 1 < wait_count then
-            wait_list[i] := wait_list[i+1];
-          endif;
-        endfor;
-        undefine wait_list[wait_count - 1];
-        wait_count := wait_count - 1;
-        wait_busy := true;
-      else
-        alias t : tracker[incoming.own] do
-          for i : 0..SLOT_COUNT-2 do
-            if i + 1 < t.count then
-              t.list[i] := t.list[i+1];
-            endif;
-          endfor;
-          undefine t.list[t.count - 1];
-          t.count := t.count - 1;
-        endalias;
-      endif;
-      replay_valid := false;
-      undefine replay_source;
-    elsif take_rwd then
+  -- west skids give up their head
+  if enters & !grant_replay & incoming.kind != KIND_BIRSP then
+    if take_rwd then
       for i : 0..SKID_DEPTH-2 do
         if i + 1 < rwd_count then
           rwd_skid[i] := rwd_skid[i+1];
@@ -841,7 +1010,6 @@ begin
       endfor;
       undefine rwd_skid[rwd_count - 1];
       rwd_count := rwd_count - 1;
-      prefer_rwd := false;
     else
       for i : 0..SKID_DEPTH-2 do
         if i + 1 < req_count then
@@ -850,16 +1018,12 @@ begin
       endfor;
       undefine req_skid[req_count - 1];
       req_count := req_count - 1;
-      prefer_rwd := true;
     endif;
-  endif;
-  if load_replay then
-    replay_valid := true;
-    replay_source := source;
+    last_rwd := take_rwd;
   endif;
 
-  -- BISnp output register
-  if !bisnp_valid & issue_count > 0 then
+  -- BISnp output register, loaded from entries in the FIFO before the edge
+  if out_load then
     bisnp_valid := true;
     bisnp_entry := issue_order[0];
     for i : 0..ENTRY_COUNT-2 do
@@ -869,22 +1033,21 @@ begin
     endfor;
     undefine issue_order[issue_count - 1];
     issue_count := issue_count - 1;
+  elsif bisnp_valid & bisnp_ready then
+    bisnp_valid := false;
+    undefine bisnp_entry;
+  endif;
+  if e5_alloc != -1 then
+    issue_order[issue_count] := e5_alloc;
+    issue_count := issue_count + 1;
+  endif;
+  if b2_entry != -1 then
+    issue_order[issue_count] := b2_entry;
+    issue_count := issue_count + 1;
   endif;
 
   -- lane shift
-  e5 := l4;
-  if l4.valid then
-    e5.write := d.write;
-    if d.write then
-      e5.write_way := d.write_way;
-      e5.write_content := d.write_content;
-    else
-      undefine e5.write_way;
-      undefine e5.write_content;
-    endif;
-    e5.parks := d.outcome = OUT_PARK | d.outcome = OUT_WAIT;
-    undefine e5.view;
-  endif;
+  e5 := decided;
   l4 := l3;
   if l3.valid then
     l4.view := merged;
@@ -900,11 +1063,17 @@ begin
   endif;
 
   -- BI path
-  if !b1_stall then
+  if b1.valid & !b1_leave then
+  elsif !b1.valid & b0.valid then
     b1 := b0;
     undefine b0;
     b0.valid := false;
+  else
+    undefine b1;
+    b1.valid := false;
   endif;
+  bireq_open := open_next;
+  entry_free := free_any;
 
   -- new west and east inputs
   if event >= EVENT_REQ & event < EVENT_WB then
@@ -976,12 +1145,8 @@ begin
       return true;
     endif;
     return bogus_used < BOGUS_BUDGET;
-  elsif E5_LEAVES_BI_ENTRIES then
-    return bi_used < BI_BUDGET & !b0.valid
-           & free_entries() > (b1.valid ? 1 : 0) + 1;
   else
-    return bi_used < BI_BUDGET & !b0.valid
-           & free_entries() > (b1.valid ? 1 : 0);
+    return bi_used < BI_BUDGET & bireq_open & (!b0.valid | !b1.valid);
   endif;
 end;
 
@@ -997,7 +1162,7 @@ begin
   rwd_count := 0;
   undefine birsp_skid;
   birsp_count := 0;
-  prefer_rwd := false;
+  last_rwd := false;
   clear_stage(l1);
   clear_stage(l2);
   clear_stage(l3);
@@ -1015,28 +1180,27 @@ begin
   drained_age := 2;
   for e : EntryId do
     undefine tracker[e];
-    tracker[e].state := FREE;
     tracker[e].generation := 0;
-    tracker[e].superseded := false;
-    tracker[e].record_valid := false;
-    tracker[e].has_bireq := false;
     tracker[e].count := 0;
-    tracker[e].snooped := false;
-    tracker[e].host_answered := false;
+    release(e);
   endfor;
   undefine issue_order;
   issue_count := 0;
   bisnp_valid := false;
   undefine bisnp_entry;
-  undefine wait_list;
-  wait_count := 0;
-  wait_busy := false;
-  replay_valid := false;
-  undefine replay_source;
   undefine b0;
   b0.valid := false;
   undefine b1;
   b1.valid := false;
+  bireq_open := true;
+  entry_free := true;
+  undefine wait_list;
+  wait_count := 0;
+  wait_busy := false;
+  last_list := 0;
+  clear_replay(pick);
+  clear_replay(head);
+  data_read := false;
   host_used := 0;
   bi_used := 0;
   bogus_used := 0;
@@ -1058,9 +1222,7 @@ endruleset;
 invariant "one live entry per line"
   forall e : EntryId do
     forall f : EntryId do
-      e = f | tracker[e].state = FREE | tracker[f].state = FREE
-      | tracker[e].superseded | tracker[f].superseded
-      | tracker[e].line != tracker[f].line
+      e = f | !live(e) | !live(f) | tracker[e].line != tracker[f].line
     endforall
   endforall;
 
@@ -1082,7 +1244,7 @@ end;
 invariant "table writes never lost"
   table_matches_reference();
 
-invariant "lists only on answered or pending entries"
+invariant "lists only on live entries"
   forall e : EntryId do
     tracker[e].state != FREE | tracker[e].count = 0
   endforall;
@@ -1092,5 +1254,5 @@ liveness "every entry frees and the lane empties"
   | !l1.valid & !l2.valid & !l3.valid & !l4.valid & !e5.valid
   & req_count = 0 & rwd_count = 0 & birsp_count = 0
   & !b0.valid & !b1.valid & !bisnp_valid & issue_count = 0
-  & wait_count = 0 & !replay_valid
+  & wait_count = 0 & !pick.valid & !head.valid
   & (forall e : EntryId do tracker[e].state = FREE endforall);

@@ -3,23 +3,14 @@
 # run.sh : build and check the protocol models with Rumur
 # ----------------------------------------------------------------------------
 #
-# protocol/run.sh            rules as decided
-# protocol/run.sh proposed   rules with the proposed changes
-#
 # Fails if any model reports an error, does not finish within LIMIT
 # seconds, or cannot be built.
 
 set -u
 
-mode=${1:-decided}
-case "$mode" in
-  decided|proposed) ;;
-  *) echo "usage: $0 [decided|proposed]" >&2; exit 2 ;;
-esac
-
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
-build=$root/build/protocol/$mode
+build=${PROTOCOL_BUILD:-$root/build/protocol}
 limit=${LIMIT:-300}
 threads=4
 
@@ -88,17 +79,9 @@ check() {
 passes=0
 failures=0
 
-if [ "$mode" = proposed ]; then
-  messages_rules=(RECORD_WHILE_PENDING=true RWD_REPLAY_PASSES=true REQ_SLOT_RESERVE=1)
-  pipeline_rules=(SAME_EDGE_ORDER=true FREE_SEES_L1_MATCH=true E5_LEAVES_BI_ENTRIES=true)
-else
-  messages_rules=()
-  pipeline_rules=()
-fi
-
-check messages messages.m "${messages_rules[@]}"
-check pipeline pipeline.m "${pipeline_rules[@]}" PROGRESS_CHECK=false
-check pipeline_progress pipeline.m "${pipeline_rules[@]}" HOST_BUDGET=2
+check messages messages.m
+check pipeline pipeline.m PROGRESS_CHECK=false
+check pipeline_progress pipeline.m HOST_BUDGET=2
 
 echo "$passes passed, $failures failed"
 [ $failures = 0 ]
