@@ -2,14 +2,21 @@ Frondelite-SF Design Review
 ===========================
 
 The plan of Frondelite-SF was reviewed before its RTL was written, from the
-requirements and the plan alone, by working concrete cases through it. Every
-finding below has a failing case, a severity, the fix now in the Frondelite-SF
-Specification (or the reason for none), and the test or run that covers it.
-The fixed plan was reviewed a second time, which gave cases C1 to C6.
+requirements and the plan alone, by working concrete cases through it. The
+fixed plan was reviewed a second time, which gave cases C1 to C6. Four more
+faults were found in the decided rules while the RTL was written, and the
+protocol models found seven (Frondelite-SF Protocol Model Checks, section 5).
+Every finding below has a failing case, a severity, the fix as built, which
+the Frondelite-SF Specification and Interface describe, and the test or run
+that covers it.
 
-Tests are named by testbench run and case, as ``test=RUN/CASE``. A run
-named alone is a sign-off or flow run. The testbench cases are still being
-written, and none of them has run yet.
+Tests are named ``test=RUN/CASE``, where RUN is a run of the top-level
+testbench (``latency``, ``workload``, ``review``, ``limits``, ``second``,
+``security``, ``reset_single``, ``reset_register`` or ``mixed``) and CASE
+the case that it reports. The messages and pipeline models are run on the
+rules as built (Frondelite-SF Protocol Model Checks, section 4). Directed cases named after the model counterexamples
+(``model_*``) are not yet in the testbench, and the rows that rest on them say
+so.
 
 1 First review
 --------------
@@ -34,8 +41,9 @@ The findings of the first review are listed in the table below.
      - Entries pass through ALLOCATED, ISSUED and ANSWERED. A replay skips
        its own entry, requests that match an ANSWERED entry join its list, a
        BI request never merges into an ANSWERED entry, and an entry is freed
-       only when its list is empty and nothing that matched it is in flight.
-     - test ``test=directed/dr1_birsp_window`` and the pipeline model
+       only when its list is empty and nothing that matched it is in flight
+       (see also P2 in section 4).
+     - ``test=review/dr1_birsp_window`` and the pipeline model
    * - DR-2
      - Two Reqs for one set, one cycle apart, took the same free way because
        the first allocation was still in its decision register, and one
@@ -46,17 +54,17 @@ The findings of the first review are listed in the table below.
      - L4 merges every write to the set made after the lookup's read (the
        last-drained entry, the write buffer and the E5 register), and E5
        merges the decision of the lookup one stage ahead.
-     - test ``test=directed/dr2_same_set`` and the pipeline model
+     - ``test=review/dr2_same_set`` and the pipeline model
    * - DR-3
      - Six allocating Reqs to one bank (a 4 KiB stride) in consecutive
        cycles overflowed the two-entry write buffer, because the arbiter saw
        it full too late. The lost allocation made a later owner write-back
        drop.
      - High
-     - A buffer entry is reserved at L1 and released at E5 when no write
-       results, and the buffer has four entries. A one-bank stream runs at
+     - A buffer entry is reserved at L1 and released at the E6 edge when no
+       write results, and the buffer has four entries. A one-bank stream runs at
        one lookup every two cycles, which is contention.
-     - test ``test=directed/dr3_one_bank_stream`` and the pipeline model
+     - ``test=review/dr3_one_bank_stream`` and the pipeline model
    * - DR-4
      - A Req that missed in a set whose two lines the host held parked for
        the victim's back-invalidate, about 555 cycles. Once a slice held
@@ -65,8 +73,9 @@ The findings of the first review are listed in the table below.
      - The Req is forwarded at the fixed latency. The victim's record moves
        into a tracker entry, the new line takes the way at once, and
        requests for the victim's line are checked against the record. Only
-       a full tracker parks the Req.
-     - test ``test=directed/dr4_full_set_miss``
+       a tracker without an entry for E5 parks the Req.
+     - ``test=review/dr4_full_set_miss`` and
+       ``test=latency/latency_full_set``
    * - DR-5
      - A second copy of an accepted BIRsp, arriving during the replays or
        while the completion was held back, was accepted again and gave a
@@ -75,17 +84,18 @@ The findings of the first review are listed in the table below.
      - High
      - A BIRsp is accepted only for an ISSUED entry (BISnp sent, no BIRsp
        yet). Every other BIRsp is dropped and counted.
-     - test ``test=directed/dr5_duplicate_birsp``
+     - ``test=review/dr5_duplicate_birsp`` and
+       ``test=security/security_birsp``
    * - DR-6
      - When the east receiver stopped taking messages, the messages already
        in W0 to E5 had nowhere to go, because the lane never stalls. A
        valid/ready loop on two entries would have limited the rate to
        12.8 GB/s.
      - High
-     - The east Req and RwD channels use credits, reserved at the west
-       handshake and released at E5 when a message is dropped or parked.
-       Full rate needs 12 credits.
-     - test ``test=directed/dr6_credit_stall``
+     - The east Req and RwD channels use credits, taken at the west
+       handshake and released at the E6 edge when a message is dropped or
+       parked. Full rate needs 12 credits.
+     - ``test=limits/dr6_credit_stall``
    * - DR-7
      - After a core reset with 32 BISnps outstanding, generations restarted
        at 0 and a stale BIRsp matched the first new entry. The ownership
@@ -96,8 +106,8 @@ The findings of the first review are listed in the table below.
        the ports closed, and BIRsps are dropped and counted through a
        configurable quiet time. Both macros are simulated with the project's
        own models, and macro enables are off in shift.
-     - test ``test=reset/dr7_core_reset_outstanding`` and the four-state
-       simulation after reset
+     - ``test=limits/dr7_core_reset_outstanding`` and
+       ``test=reset_single/reset_core_alone``
    * - DR-8
      - One lane carries Req, RwD, BIRsp updates and replays, so at 53
        million back-invalidates per second a write-back stream falls to 50.8
@@ -108,7 +118,7 @@ The findings of the first review are listed in the table below.
        than 900 million M2S messages per second, so one lane at 900 million
        has room for BIRsps and replays. Those cycles are stated as
        contention, and 57.6 GB/s is one RwD with its beat in every cycle.
-     - test ``test=workload/dr8_workload``
+     - ``test=workload/workload``
    * - DR-9
      - Correction, tag compare, merge, the 130 um trip to the central band,
        the bank select, the decision and the next state came to about
@@ -118,28 +128,30 @@ The findings of the first review are listed in the table below.
      - Syndromes and raw data are registered at L3, L4 does the correction,
        hit and merge, the decision moves to E5, and the table write enters
        the buffer at E6. The replay head is held in a register beside L1.
-     - run ``dr9_placed_timing``
+     - The first placement run, R6 (+38.3 ps after timing repair at the
+       slow corner, wires estimated from placement). Routed timing is not
+       yet covered.
    * - DR-10
      - The storage alone came to about 17,700 flip-flops, 56.5% on a
        290 x 145 um core before scan and hold cells. The central band held
        the header store, the tracker and four data stages at about 51%,
        while the columns were at 15%.
      - Medium
-     - The first outline is about 300 x 150 um, from 10,000 um2 with scan
-       flip-flops counted, and is recomputed from the first synthesis. The
-       tracker moves to the west column and the header store to the east
-       column, the bank channels widen to about 12 um, and data registers
-       have no reset.
-     - run ``dr10_area`` (the synthesis count and the floorplan check)
+     - The outline is computed from the synthesized netlist with scan cells
+       counted, 329.40 x 164.70 um at 53%. The tracker is in the west column
+       and the header store in the east column, the bank channels are 12 um
+       wide, and data registers have no reset.
+     - The first placement run, R6 (synthesis count and floorplan check)
    * - DR-11
      - With 31 entries pending, BI requests in two consecutive cycles both
        saw a free entry, and a miss into a full set could need one in the
        same cycle.
      - Medium
      - ``e_bireq_ready`` is withdrawn while the free entries are no more
-       than the BI requests in flight, and a Req that finds no free entry
-       parks on the wait list until one is free.
-     - test ``test=directed/dr11_tracker_full``
+       than the BI requests in B0 and B1, a BI request that still finds none
+       waits in B1, and a Req that finds no entry for E5 parks on the wait
+       list until one is free.
+     - ``test=limits/dr11_tracker_full``
 
 2 Second review
 ---------------
@@ -163,8 +175,9 @@ The cases found in the second review are listed in the table below.
      - High
      - A BIConflict passes at once, unchecked and never parked. An owner's
        write-back passes at once while the line's entry is ALLOCATED or
-       ISSUED.
-     - test ``test=directed/c1_owner_writeback``
+       ISSUED, and a replayed write-back passes unless it meets an ANSWERED
+       entry.
+     - ``test=second/c1_owner_writeback``
    * - C2
      - A write-back already in L1 to L4 when a Req at E5 evicted its line
        matched no entry and found the way holding the new line, so the
@@ -173,7 +186,7 @@ The cases found in the second review are listed in the table below.
      - Late match. When an entry is allocated for a line, every lookup for
        that line in L1 to L4, and the one being matched, takes the new
        entry as its match and is checked against its record.
-     - test ``test=directed/c2_late_match``
+     - ``test=second/c2_late_match``
    * - C3
      - A Req that hit a line held by another requester was not covered.
        Passing it would overwrite the holder's record, so the holder's
@@ -181,8 +194,8 @@ The cases found in the second review are listed in the table below.
      - High
      - Holder recall. A tracker entry takes the holder's record, the way
        becomes I, a BISnp is sent and the Req parks on the entry. With no
-       free entry the Req parks on the wait list.
-     - test ``test=directed/c3_holder_recall``
+       entry for E5 the Req parks on the wait list.
+     - ``test=second/c3_holder_recall``
    * - C4
      - Evicting a line that already had a BI pending opened a second entry
        and a second BISnp for that line, so the victim's record and the
@@ -191,7 +204,7 @@ The cases found in the second review are listed in the table below.
      - Victim match. When the victim's line has an ALLOCATED or ISSUED
        entry, the victim record moves into it, with no new entry and no
        BISnp.
-     - test ``test=directed/c4_victim_pending``
+     - ``test=second/c4_victim_pending``
    * - C5
      - With the ports open during the quiet time, new BISnps could be sent
        and their valid BIRsps dropped as quiet, so those entries were never
@@ -199,13 +212,147 @@ The cases found in the second review are listed in the table below.
      - Medium
      - The Req, RwD and BI request ports stay closed until the quiet time
        is over, so every BIRsp in it answers a BISnp from before the reset.
-     - test ``test=reset/c5_quiet_time``
+       BIRsps are still taken in it and dropped.
+     - ``test=second/c5_quiet_time`` and
+       ``test=security/security_quiet``
    * - C6
      - A reset of one clock domain alone cleared only its own end of the
        register-port handshake, so the other end saw a toggle difference
        and repeated an old access.
      - Medium
      - Each reset is also synchronized into the other clock and resets the
-       handshake at both ends. A request held high across the reset is not
-       taken again.
-     - test ``test=reset/c6_reset_register_port``
+       handshake at both ends. A request that a reset cuts before its
+       acknowledge is served again if ``csr_req`` is still high, and an
+       acknowledged request is never taken twice.
+     - ``test=second/c6_reset_register_port`` and
+       ``test=reset_register/reset_register_sweep``. That an acknowledged
+       request held high over a reset is not taken again is not yet
+       covered.
+
+3 Disposition of the second review
+----------------------------------
+
+The second review's cases stand as follows:
+
+* C1 is fixed. Owner write-backs and BIConflicts pass at once, and replayed
+  write-backs pass unless they are behind an ANSWERED entry.
+* C2 is fixed by the late match.
+* C3 is fixed by the holder recall.
+* C4 is fixed by the victim match.
+* C5 is fixed. The ports stay closed through the quiet time, and BIRsps are
+  taken and dropped in it.
+* C6 is fixed. Each reset is synchronized into the other domain for the
+  handshake, and a request cut before its acknowledge is served again.
+
+4 Later findings
+----------------
+
+The faults found in the decided rules (F1 to F4) and by the protocol models
+(M1 to M4 and P1 to P3, as numbered in the Frondelite-SF Protocol Model
+Checks) are listed in the table below. M3 and M4 are the model
+counterexamples of F3 and F1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix as built
+     - Covered by
+   * - F1
+     - A replayed write-back parked again on any match. When a newer entry
+       for its line had been allocated after the park, it waited for that
+       entry's BIRsp, which the host sends only after the write-back
+       completes.
+     - High
+     - A replayed write-back parks only on an ANSWERED match. With an
+       ALLOCATED or ISSUED match, or none, it passes at once and writes
+       nothing.
+     - As M4
+   * - F2
+     - Requests parked on an ANSWERED entry that a newer entry then
+       superseded replayed into the newer entry, behind requests that had
+       arrived later and parked there directly. The rules did not state
+       this order, so it could not be verified.
+     - Medium
+     - The order is specified. Such replays park at the end of the newer
+       entry's list, behind the requests that parked there directly.
+     - Not yet covered
+   * - F3
+     - Parked Reqs could fill the serializer while their entry waited for a
+       BIRsp. West ready then closed the RwD channel too, so the host could
+       not send the write-back that its BIRsp waits for.
+     - High
+     - Reqs leave the last 8 slots to write-backs, and 2 more are kept in
+       hand for a Req and a RwD taken at one edge. ``w_req_ready`` needs 10
+       free slots beyond the requests in flight, ``w_rwd_ready`` needs 2.
+     - As M3
+   * - F4
+     - The ready registers cleared at the first edge of a core reset, so a
+       transfer could still be taken at an edge at which ``core_rst_n`` was
+       already low.
+     - Medium
+     - Every ready and valid output of the core domain is gated by the
+       synchronized core reset, which asserts at once.
+     - ``test=reset_single/reset_core_alone``,
+       ``test=reset_single/reset_both`` and
+       ``test=reset_register/reset_register_sweep``
+   * - M1
+     - The owner test read the record of an ANSWERED entry. After the
+       holder answered and a replay granted the line again, the new owner's
+       write-back was dropped against the old record and its data lost.
+     - High
+     - The owner test reads a victim or holder record only while its entry
+       is ALLOCATED or ISSUED. Once the entry is ANSWERED it reads the way.
+     - Messages model. Case ``model_stale_record_drop`` not yet
+       covered.
+   * - M2
+     - An evicted holder's write-back after its BIRsp still matched its
+       record, parked, and reached memory after the line was granted to
+       another requester.
+     - High
+     - As M1. The way no longer names the former holder, so its write-back
+       is dropped.
+     - Messages model. Case ``model_stale_record_write`` not yet
+       covered.
+   * - M3
+     - The deadlock of F3, in the messages model.
+     - High
+     - As F3. The model keeps one of its three slots for write-backs, and
+       the RTL keeps 8 of 64.
+     - Messages model. Case ``model_serializer_full`` not yet
+       covered.
+   * - M4
+     - The deadlock of F1, in the messages model.
+     - High
+     - As F1.
+     - Messages model. Case ``model_replayed_writeback`` not yet
+       covered.
+   * - P1
+     - B2 and E5 allocated entries for one line at the same edge, and both
+       stayed live. A later write-back matched the entry without a record
+       and was checked against a way that the recall had cleared.
+     - High
+     - The E5 decision takes a B2 entry allocated in its cycle as its match
+       and as the target of a victim match, and a BI request merges into an
+       entry that the E5 register allocates at its B2 edge.
+     - Pipeline model. Case ``model_same_edge_allocation`` not yet
+       covered.
+   * - P2
+     - An entry freed at the edge at which a Req entered L1 with it as its
+       match. The Req parked on a FREE entry and was never replayed.
+     - High
+     - At most one entry frees per cycle, and it is not matched by the
+       request that enters L1 at that edge, which sees no entry.
+     - Pipeline model. Case ``model_free_at_match`` not yet covered.
+   * - P3
+     - An E5 allocation took the free entry that ``e_bireq_ready`` had kept
+       for a BI request in B0 to B2, which then found none.
+     - Medium
+     - E5 takes an entry only when two are free, or one is free and B2 does
+       not allocate at that edge. ``e_bireq_ready`` counts the free entries
+       without the one that the E5 register takes, and a BI request that
+       still finds none waits in B1.
+     - Pipeline model. Case ``model_bi_entry_taken`` not yet covered.

@@ -288,7 +288,8 @@ payload unchanged until the transfer. The slice keeps this rule on
 ``w_bisnp_*`` and ``e_bicmp_*``, and the link layer and the memory side must
 keep it on the inputs. A ready can rise and fall in any cycle without a
 transfer. The slice's ready outputs never depend on a valid input in the same
-cycle, and its valid outputs come from registers.
+cycle. Its ready and valid outputs come from registers, gated by the
+synchronized core reset (section 2.4).
 
 2.2 East outputs and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,14 +309,18 @@ and credits returned at the first four ``core_clk`` edges after
 ``core_rst_n`` rises can be lost, so the initial credits must be returned
 after that, at any time before the ports open. The receiver must never have
 more than 255 credits outstanding per class. Full rate needs 12 credits per
-class (Frondelite-SF Specification, section 15.8). After a core reset of the
+class (Frondelite-SF Specification, section 15.9). After a core reset of the
 slice, the receiver must return its full count again.
 
 2.3 Ready conditions
 ~~~~~~~~~~~~~~~~~~~~
 
-The slice's ready outputs are 1 only when all of the conditions in the table
-below hold.
+The ready outputs are registers, loaded at each edge from the state that the
+slice will have after that edge, so a ready that is 1 guarantees room for a
+transfer at the next edge. Each ready is 1 only when all of its conditions in
+the table below hold. A request in flight is a Req or RwD from its west
+handshake up to the edge that loads E6, skid registers included, and it
+counts against the free serializer slots because it may still park.
 
 .. list-table::
    :header-rows: 1
@@ -324,31 +329,45 @@ below hold.
    * - Output
      - Conditions
    * - ``w_req_ready``
-     - Out of reset, sweep over, quiet time over, Req skid register not
-       full, Req credit counter above 0, free serializer slots more than the
-       host messages in W0 to E5
+     - Out of reset, sweep over, quiet time over, room in the Req skid
+       register, Req credit counter above 0, and free serializer slots
+       minus requests in flight at least 10
    * - ``w_rwd_ready``
-     - As ``w_req_ready``, with the RwD skid register and RwD credit counter
+     - As ``w_req_ready``, with the RwD skid register and RwD credit
+       counter, and free serializer slots minus requests in flight at least 2
    * - ``w_birsp_ready``
-     - Out of reset, sweep over, BIRsp skid register not full. BIRsps taken
-       in the quiet time are dropped and counted.
+     - Out of reset, sweep over, room in the BIRsp skid register. BIRsps
+       taken in the quiet time are dropped and counted.
    * - ``e_bireq_ready``
-     - Out of reset, sweep over, quiet time over, free tracker entries more
-       than the BI requests in B0 to B2, and the BI request register empty or
-       moving on at the coming edge (not when a BI request waits at B2)
+     - In the cycle before: out of reset, sweep over, quiet time over, no BI
+       request waiting in B1, and free tracker entries (not counting one that
+       the E5 register is allocating) more than the BI requests in B0 and B1.
+       In the present cycle: the B0 register empty, or B1 empty so that B0
+       moves on at the coming edge.
+
+The credit counters include the credits returned and released at the coming
+edge (Frondelite-SF Specification, section 9). Two serializer slots are kept
+in hand because both channels can hand over a message at the same edge, and
+Reqs leave the last 8 slots to write-backs (Frondelite-SF Specification,
+section 15.10). Because ``e_bireq_ready`` looks at the tracker one cycle late,
+a BI request taken at its last cycle can find no free entry and then waits in
+B1 until one is freed.
 
 2.4 Reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``core_clk`` ready output is 0 while ``core_rst_n`` is 0, and stays 0
-after its release until its conditions above hold. The valid outputs
-``w_bisnp_valid``, ``e_bicmp_valid``, ``e_req_valid`` and ``e_rwd_valid`` are
-0 from the first ``core_clk`` edge after ``core_rst_n`` falls. A BISnp or a
-completion offered when the reset comes is withdrawn without a transfer and
-is lost, and no valid output rises in reset. ``e_*_credit`` is ignored in
-reset. ``reg_rst_n`` alone has no effect on these ports. The effects of each
-reset inside the slice and their minimum length are given in the
-Frondelite-SF Specification, sections 2.2 and 2.3.
+Every ready and valid output of the ``core_clk`` domain is the AND of its
+register and the synchronized core reset, which falls as soon as
+``core_rst_n`` falls. No transfer is taken at any ``core_clk`` edge while
+``core_rst_n`` is 0, and the ready outputs stay 0 after its release until
+their conditions above hold. ``w_bisnp_valid``, ``e_bicmp_valid``,
+``e_req_valid`` and ``e_rwd_valid`` fall with ``core_rst_n``. A BISnp, a
+completion or an east pulse offered when the reset comes is withdrawn
+without a transfer and is lost, and no valid output rises in reset.
+``e_*_credit`` is ignored in reset. ``reg_rst_n`` alone has no effect on these
+ports. The effects of each reset inside the slice, their minimum length and
+the times at which the ports open are given in the Frondelite-SF
+Specification, sections 2.2, 2.3 and 11.
 
 2.5 Latency
 ~~~~~~~~~~~
@@ -361,7 +380,14 @@ contention is given in the Frondelite-SF Specification, section 10.
 A BI request that opens a new entry, taken east at edge 0, has its BISnp
 valid west in the cycle after edge 3. With ``w_bisnp_ready`` at 1 and no
 older BISnp waiting, the BISnp is taken at edge 4, within the specification's
-bound of 6 cycles.
+bound of 6 cycles. The BI request path takes a request from B0 into B1 only
+when B1 is empty, so back-to-back BI requests are taken at edges 0 and 1 and
+then one every two cycles. Each of the later ones has its BISnp taken 5 edges
+after its handshake.
+
+The BISnp of a victim or holder-recall entry, allocated by a Req taken west at
+edge 0, is valid west in the cycle after edge 7 and, with no older BISnp
+waiting, taken at edge 8.
 
 3 Message formats
 -----------------
@@ -462,7 +488,8 @@ The BISnp header is laid out as shown in the table below.
      - ``BI_ID`` register
    * - 75:64
      - BITag, with the generation in bits 75:70 and the entry index in
-       bits 69:64
+       bits 69:64. Generations are 0 after core reset and advance at each
+       allocation of the entry, so the first BISnp of an entry carries 1.
    * - 127:76
      - 0
 
@@ -513,14 +540,28 @@ lowers ``csr_req``, and the slice lowers ``csr_ack``. A new access may start
 only after ``csr_ack`` has fallen. The access time is not fixed, because the
 access crosses between the clocks in both directions.
 
-Either reset abandons an access in progress. ``csr_ack`` is 0 from the first
-``reg_clk`` edge after either reset falls, and no access is taken until both
-ends of the handshake are out of reset, at most 4 ``reg_clk`` cycles after the
-later release. An abandoned write may or may not have taken effect. A
-``csr_req`` that was taken before the reset and is still high is never taken
-again, so the host must lower ``csr_req`` and raise it again to repeat the
-access. A ``csr_req`` raised during the reset and not yet taken is taken once,
-when both ends are out of reset.
+Either reset clears the handshake at both ends. ``csr_ack`` is 0 from the
+first ``reg_clk`` edge after either reset falls, and no access is taken until
+both ends of the handshake are out of reset, at most 4 ``reg_clk`` cycles
+after the later release. The outcome for a ``csr_req`` that meets a reset is
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``csr_req`` at the reset
+     - Outcome
+   * - Taken, not yet acknowledged, still high when both ends are out of
+       reset
+     - Served again, once. A write may then be performed twice.
+   * - Taken, not yet acknowledged, lowered during the reset
+     - Not served again. A write may or may not have taken effect.
+   * - Acknowledged, still high
+     - Never taken again. The host must lower ``csr_req`` and raise it again
+       to repeat the access.
+   * - Raised during the reset
+     - Taken once, when both ends are out of reset.
 
 4.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -557,13 +598,15 @@ are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
      - ``QUIET``
      - RW
      - 0x00000800
-     - [15:0] quiet time after core reset, in ``core_clk`` cycles
+     - [15:0] quiet time after core reset, in ``core_clk`` cycles. A write
+       during the quiet time can shorten or end it, and a write after its
+       end does not reopen it.
    * - 0x10
      - ``STATUS``
      - RO
      - 0
-     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE,
-       [22:16] serializer slots in use
+     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE
+       (one cycle late), [22:16] serializer slots in use
    * - 0x14
      - ``ERR_INJECT``
      - RW
@@ -618,7 +661,9 @@ Each event has a 32-bit counter that saturates at 0xFFFFFFFF, and the
 registers at 0x20 to 0x38 read its snapshot. A write of ``SNAPSHOT`` with bit
 0 set copies every counter to its snapshot at once. With bit 1 set, the
 counters are then cleared, and an event in the cycle of the clear is kept in
-the new count. The BIRsp drop counters follow the priority in the
+the new count. A dropped BIRsp reaches its counter at the edge after the one
+at which it left the skid register. A write-back drop and the ECC events of a
+lookup reach their counters at the E6 edge. The BIRsp drop counters follow the priority in the
 Frondelite-SF Specification, section 5.4, and the ECC counters count each
 faulty way once per lookup that reads it (Frondelite-SF Specification,
 section 4).
@@ -628,10 +673,11 @@ section 4).
 
 While arm single is 1, the next table write that enters a bank's write buffer
 has bit A of its codeword flipped. While arm double is 1, it has bits A and B
-flipped. The arm bit clears when the injection is made, and ``ERR_INJECT``
-reads back the bit positions and the arm bits. At most one arm bit may be set,
-and for a double error bit B must differ from bit A. A write to
-``ERR_INJECT`` replaces an injection that has not been made. Bit positions
+flipped. With both arm bits set the injection is double, and a double
+injection with bit B equal to bit A flips nothing. The arm bits clear when the
+injection is made, and ``ERR_INJECT`` reads back the bit positions and the arm
+bits. A write to ``ERR_INJECT`` replaces an injection that has not been made,
+and a write in the cycle of an injection arms the next table write. Bit positions
 are those of the macro word (Frondelite-SF Specification, section 4). The
 initialization sweep is never injected.
 
@@ -677,8 +723,15 @@ The outcomes for two requests on one line are given in the table below.
    * - Write-back by the owner while the line's entry is ALLOCATED or ISSUED
      - Passes at once (W3), without waiting for the BIRsp. Ownership is taken
        from the entry's record if it has one, else from the table.
-   * - Write-back by the owner while the line's entry is ANSWERED
-     - Parks on the entry after its check (W4) and passes at replay (P2).
+   * - Write-back while the line's entry is ANSWERED
+     - Ownership is taken from the table, never from the entry's record. The
+       owner's write-back parks on the entry (W4), and any other is dropped
+       (W2). A former holder that answered the BISnp no longer owns the line,
+       and a requester to which a replay has granted it again does.
+   * - Parked write-back at its replay
+     - Parks again only on an ANSWERED entry for its line (P1). With an
+       ALLOCATED or ISSUED entry, or none, it passes at once and writes
+       nothing (P2), even when that entry was allocated after the park.
    * - BIConflict, in any state
      - Passes at once (W1), with no check and no table write. It is never
        parked.
@@ -687,6 +740,9 @@ The outcomes for two requests on one line are given in the table below.
    * - Request for a line whose entry is replaying
      - Matches the ANSWERED entry and joins the end of its list, behind the
        requests parked before it.
+   * - Request for a line whose entry frees at the edge at which the request
+       enters L1
+     - Sees no entry, and is decided on the table alone.
    * - Write-back in L1 to L4 while a Req in E5 evicts its line
      - The new victim entry becomes the write-back's match (late match). It is
        checked against the victim record and, if it is the owner's, passes
@@ -736,14 +792,16 @@ The outcomes for lookups that share a bank are given in the table below.
      - Outcome
    * - The bank's count of reserved and buffered writes is 4
      - No lookup for the bank enters L1 until an entry drains or a
-       reservation is released. The waiting message is contended. Whether a
-       message of the other channel for another bank enters L1 in the
-       meantime is free. No table write is lost.
+       reservation is released. The waiting message is contended, and the
+       lane stays idle meanwhile: a host message of the other channel does
+       not overtake it, but an accepted BIRsp for another bank, or a replay
+       that becomes ready, takes the lane first. No table write is lost.
    * - Stream of writing lookups to one bank (a 4 KiB stride)
      - Up to four back-to-back lookups, then one every two cycles. Every
        message in it after the fourth is contended.
    * - BIRsp update or replay for a bank without room
-     - Enters L1 only once the bank has room, and is contended like a host
+     - Enters L1 only once the bank has room. A waiting BIRsp lets the lookup
+       candidate take the lane. A waiting replay holds the lane like a host
        message.
 
 5.4 BIRsp
@@ -759,8 +817,10 @@ the table below.
    * - Case
      - Outcome
    * - BIRsp for an ISSUED entry with the right BI-ID and generation
-     - Accepted. The entry becomes ANSWERED, the BIRsp takes the lane (U1 or
-       U2) and the entry's parked requests replay.
+     - Accepted. The entry becomes ANSWERED and its parked requests replay.
+       For an entry without a record the BIRsp takes the lane (U1). For a
+       victim or holder entry it writes nothing and does not use the lane
+       (U2).
    * - Early BIRsp, before the BISnp handshake (right BITag, entry
        ALLOCATED), or in the cycle of that handshake
      - Dropped, ``DROP_BIRSP_NOMATCH``. The entry is unchanged and waits for
@@ -773,14 +833,16 @@ the table below.
    * - BIRsp for the entry whose requests are replaying
      - A duplicate, dropped as above.
    * - BIRsp for another entry during a replay
-     - Accepted. It takes the lane before the next replay, which waits a
-       cycle.
+     - Accepted. If it needs the lane, it takes it before the next replay,
+       which waits a cycle.
    * - BIRsp with a wrong opcode or BI-ID
      - Dropped, ``DROP_BIRSP_BADID``.
    * - BIRsp in the quiet time
      - Taken and dropped, ``DROP_BIRSP_QUIET``, whatever its content.
    * - BIRsp and host message in the same cycle
-     - The accepted BIRsp takes the lane, and the host message is contended.
+     - An accepted BIRsp that needs the lane takes it, and the host message
+       is contended. A dropped BIRsp or one for a victim or holder entry
+       does not delay the host message.
 
 5.5 BI request
 ~~~~~~~~~~~~~~
@@ -800,21 +862,28 @@ line, as given in the table below.
    * - ALLOCATED or ISSUED, without a BI request (victim or holder entry)
      - Merged. The tag is stored, no BISnp is sent, and the completion leaves
        when the entry is freed.
+   * - Victim or holder entry allocated from the E5 register at the same
+       edge
+     - Merged into that entry, as above. No second BISnp is sent.
    * - ALLOCATED or ISSUED, with a BI request
-     - Waits at B2, with ``e_bireq_ready`` at 0, until the entry is ANSWERED,
-       and then opens a new entry.
+     - Waits in B1, with ``e_bireq_ready`` at 0, until the entry is ANSWERED,
+       and opens a new entry at the next edge.
    * - ANSWERED (a BIRsp accepted, replays pending or under way)
      - Opens a new entry, and the answered entry is superseded. Its parked
-       requests still replay in order, but each parks again at the end of the
-       new entry's list, behind requests for the line that matched the new
-       entry first. Its own completion leaves when its list is empty.
+       requests still replay in arrival order. Each Req parks again at the
+       end of the new entry's list, behind the requests that parked on the
+       new entry directly. Each write-back passes while the new entry is
+       ALLOCATED or ISSUED (P2), and parks at the end of its list once it is
+       ANSWERED (P1). The old entry's completion leaves when its list is
+       empty.
 
 A BI request whose B2 cycle is also the cycle in which a BIRsp for the line's
 entry is accepted sees the entry as ISSUED, and is merged or waits as above.
 One that reaches B2 later sees it ANSWERED. Two BI requests for one line in
 consecutive cycles therefore give one BISnp each, the second after the first
 entry is ANSWERED. A BI request for a line that the table does not hold still
-sends a BISnp.
+sends a BISnp. Completions leave in the order in which their entries are
+freed (Frondelite-SF Specification, section 5.2).
 
 5.6 Victims
 ~~~~~~~~~~~
@@ -830,8 +899,9 @@ the victim's line, as given in the table below.
      - Outcome
    * - None
      - A new entry takes the victim record and sends a BISnp (R7). With no
-       free entry, the Req parks on the wait list and nothing is written.
-   * - ALLOCATED or ISSUED
+       entry for E5 (section 5.7), the Req parks on the wait list and
+       nothing is written.
+   * - ALLOCATED or ISSUED, or allocated at B2 in the decision cycle
      - The victim record moves into that entry, with no new entry and no
        BISnp (R6). Its BIRsp then writes nothing (U2).
    * - ANSWERED
@@ -851,18 +921,23 @@ The outcomes when a resource is full are given in the table below.
    * - Resource
      - Outcome
    * - Tracker, from the BI request side
-     - ``e_bireq_ready`` is 0 while the free entries are no more than the BI
-       requests in B0 to B2.
+     - ``e_bireq_ready`` falls one cycle after the free entries are no more
+       than the BI requests in B0 and B1 (section 2.3). A BI request that
+       finds no free entry waits in B1.
    * - Tracker, at a miss into a full set or a holder recall
-     - The Req parks on the wait list and nothing is written. The wait list
-       replays one request at a time whenever an entry is free. Its order
-       against newer requests for the same line is free.
-   * - Tracker, at the same cycle for B2 and E5
-     - B2 takes the lowest free entry, and E5 takes another or parks on the
-       wait list.
+     - E5 takes an entry only when two are free, or one is free and B2 does
+       not allocate at that edge. Otherwise the Req parks on the wait list
+       and nothing is written. The wait list replays one request at a time,
+       in order, while an entry is free. Its order against newer requests
+       for the same line is free.
+   * - Tracker, B2 and E5 at the same edge
+     - B2 takes the lowest free entry and E5 the highest, which the BITag
+       index shows. The E5 entry's BISnp leaves first.
    * - Serializer (replay buffer)
-     - ``w_req_ready`` and ``w_rwd_ready`` are 0 while the free slots are no
-       more than the host messages in W0 to E5. BIRsps and BI requests go on.
+     - ``w_req_ready`` is 0 while fewer than 10 slots would be free beyond
+       the requests in flight, and ``w_rwd_ready`` while fewer than 2 would
+       be (section 2.3), so Reqs are held back first and the last 8 slots
+       are left to write-backs. BIRsps and BI requests go on.
    * - East credits of one class
      - The west ready of that class is 0 while its counter is 0, and replays
        of that class wait for a credit. The other class goes on.
@@ -890,10 +965,12 @@ table below.
    * - Req and RwD in the same cycle
      - Both can be taken at the same edge, into their own skid registers.
        They enter L1 in consecutive cycles, so one of them has a latency of 8
-       cycles. Which goes first is free, and the two channels alternate while
-       both wait.
+       cycles. The channel that was not granted last goes first (the RwD
+       after core reset), and the two alternate while both wait. The turn
+       changes only on a grant.
    * - Accepted BIRsp, replay and host message waiting together
-     - The BIRsp enters L1 first, then the replay, then the host message.
+     - An accepted BIRsp that needs the lane enters L1 first if its bank has
+       room, then the replay, then the host message.
    * - BI request and host messages
      - The BI request path does not use the lookup lane and is independent
        of it.

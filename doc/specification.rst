@@ -119,8 +119,10 @@ scan flip-flop with an asynchronous reset. Data registers have no reset. In
 
 The register port's handshake has flip-flops in both clocks, so each raw reset
 is also synchronized into the other clock, and the handshake flip-flops at
-both ends are reset by either reset. The effect of each reset is given in the
-table below.
+both ends are reset by either reset. ``fsf_csr`` holds these synchronizers
+itself (``reg_rst_n`` into both clocks and ``core_rst_n`` into ``reg_clk``),
+and its ``core_clk`` end uses the top's synchronized core reset. The effect
+of each reset is given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -134,53 +136,34 @@ table below.
        return to 0, configuration returns to its reset values and the
        counters and snapshots to 0. The ownership table is swept and a quiet
        time follows (section 11). The register port's handshake is reset at
-       both ends, so an access in progress is abandoned.
+       both ends.
    * - ``reg_rst_n`` alone
-     - Only the register port's handshake is reset, at both ends. An access in
-       progress is abandoned. Configuration, counters and traffic are not
-       affected.
+     - Only the register port's handshake is reset, at both ends.
+       Configuration, counters and traffic are not affected.
    * - Both
      - As ``core_rst_n`` alone. The register port accepts an access once both
        resets are released.
 
-No port accepts a transfer while the logic behind it is in reset, and after
-either reset ends the register port accepts no access until both of its ends
-are out of reset. The port-level rules are given in the Frondelite-SF
-Interface, sections 2 and 4.
+Every ready and valid output of the ``core_clk`` domain is gated by the
+synchronized core reset, whose assertion is asynchronous, so no port takes a
+transfer while the logic behind it is in reset. What the host sees of an
+access that a reset cuts is given in the Frondelite-SF Interface, section
+4.1, and the other port-level rules in its section 2.4.
 
 2.3 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset, alone or with the other, must be held low for at least 4
-``reg_clk`` cycles (32 ns) with both clocks running. The length is set by the
-slower clock, because both resets must clear the register port's handshake in
-``reg_clk`` as well as in ``core_clk``. It is made up as shown in the table
-below.
+``reg_clk`` cycles (32 ns) with both clocks running.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - ``reg_clk`` cycles
-     - Reason
-   * - 1
-     - The reset is asynchronous to ``reg_clk``, so up to one cycle passes
-       before the first ``reg_clk`` edge after it falls.
-   * - 2
-     - The reset reaches the handshake through a two-stage reset synchronizer.
-       Its assertion is asynchronous, but the length does not depend on that
-       path alone and also covers a reset that passes both stages as a
-       sampled level.
-   * - 1
-     - The handshake flip-flops and the two-stage toggle synchronizers clear
-       synchronously, at an edge at which their synchronized reset is already
-       low. A toggle launched before the reset is cleared in the same edge.
-   * - 4 (32 ns)
-     - Total.
-
-The same steps in ``core_clk`` take 4 cycles (4.4 ns), well inside the 32 ns,
-so every ``core_clk`` pipeline stage and control register is cleared by a reset
-of this length.
+The length is set by the register port's handshake, which must be cleared in
+``reg_clk`` as well as in ``core_clk``. Every synchronized reset asserts as
+soon as its raw reset falls and stays low until the second edge of its clock
+after the release. The handshake flip-flops clear synchronously at an edge
+while the synchronized reset is low, so a reset of one ``reg_clk`` cycle
+(8 ns) clears the handshake at both ends. The other 3 cycles are margin.
+Every ``core_clk`` pipeline stage and control register is cleared the same
+way, at a ``core_clk`` edge.
 
 3 Pipeline
 ----------
@@ -204,10 +187,8 @@ the table below.
      - West handshake into the channel's 2-entry skid register
      - West column
    * - L1
-     - Arbitration (accepted BIRsp first, then a replay, then a host message,
-       with Req and RwD alternating when both wait), tracker match against
-       all entries, bank and set decode, write-buffer slot reserved in the
-       target bank
+     - Arbitration, tracker match against all entries, bank and set decode,
+       write-buffer slot reserved in the target bank
      - West column
    * - L2
      - The bank's two way macros capture the set address (read)
@@ -221,19 +202,29 @@ the table below.
      - Bank tile
    * - E5
      - Decision (pass, drop or park), next table content, victim choice,
-       tracker allocation, merge of the lookup one stage ahead
+       choice of a tracker entry, merge of the lookup one stage ahead
      - Central band
    * - E6
-     - East output register (``e_req_*`` or ``e_rwd_*`` valid for one cycle),
-       table write into the bank's write buffer, park data into the replay
-       buffer
-     - East column and bank tile
+     - Everything that the E5 register decided: east output register
+       (``e_req_*`` or ``e_rwd_*`` valid for one cycle), table write into the
+       bank's write buffer, park into the serializer, tracker allocation,
+       record move and supersede, BISnp queued, credit released, ECC
+       events counted
+     - East column, bank tile and west column
 
 A forwarded message taken west at edge n is valid east from edge n+6 and is
 taken by the receiver at edge n+7, so the west-to-east latency is 7 cycles
 for hits and misses alike, misses into full sets included, when it meets no
 contention (section 10). The 512-bit data rides beside the header in the
 registers from W0 to E6.
+
+In every cycle the arbiter first takes an accepted BIRsp that needs the lane
+(section 5.4) if its bank has room. Otherwise it takes the lookup candidate,
+which is the replay head if it is ready, or else the host channel whose turn
+it is (Frondelite-SF Interface, section 5.8). The candidate is chosen without
+looking at bank room, so that the 44-bit tracker compare starts from
+registers. If the candidate's bank has no room, the lane stays idle in that
+cycle, and the other host channel does not overtake it.
 
 The bank keeps a latency of three cycles from L1 to L4 although its read now
 comes from two macros. The syndromes, error positions and raw data are
@@ -257,19 +248,21 @@ counted from its east handshake (edge 0).
      - East handshake into the BI request register
      - East column
    * - B1
-     - Crossing of the die
+     - Crossing of the die. B1 takes the request from B0 only when B1 is
+       empty.
      - Central band
    * - B2
-     - Match against all entries, then merge or allocation
+     - Match of the B1 register against all entries, then merge or
+       allocation. A request that can do neither stays in B1.
      - West column
    * - B3
      - BISnp in the west output register (``w_bisnp_valid`` is 1)
      - West column
 
-With ``w_bisnp_ready`` at 1 and no older BISnp waiting, the BISnp handshake is
-at edge 4, within the specification's bound of 6 cycles. BISnps leave in the
-order in which their entries were allocated, whether at B2 or at E5. The order
-between a B2 and an E5 allocation in the same cycle is free.
+The BISnps of B2 and E5 allocations pass through one queue of entry indices
+into the west output register, in allocation order. The timing and order
+seen at the ports are given in the Frondelite-SF Interface, sections 2.5 and
+5.7.
 
 4 Ownership table
 -----------------
@@ -323,11 +316,14 @@ A way is valid when its corrected state is not I, and a lookup hits a way that
 is valid and whose tag equals the request's tag. Both ways of a set never hold
 the same valid tag. A way with a corrected error is used corrected. A way with
 an uncorrectable error is treated as I by that lookup. There is no scrubbing
-write. Every lookup that reads a bank (host messages, replays and BIRsp
-updates) counts each faulty way that it reads once, in ``ECC_CORRECTED`` or
-``ECC_UNCORRECTED``, even when a newer write to that way is merged over the
-read. A table write is made only when a way's content changes. Errors can be
-injected into the next table write through the ``ERR_INJECT`` register.
+write. Every lookup that reads a bank counts each faulty way that it reads
+once, in ``ECC_CORRECTED`` or ``ECC_UNCORRECTED``, even when a newer write to
+that way is merged over the read. Host Reqs and RwDs (BIConflicts included),
+replays and BIRsp updates read their bank, whether or not the result is used.
+A BIRsp that does not take the lane (section 5.4) reads nothing. A table write
+is made only when a way's content changes, and a way that becomes I is
+written as the all-I codeword. Errors can be injected into the next table
+write through the ``ERR_INJECT`` register.
 
 5 Tracker
 ---------
@@ -353,7 +349,8 @@ listed in the table below.
      - Line bits 45:2
    * - Generation
      - 6
-     - Incremented at every allocation of the entry, wrapping
+     - 0 after core reset, incremented at every allocation of the entry,
+       wrapping
    * - Superseded
      - 1
      - A newer entry exists for the same line
@@ -366,9 +363,14 @@ listed in the table below.
 
 An entry is allocated at B2 for a BI request, or at E5 for a victim (a miss in
 a full set, rule R7) or for a holder recall (a hit on a line held by another
-requester, rule R3). B2 takes the lowest free entry. An E5 allocation in the
-same cycle takes another free entry, or, if none is left, the request parks on
-the wait list (section 7).
+requester, rule R3). Which free entry each takes, and when E5 finds none, is
+given in the Frondelite-SF Interface, section 5.7. A request that finds no
+entry at E5 parks on the wait list (section 7).
+
+Every change that a decision makes in the tracker (allocation, record move,
+supersede and the BISnp queued) is made from the E5 register at the edge
+that loads E6. A request that decides in the cycle of that edge sees the new
+entry directly (section 5.3).
 
 5.2 States and transitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,7 +392,7 @@ The transitions of an entry are listed in the table below.
    * - FREE
      - Allocation for a victim or a holder recall (record set, no BI request)
      - ALLOCATED
-     - E5
+     - E6 edge
    * - ALLOCATED
      - BISnp handshake
      - ISSUED
@@ -398,13 +400,14 @@ The transitions of an entry are listed in the table below.
    * - ISSUED
      - BIRsp accepted (section 5.4)
      - ANSWERED
-     - L1
+     - West column
    * - ANSWERED
-     - Its list of parked requests is empty, no request that matched it or
-       was replayed from it is in L1 to E5, and, if it has a BI request, the
-       completion queue has room. The completion tag is then queued.
+     - Its list of parked requests is empty, no lookup that matched it (its
+       own BIRsp update included) or was replayed from it is in L1 to E5 or
+       in the replay pick and head registers, and, if it has a BI request, the completion queue has room.
+       The completion tag is then queued.
      - FREE
-     - 
+     - West column
    * - ALLOCATED, ISSUED
      - BI request for its line while it has no BI request, which is merged
        (has BI request set, tag stored, no new BISnp)
@@ -413,18 +416,18 @@ The transitions of an entry are listed in the table below.
    * - ALLOCATED, ISSUED
      - Victim choice of its line, whose record moves into the entry
      - Unchanged
-     - E5
+     - E6 edge
 
 At every allocation the generation of the new entry is incremented, its
 superseded flag is cleared, and every other entry that is not FREE and holds
 the same line is marked superseded. At most one entry per line is not
 superseded.
 
-A BI request whose line matches a non-superseded ALLOCATED or ISSUED entry is
-merged into it if that entry has no BI request. If the entry already has one,
-the new BI request waits at B2, with the BI request path stalled, until that
-entry is ANSWERED, and then opens a new entry. A BI request whose line matches
-only an ANSWERED entry, or no entry, opens a new entry.
+At most one entry is freed per cycle, the lowest eligible index first. An
+entry with a BI request stays ANSWERED while the completion queue is full.
+
+The B2 outcomes (merge, wait in B1 or a new entry) are given in the
+Frondelite-SF Interface, section 5.5.
 
 5.3 Matching
 ~~~~~~~~~~~~
@@ -434,21 +437,36 @@ matches the non-superseded entry that is ALLOCATED, ISSUED or ANSWERED and
 holds the lookup's line (44 bits). A replay never matches the entry that it
 was replayed from. At most one entry matches.
 
-When an entry is allocated for a line, at B2 or at E5, every lookup for that
-line in L1 to L4, and the one being matched in that cycle, takes the new entry
-as its match (late match). A lookup therefore never reaches E5 without the
-entry that was allocated for its line while it was in flight.
+When an entry is allocated for a line, at B2 or at the E6 edge from the E5
+register, every lookup for that line in L1 to L4, and the one being matched in
+that cycle, takes the new entry as its match (late match). The lookup in L4,
+which decides in that cycle, sees the new entry directly as an ALLOCATED
+match, with the record of an E5 allocation. A lookup therefore never reaches
+E5 without the entry that was allocated for its line while it was in flight.
+The decision also takes a B2 entry allocated in its own cycle as the target
+of a victim match (rule R6).
+
+An entry that frees at an edge is not matched by the request that enters L1
+at that edge, which sees no entry for its line. A replay from the wait list
+has no entry of its own and may match any entry.
 
 5.4 BIRsp acceptance
 ~~~~~~~~~~~~~~~~~~~~
 
-A BIRsp is matched in L1 by the entry index in its BITag. It is accepted only
-if the quiet time is over (section 11), its opcode is BIRspI, its BI-ID
-equals the ``BI_ID`` register, the index is below ``TRACKER_DEPTH``, the entry
-is ISSUED, and the generation equals the entry's. The entry becomes ANSWERED
-at the L1 edge, so a copy of the same BIRsp one cycle later is already
-dropped. Every other BIRsp is dropped and counted once, in the first counter
-of the table below whose condition holds.
+A BIRsp is checked at the head of its skid register, against the entry named
+by the index in its BITag. It is accepted only if the quiet time is over
+(section 11), its opcode is BIRspI, its BI-ID equals the ``BI_ID`` register,
+the index is below ``TRACKER_DEPTH``, the entry is ISSUED, and the generation
+equals the entry's.
+
+An accepted BIRsp for an entry without a record needs the lane for its table
+update (rule U1). It waits at the skid head until the arbiter takes it, and
+the entry becomes ANSWERED at that L1 edge. Every other BIRsp, dropped or
+accepted for an entry with a record (rule U2), leaves the skid head at the
+next edge without using the lane, and an accepted one makes its entry
+ANSWERED at that edge. A copy of the same BIRsp one cycle later is therefore
+already dropped. Every dropped BIRsp is counted once, in the first counter of
+the table below whose condition holds.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +523,8 @@ The rules for a Req, host or replayed, are given in the table below.
      - Hit, another requester holds the line (holder recall)
      - Park on the new entry
      - A new entry is allocated with the record (stored ID, stored state),
-       the way becomes I, and the entry's BISnp is queued. With no free
-       entry, the Req parks on the wait list and nothing is written.
+       the way becomes I, and the entry's BISnp is queued. With no entry
+       for E5, the Req parks on the wait list and nothing is written.
    * - R4
      - Miss, meta value I
      - Pass
@@ -525,19 +543,21 @@ The rules for a Req, host or replayed, are given in the table below.
      - Miss, full set, no such entry
      - Pass
      - A new entry is allocated with the victim's record and its BISnp is
-       queued. The victim way takes (tag, meta value, ID). With no free entry,
-       the Req parks on the wait list and nothing is written.
+       queued. The victim way takes (tag, meta value, ID). With no entry for
+       E5, the Req parks on the wait list and nothing is written.
 
 The victim way is bit 0 of the request's tag (line bit 13).
 
 6.2 Host RwD
 ~~~~~~~~~~~~
 
-A host RwD is a write-back unless its opcode is BIConflict. The requester owns
-the line when M has a record whose state is A and whose ID equals the
-request's, or, when M has no record or there is no M, when the request hits a
-way in state A whose stored ID equals the request's. The rules are given in
-the table below.
+A host RwD is a write-back unless its opcode is BIConflict. While M is
+ALLOCATED or ISSUED and has a record, the requester owns the line when the
+record's state is A and its ID equals the request's. In every other case (no
+M, M without a record, or M ANSWERED) the requester owns the line when the
+request hits a way in state A whose stored ID equals the request's. Once its
+BIRsp is in, an entry's replays may grant the line again, so its record no
+longer names the owner. The rules are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +594,8 @@ leave without waiting for that BIRsp.
 6.3 RwD replays
 ~~~~~~~~~~~~~~~
 
-A replayed RwD was checked when it was parked. The rules are given in the
-table below.
+A replayed RwD was checked when it was parked, and it is never checked again.
+The rules are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -586,20 +606,23 @@ table below.
      - Outcome
      - Table
    * - P1
-     - M exists
-     - Park on M, without a check
+     - M is ANSWERED
+     - Park on M
      - Nothing written
    * - P2
-     - No M
+     - M is ALLOCATED or ISSUED, or no M
      - Pass
      - Nothing written
+
+P2 passes a replayed write-back while a newer entry for its line waits for a
+BIRsp, because the host may send that BIRsp only after the write-back has
+completed.
 
 6.4 BIRsp updates
 ~~~~~~~~~~~~~~~~~
 
-An accepted BIRsp goes down the lane for its entry's line and is never
-forwarded. Its table write is given in the table below. It is the only table
-write made for the entry.
+An accepted BIRsp is never forwarded. Its table write is given in the table
+below, and it is the only table write made for the entry.
 
 .. list-table::
    :header-rows: 1
@@ -613,35 +636,42 @@ write made for the entry.
      - The way that holds the line, if any, becomes I
    * - U2
      - The entry has a record (victim or holder entry)
-     - Nothing written
+     - Nothing written, and the BIRsp does not use the lane
 
 7 Replay and ordering
 ---------------------
 
 The serializer has 64 slots. A parked request keeps its header and class in
 flip-flops and the data of an RwD in the replay buffer, at the address of its
-slot. Each tracker entry has a list of parked requests, in arrival order, and
-the wait list holds the requests that found no free tracker entry.
+slot, and enters the serializer at the E6 edge. Each tracker entry has a list
+of parked requests, in arrival order, and the wait list holds the requests
+that found no free tracker entry. A slot is freed when its replay enters L1.
 
-When an entry is ANSWERED, its parked requests replay in arrival order. A
-replay is read one cycle before it enters L1, its header into a replay head
-register beside L1 and its data from the replay buffer into the L1 data
-register. A replay read waits for a cycle without a park write, because the
-replay buffer macros are single-port. A replay needs an east credit of its
-class, reserved when it is read. A request that matches an ANSWERED entry
-during its replay joins the end of that entry's list. Lists of different
-entries replay in a free order.
+A replay passes two registers before L1. The pick register takes the front
+request of one list, chosen round robin, starting after the list chosen last,
+among the ANSWERED entries with parked requests and the wait list. At a later
+edge the request loads the replay head register beside L1 and takes its east
+credit. A replay loads only while its class's credit counter exceeds that
+channel's present west ready (0 or 1), so that a west handshake at the same
+edge still has its credit. The head can enter L1 from the next cycle on.
 
-The wait list replays one request at a time, whenever a tracker entry is
-free, and the next only after the previous one has passed E5. The order
-between a request on the wait list and a newer request for the same line is
-free.
+The data of an RwD replay is read from the replay buffer at the edge at which
+its head loads, and goes from the macros straight into the L1 data register.
+The replay buffer macros are single-port, so a park write has priority and an
+RwD head does not load in a cycle with a park write. An RwD head that is not
+taken is read again in every cycle without a park write, because the read
+data is used only in the cycle after the read.
 
-When a BI request, a victim or a holder recall opens a new entry for a line
-whose entry is ANSWERED, the older entry is superseded. Its parked requests
-still replay in order, but each matches the new entry and parks again at the
-end of its list, behind any request for the line that matched the new entry
-first.
+A request that matches an ANSWERED entry during its replay joins the end of
+that entry's list. The order of replays from a superseded entry is given in
+the Frondelite-SF Interface, section 5.5.
+
+The wait list is picked only when a tracker entry was free at the previous
+edge and no earlier wait-list request is between the pick and the E6 edge, so
+it replays one request at a time. A wait-list request that finds no entry
+again goes back to the front of the wait list, so the wait list keeps its
+order. The order between a request on the wait list and a newer request for
+the same line is free.
 
 Outside these lists, every message is decided in lane order, and forwarded
 messages leave east in the order in which they passed E5. The completion of a
@@ -658,8 +688,8 @@ next edge and copied into the last-drained register.
 
 A lookup reserves a buffer entry when it loads L1, so that every write has an
 entry when it arrives. The bank's count is raised by one when a lookup for the
-bank loads L1, lowered by one at E5 when that lookup writes nothing, and
-lowered by one when an entry drains. A write entering the buffer does not
+bank loads L1, lowered by one at the E6 edge when that lookup writes
+nothing, and lowered by one when an entry drains. A write entering the buffer does not
 change it. The arbiter sends a lookup to a bank only while the bank's count is
 below 4.
 
@@ -702,30 +732,32 @@ while ``scan_en`` is 1.
 
 The east Req and RwD channels use credits, so that the lane never stalls
 between L1 and E6. Each class has an 8-bit counter that starts at 0 after core
-reset. The counter is changed at each edge as listed in the table below.
+reset and saturates at 255. The counter is changed at each edge as listed in
+the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 10
+   :widths: 60 10
 
-   * - Event
+   * - Event at the edge
      - Change
    * - ``e_req_credit`` or ``e_rwd_credit`` is 1 (ignored in reset)
      - +1
    * - West handshake of that class
      - -1
-   * - Replay of that class read from the serializer
+   * - Replay of that class loaded into the replay head
      - -1
-   * - Host message or replay of that class dropped or parked at E5
+   * - Host message or replay of that class, dropped or parked at E5, leaves
+       the E5 register (the E6 edge)
      - +1
 
 The ready conditions that follow from the counters are given in the
 Frondelite-SF Interface, section 2.3, and the number of credits needed for
-full rate is derived in section 15.8.
+full rate is derived in section 15.9.
 
-Completions wait in a 32-entry queue in the order in which their entries were
-freed, and leave on the ``e_bicmp_*`` channel. An entry with a BI request is
-freed only while the queue has room.
+Completions wait in a 32-entry queue, whose first entry is the
+``e_bicmp_*`` output register, in the order in which their entries were
+freed. An entry with a BI request is freed only while the queue has room.
 
 10 Contention
 -------------
@@ -733,16 +765,18 @@ freed only while the queue has room.
 A message meets contention when it is not chosen for L1 in the cycle after its
 west handshake. This happens when one of the following holds in that cycle:
 
-* an accepted BIRsp or a replay takes the lane,
-* a message of the other host channel takes the lane (a Req and a RwD taken
-  in the same cycle enter L1 in consecutive cycles),
+* an accepted BIRsp that needs the lane (rule U1) takes it,
+* a replay takes the lane, or the replay head waits for a bank without room,
+* a message of the other host channel takes the lane, or is the candidate
+  and waits for a bank without room (a Req and a RwD taken in the same cycle
+  enter L1 in consecutive cycles),
 * an older message waits in the same skid register,
-* the target bank's count is 4 (section 8).
+* the message's own bank count is 4 (section 8).
 
 Every cycle of waiting adds one cycle to the message's west-to-east latency.
-A BIRsp counts as contention in every cycle in which it is presented at L1,
-whether it is accepted or dropped. A stream of lookups that all write the
-table, directed at one bank, is contention. After up to four back-to-back
+A dropped BIRsp, or one accepted for an entry with a record, does not use the
+lane and is no contention. A stream of lookups that all write the table,
+directed at one bank, is contention. After up to four back-to-back
 lookups it settles at one lookup every two cycles, because every write needs a
 cycle in which the bank is not read. The latency of a replayed message is not
 fixed.
@@ -756,13 +790,21 @@ the end of this sweep.
 
 A quiet time of ``QUIET`` cycles (2,048 at reset) is counted from the release,
 at the same time as the sweep. The counter is compared with the live register
-value, so a write to ``QUIET`` can shorten or end it. ``STATUS`` bit 1 shows
-its end. During the quiet time every BIRsp is taken and dropped, counted in
+value, so a write to ``QUIET`` can shorten or end it. Once over, the quiet
+time stays over until the next core reset, and a later write does not reopen
+it. ``STATUS`` bit 1 shows its end. During the quiet time every BIRsp is taken and dropped, counted in
 ``DROP_BIRSP_QUIET``, because any BIRsp arriving then answers a BISnp sent
 before the reset, whose generation may repeat. The Req, RwD and BI request
 ports stay closed until both the sweep and the quiet time are over, so no new
 BISnp can be sent and no valid BIRsp can arrive in the quiet time. The BIRsp
 port opens when the sweep is over.
+
+The ready outputs are registered, and the core reset is released through two
+synchronizer stages. Counted from the first ``core_clk`` edge at which
+``core_rst_n`` is sampled high, the sweep writes its last set at edge 258,
+``w_birsp_ready`` can rise after edge 260, and with ``QUIET`` of 256 or more
+the Req, RwD and BI request ports can open after edge ``QUIET`` + 4, so that
+their first transfer is at edge ``QUIET`` + 5.
 
 Configuration returns to its reset values, so ``CTRL`` and ``BI_ID`` must be
 written again before the ports open wherever the expander uses values other
@@ -812,9 +854,9 @@ read data only in the cycle after the read.
 13 Floorplan
 ------------
 
-The core is a rectangle twice as wide, west to east, as it is tall, about
-300 x 150 um (section 15.1). It has three horizontal bands between a west and
-an east column, as listed in the table below.
+The core is a rectangle twice as wide, west to east, as it is tall,
+329.40 x 164.70 um (section 15.2). It has three horizontal bands between a
+west and an east column, as listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -824,20 +866,20 @@ an east column, as listed in the table below.
      - Size (um)
      - Contents
    * - West column
-     - 40 wide
+     - 56.4 wide
      - Ingress skid registers, lane arbitration, tracker, BISnp output
        register
    * - North band
-     - 220 x 47.5
+     - 233.0 x 46.8
      - Four bank tiles and one replay macro
    * - Central band
-     - 220 x 55
+     - 233.0 x 71.1
      - 640-bit request and data path, decision logic
    * - South band
-     - 220 x 47.5
+     - 233.0 x 46.8
      - Four bank tiles and one replay macro
    * - East column
-     - 40 wide
+     - 40.0 wide
      - Serializer header store, egress registers, credit counters,
        completion queue, BI request input (together with the east end of the
        central band)
@@ -846,10 +888,11 @@ an east column, as listed in the table below.
      - Register port logic and its synchronizers, near their pins
 
 A bank tile holds the two way macros of one bank, mirrored so that their pin
-edges face a vertical channel of about 12 um between them. The channel holds
-the bank's registers, tag compare, ECC and write buffer. The replay macros
-stand at the east end of the two macro bands, with their pins facing east
-toward the serializer. Placing the tracker in the west column lets the
+edges face a vertical channel of 12 um between them. The channel holds the
+bank's registers, tag compare, ECC and write buffer. Banks 0 to 3 stand in the
+north band and banks 4 to 7 in the south band, west to east, 4 um apart. The
+replay macros stand at the east end of the two macro bands, 6 um east of the
+last tile, with their pins facing east toward the serializer. Placing the tracker in the west column lets the
 one-cycle tracker match run from W0 without crossing the die.
 
 The west and east signal pins are on M4 and M6. The north pins (register
@@ -870,7 +913,8 @@ and clock cells included.
 
 The ``core_clk`` tree is rooted in the middle of the central band, below the
 clock pin, and balanced across the die, because the west and east port
-registers are about 300 um apart and their skew must stay within 80 ps.
+registers are nearly the core's width apart and their skew must stay within
+80 ps.
 Macro clock pins hang on the register tree, with no separate macro tree, so
 that the paths into and out of the macros see the same tree as their
 registers. ``reg_clk`` has a small tree in the north-west corner.
@@ -902,41 +946,88 @@ buffer.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are mapped to RVT and LVT freely, and to SLVT only where timing needs
-it. SLVT cells must be at most 35% of the cell count, which is 17,500 cells
-at the planned 50,000.
+it. SLVT cells must be at most 35% of the cell count. In the first placement
+run, R6, they were 6.3% of the synthesized cells and 10.0% of the placed
+cells.
 
 15 Sizes and margins
 --------------------
 
-No synthesis or layout figures exist yet. The sizes below are derived from
-the estimates, the macro views and the specification's limits, and are
-recomputed from the first synthesis.
+The sizes below are derived from the first synthesis and the first placement
+run, R6, from the macro views and from the specification's limits.
 
-15.1 Outline
+15.1 Cell count
+~~~~~~~~~~~~~~~
+
+The first synthesis, with ``TRACKER_DEPTH`` at 32, gave 85,675 logic cells,
+26,290 of them registers, and 26,551.6 um2 with the macros. The synthesis run
+T16, with 16 entries, gave 75,398 cells and 24,570 registers. An entry
+therefore costs about 640 cells, and the accepted depths of 16 to 40 span
+about 75,400 to 90,800 cells. No depth in that range comes near the plan's
+50,000 cells, so the tracker keeps 32 entries. The synthesized count is
+within the specification's ceiling of 100,000 cells. The placed design of R6
+had 98,213 cells after repair, taps aside, so the clock tree and later
+repairs have less than 2% left under that ceiling.
+
+The difference from the plan is in the registers. Their main groups, counted
+from the RTL widths, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Group
+     - Registers
+     - Count
+   * - Serializer header store
+     - 64 slots of 129 bits, with links and list pointers
+     - about 9,000
+   * - Data stages
+     - RwD skid 2 x 640, Req skid 2 x 128, L1 to E5 5 x 640, east output
+       768
+     - 5,504
+   * - Banks
+     - 8 x (write buffer 4 x 120, last-drained entry, L2 to L4 registers)
+     - about 6,700
+   * - Tracker
+     - 32 entries of 85 bits, BISnp queue and output register
+     - about 3,000
+   * - Completion queue
+     - 32 x 16
+     - 512
+   * - Counters and snapshots
+     - 7 x 2 x 32
+     - 448
+
+15.2 Outline
 ~~~~~~~~~~~~
 
-The outline is sized from an estimate of 10,000 um2 of standard cells, scan
-flip-flops included, and 14,350 um2 of macros (16 x 16.72 x 42.00 um plus
-2 x 33.25 x 46.80 um), at a starting utilization of 53% (cells and macros over
-the core). The core area is then (10,000 + 14,350) / 0.53 = 45,900 um2. With
-the width twice the height, the height is the square root of 45,900 / 2, or
-151.6 um, and the width 303 um, so the core is about 300 x 150 um.
+The outline is computed from the synthesized netlist, with every flip-flop
+counted at the size of the scan cell that replaces it after the floorplan. In
+R6 the standard cells came to 14,425.2 um2 on that count and the macros to
+14,348.0 um2 (16 x 16.72 x 42.00 um plus 2 x 33.25 x 46.80 um). At the
+starting utilization of 53% the core area is (14,425.2 + 14,348.0) / 0.53 =
+54,289 um2. With the width twice the height, the height is the square root of
+54,289 / 2, or 164.76 um, which rounds to 610 rows of 0.27 um, or 164.70 um.
+The width is 329.40 um, and the utilization 53.04%.
 
-The bands fit as follows. A bank tile is 2 x 16.72 + 12 = 45.4 um wide, so
-four tiles and a replay macro take 4 x 45.4 + 33.25 = 215.0 um of the 220 um
-between the columns. The replay macro, 46.80 um tall, is the tallest object in
-a macro band of (150 - 55) / 2 = 47.5 um.
+The bands follow from the macros. The replay macro, 46.80 um tall, sets the
+height of each macro band, so the central band is 164.70 - 2 x 46.80 =
+71.10 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
+edge, the east column (40.0 um), the replay macro (33.25 um), a 6 um gap, four
+tiles and three 4 um gaps take 273.0 um, which leaves a west column of
+56.4 um.
 
-15.2 Pins
+15.3 Pins
 ~~~~~~~~~
 
 The west edge has 968 signal pins and the east edge 856, counted from the
-port list in the Frondelite-SF Interface, section 1. A 150 um edge offers
-3,125 tracks on M4 (48 nm pitch) and 2,343 on M6 (64 nm pitch), so the west
+port list in the Frondelite-SF Interface, section 1. A 164.70 um edge offers
+3,431 tracks on M4 (48 nm pitch) and 2,573 on M6 (64 nm pitch), so the west
 pins use about one track in six of the two layers. The north edge has 97 pins
-on 300 um of M5 and M7.
+on 329.40 um of M5 and M7.
 
-15.3 Port budgets
+15.4 Port budgets
 ~~~~~~~~~~~~~~~~~
 
 Port delays are counted from the mean clock arrival at the port registers.
@@ -979,7 +1070,7 @@ reason that W0, the BISnp register and the west ready logic sit in the west
 column, and the east registers in the east column. Every ready and valid
 output comes from a register with no more than a small gate after it.
 
-15.4 Clock budget
+15.5 Clock budget
 ~~~~~~~~~~~~~~~~~
 
 The clock margins are listed in the table below.
@@ -999,8 +1090,8 @@ The clock margins are listed in the table below.
      - From the specification's limits
    * - Skew between west and east port registers
      - 80 ps (7.2% of the period)
-     - The port registers are about 300 um apart, and each port budget is
-       counted from the mean arrival
+     - The port registers are nearly the core's width apart, and each port
+       budget is counted from the mean arrival
    * - On-chip variation
      - 5%, early and late
      - On cells and nets
@@ -1012,10 +1103,10 @@ With the setup uncertainty and the late derate, a ``core_clk`` stage has
 (1,111 - 35) / 1.05 = 1,025 ps of path delay. Because every port register is
 within 80 ps of every other, none is more than 80 ps from the mean arrival,
 and a balanced tree keeps each within about 40 ps of it. That offset comes out
-of the port budgets in section 15.3. The tree is rooted at the middle so that
-the west and east branches are equally long, about 150 um each.
+of the port budgets in section 15.4. The tree is rooted at the middle so that
+the west and east branches are equally long, about 165 um each.
 
-15.5 IR drop
+15.6 IR drop
 ~~~~~~~~~~~~
 
 The static drop is held to 3% of the supply on each rail, 21 mV on ``VDD``
@@ -1026,18 +1117,19 @@ budget is not divided inside it. The macros are taken at 1.2 mW per
 bands. The standard-cell current comes from the sustained workload's activity
 on the final netlist.
 
-15.6 Throughput
+15.7 Throughput
 ~~~~~~~~~~~~~~~
 
 The slice takes one request and one 64-byte write beat per cycle, so its
 sustained write rate is 64 bytes per 1.111 ns, 57.6 GB/s. One lane is enough
 because the slice's share of two x16 links carries fewer than 900 million M2S
-messages per second. Accepted BIRsps and replays take lane cycles. At 53
-million back-invalidates per second, one BIRsp cycle each takes 5.9% of the
-lane and one replayed write-back each another 5.9%, so a write-back stream
-then runs at 50.8 to 54.2 GB/s, which is contention.
+messages per second. BIRsp updates and replays take lane cycles. At 53
+million back-invalidates per second, one BIRsp cycle each takes at most 5.9%
+of the lane (BIRsps of victim and holder entries take none) and one replayed
+write-back each another 5.9%, so a write-back stream then runs at 50.8 to
+54.2 GB/s, which is contention.
 
-15.7 Tracker depth
+15.8 Tracker depth
 ~~~~~~~~~~~~~~~~~~
 
 An entry is held for about one host round trip, from its BISnp to its BIRsp.
@@ -1046,7 +1138,7 @@ back-invalidates per second. The accepted range of 16 to 40 entries gives
 about 27 to 67 million per second. The entry index has 6 bits, which allows
 at most 64 entries.
 
-15.8 East credits
+15.9 East credits
 ~~~~~~~~~~~~~~~~~
 
 A credit is taken at the west handshake (edge 0), and the message is taken
@@ -1058,8 +1150,8 @@ N credits give at most N / 9 of the full rate (two credits would give
 loop and allows the receiver 3 further cycles between taking a message and
 returning its credit.
 
-15.9 Write buffer and serializer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+15.10 Write buffer and serializer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In a one-bank stream of writing lookups, a reservation lives 6 cycles, from
 the L1 edge to the drain of its write, so at one lookup every two cycles three
@@ -1068,10 +1160,22 @@ therefore the least that sustain that rate. The serializer's 64 slots are
 the 64 rows of the replay buffer (two macros of 256 bits each, 512 bits per
 row).
 
-15.10 Estimates
+Every Req and RwD from its west handshake to the E6 edge may still park, so
+the west ready rules keep a free slot for each of them (Frondelite-SF
+Interface, section 2.3). The ready outputs are registered and both channels
+can hand over a message at the same edge, so two slots are kept in hand. A
+host RwD parks only on an ANSWERED entry, whose list replays without any host
+action, while parked Reqs can wait for a BIRsp that the host sends only after
+its write-backs have completed. Reqs therefore leave the last 8 slots to
+write-backs. A write-back counts against the free slots for 6 edges, from
+its handshake to the E6 edge, so a stream of one per cycle holds 6 of them,
+and with the two in hand it needs 8. Write-backs thus keep their full rate
+while parked Reqs fill the rest of the serializer.
+
+15.11 Estimates
 ~~~~~~~~~~~~~~~
 
 The bank read stage (L2 to L3), the replay buffer read and the paths into the
 macros rest on typical-only macro views, derated by 10%. Their timing, the
-macro power in section 15.5 and the IR drop that follows from it are
+macro power in section 15.6 and the IR drop that follows from it are
 therefore estimates.
