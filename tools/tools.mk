@@ -41,12 +41,16 @@ endef
 LAYOUT := laypnr -exit
 
 # A timing warning in a layout step, such as a constraint that matches
-# nothing, fails the step.
+# nothing, fails the step. Two warnings of the two-corner stages are known
+# and pass: the SRAMs' single view is read once for each corner (STA-1140),
+# and the fast RVT library has XOR arcs that the slow one lacks (STA-1122).
 # $(call run_layout,SCRIPT,LOG)
 define run_layout
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) $(1) > $(2) 2>&1 \
 	    || { tail -n 30 $(2); exit 1; }
-	! grep -E "^\[(WARNING|ERROR) STA-" $(2)
+	! grep -E "^\[(WARNING|ERROR) STA-" $(2) \
+	    | grep -vE "^\[WARNING STA-1140\] .*/fakeram[0-9_x]+\.lib: " \
+	    | grep -vE "^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2"
 endef
 
 # ============================================================================
@@ -70,4 +74,38 @@ define run_equivalence
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { grep -v "search is at work" run.log | tail -n 20; exit 1; }
 	@grep -o "Verdict: [A-Z]*" $(EQUIV_DIR)/run.log
+endef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+SIMULATOR          := poppy sim --threads 4 --build-threads 4
+SIMULATION_SECONDS := 600
+
+# $(call scan_shift_simulation,DIR,SEED): DIR holds netlist.v and scan_chains.svh
+define scan_shift_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) -nospecify --top scan_shift_tb \
+	    -I $(1) tests/scan/scan_shift_tb.sv $(1)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
+	    +seed=$(2) > $(1)/shift.log 2>&1
+endef
+
+# $(call run_scan_shift,DIR,SEED)
+define run_scan_shift
+	$(call scan_shift_simulation,$(1),$(2)) || { tail -n 20 $(1)/shift.log; exit 1; }
+	@grep -E "^scan-shift: (chain|PASS)" $(1)/shift.log
+	@grep -q "^scan-shift: PASS" $(1)/shift.log
+endef
+
+# $(call four_state_simulation,DIR,OPTIONS,DESIGN_FILES)
+define four_state_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
+	    tests/xprop/four_state_tb.sv $(3) $(MACRO_MODELS) $(CELL_MODELS) > $(1)/four_state.log 2>&1
+endef
+
+# $(call run_four_state,DIR,OPTIONS,DESIGN_FILES)
+define run_four_state
+	$(call four_state_simulation,$(1),$(2),$(3)) || { tail -n 30 $(1)/four_state.log; exit 1; }
+	@grep -E "^four-state: (read|PASS)" $(1)/four_state.log
+	@grep -q "^four-state: PASS" $(1)/four_state.log
 endef
