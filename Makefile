@@ -28,7 +28,7 @@ model:
 	bash protocol/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-ci: bench mutants check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails early
+ci: bench mutants four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails scan-shift scan-shift-fails early
 
 # ---------------------------------------------------------------- sign-off
 signoff:

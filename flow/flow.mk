@@ -34,7 +34,7 @@ export OMP_NUM_THREADS := $(THREADS)
 
 .PHONY: platform synth floorplan place equivalence early \
         check-floorplan check-floorplan-fails check-256x128 check-256x128-fails FORCE \
-        cts global-route route final gds picture check-port-skew signoff-full
+        cts global-route route final gds picture check-port-skew check-port-skew-fails signoff-full
 
 platform:  $(PLATFORM_READY)
 synth:     $(SYNTH_NETLIST)
@@ -167,10 +167,23 @@ check-256x128-fails:
 	! sh scripts/check_no_256x128.sh tests/cases/withdrawn_macro.v
 	! sh scripts/check_no_256x128.sh tests/cases/withdrawn_macro.def
 
-check-port-skew: $(FINAL_DEF)
-	FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
-	    $(call run_layout,scripts/check_port_skew.tcl,$(FLOW_DIR)/check_port_skew.log)
-	@grep -E "^(PASS|FAIL|check_port_skew)" $(FLOW_DIR)/check_port_skew.log
+check-port-skew: check-port-skew-slow check-port-skew-fast
+
+check-port-skew-%: $(FINAL_DEF)
+	CORNER=$* FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
+	    $(call run_layout,scripts/check_port_skew.tcl,$(FLOW_DIR)/check_port_skew_$*.log)
+	@grep -E "^(PASS|FAIL|check_port_skew)" $(FLOW_DIR)/check_port_skew_$*.log
+
+# A copy of the final layout with one east port register clocked straight
+# from the clock port, ahead of the tree, must fail the check.
+check-port-skew-fails: $(FINAL_DEF)
+	perl -0pe 'if (s/ \( (u_egress\.e_req_hdr\S+) CLK \)//) { my $$register = $$1; \
+	    s/(\n *- core_clk \( PIN core_clk \))/$$1 ( $$register CLK )/ }' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/check_port_skew_bad.def
+	! cmp -s $(FINAL_DEF) $(FLOW_DIR)/check_port_skew_bad.def
+	! CORNER=slow FINAL_DEF=$(FLOW_DIR)/check_port_skew_bad.def SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
+	    SDC_FILE=$(FUNC_SDC) $(LAYOUT) scripts/check_port_skew.tcl > $(FLOW_DIR)/check_port_skew_bad.log 2>&1
+	@grep -E "^FAIL port skew" $(FLOW_DIR)/check_port_skew_bad.log
 
 # ============================================================================
 # Sign-off
@@ -194,3 +207,72 @@ picture-placed: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=doc/figures/frondelite_sf_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture_placed.log; exit 1; }
+
+# ============================================================================
+# Scan shift and four-state simulation
+# ============================================================================
+
+SCAN_DIR      := build/scan
+XPROP_DIR     := build/xprop
+SCAN_NETLIST  ?= $(PLACED_NETLIST)
+STITCH_LOG    ?= $(FLOW_DIR)/3_place.log
+SCAN_SEED     ?= 1
+SCAN_RUN_DIR  := $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))
+CELL_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS  := sim/fakeram_256x64.v sim/fakeram7_64x256.v
+DESIGN_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+NO_RESET_FILE := $(XPROP_DIR)/no_reset/fsf_egress.v
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-netlist four-state-fails
+
+# The netlist is taken as it stands and never rebuilt from here:
+# make scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) --out $(SCAN_RUN_DIR) \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS)
+	$(call run_scan_shift,$(SCAN_RUN_DIR),$(SCAN_SEED))
+
+# Chain 3 is broken in its middle cell, once with its scan input cut, which
+# the trace must find, and once with its scan enable tied low, which only
+# the shift shows. The other chains must still shift clean. A third copy
+# holds the first macro's chip enable at 1.
+scan-shift-fails: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/cut_input $(SCAN_DIR)/open_enable $(SCAN_DIR)/macro_enabled
+	python3 scripts/scan_shift.py cut $(SCAN_NETLIST) --chain 3 --pin si --out $(SCAN_DIR)/cut_input/cut.v
+	! python3 scripts/scan_shift.py prepare $(SCAN_DIR)/cut_input/cut.v --out $(SCAN_DIR)/cut_input \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) > $(SCAN_DIR)/cut_input/prepare.log
+	grep "^scan-shift: FAIL chain 3 is cut" $(SCAN_DIR)/cut_input/prepare.log
+
+	python3 scripts/scan_shift.py cut $(SCAN_NETLIST) --chain 3 --pin se --out $(SCAN_DIR)/open_enable/cut.v
+	python3 scripts/scan_shift.py prepare $(SCAN_DIR)/open_enable/cut.v --out $(SCAN_DIR)/open_enable \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS)
+	! $(call scan_shift_simulation,$(SCAN_DIR)/open_enable,$(SCAN_SEED))
+	grep -E "^scan-shift: chain 3 length [0-9]+ .* misses [1-9]" $(SCAN_DIR)/open_enable/shift.log
+	test $$(grep -cE "^scan-shift: chain [0124567] .* misses 0$$" $(SCAN_DIR)/open_enable/shift.log) -eq 7
+
+	perl -0pe 's/\.ce_in\([^)]*\)/.ce_in(1\x27b1)/' $(SCAN_NETLIST) > $(SCAN_DIR)/macro_enabled/enabled.v
+	python3 scripts/scan_shift.py prepare $(SCAN_DIR)/macro_enabled/enabled.v --out $(SCAN_DIR)/macro_enabled \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS)
+	! $(call scan_shift_simulation,$(SCAN_DIR)/macro_enabled,$(SCAN_SEED))
+	grep "^scan-shift: macro chip enable not 0" $(SCAN_DIR)/macro_enabled/shift.log
+	test $$(grep -cE "^scan-shift: chain .* misses 0$$" $(SCAN_DIR)/macro_enabled/shift.log) -eq 8
+
+four-state:
+	@mkdir -p $(XPROP_DIR)/rtl
+	test -n "$(DESIGN_FILES)"
+	$(call run_four_state,$(XPROP_DIR)/rtl,,$(DESIGN_FILES))
+
+four-state-netlist: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py copy $(SCAN_NETLIST) --out $(XPROP_DIR)/netlist/netlist.v \
+	    --models $(CELL_MODELS) $(MACRO_MODELS)
+	$(call run_four_state,$(XPROP_DIR)/netlist,-nospecify,$(XPROP_DIR)/netlist/netlist.v)
+
+# A copy of the RTL whose completion queue count has lost its reset must
+# leave e_bicmp_valid unknown.
+four-state-fails:
+	@mkdir -p $(dir $(NO_RESET_FILE))
+	test -n "$(DESIGN_FILES)"
+	perl -0pe 's/if \(!rst_n\) begin\s*queue_count <= 5.d0;\s*end\s*else if/if/' rtl/fsf_egress.v > $(NO_RESET_FILE)
+	! cmp -s rtl/fsf_egress.v $(NO_RESET_FILE)
+	! $(call four_state_simulation,$(XPROP_DIR)/no_reset,,$(patsubst rtl/fsf_egress.v,$(NO_RESET_FILE),$(DESIGN_FILES)))
+	grep "^four-state: e_bicmp_valid unknown" $(XPROP_DIR)/no_reset/four_state.log

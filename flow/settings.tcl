@@ -66,3 +66,38 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set core_chain_count   7
 set scan_chain_count   8
 set scan_row_height    10.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_max_skew     40
+set macro_clock_pin    clk
+
+# Hold margin in ps, at both corners
+set hold_margin        15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks kept back from global routing. The upper
+# layers are only a sixth used, and the bus overflowed M4 and M6 at 0.25.
+set route_adjustments  {M2-M3 0.25 M4-M7 0.15}
+set route_seed         0
+set route_time_limit   5400
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Fillers only, of each threshold voltage, since the placer fills a gap with
+# the voltage of its neighbours. Decap cells placed after routing can break
+# spacing to wires.
+set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   $platform_dir/rcx_patterns.rules
