@@ -58,6 +58,10 @@
       "tb/fsf_tb_tests_security.sv",
       "tb/fsf_tb_tests_reset.sv",
       "tb/fsf_tb_tests_mixed.sv",
+      "tb/fsf_tb_tests_models.sv",
+      "tb/fsf_tb_tests_rules.sv",
+      "tb/fsf_tb_tests_registers.sv",
+      "tb/fsf_tb_tests_structures.sv",
       "tb/frondelite_sf_tb.sv"
     ],
     "inc": [],
@@ -73,7 +77,9 @@
       "+test=reset_single +seed=5",
       "+test=reset_register +seed=6",
       "+test=mixed +seed=7",
-      "+test=mixed +seed=8"
+      "+test=mixed +seed=8",
+      "+test=models +seed=9",
+      "+test=structures +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
