@@ -6,7 +6,7 @@ DESIGN  := frondelite_sf
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage model signoff clean
+.PHONY: all ci function bench mutants coverage model signoff clean
 
 all: place
 
@@ -14,6 +14,9 @@ include tools/tools.mk
 include flow/flow.mk
 
 # ---------------------------------------------------------------- function
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
@@ -28,7 +31,7 @@ model:
 	bash protocol/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-ci: bench mutants four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails scan-shift scan-shift-fails early
+ci: function four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails scan-shift scan-shift-fails early
 
 # ---------------------------------------------------------------- sign-off
 signoff:
