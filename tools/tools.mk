@@ -45,6 +45,10 @@ LAYOUT := laypnr -exit
 # and pass: the SRAMs' single view is read once for each corner (STA-1140),
 # and the fast RVT library has XOR arcs that the slow one lacks (STA-1122).
 # $(call run_layout,SCRIPT,LOG)
+# Clock-tree options that only the layout tool has; @skew@ takes the bound
+# from flow/settings.tcl.
+export TREE_OPTIONS := -max_skew @skew@
+
 define run_layout
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) $(1) > $(2) 2>&1 \
 	    || { tail -n 30 $(2); exit 1; }
