@@ -34,8 +34,22 @@ model:
 ci: function four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails scan-shift scan-shift-fails early
 
 # ---------------------------------------------------------------- sign-off
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Every level from a clean checkout to GDS, then the project's own checks
+# and the whole sign-off run. A failing check does not stop the others; the
+# target fails at the end if any did.
+FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.def \
+               build/flow/final/frondelite_sf.gds
+
+signoff: gds
+	@failed=""; \
+	for step in check-port-skew check-port-skew-fails four-state four-state-fails \
+	            "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
+	            check-floorplan check-256x128 check-256x128-fails; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) || failed="$$failed [signoff]"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -49,18 +49,24 @@ puts "cts: [llength $macro_clock_terms] SRAM clock pins taken off the tree"
 # platform's average clock resistance, which is more than twice that of M5.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# The layout tool's own skew bound comes in through TREE_OPTIONS, with the
+# other commands that only it knows.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    {*}[string map [list @skew@ $clock_max_skew] $::env(TREE_OPTIONS)]
 
 # ============================================================================
 # SRAM clock pins onto the register tree
 # ============================================================================
 
-# Each SRAM takes the leaf net of the nearest register whose clock comes
-# from a tree buffer of the same clock, not from a clock gate.
-proc leaf_nets_of_clock {block port} {
+# Each SRAM is hung beside the nearest register whose clock comes from the
+# same port through tree buffers alone, with a buffer of its own on the net
+# above that register's leaf buffer, so its latency matches the leaf's. A
+# leaf behind a clock gate would stop the SRAM whenever the gate is closed,
+# and an SRAM pin on a register leaf slowed its edges past the clock slew
+# limit.
+proc register_leaf_nets {block} {
     set leaves {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -72,41 +78,50 @@ proc leaf_nets_of_clock {block port} {
             continue
         }
         lassign [[$inst findITerm CLK] getAvgXY] found x y
-        lappend leaves [list $x $y $net]
+        lappend leaves [list $x $y $net $driver]
     }
     return $leaves
 }
 
 proc tree_root_port {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set input ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set input $iterm
-            }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
         }
-        set net [$input getNet]
+        set net [[$inst findITerm A] getNet]
     }
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-set leaves [leaf_nets_of_clock $block core_clk]
+set leaves [register_leaf_nets $block]
 foreach entry $macro_clock_terms {
     lassign $entry iterm port
     lassign [$iterm getAvgXY] found x y
     set best_distance inf
     foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net
+        lassign $leaf leaf_x leaf_y net driver
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance && [tree_root_port $net] eq $port} {
             set best_distance $distance
-            set best_net $net
+            set best_leaf $leaf
         }
     }
-    $iterm connect $best_net
-    puts [format "cts: %s on %s, %.1f um from its register" \
-        [[$iterm getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+    if {$best_distance == inf} {
+        error "cts: no ungated leaf of $port for [[$iterm getInst] getName]"
+    }
+    lassign $best_leaf leaf_x leaf_y net driver
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $iterm connect $parent
+    set macro [[$iterm getInst] getName]
+    insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [get_pins $macro/$macro_clock_pin] \
+        -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
+        -buffer_name clkbuf_macro -net_name clknet_macro
+    puts [format "cts: %s under %s, %.1f um from its register" \
+        $macro [$parent getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # ============================================================================
 # Timing with the tree

@@ -27,7 +27,7 @@ ROUTED_DEF      := $(FLOW_DIR)/5_route.def
 FINAL_DIR       := $(FLOW_DIR)/final
 FINAL_DEF       := $(FINAL_DIR)/frondelite_sf.def
 FINAL_GDS       := $(FINAL_DIR)/frondelite_sf.gds
-FINAL_PICTURE   := $(FLOW_DIR)/final.png
+FINAL_PICTURE   := doc/figures/frondelite_sf_routed.png
 
 export PLATFORM_DIR FLOW_DIR THREADS TRACKER_DEPTH
 export OMP_NUM_THREADS := $(THREADS)
@@ -201,11 +201,11 @@ FORCE:
 # Pictures
 # ============================================================================
 
-# doc/figures/*.png are written by this target and committed with it.
-picture-placed: $(PLACED_DEF)
+# doc/figures/*.png are written by these targets and committed with them.
+picture-placed: $(PLACED_DEF) scripts/picture.tcl
 	@mkdir -p doc/figures
-	DEF=$(PLACED_DEF) PNG=doc/figures/frondelite_sf_placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(PLACED_DEF) PICTURE=doc/figures/frondelite_sf_placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture_placed.log; exit 1; }
 
 # ============================================================================

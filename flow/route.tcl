@@ -41,8 +41,22 @@ if {$route_step eq "global"} {
         > $flow_dir/5_1_global_route_paths.txt
 
     global_route -start_incremental
+
+    # scan_en and test_mode are constant under the functional constraints,
+    # which hides the slew on their nets from repair. Their nets are repaired
+    # with the case analysis lifted, and the constraints read again.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -case_ports -slew_margin $slew_margin
+    read_sdc $sdc_file
+    estimate_parasitics -global_routing
+
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+
+    # An OAI31xp67 abutting the left edge of a mirrored SDFH hems in an M2
+    # pin that the router can not reach, so the cell keeps a site free on
+    # each side.
+    set_placement_padding -masters [get_lib_cells OAI31xp67_*] -left 1 -right 1
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair.rpt
     check_placement

@@ -76,6 +76,7 @@ set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_wire_layer   M5
 set clock_max_skew     40
 set macro_clock_pin    clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # Hold margin in ps, at both corners
 set hold_margin        15
@@ -89,6 +90,9 @@ set hold_margin        15
 set route_adjustments  {M2-M3 0.25 M4-M7 0.15}
 set route_seed         0
 set route_time_limit   5400
+
+# Share of each slew limit, in percent, kept in hand at global routing
+set slew_margin        20
 
 # ============================================================================
 # Finishing

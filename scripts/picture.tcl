@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : layout picture of the routed block
+# picture.tcl : layout picture of a placed or routed block
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
