@@ -50,3 +50,43 @@ Diagnosis and fixes:
 
 Every timing slack item passed at both corners in both modes: setup
 +30.9 ps and hold +6.5 ps, with extracted parasitics.
+
+SO2: partial run on the mended layout
+-------------------------------------
+
+After the fixes, the flow was rerun from the same placed database to layout
+F4 (router violations 0, WNS +62.0 ps at SS and hold +8.5 ps at FF by the
+flow's own extracted timing). A partial sign-off run on it
+(``--only equiv,electrical,slack,drc,routing,lvs,placement,grid,macros``,
+25 minutes) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SO1 (layout F2)
+     - SO2 (layout F4)
+   * - slack
+     - 42 of 42, setup +30.9 ps, hold +6.5 ps
+     - 42 of 42, setup +78.1 ps, hold +9.3 ps
+   * - equiv
+     - 5 of 6 (four SRAM clock pins)
+     - 6 of 6
+   * - electrical
+     - 7 of 13 (116 pins over the slew limit)
+     - 13 of 13
+   * - lvs
+     - 7 of 7
+     - 7 of 7
+   * - drc
+     - M6.W.2 115, V7.M7.EN.1 10
+     - M6.W.2 114, V7.M7.EN.1 10
+
+An earlier partial run on layout F3 (gate-level runs, power and drop) gave
+gatesim 24 of 24 and power 4 of 4, and a static drop on VDD of 3.76%
+(26.3 mV) against the specification's 3%, at (232.8, 4.59) near the south
+edge. The DRC markers sit at the M5-to-M8 via stacks of the power grid, whose
+M6 pads take the 1.6 um height of the M8 straps. Both need a change of the
+grid in the floorplan stage, and are open. The clocks check (clock-pin slew
+at TT) was not rerun in SO2; the layout's own measurement after the fix finds
+no register clock pin over 60 ps even at SS.

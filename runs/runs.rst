@@ -84,7 +84,59 @@ logic cells of synthesis, macros aside.
 
 One synthesis-only run, T16, set the tracker to 16 entries (75,398 cells,
 25,338.5 um2 with macros). Two runs of ``signoff run --early``, E1 and E2,
-decided the port budgets of the scan ports and the shift mode (record 3).
+decided the port budgets of the scan ports and the shift mode, which the
+specification gives for the functional mode only.
+
+The back end ran from the placed database of R7's RTL (commit 13de2ec) as
+listed below. Slack is from the flow's own timing: setup at SS and hold at
+FF, extracted parasitics from F2 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - C2
+     - clock tree
+     - +38.5
+     - 0
+     - +14.9
+     - n/a
+     - not run
+     - 31,043
+   * - G2
+     - global route
+     - +15.2
+     - 0
+     - +15.0
+     - 27 edges
+     - not run
+     - 31,393
+   * - D1, F2
+     - detailed route, final
+     - +18.6
+     - 0
+     - +6.8
+     - 27 edges
+     - 0 router, 125 deck (SO1)
+     - 31,393
+   * - F4
+     - final after the fixes of record 4
+     - +62.0
+     - 0
+     - +8.5
+     - 24 edges
+     - 0 router, 124 deck (SO2)
+     - 31,423
+
+The remaining overflow is one track over the reduced global-route capacity at
+a few edges, each with free real tracks.
 
 2 Records
 ---------
@@ -94,3 +146,4 @@ decided the port budgets of the scan ports and the shift mode (record 3).
    r01_first_synthesis
    r06_first_placement
    r07_first_mutants
+   r08_first_signoff
