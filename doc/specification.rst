@@ -19,7 +19,7 @@ back-invalidate in flight are parked and replayed in order.
 
 The slice is implemented flat on ASAP7 at 900 MHz. The top module and the
 sign-off level are both ``frondelite_sf``, with one parameter,
-``TRACKER_DEPTH`` (32, range 16 to 40). There is no hardened partition,
+``TRACKER_DEPTH`` (16, range 16 to 40). There is no hardened partition,
 because the tightest cycles (the tracker match and the bank read) run from
 registers into macros and back, and a partition boundary would cut exactly
 those paths.
@@ -855,7 +855,7 @@ read data only in the cycle after the read.
 ------------
 
 The core is a rectangle twice as wide, west to east, as it is tall,
-329.40 x 164.70 um (section 15.2). It has three horizontal bands between a
+321.84 x 160.92 um (section 15.2). It has three horizontal bands between a
 west and an east column, as listed in the table below.
 
 .. list-table::
@@ -866,14 +866,14 @@ west and an east column, as listed in the table below.
      - Size (um)
      - Contents
    * - West column
-     - 56.4 wide
+     - 48.8 wide
      - Ingress skid registers, lane arbitration, tracker, BISnp output
        register
    * - North band
      - 233.0 x 46.8
      - Four bank tiles and one replay macro
    * - Central band
-     - 233.0 x 71.1
+     - 233.0 x 67.3
      - 640-bit request and data path, decision logic
    * - South band
      - 233.0 x 46.8
@@ -959,15 +959,19 @@ run, R6, from the macro views and from the specification's limits.
 15.1 Cell count
 ~~~~~~~~~~~~~~~
 
-The first synthesis, with ``TRACKER_DEPTH`` at 32, gave 85,675 logic cells,
-26,290 of them registers, and 26,551.6 um2 with the macros. The synthesis run
-T16, with 16 entries, gave 75,398 cells and 24,570 registers. An entry
-therefore costs about 640 cells, and the accepted depths of 16 to 40 span
-about 75,400 to 90,800 cells. No depth in that range comes near the plan's
-50,000 cells, so the tracker keeps 32 entries. The synthesized count is
-within the specification's ceiling of 100,000 cells. The placed design of R6
-had 98,213 cells after repair, taps aside, so the clock tree and later
-repairs have less than 2% left under that ceiling.
+The tracker depth is set to the accepted value whose trial synthesis comes
+nearest the planned 50,000 cells. With ``TRACKER_DEPTH`` at 32 the first
+synthesis (R1) gave 85,675 logic cells, and the trial T16, with 16 entries,
+gave 75,398. An entry therefore costs about 640 cells, and the accepted
+depths of 16 to 40 span about 75,400 to 90,800 cells. The nearest is 16, and
+the tracker holds 16 entries. Synthesis of the design at 16 entries (run S16)
+gives 75,422 logic cells, 24,576 of them registers, and 25,339.3 um2 with the
+macros.
+
+No depth in the accepted range reaches 50,000 cells. The specification's
+``cells`` limit bounds the synthesized cells at 1.5 times its setting of
+100,000, which the design meets. It does not bound the routed instances,
+which also count taps, fill, the clock tree and the repair buffers.
 
 The difference from the plan is in the registers. Their main groups, counted
 from the RTL widths, are given in the table below.
@@ -990,8 +994,8 @@ from the RTL widths, are given in the table below.
      - 8 x (write buffer 4 x 120, last-drained entry, L2 to L4 registers)
      - about 6,700
    * - Tracker
-     - 32 entries of 85 bits, BISnp queue and output register
-     - about 3,000
+     - 16 entries of 85 bits, BISnp queue and output register
+     - about 1,600
    * - Completion queue
      - 32 x 16
      - 512
@@ -1004,28 +1008,31 @@ from the RTL widths, are given in the table below.
 
 The outline is computed from the synthesized netlist, with every flip-flop
 counted at the size of the scan cell that replaces it after the floorplan. In
-R6 the standard cells came to 14,425.2 um2 on that count and the macros to
+S16 the standard cells come to 13,087.9 um2 on that count and the macros to
 14,348.0 um2 (16 x 16.72 x 42.00 um plus 2 x 33.25 x 46.80 um). At the
-starting utilization of 53% the core area is (14,425.2 + 14,348.0) / 0.53 =
-54,289 um2. With the width twice the height, the height is the square root of
-54,289 / 2, or 164.76 um, which rounds to 610 rows of 0.27 um, or 164.70 um.
-The width is 329.40 um, and the utilization 53.04%.
+starting utilization of 53% the core area is (13,087.9 + 14,348.0) / 0.53 =
+51,766 um2. With the width twice the height, the height is the square root of
+51,766 / 2, or 160.88 um, which rounds to 596 rows of 0.27 um, or 160.92 um.
+The width is 321.84 um, and the utilization 52.97%. With a margin of 2.16 um
+on each side the die is 326.16 x 165.24 um, or 53,895 um2, within the
+specification's goal of 55,000 um2.
 
 The bands follow from the macros. The replay macro, 46.80 um tall, sets the
-height of each macro band, so the central band is 164.70 - 2 x 46.80 =
-71.10 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
+height of each macro band, so the central band is 160.92 - 2 x 46.80 =
+67.32 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
 edge, the east column (40.0 um), the replay macro (33.25 um), a 6 um gap, four
 tiles and three 4 um gaps take 273.0 um, which leaves a west column of
-56.4 um.
+48.8 um. The floorplan stops if the west column falls under its minimum of
+40 um.
 
 15.3 Pins
 ~~~~~~~~~
 
 The west edge has 968 signal pins and the east edge 856, counted from the
-port list in the Frondelite-SF Interface, section 1. A 164.70 um edge offers
-3,431 tracks on M4 (48 nm pitch) and 2,573 on M6 (64 nm pitch), so the west
+port list in the Frondelite-SF Interface, section 1. A 160.92 um edge offers
+3,352 tracks on M4 (48 nm pitch) and 2,514 on M6 (64 nm pitch), so the west
 pins use about one track in six of the two layers. The north edge has 97 pins
-on 329.40 um of M5 and M7.
+on 321.84 um of M5 and M7.
 
 15.4 Port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1123,20 +1130,22 @@ on the final netlist.
 The slice takes one request and one 64-byte write beat per cycle, so its
 sustained write rate is 64 bytes per 1.111 ns, 57.6 GB/s. One lane is enough
 because the slice's share of two x16 links carries fewer than 900 million M2S
-messages per second. BIRsp updates and replays take lane cycles. At 53
-million back-invalidates per second, one BIRsp cycle each takes at most 5.9%
-of the lane (BIRsps of victim and holder entries take none) and one replayed
-write-back each another 5.9%, so a write-back stream then runs at 50.8 to
-54.2 GB/s, which is contention.
+messages per second. BIRsp updates and replays take lane cycles. At 27
+million back-invalidates per second (section 15.8), one BIRsp cycle each
+takes at most 3.0% of the lane (BIRsps of victim and holder entries take
+none) and one replayed write-back each another 3.0%, so a write-back stream
+then runs at 54.1 to 55.9 GB/s, which is contention.
 
 15.8 Tracker depth
 ~~~~~~~~~~~~~~~~~~
 
 An entry is held for about one host round trip, from its BISnp to its BIRsp.
-At a round trip of 600 ns, 32 entries sustain 32 / 600 ns, about 53 million
+At a round trip of 600 ns, 16 entries sustain 16 / 600 ns, about 27 million
 back-invalidates per second. The accepted range of 16 to 40 entries gives
-about 27 to 67 million per second. The entry index has 6 bits, which allows
-at most 64 entries.
+about 27 to 67 million per second. The depth is 16, the accepted depth
+whose synthesis comes nearest the planned size (section 15.1). The entry
+index has 6 bits, which allows at most 64 entries. A BIRsp whose index is 16
+or more is out of range and is dropped (section 5.4).
 
 15.9 East credits
 ~~~~~~~~~~~~~~~~~

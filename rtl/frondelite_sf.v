@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module frondelite_sf #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 16
 ) (
     input  wire         core_clk,
     input  wire         reg_clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fsf_tracker #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 16
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
