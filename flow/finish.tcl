@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl

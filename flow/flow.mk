@@ -2,12 +2,12 @@
 # flow.mk : synthesis through routing, streaming and sign-off
 # ----------------------------------------------------------------------------
 
-FLOW_DIR       := build/flow
+FLOW_DIR       ?= build/flow
 PLATFORM_DIR   := build/platform/asap7
 SYNTH_DIR      := $(FLOW_DIR)/synth
 EQUIV_DIR      := $(FLOW_DIR)/equivalence
 THREADS        ?= 8
-TRACKER_DEPTH  ?= 32
+TRACKER_DEPTH  ?= 16
 SYNTH_DONT_USE ?=
 
 RTL_FILES      := $(sort $(wildcard rtl/*.v))
@@ -24,6 +24,7 @@ EQUIV_PASS      := $(EQUIV_DIR)/pass
 CTS_DEF         := $(FLOW_DIR)/4_cts.def
 GLOBAL_ROUTE_DEF := $(FLOW_DIR)/5_1_global_route.def
 ROUTED_DEF      := $(FLOW_DIR)/5_route.def
+ECO_DEF         := $(FLOW_DIR)/5_3_eco.def
 FINAL_DIR       := $(FLOW_DIR)/final
 FINAL_DEF       := $(FINAL_DIR)/frondelite_sf.def
 FINAL_GDS       := $(FINAL_DIR)/frondelite_sf.gds
@@ -33,8 +34,8 @@ export PLATFORM_DIR FLOW_DIR THREADS TRACKER_DEPTH
 export OMP_NUM_THREADS := $(THREADS)
 
 .PHONY: platform synth floorplan place equivalence early \
-        check-floorplan check-floorplan-fails check-256x128 check-256x128-fails FORCE \
-        cts global-route route final gds picture check-port-skew check-port-skew-fails signoff-full
+        check-floorplan check-floorplan-fails check-macros-fails check-256x128 check-256x128-fails FORCE \
+        cts global-route route eco final gds picture check-port-skew check-port-skew-fails signoff-full
 
 platform:  $(PLATFORM_READY)
 synth:     $(SYNTH_NETLIST)
@@ -44,6 +45,7 @@ equivalence: $(EQUIV_PASS)
 cts:       $(CTS_DEF)
 global-route: $(GLOBAL_ROUTE_DEF)
 route:     $(ROUTED_DEF)
+eco:       $(ECO_DEF)
 final:     $(FINAL_DEF)
 gds:       $(FINAL_GDS)
 picture:   $(FINAL_PICTURE)
@@ -84,8 +86,11 @@ $(FLOW_DIR)/global_route.stamp: $(CTS_DEF) FORCE
 $(FLOW_DIR)/route.stamp: $(GLOBAL_ROUTE_DEF) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_DEF) $(BACKEND_COMMON) flow/route.tcl)
 
-$(FLOW_DIR)/final.stamp: $(ROUTED_DEF) FORCE
-	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl)
+$(FLOW_DIR)/eco.stamp: $(ROUTED_DEF) FORCE
+	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl)
+
+$(FLOW_DIR)/final.stamp: $(ECO_DEF) FORCE
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl)
 
 $(FLOW_DIR)/equivalence.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB))
@@ -121,6 +126,10 @@ $(GLOBAL_ROUTE_DEF): $(FLOW_DIR)/global_route.stamp
 $(ROUTED_DEF): $(FLOW_DIR)/route.stamp
 	ROUTE_STEP=detailed $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 	@grep -E "^(route:|Design area)" $(FLOW_DIR)/5_2_route.log
+
+$(ECO_DEF): $(FLOW_DIR)/eco.stamp
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/5_3_eco.log)
+	@grep -E "^eco:" $(FLOW_DIR)/5_3_eco.log
 
 $(FINAL_DEF): $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FINAL_DIR)
@@ -159,6 +168,19 @@ check-floorplan-fails: $(PLACED_DEF)
 	! FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(FLOW_DIR)/check_floorplan_bad.def SDC_FILE=$(FUNC_SDC) \
 	    $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
 	@grep -E "^(FAIL|check_floorplan)" $(FLOW_DIR)/check_floorplan_bad.log
+
+# A copy of the flow scripts that asks for a west column wider than the
+# outline leaves must stop at the floorplan.
+check-macros-fails: $(SYNTH_NETLIST) $(PLATFORM_READY)
+	rm -rf $(FLOW_DIR)/check_macros && mkdir -p $(FLOW_DIR)/check_macros/flow
+	cp flow/*.tcl $(FLOW_DIR)/check_macros/flow/
+	sed -i -E 's/^set west_column_min( +).*/set west_column_min\180.0/' $(FLOW_DIR)/check_macros/flow/settings.tcl
+	grep -q "^set west_column_min *80.0" $(FLOW_DIR)/check_macros/flow/settings.tcl
+	! ( cd $(FLOW_DIR)/check_macros && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLOW_DIR=. THREADS=$(THREADS) \
+	    NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+	    $(LAYOUT) flow/floorplan.tcl > floorplan.log 2>&1 )
+	grep -E "macros: the west column is [0-9.]+ um, narrower than its minimum of 80.0 um" \
+	    $(FLOW_DIR)/check_macros/floorplan.log
 
 check-256x128: $(PLACED_DEF)
 	sh scripts/check_no_256x128.sh $(SYNTH_NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF) $(PLACED_NETLIST)

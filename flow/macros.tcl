@@ -56,7 +56,8 @@ set west_column [expr {$tiles_left - $core_left}]
 puts [format "macros: west column %.1f um, east column %.1f um, central band %.1f um" \
     $west_column $east_column [expr {$core_top - $core_bottom - 2 * $replay_height}]]
 if {$west_column < $west_column_min} {
-    puts "macros: the west column is narrower than [format %.1f $west_column_min] um"
+    error [format "macros: the west column is %.1f um, narrower than its minimum of %.1f um" \
+        $west_column $west_column_min]
 }
 
 # ============================================================================
