@@ -113,12 +113,155 @@ if {$scan_cells != [llength $core_cells] + [llength $reg_cells]} {
 }
 
 # ============================================================================
+# Registers with a reset
+# ============================================================================
+
+# The reset reaches the registers from the synchronizers' second stages
+# through buffers, inverters and the two-input gates that merge test_mode.
+# A register has a reset when one of the three gate levels in front of its
+# D pin reads that net.
+proc nets_from_port {block port} {
+    set nets    [dict create]
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc reset_nets {block test_nets} {
+    set nets    [dict create]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[string match *.stage2* [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm QN] getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^(NOR2|NAND2|OR2|AND2)} $master]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"
+                            && [dict exists $test_nets [[$other getNet] getName]]} {
+                        lappend pending [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc has_reset {inst reset_nets} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set inputs {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential]} {
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[dict exists $reset_nets [[$input getNet] getName]]} {
+                        return 1
+                    }
+                    lappend inputs [$input getNet]
+                }
+            }
+        }
+        set nets $inputs
+    }
+    return 0
+}
+
+set reset_nets [reset_nets $block [nets_from_port $block test_mode]]
+if {[dict size $reset_nets] == 0} {
+    error "scan: no reset net found behind the reset synchronizers"
+}
+
+# A core chain whose stripe holds no register with a reset takes the one
+# nearest its end from a core chain that holds two or more.
+proc reset_cells_of {cells reset_nets} {
+    set found {}
+    foreach inst $cells {
+        if {![string match *.stage1* [$inst getName]] && [has_reset $inst $reset_nets]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set core_resets {}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    lappend core_resets [reset_cells_of [lindex $chains $chain] $reset_nets]
+}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    if {[llength [lindex $core_resets $chain]]} {
+        continue
+    }
+    lassign [[lindex $chains $chain end] getLocation] end_x end_y
+    set best ""
+    for {set other 0} {$other < $core_chain_count} {incr other} {
+        if {[llength [lindex $core_resets $other]] < 2} {
+            continue
+        }
+        foreach inst [lindex $core_resets $other] {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                lassign [list $inst $other $distance] best best_chain best_distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan: no register with a reset can be given to chain $chain"
+    }
+    set from [lindex $chains $best_chain]
+    lset chains $best_chain [lreplace $from [lsearch -exact $from $best] [lsearch -exact $from $best]]
+    set from [lindex $core_resets $best_chain]
+    lset core_resets $best_chain [lreplace $from [lsearch -exact $from $best] [lsearch -exact $from $best]]
+    lset chains $chain [concat [lindex $chains $chain] [list $best]]
+    lset core_resets $chain [list $best]
+    puts [format "scan: chain %d takes %s from chain %d, %.1f um from its end" \
+        $chain [$best getName] $best_chain [expr {$best_distance / double($dbu)}]]
+}
+
+# ============================================================================
 # Stitching
 # ============================================================================
 
 # SDFH has only QN, so every cell shifts the complement of its predecessor.
-# A synchronizer's first stage never ends a chain, so that it feeds nothing
-# but its second stage and scan inputs outside the functional mode.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set loose_nets {}
 set chain 0
@@ -126,9 +269,16 @@ foreach cells $chains {
     if {[llength $cells] < 2} {
         error "scan: chain $chain has [llength $cells] cells"
     }
+    # The chain ends on the last register that has a reset, so that its
+    # scan output is known after reset in the functional mode, and never on
+    # a synchronizer's first stage.
     set last [expr {[llength $cells] - 1}]
-    while {[string match *.stage1* [[lindex $cells $last] getName]]} {
+    while {$last >= 0 && ([string match *.stage1* [[lindex $cells $last] getName]]
+            || ![has_reset [lindex $cells $last] $reset_nets])} {
         incr last -1
+    }
+    if {$last < 0} {
+        error "scan: chain $chain has no register with a reset"
     }
     set cells [concat [lreplace $cells $last $last] [list [lindex $cells $last]]]
 
@@ -166,7 +316,7 @@ foreach cells $chains {
     }
     [$buffer findITerm A] connect $previous
 
-    puts "scan: chain $chain has [llength $cells] cells"
+    puts "scan: chain $chain has [llength $cells] cells, ending on [[lindex $cells end] getName]"
     incr chain
 }
 
