@@ -926,9 +926,40 @@ stages, tracker entries and serializer entries. Their test enable is
 14.2 Power grid
 ~~~~~~~~~~~~~~~
 
-The supplies are ``VDD`` and ``VSS``. Cell rails are on M1 and M2. The mesh is
-on M8 and M9, connected down to the rails and to the macros' M4 supply pins.
-No signal is routed above M7.
+The supplies are ``VDD`` and ``VSS``. The grid's layers are listed in the
+table below, and its sizes are derived in section 15.6. No signal is routed
+above M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Layer
+     - Width (um)
+     - Pitch of each net (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54 (rows)
+     - Cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - Carries the rails up, crosses the macros' M4 supply pins
+   * - M8
+     - 1.6
+     - 10.8
+     - Horizontal mesh, out to the die edge
+   * - M9
+     - 1.6
+     - 10.8
+     - Vertical mesh and the block's supply pins, out to the north and
+       south edges
+
+M5 joins M8 through via stacks of at most four rows of cuts, so that their
+M6 and M7 pads stay within the 640 nm maximum width of those layers. The
+cuts of V6 stand 78 nm apart and those of V8 114 nm, within the spacing
+rules.
 
 14.3 Scan
 ~~~~~~~~~
@@ -1118,11 +1149,31 @@ the west and east branches are equally long, about 165 um each.
 
 The static drop is held to 3% of the supply on each rail, 21 mV on ``VDD``
 and 21 mV on ``VSS`` at the typical 0.70 V. The slice is one level, so the
-budget is not divided inside it. The macros are taken at 1.2 mW per
-``fakeram_256x64`` and 2.0 mW per ``fakeram7_64x256``, which gives
-16 x 1.2 + 2 x 2.0 = 23.2 mW, or 33 mA at 0.70 V, mostly in the two macro
-bands. The standard-cell current comes from the sustained workload's activity
-on the final netlist.
+budget is not divided inside it. The block is fed over its M9 pins, which are
+the whole M9 straps.
+
+The currents come from the sustained workload on the final netlist at the
+typical corner. In the sign-off run SO3 of the depth-16 layout the block drew
+102.5 mW, 146 mA at 0.70 V. The macros take 69.1 mW of it, 3.8 mW each by
+their Liberty views, so a way macro draws about 5.5 mA over 16.72 x 42 um,
+or 7.8 uA/um2, in the two macro bands. The standard cells draw 33.3 mW over
+the rest of the core, about 1.3 uA/um2. The macro bands therefore set the
+grid.
+
+The first grid had M5 straps every 10.8 um and M8 and M9 straps every
+21.6 um. Its drop reached 26.3 mV (3.76%) at a bank tile's channel on the
+south edge, where the rows were fed by one M5 strap 13.5 um below the
+nearest M8 strap. An M5 strap of 0.12 um has 3.9 ohm/um, so the drop there
+grows with the square of the distance between M8 straps. The grid therefore
+halves both pitches. No point is then more than 5.4 um of M5 from an M8
+strap of its net, and no rail more than 2.7 um from an M5 strap. A way macro
+is crossed by three M5 straps of each net and four M8 straps, so its current
+reaches the mesh over about twelve via stacks of 7 ohm each (four cuts on
+each of V5, V6 and V7), about 0.5 mA and 3.2 mV a stack. M8 and M9 cost no
+signal tracks, and the M5 straps take 4.4% of M5's tracks. The drop of this
+grid in SO3 was 8.6 mV (1.23%) on ``VDD`` and 5.6 mV (0.80%) on
+``VSS``, with the macros' power taken from their typical views, so the
+figures are estimates.
 
 15.7 Throughput
 ~~~~~~~~~~~~~~~

@@ -32,13 +32,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 
 # Cut pitches keep the stacked vias within the V6 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================

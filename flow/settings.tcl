@@ -40,13 +40,14 @@ set north_pin_layers   {M5 M7}
 
 set rail_width         0.018
 set m5_width           0.12
-set m5_pitch           10.8
-set m5_offset          2.7
+set m5_pitch           5.4
+set m5_offset          1.35
 set mesh_width         1.6
-set m8_pitch           21.6
-set m8_offset          5.4
-set m9_pitch           21.6
-set m9_offset          5.4
+set m8_pitch           10.8
+set m8_offset          1.0
+set m9_pitch           10.8
+set m9_offset          1.0
+set stack_rows         4
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
 

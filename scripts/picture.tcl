@@ -13,4 +13,9 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeram7_64x256.lef
 read_def $::env(FINAL_DEF)
 
-save_image -width 1200 $::env(PICTURE)
+# The M8 and M9 supply mesh would cover the block, so it is left out
+set options {}
+foreach layer {V7 M8 V8 M9} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1200 {*}$options $::env(PICTURE)
