@@ -12,6 +12,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------- function
 function:
@@ -43,8 +44,10 @@ FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.d
 signoff: gds
 	@failed=""; \
 	for step in check-port-skew check-port-skew-fails four-state four-state-fails \
+	            "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
 	            "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
-	            check-floorplan check-256x128 check-256x128-fails; do \
+	            check-floorplan check-macros-fails check-256x128 check-256x128-fails \
+	            views views-check views-check-fails bank-mapping bank-mapping-fails; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \

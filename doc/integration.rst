@@ -1,0 +1,315 @@
+Frondelite-SF Integration
+=========================
+
+1 Design
+--------
+
+Frondelite-SF is delivered as one hard block, ``frondelite_sf``, laid out
+flat on ASAP7 with its 16 ownership-table SRAMs and 2 replay-buffer SRAMs
+inside. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
+mesh. Signal pins stand on the west, east and north edges, supply pins on M8
+and M9, and the south edge has no signal pins.
+
+The main figures of the block are listed in the table below.
+
+=====================  =============================================
+Item                   Value
+=====================  =============================================
+Cell                   ``frondelite_sf``
+Outline                326.16 x 165.24 um
+Signal pins            1,921: 968 west, 856 east, 97 north
+Signal layers          M1 to M7
+Supply mesh            M8 horizontal, M9 vertical
+Clocks                 ``core_clk`` 900 MHz, ``reg_clk`` 125 MHz
+Modes                  ``func`` and ``shift``
+SRAMs inside           16 ``fakeram_256x64``, 2 ``fakeram7_64x256``
+=====================  =============================================
+
+2 Pins
+------
+
+Every port of the Frondelite-SF Interface, section 1, is a pin of the block.
+The pins are placed by edge and layer as listed in the table below, and their
+exact shapes are those of the abstract (section 9). The pin placer keeps
+every pin at least 2.16 um from a corner.
+
+===========================================  ======  ======  =====
+Ports                                        Edge    Layers  Count
+===========================================  ======  ======  =====
+``w_*``                                      West    M4, M6    968
+``e_*``                                      East    M4, M6    856
+``csr_*``, ``reg_clk``, ``reg_rst_n``        North   M5, M7     77
+``core_clk``                                 North   M5          1
+``core_rst_n``, ``scan_*``, ``test_mode``    North   M5, M7     19
+===========================================  ======  ======  =====
+
+The register port and its clock and reset stand at the west end of the north
+edge, next to the register logic. ``core_clk`` enters at the middle of the
+north edge, above the root of its tree. The other north pins are spread over
+the whole edge.
+
+3 Supplies
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V typical. Its
+mesh on the two top layers is listed in the table below, with offsets from
+the lower-left corner of the core, which lies 2.16 um inside the outline.
+
+=====  ==========  ===========  ===========  ===========  =====================
+Layer  Direction   Width (um)   Pitch (um)   Offset (um)  In the abstract
+=====  ==========  ===========  ===========  ===========  =====================
+M9     Vertical    1.6          10.8         1.0          Pins ``VDD``, ``VSS``
+M8     Horizontal  1.6          10.8         1.0          Pins ``VDD``, ``VSS``
+=====  ==========  ===========  ===========  ===========  =====================
+
+The pitch is that of each net's straps, and the ``VDD`` and ``VSS`` straps
+alternate, 30 of each net on M9 and 15 of each net on M8. Both layers run
+out to the outline, and the abstract gives each net 120 pin shapes on them.
+The top joins the block on these pins, and any M9 strap of the top that
+crosses the block must lie on the block's grid. The top may route on M8 and
+M9 only between the block's straps. Cell rails on M1 and M2
+and the M5 straps over them are inside the block's obstructions.
+
+4 Clocks
+--------
+
+The clocks are listed in the table below. ``reg_clk`` is asynchronous to
+``core_clk`` in ``func``. In ``shift`` both clocks come from the tester.
+
+==============  =========  ==========  ===========  ==========
+Clock           Pin edge   ``func``    ``shift``    Uncertainty
+==============  =========  ==========  ===========  ==========
+``core_clk``    North      1,111 ps    10,000 ps    35 ps setup, 8 ps hold
+``reg_clk``     North      8,000 ps    10,000 ps    35 ps setup, 8 ps hold
+==============  =========  ==========  ===========  ==========
+
+The clock trees are inside the block. The top delivers each clock to its pin
+and balances its own registers against the block's insertion delay, which
+runs from the pin to the clock pins of the block's registers and SRAMs. The
+insertion delays are listed in the table below, as timed for the Liberty
+views with an ideal edge at the pin.
+
+==========  =========================  =========================
+Corner      ``core_clk`` min to max    ``reg_clk`` min to max
+==========  =========================  =========================
+SS          240.4 to 319.7 ps          39.2 to 47.8 ps
+TT          178.5 to 237.6 ps          29.9 to 36.4 ps
+FF          144.1 to 191.9 ps          24.7 to 30.1 ps
+==========  =========================  =========================
+
+The port budgets of section 8 count from the mean clock arrival at the port
+registers, so those registers must stay close to each other. The spread of
+``core_clk`` arrivals over the west and east port registers, as measured by
+``make check-port-skew`` on the final layout F5, is given in the table below.
+The west and east columns give the mean arrival of each side.
+The limit is 80 ps at every corner.
+
+======  ===========  ===========  ===========  ===========  ======
+Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
+======  ===========  ===========  ===========  ===========  ======
+SS      313.2        307.5        27.0         3,143        pass
+FF      185.2        180.1        19.9         3,143        pass
+======  ===========  ===========  ===========  ===========  ======
+
+5 Resets
+--------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its clock. The requirements are listed in
+the table below.
+
+==============  ============  ==========================================
+Reset           Clock         Minimum length
+==============  ============  ==========================================
+``core_rst_n``  ``core_clk``  4 ``reg_clk`` cycles (32 ns), both clocks
+                              running
+``reg_rst_n``   ``reg_clk``   4 ``reg_clk`` cycles (32 ns), both clocks
+                              running
+==============  ============  ==========================================
+
+``reg_rst_n`` alone resets only the register port's handshake. After
+``core_rst_n`` the block sweeps its tables and waits out a quiet time before
+it opens its ports. Counted from the first ``core_clk`` edge at which
+``core_rst_n`` is sampled high, the ports open as listed in the table below.
+
+==============================================  =========================
+Event                                           ``core_clk`` edge
+==============================================  =========================
+Last set of the table sweep written             258
+``w_birsp_ready`` may rise                      after 260
+Req, RwD and BI request ports may open          after ``QUIET`` + 4
+First transfer on those ports                   ``QUIET`` + 5
+==============================================  =========================
+
+``QUIET`` is 2,048 after reset, and the last two rows hold for ``QUIET`` of
+256 or more. During the quiet time every BIRsp is taken and dropped.
+``CTRL`` and ``BI_ID`` return to their reset values and must be written again
+before the ports open wherever the expander uses other values. The rules behind these
+figures are given in the Frondelite-SF Specification, sections 2.3 and 11.
+
+6 East credits
+--------------
+
+The east Req and RwD channels are credited. Both counters start at 0 after
+core reset, and credits returned at the first four ``core_clk`` edges after
+``core_rst_n`` rises can be lost, so the receiver must return its initial
+credits after that and before the ports open. Full rate needs 12 credits per
+class: the shortest credit loop is 9 cycles, and the other 3 are the time the
+receiver may take between taking a message and returning its credit. With N
+credits a class runs at N / 9 of full rate at most. No more than 255 credits
+per class may be outstanding.
+
+7 Scan
+------
+
+Scan shift is entered with ``scan_en`` and ``test_mode`` at 1. Both clocks
+then run at 100 MHz, the SRAM chip enables are held at 0, and the
+synchronized resets are held inactive. The chains are listed in the table
+below. Each scan cell has only an inverted output, so a chain inverts its
+data when it holds an odd number of inversions.
+
+=====  ============  ==============  ===============  ===========
+Chain  Clock         Scan input      Scan output      Length
+=====  ============  ==============  ===============  ===========
+0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,501      
+1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,500      
+2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,501      
+3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,500      
+4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,501      
+5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,501      
+6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,501      
+7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63         
+=====  ============  ==============  ===============  ===========
+
+On the final netlist of F5, ``make scan-shift`` finds that chains 0, 2, 4,
+5, 6 and 7 invert and chains 1 and 3 do not. The reset synchronizers are on
+no chain, no chain ends on a synchronizer's first stage, and every chain ends
+on a register with a reset, so every scan output is known after reset.
+
+8 Port budgets
+--------------
+
+Each port delay counts from the mean clock arrival at the block's registers
+of its clock, and the time outside the block is listed in the table below.
+Every early delay is 0. Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+
+============================  ============  ==========  ===========  ==========================
+Ports                         Clock         ``func``    ``shift``    Output load (fF)
+============================  ============  ==========  ===========  ==========================
+West inputs and outputs       ``core_clk``  500 ps      500 ps       10
+East inputs and outputs       ``core_clk``  390 ps      390 ps       5, and 10 in ``shift``
+Register port                 ``reg_clk``   4,000 ps    4,000 ps     10
+Scan ports of chains 0 to 6   ``core_clk``  500 ps      2,500 ps     10
+Scan ports of chain 7         ``reg_clk``   500 ps      2,500 ps     10
+============================  ============  ==========  ===========  ==========================
+
+The register port's crossing into ``core_clk`` and back is bounded to
+1,111 ps without clock latency and has no hold check, and so are both raw
+resets. ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+
+The hand-off constraints (section 9) carry every port delay as a number. A
+late delay is the budget plus the late arrival of the reference register at
+SS, and an early delay the early arrival of the reference register at FF,
+which is how sign-off times them at the corners where setup and hold bind.
+The reference arrivals are listed in the table below.
+
+======  ============  =============  =============
+Mode    Clock         SS late (ps)   FF early (ps)
+======  ============  =============  =============
+func    ``core_clk``  315.48         159.17
+func    ``reg_clk``   72.65          34.04
+shift   ``core_clk``  315.48         159.17
+shift   ``reg_clk``   72.65          34.04
+======  ============  =============  =============
+
+Note that these numbers suit only the corner that they come from. At FF the
+late delays are too large, and at SS the early delays too small, by the
+difference in latency between the corners, which makes setup at FF, hold at
+SS and both at TT look worse than they are. An output delay as a number also
+loses the clock path that its register shares with the reference register,
+so output setup reads up to 23.1 ps worse at SS than in sign-off.
+
+9 Views
+-------
+
+The views are written by ``make views`` into one folder (``VIEWS_DIR``,
+``build/views`` by default), from the final layout of run F5 (commit
+22a0140), and ``manifest.sha256`` beside them holds their hashes.
+They are listed in the table below.
+
+=============================  =================================================
+File                           Content
+=============================  =================================================
+``frondelite_sf.gds``          Routed block, SRAMs as empty cells of their names
+``frondelite_sf.lef``          Abstract: outline, pins, obstructions, supply pins
+``frondelite_sf_ss.lib``       Timing model at SS (``func``)
+``frondelite_sf_tt.lib``       Timing model at TT (``func``)
+``frondelite_sf_ff.lib``       Timing model at FF (``func``)
+``frondelite_sf.v``            Netlist without supplies
+``frondelite_sf_supply.v``     Netlist with ``VDD`` and ``VSS`` on every cell
+``frondelite_sf_ss.spef``      Parasitics, the same extraction at every corner
+``frondelite_sf_tt.spef``
+``frondelite_sf_ff.spef``
+``frondelite_sf_func.sdc``     Constraints of ``func``, port delays as numbers
+``frondelite_sf_shift.sdc``    Constraints of ``shift``, port delays as numbers
+=============================  =================================================
+
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers
+over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out
+the tap and filler cells.
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the ``func`` constraints without their port drivers, so no arc holds a
+driver's delay. Each output has two clock-to-output arcs, and the one with an
+``sdf_cond`` holds the early times. The clock-to-output arcs carry no derate,
+so the top's derates apply to them as to any cell. The setup and hold arcs
+already hold the block's own derates. The kit has one set of extraction
+rules, so the SPEF of every corner is the one extraction of the final
+layout.
+
+The SRAMs have a typical view only, which serves every corner under a 10%
+derate, so every figure that rests on an SRAM is an estimate. When the views
+are written, each corner is searched for port paths through an SRAM, and the
+comment of each Liberty view names the ports that have one and says whether
+its minimum period rests on an SRAM path. On the final layout F5 no port
+has such a path at any corner.
+
+``make views-check`` reads the abstract and each Liberty view into a wrapper
+that holds one instance of the block, times it with the hand-off ``func``
+constraints, and compares every port with the flat timing of the routed
+layout at the same corner. Inputs are compared by their worst setup and hold
+slack and outputs by their latest and earliest clock-to-output. A port or arc
+that either side lacks, or a difference over 8 ps, fails the check. The 8 ps
+allow for the model's lumped pin capacitance, on which a driver sees a long
+port net at once, and stay below the 15 ps or more by which a driver in the
+arcs, a derate taken twice or a wrong corner would move them. The results on
+the final layout are listed in the table below.
+
+======  ===========  ==========================  ===========
+Corner  Ports        Largest difference (ps)     Result
+======  ===========  ==========================  ===========
+SS      1,919        7.0                         pass
+TT      1,919        7.2                         pass
+FF      1,919        6.8                         pass
+======  ===========  ==========================  ===========
+
+10 Not checked
+--------------
+
+The following are not checked by the views or their check:
+
+* Timing in ``shift`` at the top. The Liberty views model ``func`` only.
+* The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
+  1,111 ps bound as a setup arc against the clock with the block's latency in
+  it, so they are listed by the check but not compared. On the final layout
+  the model reads 233.6 ps more slack than flat timing at SS on
+  ``core_rst_n`` and 47.3 ps on ``reg_rst_n``.
+* The register port's crossing bounds. The model leaves out exceptions
+  between clocks, which makes it tighter than the block on those paths.
+* The SRAMs' own timing at SS and FF, beyond their 10% derate.
+* Antenna rules across the block's edge. The abstract has no antenna values.
+* The abstract against a top's router and rule deck, and the netlist with
+  supplies against the GDS.
+* The SRAMs' layout, which the kit does not have, so the GDS holds them as
+  empty cells.
+* Static and dynamic voltage drop of the block at the top.
