@@ -37,7 +37,8 @@ ci: function four-state four-state-fails check-256x128 check-256x128-fails place
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
 # and the whole sign-off run. A failing check does not stop the others; the
-# target fails at the end if any did.
+# target fails at the end if any did. RECORD=1 writes the run's figures to
+# runs/signoff.csv, which later runs are compared with.
 FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.def \
                build/flow/final/frondelite_sf.gds
 
@@ -51,7 +52,7 @@ signoff: gds
 	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) || failed="$$failed [signoff]"; \
+	signoff run $(CONFIG) $(if $(RECORD),--record) --out build/signoff/full -j $(THREADS) || failed="$$failed [signoff]"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
