@@ -101,6 +101,11 @@ define run_scan_shift
 	@grep -q "^scan-shift: PASS" $(1)/shift.log
 endef
 
+# $(call bench_simulation,LOG,FILES,PLUSARGS): the top-level testbench
+define bench_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=1.111 > $(1) 2>&1
+endef
+
 # $(call four_state_simulation,DIR,OPTIONS,DESIGN_FILES)
 define four_state_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
