@@ -12,11 +12,11 @@ that covers it.
 
 Tests are named ``test=RUN/CASE``, where RUN is a run of the top-level
 testbench (``latency``, ``workload``, ``review``, ``limits``, ``second``,
-``security``, ``reset_single``, ``reset_register`` or ``mixed``) and CASE
-the case that it reports. The messages and pipeline models are run on the
-rules as built (Frondelite-SF Protocol Model Checks, section 4). Directed cases named after the model counterexamples
-(``model_*``) are not yet in the testbench, and the rows that rest on them say
-so.
+``security``, ``reset_single``, ``reset_register``, ``mixed``, ``models``,
+``structures`` or ``registers``) and CASE the case that it reports. The
+messages and pipeline models are run on the rules as built (Frondelite-SF
+Protocol Model Checks, section 4), and each of their counterexamples is a
+directed case of ``test=models``.
 
 1 First review
 --------------
@@ -225,9 +225,10 @@ The cases found in the second review are listed in the table below.
        acknowledge is served again if ``csr_req`` is still high, and an
        acknowledged request is never taken twice.
      - ``test=second/c6_reset_register_port`` and
-       ``test=reset_register/reset_register_sweep``. That an acknowledged
-       request held high over a reset is not taken again is not yet
-       covered.
+       ``test=reset_register/reset_register_sweep``, and
+       ``test=registers/register_acknowledged_not_repeated`` for an
+       acknowledged request held high over each kind of reset, which fails
+       on a copy of the RTL that re-arms the port at every reset.
 
 3 Disposition of the second review
 ----------------------------------
@@ -306,8 +307,7 @@ counterexamples of F3 and F1.
      - High
      - The owner test reads a victim or holder record only while its entry
        is ALLOCATED or ISSUED. Once the entry is ANSWERED it reads the way.
-     - Messages model. Case ``model_stale_record_drop`` not yet
-       covered.
+     - Messages model, and ``test=models/model_stale_record_drop``
    * - M2
      - An evicted holder's write-back after its BIRsp still matched its
        record, parked, and reached memory after the line was granted to
@@ -315,21 +315,18 @@ counterexamples of F3 and F1.
      - High
      - As M1. The way no longer names the former holder, so its write-back
        is dropped.
-     - Messages model. Case ``model_stale_record_write`` not yet
-       covered.
+     - Messages model, and ``test=models/model_stale_record_write``
    * - M3
      - The deadlock of F3, in the messages model.
      - High
      - As F3. The model keeps one of its three slots for write-backs, and
        the RTL keeps 8 of 64.
-     - Messages model. Case ``model_serializer_full`` not yet
-       covered.
+     - Messages model, and ``test=models/model_serializer_full``
    * - M4
      - The deadlock of F1, in the messages model.
      - High
      - As F1.
-     - Messages model. Case ``model_replayed_writeback`` not yet
-       covered.
+     - Messages model, and ``test=models/model_replayed_writeback``
    * - P1
      - B2 and E5 allocated entries for one line at the same edge, and both
        stayed live. A later write-back matched the entry without a record
@@ -338,15 +335,14 @@ counterexamples of F3 and F1.
      - The E5 decision takes a B2 entry allocated in its cycle as its match
        and as the target of a victim match, and a BI request merges into an
        entry that the E5 register allocates at its B2 edge.
-     - Pipeline model. Case ``model_same_edge_allocation`` not yet
-       covered.
+     - Pipeline model, and ``test=models/model_same_edge_allocation``
    * - P2
      - An entry freed at the edge at which a Req entered L1 with it as its
        match. The Req parked on a FREE entry and was never replayed.
      - High
      - At most one entry frees per cycle, and it is not matched by the
        request that enters L1 at that edge, which sees no entry.
-     - Pipeline model. Case ``model_free_at_match`` not yet covered.
+     - Pipeline model, and ``test=models/model_free_at_match``
    * - P3
      - An E5 allocation took the free entry that ``e_bireq_ready`` had kept
        for a BI request in B0 to B2, which then found none.
@@ -355,4 +351,47 @@ counterexamples of F3 and F1.
        not allocate at that edge. ``e_bireq_ready`` counts the free entries
        without the one that the E5 register takes, and a BI request that
        still finds none waits in B1.
-     - Pipeline model. Case ``model_bi_entry_taken`` not yet covered.
+     - Pipeline model, and ``test=models/model_bi_entry_taken``
+   * - T1
+     - Mutants of write-buffer entries 2 and 3 survive because no input
+       fills those entries. A bank admits a lookup only below 4
+       reservations, and a lookup holds its reservation from L1 until the E6
+       edge or, if it writes, until its write drains. At most two writes are
+       therefore ever buffered, and the logic of the last two entries is
+       unused.
+     - Low
+     - None. The buffer keeps its four entries, which cost area only.
+     - The bound assertion ``fsf_bank_assertions`` in ``make assertions``
+       (Frondelite-SF Testbench Survivors, section 3, S5)
+
+5 Tracker depth of 16 entries
+-----------------------------
+
+The tracker depth was changed from 32 to 16 entries after the RTL freeze,
+because 16 is the accepted depth whose synthesis comes nearest the planned
+size (Frondelite-SF Specification, section 15.1). The change alters no rule,
+so its cases were worked through the specification again as listed in the
+table below. No new fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome and coverage
+   * - A BIRsp whose BITag index is 16 to 63
+     - Out of range and dropped, counted as no match
+       (``test=security``)
+   * - The tracker filled from the east and by victims at once (DR-11)
+     - ``e_bireq_ready`` is withdrawn as the free entries run out, no more
+       than 16 BISnps are out, and a Req that finds no free entry parks
+       (``test=limits``, over all 16 entries)
+   * - Every entry used, parked on and answered
+     - ``test=structures/one_park_every_entry`` and the fills of
+       ``test=second`` and ``test=rules``, over all 16 entries
+   * - The back-invalidate rate and the lane's share of BIRsps and replays
+     - 27 million per second at a 600 ns round trip, 3.0% of the lane each
+       (specification, sections 15.7 and 15.8)
+   * - The host's view of the depth
+     - BITag index 0 to 15, ``STATUS[13:8]`` 0 to 16, widths unchanged
+       (Frondelite-SF Interface)

@@ -461,7 +461,8 @@ The BIRsp message is laid out as shown in the table below.
      - BI-ID
    * - 27:16
      - BITag, with the generation in bits 27:22 and the entry index in
-       bits 21:16
+       bits 21:16. The 16 tracker entries are indices 0 to 15, and a higher
+       index names no entry.
    * - 63:28
      - Ignored
 
@@ -487,9 +488,9 @@ The BISnp header is laid out as shown in the table below.
    * - 63:52
      - ``BI_ID`` register
    * - 75:64
-     - BITag, with the generation in bits 75:70 and the entry index in
-       bits 69:64. Generations are 0 after core reset and advance at each
-       allocation of the entry, so the first BISnp of an entry carries 1.
+     - BITag, with the generation in bits 75:70 and the entry index (0 to
+       15) in bits 69:64. Generations are 0 after core reset and advance at
+       each allocation of the entry, so the first BISnp of an entry carries 1.
    * - 127:76
      - 0
 
@@ -605,8 +606,8 @@ are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
      - ``STATUS``
      - RO
      - 0
-     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE
-       (one cycle late), [22:16] serializer slots in use
+     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE,
+       0 to 16 (one cycle late), [22:16] serializer slots in use
    * - 0x14
      - ``ERR_INJECT``
      - RW

@@ -289,6 +289,42 @@ four-state-netlist: $(SCAN_NETLIST)
 	    --models $(CELL_MODELS) $(MACRO_MODELS)
 	$(call run_four_state,$(XPROP_DIR)/netlist,-nospecify,$(XPROP_DIR)/netlist/netlist.v)
 
+# ============================================================================
+# Bound assertions
+# ============================================================================
+
+ASSERTION_DIR   := build/assertions
+ASSERTION_FILE  := tb/fsf_tb_assertions.sv
+ASSERTION_RUNS  := review:1 structures:10 reset_single:5
+BENCH_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BAD_TRACKER     := $(ASSERTION_DIR)/pulse_reset/fsf_tracker.v
+assertion_seed   = $(word 2,$(subst :, ,$(filter $(1):%,$(ASSERTION_RUNS))))
+
+.PHONY: assertions assertions-fails
+
+# The runs that reach the bank write buffer and the tracker's drop pulses,
+# with the assertions that the sign-off bench leaves out bound into them
+assertions: $(foreach run,$(ASSERTION_RUNS),assertions-$(firstword $(subst :, ,$(run))))
+
+assertions-%:
+	@mkdir -p $(ASSERTION_DIR)
+	test -n "$(BENCH_FILES)" && test -n "$(call assertion_seed,$*)"
+	$(call bench_simulation,$(ASSERTION_DIR)/$*.log,$(MACRO_MODELS) $(CELL_MODELS) $(DESIGN_FILES) \
+	    $(BENCH_FILES) $(ASSERTION_FILE),+test=$* +seed=$(call assertion_seed,$*)) \
+	    || { tail -n 20 $(ASSERTION_DIR)/$*.log; exit 1; }
+	grep -E "^BENCH PASS" $(ASSERTION_DIR)/$*.log
+
+# A copy of the tracker whose bad-ID drop pulse has lost its reset, which no
+# port shows, must fail the tracker's assertion.
+assertions-fails:
+	@mkdir -p $(dir $(BAD_TRACKER))
+	patch -p1 -s -o - rtl/fsf_tracker.v < tests/cases/tracker_pulse_reset.patch > $(BAD_TRACKER)
+	! cmp -s rtl/fsf_tracker.v $(BAD_TRACKER)
+	! $(call bench_simulation,$(dir $(BAD_TRACKER))reset_single.log,$(MACRO_MODELS) $(CELL_MODELS) \
+	    $(patsubst rtl/fsf_tracker.v,$(BAD_TRACKER),$(DESIGN_FILES)) $(BENCH_FILES) $(ASSERTION_FILE), \
+	    +test=reset_single +seed=5)
+	grep "a BIRsp drop pulse survived a reset edge" $(dir $(BAD_TRACKER))reset_single.log
+
 # A copy of the RTL whose completion queue count has lost its reset must
 # leave e_bicmp_valid unknown.
 four-state-fails:
