@@ -76,6 +76,16 @@ that they led to.
      - not run
      - 14,427
      - 85,541
+   * - P16
+     - 60fb471
+     - placement and repair, 16 entries
+     - +48.6
+     - 0
+     - 24.4
+     - 0.098
+     - not run
+     - 13,088
+     - 75,422
 
 Hold is read at the slow corner with ideal clocks, so it is not the sign-off
 hold figure. Overflow is the placer's final overflow; "n/a" marks runs whose
@@ -83,13 +93,16 @@ log was not kept. DRC is not run before routing. The cell count is the
 logic cells of synthesis, macros aside.
 
 One synthesis-only run, T16, set the tracker to 16 entries (75,398 cells,
-25,338.5 um2 with macros). Two runs of ``signoff run --early``, E1 and E2,
+25,338.5 um2 with macros). The depth was then set to 16 (commit 8895b2d), and
+its synthesis S16 gave 75,422 cells and 25,339.3 um2 with macros; P16 and
+the layout F5 are built from it. Two runs of ``signoff run --early``, E1 and E2,
 decided the port budgets of the scan ports and the shift mode, which the
 specification gives for the functional mode only.
 
-The back end ran from the placed database of R7's RTL (commit 13de2ec) as
-listed below. Slack is from the flow's own timing: setup at SS and hold at
-FF, extracted parasitics from F2 on.
+The back end ran from the placed database of R7's RTL (commit 13de2ec) up
+to F4, and from that of P16 for F5, as listed below. Slack is from the
+flow's own timing: setup at SS and hold at FF, extracted parasitics from F2
+on. Area is that of the cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +147,50 @@ FF, extracted parasitics from F2 on.
      - 24 edges
      - 0 router, 124 deck (SO2)
      - 31,423
+   * - F5
+     - final, 16 entries, new grid (commit 22a0140)
+     - +71.1
+     - 0
+     - +9.2
+     - n/a
+     - 0 router, 0 deck (SO3)
+     - 29,848
 
 The remaining overflow is one track over the reduced global-route capacity at
 a few edges, each with free real tracks.
+
+The sign-off runs are listed in the table below. SO1 to SO3 are partial or
+failing runs that decided fixes; SO4 is the first whole run that passed, and
+its figures are the record in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout, commit
+     - Checks
+     - Verdict
+     - Record
+   * - SO1
+     - F2, 13de2ec
+     - whole
+     - FAIL, 17 checks passed
+     - r08
+   * - SO2
+     - F4, 68d51ab
+     - slack, equiv, lvs, electrical, drc
+     - drc failed (grid)
+     - r08
+   * - SO3
+     - F5, 22a0140
+     - rtl, power, ir, drc
+     - only the stale pending rows failed
+     - r09
+   * - SO4
+     - F5, fee76b3 (clean checkout)
+     - whole, with ``--record``
+     - PASS
+     - r10
 
 2 Records
 ---------
@@ -147,3 +201,5 @@ a few edges, each with free real tracks.
    r06_first_placement
    r07_first_mutants
    r08_first_signoff
+   r09_depth16_layout
+   r10_whole_signoff
