@@ -138,10 +138,10 @@ The findings of the first review are listed in the table below.
        while the columns were at 15%.
      - Medium
      - The outline is computed from the synthesized netlist with scan cells
-       counted, 329.40 x 164.70 um at 53%. The tracker is in the west column
+       counted, 321.84 x 160.92 um at 53% with 16 tracker entries. The tracker is in the west column
        and the header store in the east column, the bank channels are 12 um
        wide, and data registers have no reset.
-     - The first placement run, R6 (synthesis count and floorplan check)
+     - The placement runs R6 and P16 (synthesis count and floorplan check)
    * - DR-11
      - With 31 entries pending, BI requests in two consecutive cycles both
        saw a free entry, and a miss into a full set could need one in the

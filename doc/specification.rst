@@ -977,15 +977,15 @@ buffer.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are mapped to RVT and LVT freely, and to SLVT only where timing needs
-it. SLVT cells must be at most 35% of the cell count. In the first placement
-run, R6, they were 6.3% of the synthesized cells and 10.0% of the placed
-cells.
+it. SLVT cells must be at most 35% of the cell count. At 16 tracker entries
+they are 4.5% of the synthesized cells (S16) and 4.4% of the placed cells of
+layout F5.
 
 15 Sizes and margins
 --------------------
 
-The sizes below are derived from the first synthesis and the first placement
-run, R6, from the macro views and from the specification's limits.
+The sizes below are derived from the synthesis at 16 tracker entries (S16),
+from the macro views and from the specification's limits.
 
 15.1 Cell count
 ~~~~~~~~~~~~~~~
