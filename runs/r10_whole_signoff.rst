@@ -1,5 +1,5 @@
-SO4: whole sign-off run of layout F5, recorded
-==============================================
+SO4 and SO5: whole sign-off runs of layout F5
+=============================================
 
 SO4 was ``make signoff RECORD=1`` on 8 threads from a clean checkout of
 commit fee76b3, with the testbench as it stood during its later rework
@@ -87,3 +87,21 @@ checks with it on F5 gave the same bench figures and power as recorded here.
 Not checked in SO4: antenna (ASAP7 has no antenna rules), faults (none
 listed), and the drc deck on the windows that it does not draw (113 of 561
 were checked).
+
+SO5: release run
+----------------
+
+SO5 was ``make signoff`` on 8 threads from a clean checkout of commit
+195245e, which holds the final testbench and the record of SO4. It rebuilt
+the same layout, passed every project check, and gave:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS  record       20 of 20 items passed
+   PASS  mutants      2 of 2 items passed   (28 of 30, 20 of 20)
+   PASS  coverage     3 of 3 items passed   (99.455% lines, 96.314% branches)
+
+Every recorded figure and every worst path above came out the same as in
+SO4. The run took 48 minutes. Commit 195245e is release 1.0.

@@ -161,7 +161,7 @@ a few edges, each with free real tracks.
 
 The sign-off runs are listed in the table below. SO1 to SO3 are partial or
 failing runs that decided fixes; SO4 is the first whole run that passed, and
-its figures are the record in ``runs/signoff.csv``.
+its figures are the record in ``runs/signoff.csv``. SO5 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,11 @@ its figures are the record in ``runs/signoff.csv``.
    * - SO4
      - F5, fee76b3 (clean checkout)
      - whole, with ``--record``
+     - PASS
+     - r10
+   * - SO5
+     - F5, 195245e (clean checkout, release 1.0)
+     - whole, compared with the record
      - PASS
      - r10
 

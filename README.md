@@ -20,12 +20,14 @@ north and south bands, and the lane in the central band.
 
 ## Status
 
-The block is signed off at layout F5. The whole run SO4, `make signoff
-RECORD=1` from a clean checkout of commit fee76b3, gave SIGNOFF PASS with
-every project check passing, and its figures are the record in
-[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is
-empty. Release 1.0 is the commit that holds this record; the release run from
-a clean checkout of it is described in [runs/runs.rst](runs/runs.rst).
+The block is signed off. Release 1.0 is commit 195245e: `make signoff` from a
+clean checkout of that commit (run SO5, 48 minutes on 8 threads) rebuilt
+layout F5 from synthesis to GDS, passed every project check, and gave
+SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna,
+rebuilt, levels, faults), its figures matching the record in
+[runs/signoff.csv](runs/signoff.csv) that SO4 wrote. Nothing is open:
+[signoff/pending](signoff/pending) is empty. Later commits change only
+documents and CI set-up, and the design stays buildable.
 
 RTL freeze stands at commit 8895b2d, which set the tracker to 16 entries:
 75,422 logic cells and 18 macros at synthesis, 25,339.3 um2 of cells and
@@ -37,30 +39,30 @@ Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
 The table below gives each target of the specification against the figure
-measured on layout F5, with the run that made it. SO4 is recorded in
-[runs/r10_whole_signoff.rst](runs/r10_whole_signoff.rst); FN1 is the coverage
-and mutant run of the final testbench (commit c385964).
+measured on release 1.0, with the run that made it. SO4 and SO5 are recorded
+in [runs/r10_whole_signoff.rst](runs/r10_whole_signoff.rst), and the layout
+F5 in [runs/r09_depth16_layout.rst](runs/r09_depth16_layout.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +84.1 ps (func, SS); 42 of 42 slack items | SO4 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.5 ps (FF, into a way macro, estimate) | SO4 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO4 |
-| West-east port-register skew | <= 80 ps | 27.0 ps at SS, 19.9 ps at FF (own check); 13.5 ps in sign-off | F5; SO4 |
-| Clock-pin slew | <= 60 ps | 32.5 ps at TT, 0 of 24,576 pins over | SO4 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO4, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | SO4, test=latency |
-| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO4, test=workload |
-| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.80% on VSS (estimate) | SO4 |
-| Power at TT, workload | computed | 102.5 mW, 69.1 mW of it in the macros (estimate) | SO4 |
-| DRC | no class beyond a stock block's | 0 (64,666 markers in stock classes) | SO4 |
-| LVS, equivalence, crossings, electrical | clean | pass | SO4 |
-| Die area | <= 55,000 um2 | 53,895 um2 | SO4 |
-| Starting utilization | 53% | 52.97% | floorplan check, F5 |
-| SLVT share | <= 35% of cells | 4.4% of placed cells | floorplan check, F5 |
-| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 75,422 synthesized; 110,819 routed instances without fill, taps and buffers included | SO4; F5 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | FN1 |
-| Coverage | 90% lines and branches | 99.5% lines, 96.3% branches | FN1 |
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +84.1 ps (func, SS); 42 of 42 slack items | SO5 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.5 ps (FF, into a way macro, estimate) | SO5 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO5 |
+| West-east port-register skew | <= 80 ps | 27.0 ps at SS, 19.9 ps at FF (own check); 13.5 ps in sign-off | SO5 |
+| Clock-pin slew | <= 60 ps | 32.5 ps at TT, 0 of 24,576 pins over | SO5 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO5, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | SO5, test=latency |
+| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO5, test=workload |
+| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.80% on VSS (estimate) | SO5 |
+| Power at TT, workload | computed | 102.5 mW, 69.1 mW of it in the macros (estimate) | SO5 |
+| DRC | no class beyond a stock block's | 0 (64,666 markers in stock classes) | SO5 |
+| LVS, equivalence, crossings, electrical | clean | pass | SO5 |
+| Die area | <= 55,000 um2 | 53,895 um2 | SO5 |
+| Starting utilization | 53% | 52.97% | floorplan check, SO5 |
+| SLVT share | <= 35% of cells | 4.4% of placed cells | floorplan check, SO5 |
+| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 75,422 synthesized; 110,819 routed instances without fill, taps and buffers included | SO5; F5 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | SO5 |
+| Coverage | 90% lines and branches | 99.5% lines, 96.3% branches | SO5 |
 
 ## Building and testing
 
@@ -71,7 +73,7 @@ check, placement with scan, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan check, the scan shift through every
 chain, the check that no `fakeram_256x128` reaches a netlist or layout (each
 check also shown failing on a bad input), and `signoff run --early` on the
-placed DEF. It takes about 15 minutes on 8 threads.
+placed DEF. It took 8.4 minutes on 8 threads from a clean clone.
 
 | Target | What it does |
 |---|---|
