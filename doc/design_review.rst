@@ -280,7 +280,7 @@ counterexamples of F3 and F1.
      - Medium
      - The order is specified. Such replays park at the end of the newer
        entry's list, behind the requests that parked there directly.
-     - Not yet covered
+     - ``test=review/f2_superseded_replay_order``
    * - F3
      - Parked Reqs could fill the serializer while their entry waited for a
        BIRsp. West ready then closed the RwD channel too, so the host could
