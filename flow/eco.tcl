@@ -24,6 +24,13 @@ proc elapsed {start} {
     return [format "%.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
+# The report is closed ahead of the error, so that it keeps the reason.
+proc refuse {reason} {
+    note "FAIL $reason"
+    close $::report
+    error "eco: $reason"
+}
+
 # ============================================================================
 # Measures
 # ============================================================================
@@ -64,6 +71,22 @@ proc measure {name} {
     dict set result "capacitance margin %"   [expr {100 * [sta::max_capacitance_check_slack_limit]}]
     dict set result "fanout violations"      [sta::max_fanout_violation_count]
     return $result
+}
+
+# Ends below zero slack, each with its pin, worst slack in ps and corner
+proc missed_ends {path_delay} {
+    set ends [dict create]
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set name  [get_full_name [$path_end pin]]
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$slack < 0 && (![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1])} {
+                dict set ends $name [list [$path_end pin] $slack $corner]
+            }
+        }
+    }
+    return $ends
 }
 
 proc router_violations {name} {
@@ -154,21 +177,76 @@ if {!($setup_miss || $hold_miss || $limit_miss || $route_miss)} {
 # Repair
 # ============================================================================
 
+set input_misses [list setup [missed_ends max] hold [missed_ends min]]
 set before [cell_states $block]
 set start  [clock milliseconds]
 global_route -start_incremental
 
-if {$limit_miss} {
-    repair_design
-}
-if {[worst_slack -max] < 0} {
-    repair_timing -setup
+# A round that would add more cells than this stops with an error before it
+# writes anything, since so large a change belongs in the routing stage.
+set added_limit 100
+
+proc added_count {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::before [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
 }
 
-# Hold is repaired only where an end misses, and then every end under the
-# margin is padded, so a miss of a few ps can bring many buffers.
-if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+proc check_bound {step} {
+    set count [added_count]
+    if {$count > $::added_limit} {
+        refuse "$step brought the added cells to $count, over the bound of $::added_limit"
+    }
+}
+
+# Limits and setup
+if {$limit_miss} {
+    repair_design -slew_margin 0 -cap_margin 0
+    check_bound "limit repair"
+}
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+    check_bound "setup repair"
+}
+
+# Each end that misses hold at either corner gets a delay cell in front of
+# it, and nothing else does. The constraints' hold uncertainty is the only
+# margin. repair_timing -hold pads ends that meet hold narrowly even with a
+# zero margin (308 cells for 3 ends on one layout) and can leave ends behind
+# (RSZ-0064).
+set hold_buffer HB1xp67_ASAP7_75t_R
+set hold_rounds 3
+set hold_buffered [dict create]
+set round 0
+while {[dict size [set misses [missed_ends min]]] > 0} {
+    if {[incr round] > $hold_rounds} {
+        refuse "hold still misses at [dict size $misses] ends after $hold_rounds rounds of delay cells"
+    }
+    set count [added_count]
+    if {$count + [dict size $misses] > $added_limit} {
+        refuse "hold repair needs [dict size $misses] more cells on top of $count added, over the bound of $added_limit"
+    }
+    dict for {name miss} $misses {
+        insert_buffer -buffer_cell $hold_buffer -load_pins [lindex $miss 0] \
+            -buffer_name eco_hold -net_name eco_hold
+        dict set hold_buffered $name [lindex $miss 0]
+    }
+}
+
+# Setup at the delayed ends
+dict for {name pin} $hold_buffered {
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay max -corner $corner -to $pin] {
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$slack < 0} {
+                refuse [format "the delay cell at %s leaves setup at %.1f at %s" $name $slack $corner]
+            }
+        }
+    }
 }
 note "repair took [elapsed $start]"
 
@@ -176,15 +254,15 @@ note "repair took [elapsed $start]"
 # Placement of new and changed cells
 # ============================================================================
 
-# Every cell that the repair left alone is locked, so that legalization moves
-# only new, resized and moved cells, and the routed wires around them stay.
-set touched [dict create]
-foreach name [changed_cells $before [cell_states $block]] {
-    dict set touched $name 1
-}
+# Every cell that kept its master and place is locked, reconnected ones too,
+# so that legalization moves only new, resized and moved cells, and the
+# routed wires around them stay.
+set repaired [cell_states $block]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $repaired $name] 0 2]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -205,13 +283,25 @@ set touched [lsort [changed_cells $before $after]]
 # Reroute
 # ============================================================================
 
-# Each net on a touched cell, before or after the repair, loses its wire and
-# is routed again from the incremental global route.
+# Each net on a new, removed, resized or moved cell loses its wire and is
+# routed again from the incremental global route. A cell that was only
+# reconnected gives up just the nets of its changed pins, so that its clock
+# net keeps the wire of the tree.
 set rerouted {}
 foreach name $touched {
-    foreach states [list $before $after] {
-        if {[dict exists $states $name]} {
-            foreach {pin net} [lindex [dict get $states $name] 3] {
+    set old_pins {}
+    set new_pins {}
+    if {[dict exists $before $name]} {
+        set old_pins [lindex [dict get $before $name] 3]
+    }
+    if {[dict exists $after $name]} {
+        set new_pins [lindex [dict get $after $name] 3]
+    }
+    set reconnected_only [expr {[dict exists $before $name] && [dict exists $after $name]
+        && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $after $name] 0 2]}]
+    foreach pins [list $old_pins $new_pins] other [list $new_pins $old_pins] {
+        foreach {pin net} $pins {
+            if {!$reconnected_only || ![dict exists $other $pin] || [dict get $other $pin] ne $net} {
                 lappend rerouted $net
             }
         }
@@ -238,9 +328,7 @@ note "reroute took [elapsed $start]"
 set start [clock milliseconds]
 set result_violations [router_violations 5_3_eco]
 if {$result_violations > 0} {
-    note "FAIL $result_violations router violations, listed in $flow_dir/5_3_eco_drc.rpt"
-    close $report
-    error "eco: the reroute left $result_violations router violations"
+    refuse "the reroute left $result_violations router violations, listed in $flow_dir/5_3_eco_drc.rpt"
 }
 set result [measure 5_3_eco]
 dict set result "router violations" $result_violations
@@ -275,13 +363,29 @@ foreach name $touched {
     }
 }
 
-set changes [list "Cells added" $added "Cells resized" $resized "Cells moved" $moved \
-                 "Cells reconnected" $reconnected "Cells removed" $removed "Nets rerouted" $rerouted]
+# Lists against the block's own count
+set gained [expr {[llength [$block getInsts]] - [dict size $before]}]
+if {$gained != [llength $added] - [llength $removed]} {
+    refuse "the block gained $gained cells, but [llength $added] are listed as added and [llength $removed] as removed"
+}
+
+# Ends that missed at the input
+set missed {}
+foreach {kind ends} $input_misses {
+    dict for {name miss} $ends {
+        lassign $miss pin slack corner
+        lappend missed [format "%-5s %-4s %7.1f  %s" $kind $corner $slack $name]
+    }
+}
+set changes [list "Ends missed" $missed "Cells added" $added "Cells resized" $resized \
+                 "Cells moved" $moved "Cells reconnected" $reconnected "Cells removed" $removed \
+                 "Nets rerouted" $rerouted]
 
 write_table $input $result
 foreach {title cells} $changes {
     note [format "%-18s %6d" $title [llength $cells]]
 }
+note [format "%-18s %6d" "Bound on added" $added_limit]
 puts $report ""
 foreach {title cells} $changes {
     if {[llength $cells] > 0} {
