@@ -207,27 +207,52 @@ The register port's crossing into ``core_clk`` and back is bounded to
 1,111 ps without clock latency and has no hold check, and so are both raw
 resets. ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
 
-The hand-off constraints (section 9) carry every port delay as a number. A
-late delay is the budget plus the late arrival of the reference register at
-SS, and an early delay the early arrival of the reference register at FF,
-which is how sign-off times them at the corners where setup and hold bind.
-The reference arrivals are listed in the table below.
+The hand-off constraints (section 9) carry every port delay as a number, in
+one file for each mode and corner. Each file is written in a session with
+only its own corner loaded, from the project's constraints read on the
+extracted layout, so it holds the reference registers and arrivals of that
+corner. A late input delay is the budget plus the late arrival of the
+reference register, and an early input delay is the early arrival. A late
+output delay is the budget less the early arrival, and an early output delay
+is the late arrival negated. Between SS and FF the arrivals differ by up to
+130 ps, so a file is valid only at its own corner.
 
-======  ============  =============  =============
-Mode    Clock         SS late (ps)   FF early (ps)
-======  ============  =============  =============
-func    ``core_clk``  315.48         159.17
-func    ``reg_clk``   72.65          34.04
-shift   ``core_clk``  315.48         159.17
-shift   ``reg_clk``   72.65          34.04
-======  ============  =============  =============
+The reference arrivals on layout F5, release 1.0, and the slack that the
+outputs lose to the numbers are listed in the table below. Both modes have
+the same reference registers.
 
-Note that these numbers suit only the corner that they come from. At FF the
-late delays are too large, and at SS the early delays too small, by the
-difference in latency between the corners, which makes setup at FF, hold at
-SS and both at TT look worse than they are. An output delay as a number also
-loses the clock path that its register shares with the reference register,
-so output setup reads up to 23.1 ps worse at SS than in sign-off.
+======  ============  ============  ============  ============  =============
+Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output slack
+        early (ps)    late (ps)     early (ps)    late (ps)     lost (ps)
+======  ============  ============  ============  ============  =============
+SS      265.73        314.57        60.12         72.65         8.1 to 26.0
+TT      198.94        230.61        43.34         51.72         5.0 to 10.3
+FF      160.32        184.77        34.04         40.19         3.6 to 7.8
+======  ============  ============  ============  ============  =============
+
+Inputs time exactly as with the project's constraints. An output delay given
+as a number cannot carry the clock path that its register shares with the
+reference register, which sign-off credits, so setup and hold at the outputs
+are pessimistic by the amounts in the last column, in both modes.
+
+Sign-off extracts the layout again and chose other registers near the mean
+in the release run. On the extraction of the views their arrivals differ
+from those in the table by up to 3.4 ps in the early ``core_clk`` arrival at
+SS and by up to 1.0 ps elsewhere.
+
+``make views-check`` (section 9) times the flat layout with the project's
+constraints and the model of each corner with the ``func`` file of that
+corner, so it covers the numbers too. The flat side leaves out the
+common-path credit, because no number carries it. Besides the figures of
+section 9, outputs are compared by their worst setup and hold slack, and on
+layout F5, release 1.0, they differed by at most 0.9 ps at SS and TT and
+0.6 ps at FF. ``make views-check-fails`` times the SS model with the FF file,
+which fails on 3,602 port checks (the ``w_req_hdr`` inputs read 129.8 ps
+more setup slack than flat timing, for example).
+
+The ``shift`` files are timed against the project's constraints only when
+they are written, which gave the same differences as for ``func``. No check
+reads them, because the Liberty views model ``func`` only.
 
 9 Views
 -------
@@ -237,22 +262,26 @@ The views are written by ``make views`` into one folder (``VIEWS_DIR``,
 22a0140), and ``manifest.sha256`` beside them holds their hashes.
 They are listed in the table below.
 
-=============================  =================================================
-File                           Content
-=============================  =================================================
-``frondelite_sf.gds``          Routed block, SRAMs as empty cells of their names
-``frondelite_sf.lef``          Abstract: outline, pins, obstructions, supply pins
-``frondelite_sf_ss.lib``       Timing model at SS (``func``)
-``frondelite_sf_tt.lib``       Timing model at TT (``func``)
-``frondelite_sf_ff.lib``       Timing model at FF (``func``)
-``frondelite_sf.v``            Netlist without supplies
-``frondelite_sf_supply.v``     Netlist with ``VDD`` and ``VSS`` on every cell
-``frondelite_sf_ss.spef``      Parasitics, the same extraction at every corner
+==============================  ======================================================
+File                            Content
+==============================  ======================================================
+``frondelite_sf.gds``           Routed block, SRAMs as empty cells of their names
+``frondelite_sf.lef``           Abstract: outline, pins, obstructions, supply pins
+``frondelite_sf_ss.lib``        Timing model at SS (``func``)
+``frondelite_sf_tt.lib``        Timing model at TT (``func``)
+``frondelite_sf_ff.lib``        Timing model at FF (``func``)
+``frondelite_sf.v``             Netlist without supplies
+``frondelite_sf_supply.v``      Netlist with ``VDD`` and ``VSS`` on every cell
+``frondelite_sf_ss.spef``       Parasitics, the same extraction at every corner
 ``frondelite_sf_tt.spef``
 ``frondelite_sf_ff.spef``
-``frondelite_sf_func.sdc``     Constraints of ``func``, port delays as numbers
-``frondelite_sf_shift.sdc``    Constraints of ``shift``, port delays as numbers
-=============================  =================================================
+``frondelite_sf_func_ss.sdc``   Constraints of ``func`` at SS, port delays as numbers
+``frondelite_sf_func_tt.sdc``   Constraints of ``func`` at TT, port delays as numbers
+``frondelite_sf_func_ff.sdc``   Constraints of ``func`` at FF, port delays as numbers
+``frondelite_sf_shift_ss.sdc``  Constraints of ``shift`` at SS, port delays as numbers
+``frondelite_sf_shift_tt.sdc``  Constraints of ``shift`` at TT, port delays as numbers
+``frondelite_sf_shift_ff.sdc``  Constraints of ``shift`` at FF, port delays as numbers
+==============================  ======================================================
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
 over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out

@@ -15,7 +15,8 @@ VIEWS_NETLISTS  := $(VIEWS_DIR)/frondelite_sf.v $(VIEWS_DIR)/frondelite_sf_suppl
 VIEWS_GDS       := $(VIEWS_DIR)/frondelite_sf.gds
 VIEWS_LIBERTY   := $(foreach process,$(VIEWS_PROCESSES),$(VIEWS_DIR)/frondelite_sf_$(process).lib)
 VIEWS_SPEF      := $(foreach process,$(VIEWS_PROCESSES),$(VIEWS_DIR)/frondelite_sf_$(process).spef)
-VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/frondelite_sf_$(mode).sdc)
+VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(foreach process,$(VIEWS_PROCESSES), \
+                       $(VIEWS_DIR)/frondelite_sf_$(mode)_$(process).sdc))
 VIEWS_FILES     := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
 
 VIEWS_ENV        = FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
@@ -27,8 +28,7 @@ PROCESS_OF_ff   := FF
 
 .PHONY: views views-check views-check-fails
 
-.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/arrivals_$(mode).tcl) \
-            $(foreach process,$(VIEWS_PROCESSES),$(VIEWS_WORK)/check/flat_$(process).tcl) \
+.SECONDARY: $(foreach process,$(VIEWS_PROCESSES),$(VIEWS_WORK)/check/flat_$(process).tcl) \
             $(VIEWS_WORK)/func_no_driver.sdc
 
 views: $(VIEWS_FILES)
@@ -87,7 +87,7 @@ $(VIEWS_DIR)/frondelite_sf_%.lib: $(VIEWS_WORK)/func_no_driver.sdc $(VIEWS_DIR)/
 	@grep -E "^views:" $(VIEWS_WORK)/liberty_$*.log
 
 # ============================================================================
-# Constraints, one file a mode
+# Constraints, one file a mode and corner
 # ============================================================================
 
 # A hand-off file sources nothing and names no reference pin.
@@ -95,15 +95,11 @@ $(VIEWS_DIR)/frondelite_sf_%.lib: $(VIEWS_WORK)/func_no_driver.sdc $(VIEWS_DIR)/
 standalone_sdc = ! grep -nE "^[[:space:]]*source([[:space:]]|$$)" $(1) && ! grep -n -- "-reference_pin" $(1)
 
 # Port delays count from a register's clock arrival in the project's
-# constraints. The hand-off file carries them as numbers: late ones from the
-# slow corner and early ones from the fast corner, which is measured first.
-$(VIEWS_WORK)/arrivals_%.tcl: $(VIEWS_WORK)/views.stamp $(VIEWS_DIR)/frondelite_sf_ff.spef
-	VIEW_STEP=arrivals VIEW_MODE=$* VIEW_SDC=$(SDC_OF_$*) VIEW_PROCESS=FF $(VIEWS_ENV) \
-	    $(call run_layout,flow/views_sdc.tcl,$(VIEWS_WORK)/arrivals_$*.log)
-	@grep -E "^views:" $(VIEWS_WORK)/arrivals_$*.log
-
-$(VIEWS_DIR)/frondelite_sf_%.sdc: $(VIEWS_WORK)/arrivals_%.tcl $(VIEWS_DIR)/frondelite_sf_ss.spef
-	VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(SDC_OF_$*) VIEW_PROCESS=SS $(VIEWS_ENV) \
+# constraints, and that arrival differs from corner to corner. Each file
+# carries them as numbers taken in a session with only its own corner loaded.
+$(VIEWS_DIR)/frondelite_sf_%.sdc: $(VIEWS_WORK)/views.stamp $(VIEWS_SPEF)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_SDC=$(SDC_OF_$(word 1,$(subst _, ,$*))) \
+	VIEW_PROCESS=$(PROCESS_OF_$(word 2,$(subst _, ,$*))) $(VIEWS_ENV) \
 	    $(call run_layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 	@grep -E "^views:" $(VIEWS_WORK)/sdc_$*.log
 	$(call standalone_sdc,$@)
@@ -115,47 +111,57 @@ $(VIEWS_DIR)/frondelite_sf_%.sdc: $(VIEWS_WORK)/arrivals_%.tcl $(VIEWS_DIR)/fron
 VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
 VIEWS_BAD_DIR   := $(VIEWS_WORK)/check_bad
 
+# The flat side times the routed layout with the project's constraints, and
+# the model side the views with the hand-off constraints of the same corner.
 $(VIEWS_CHECK_DIR)/flat_%.tcl: $(VIEWS_FILES) scripts/check_views.tcl
 	@mkdir -p $(@D)
-	CHECK_STEP=flat VIEW_PROCESS=$(PROCESS_OF_$*) CHECK_FLAT=$@ $(VIEWS_ENV) \
+	CHECK_STEP=flat VIEW_PROCESS=$(PROCESS_OF_$*) CHECK_SDC=$(FUNC_SDC) CHECK_FLAT=$@ $(VIEWS_ENV) \
 	    $(call run_layout,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/flat_$*.log)
 	@grep -E "^check_views:" $(VIEWS_CHECK_DIR)/flat_$*.log
 
 # The model side reads a Liberty in which ports without paths have no arcs,
 # which the timer warns about, so it runs without the warning filter and the
 # script itself judges every port.
-# $(call check_model,PROCESS,LIBERTY,DIR)
-check_model = CHECK_STEP=model VIEW_PROCESS=$(PROCESS_OF_$(1)) CHECK_LIBERTY=$(2) CHECK_DIR=$(3) \
-    CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$(1).tcl $(VIEWS_ENV) SDC_FILE=$(FUNC_SDC) \
-    $(LAYOUT) scripts/check_views.tcl > $(3)/model_$(1).log 2>&1
+# $(call check_model,PROCESS,LIBERTY,SDC,DIR)
+check_model = CHECK_STEP=model VIEW_PROCESS=$(PROCESS_OF_$(1)) CHECK_LIBERTY=$(2) CHECK_SDC=$(3) \
+    CHECK_DIR=$(4) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$(1).tcl $(VIEWS_ENV) SDC_FILE=$(FUNC_SDC) \
+    $(LAYOUT) scripts/check_views.tcl > $(4)/model_$(1).log 2>&1
 
 views-check: $(foreach process,$(VIEWS_PROCESSES),views-check-$(process))
 
 views-check-%: $(VIEWS_CHECK_DIR)/flat_%.tcl
-	$(call check_model,$*,$(VIEWS_DIR)/frondelite_sf_$*.lib,$(VIEWS_CHECK_DIR)) \
+	$(call check_model,$*,$(VIEWS_DIR)/frondelite_sf_$*.lib,$(VIEWS_DIR)/frondelite_sf_func_$*.sdc,$(VIEWS_CHECK_DIR)) \
 	    || { grep -E "^(check_views|FAIL)" $(VIEWS_CHECK_DIR)/model_$*.log || tail -n 20 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }
 	@grep -E "^(check_views|PASS)" $(VIEWS_CHECK_DIR)/model_$*.log
 
-# Two copies of the slow model must fail: one whose first input pin with a
-# setup and a hold arc has its setup arc 50 ps later, and one without its
-# first output pin. So must a copy of the hand-off constraints that sources
-# a file.
+# Three cases at the slow corner must fail: the model with its first input
+# pin that has a setup and a hold arc given a setup arc 50 ps later, the
+# model without its first output pin, and the model timed with the fast
+# corner's constraints. So must a copy of the hand-off constraints that
+# sources a file.
+VIEWS_SLOW_SDC := $(VIEWS_DIR)/frondelite_sf_func_ss.sdc
+VIEWS_FAST_SDC := $(VIEWS_DIR)/frondelite_sf_func_ff.sdc
+
 views-check-fails: $(VIEWS_CHECK_DIR)/flat_ss.tcl
-	@mkdir -p $(VIEWS_BAD_DIR)/arc $(VIEWS_BAD_DIR)/pin
-	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/frondelite_sf_func.sdc; } > $(VIEWS_BAD_DIR)/sourcing.sdc
+	@mkdir -p $(VIEWS_BAD_DIR)/arc $(VIEWS_BAD_DIR)/pin $(VIEWS_BAD_DIR)/corner
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_SLOW_SDC); } > $(VIEWS_BAD_DIR)/sourcing.sdc
 	! ( $(call standalone_sdc,$(VIEWS_BAD_DIR)/sourcing.sdc) )
 	perl -0pe 'my $$done; s{(\n    pin\("[^"]+"\) (\{(?:[^{}]++|(?2))*\}))}{my $$group = $$1; if (!$$done && $$group =~ /hold_rising/ && $$group =~ s/(timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)/my ($$head, $$list) = ($$1, $$2); $$list =~ s{-?[0-9.]+}{$$& + 50}ge; $$head . $$list/e) { $$done = 1 } $$group}ge' \
 	    $(VIEWS_DIR)/frondelite_sf_ss.lib > $(VIEWS_BAD_DIR)/arc/frondelite_sf_ss.lib
 	! cmp -s $(VIEWS_DIR)/frondelite_sf_ss.lib $(VIEWS_BAD_DIR)/arc/frondelite_sf_ss.lib
-	! $(call check_model,ss,$(VIEWS_BAD_DIR)/arc/frondelite_sf_ss.lib,$(VIEWS_BAD_DIR)/arc)
+	! $(call check_model,ss,$(VIEWS_BAD_DIR)/arc/frondelite_sf_ss.lib,$(VIEWS_SLOW_SDC),$(VIEWS_BAD_DIR)/arc)
 	grep -E "^check_views: SS \S+ setup: model" $(VIEWS_BAD_DIR)/arc/model_ss.log
 	grep -E "^FAIL views" $(VIEWS_BAD_DIR)/arc/model_ss.log
 	perl -0pe 's/\n    pin\("[^"]+"\) \{\s*direction : output;(?:[^{}]++|(\{(?:[^{}]++|(?1))*\}))*\}//' \
 	    $(VIEWS_DIR)/frondelite_sf_ss.lib > $(VIEWS_BAD_DIR)/pin/frondelite_sf_ss.lib
 	! cmp -s $(VIEWS_DIR)/frondelite_sf_ss.lib $(VIEWS_BAD_DIR)/pin/frondelite_sf_ss.lib
-	! $(call check_model,ss,$(VIEWS_BAD_DIR)/pin/frondelite_sf_ss.lib,$(VIEWS_BAD_DIR)/pin)
+	! $(call check_model,ss,$(VIEWS_BAD_DIR)/pin/frondelite_sf_ss.lib,$(VIEWS_SLOW_SDC),$(VIEWS_BAD_DIR)/pin)
 	grep -E "^check_views: SS \S+: no pin in the model" $(VIEWS_BAD_DIR)/pin/model_ss.log
 	grep -E "^FAIL views" $(VIEWS_BAD_DIR)/pin/model_ss.log
+	! cmp -s $(VIEWS_SLOW_SDC) $(VIEWS_FAST_SDC)
+	! $(call check_model,ss,$(VIEWS_DIR)/frondelite_sf_ss.lib,$(VIEWS_FAST_SDC),$(VIEWS_BAD_DIR)/corner)
+	grep -E "^check_views: SS \S+ (setup|hold): model" $(VIEWS_BAD_DIR)/corner/model_ss.log
+	grep -E "^FAIL views" $(VIEWS_BAD_DIR)/corner/model_ss.log
 
 # ============================================================================
 # Bank mapping

@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
-# views_sdc.tcl : hand-off constraints of one mode, port delays as numbers
+# views_sdc.tcl : hand-off constraints of one mode at one corner
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-set step      $::env(VIEW_STEP)
 set mode      $::env(VIEW_MODE)
 set process   $::env(VIEW_PROCESS)
 set corners   [list [dict get {SS slow TT typical FF fast} $process] $process]
@@ -13,16 +12,20 @@ set_thread_count $::env(THREADS)
 
 set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
-set work_dir  $views_dir/work
+set tag       [string tolower $process]
+set spef_file $views_dir/${design_name}_$tag.spef
 
 read_db $final_dir/$design_name.odb
 
 # ============================================================================
-# Mode constraints after the tree
+# Mode constraints on the extracted layout
 # ============================================================================
 
-# Every port delay is recorded as the constraints set it, and the file is
-# otherwise read as it stands.
+# The reference registers are chosen while the constraints are read, so the
+# parasitics are read first, as in sign-off. They are read again afterwards,
+# because a port load set after them is not timed until then.
+read_spef $spef_file
+
 set port_delays {}
 foreach command {set_input_delay set_output_delay} {
     rename $command ::views_$command
@@ -38,92 +41,92 @@ foreach command {set_input_delay set_output_delay} {
     rename ::views_$command $command
 }
 
-read_spef $views_dir/${design_name}_[string tolower $process].spef
+read_spef $spef_file
 
 # ============================================================================
-# Reference arrivals
-# ============================================================================
-
-# The register nearest the mean arrival of each clock, chosen again with the
-# parasitics, and its early and late arrival of the rising edge.
-set arrivals {}
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set reference [lindex [at_mean_arrival $name] end]
-    dict set arrivals $name [list \
-        pin   [get_full_name $reference] \
-        early [get_property $reference arrival_min_rise] \
-        late  [get_property $reference arrival_max_rise]]
-    puts [format "views: %s %s %s reference %s, early %.2f late %.2f ps" $mode $process $name \
-        [get_full_name $reference] [dict get $arrivals $name early] [dict get $arrivals $name late]]
-}
-
-# ============================================================================
-# Port delays as numbers
+# Port slacks
 # ============================================================================
 
 proc port_slacks {} {
-    set slacks {input {} output {}}
+    set slacks {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set direction [get_property $port direction]
         set query [expr {$direction eq "input" ? "-from" : "-to"}]
-        set found [find_timing_paths $query $port -path_delay max]
-        if {[llength $found]} {
-            dict set slacks $direction [get_full_name $port] [get_property [lindex $found 0] slack]
+        foreach {check side} {setup max hold min} {
+            set found [find_timing_paths $query $port -path_delay $side]
+            if {[llength $found]} {
+                dict set slacks [list $direction $check] [get_full_name $port] \
+                    [get_property [lindex $found 0] slack]
+            }
         }
     }
     return $slacks
 }
 
-if {$step eq "arrivals"} {
-    set output [open $work_dir/arrivals_$mode.tcl w]
-    puts $output [list set fast_arrivals $arrivals]
-    close $output
-} else {
-    # Late input delays take the late arrival at the slow corner and early ones
-    # the early arrival at the fast corner, as the timer uses the reference at
-    # each. Output delays take the capture side of each. The slow corner is the
-    # one loaded here.
-    source $work_dir/arrivals_$mode.tcl
-    set slow_arrivals $arrivals
-    set arrival_of {
-        set_input_delay  { -max {slow late}  -min {fast early} }
-        set_output_delay { -max {slow early} -min {fast late} }
-    }
-    set before [port_slacks]
-    set converted 0
-    foreach entry $port_delays {
-        lassign $entry command arguments
-        set at [lsearch -exact $arguments -reference_pin]
-        if {$at < 0} {
-            continue
-        }
-        set arguments [lreplace $arguments $at [expr {$at + 1}]]
-        set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
-        set side  [lsearch -inline -regexp $arguments {^-(max|min)$}]
-        if {$side eq ""} {
-            error "views: a $command with a reference pin names neither -max nor -min"
-        }
-        lassign [dict get $arrival_of $command $side] corner edge
-        set arrival [dict get [set ${corner}_arrivals] $clock $edge]
-        set delay [lindex $arguments end-1]
-        set number [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
-        $command {*}[lreplace $arguments end-1 end-1 [format %.2f $number]]
-        incr converted
-    }
-    puts "views: $mode $converted port delays set as numbers"
+set before [port_slacks]
 
-    # At the slow corner the late delays must time as before. Outputs lose
-    # the clock path that their register shares with the reference.
-    set after [port_slacks]
-    foreach direction {input output} {
-        set worst 0.0
-        dict for {port slack} [dict get $before $direction] {
-            set worst [expr {max($worst, abs([dict get $after $direction $port] - $slack))}]
-        }
-        puts [format "views: %s %s setup slack as numbers within %.1f ps of the reference pins at %s" \
-            $mode $direction $worst $process]
-    }
+# ============================================================================
+# Port delays as numbers
+# ============================================================================
 
-    write_sdc -digits 2 $views_dir/${design_name}_$mode.sdc
+# A late input delay adds the reference register's late arrival and an early
+# one its early arrival. An output delay takes the capture side of each.
+set edge_of {
+    set_input_delay  { -max late  -min early }
+    set_output_delay { -max early -min late  }
 }
+set references {}
+set converted  0
+foreach entry $port_delays {
+    lassign $entry command arguments
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at < 0} {
+        continue
+    }
+    set reference [lindex $arguments [expr {$at + 1}]]
+    set arguments [lreplace $arguments $at [expr {$at + 1}]]
+    set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+    set side  [lsearch -inline -regexp $arguments {^-(max|min)$}]
+    if {$side eq ""} {
+        error "views: a $command with a reference pin names neither -max nor -min"
+    }
+    set early [get_property $reference arrival_min_rise]
+    set late  [get_property $reference arrival_max_rise]
+    dict set references $clock [list [get_full_name $reference] $early $late]
+
+    set arrival [set [dict get $edge_of $command $side]]
+    set delay   [lindex $arguments end-1]
+    set number  [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+    $command {*}[lreplace $arguments end-1 end-1 [format %.2f $number]]
+    incr converted
+}
+if {!$converted} {
+    error "views: no port delay of $mode has a reference pin"
+}
+
+dict for {clock reference} $references {
+    lassign $reference pin early late
+    puts [format "views: %s %s %s reference %s, early %.2f late %.2f ps" \
+        $mode $process $clock $pin $early $late]
+}
+puts "views: $mode $process $converted port delays set as numbers"
+
+# ============================================================================
+# Numbers against the reference registers
+# ============================================================================
+
+# A number cannot carry the clock path that a port's register shares with
+# the reference register, so a port can only lose slack here.
+set after [port_slacks]
+dict for {key slacks} $before {
+    lassign $key direction check
+    set differences {}
+    dict for {port slack} $slacks {
+        lappend differences [expr {[dict get $after $key $port] - $slack}]
+    }
+    puts [format "views: %s %s %-6s %-5s slack as numbers %5.1f to %5.1f ps of the reference, %4d ports" \
+        $mode $process $direction $check [tcl::mathfunc::min {*}$differences] \
+        [tcl::mathfunc::max {*}$differences] [llength $differences]]
+}
+
+write_sdc -digits 2 $views_dir/${design_name}_${mode}_$tag.sdc

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_views.tcl : block Liberty and LEF against flat port timing
+# check_views.tcl : block views against flat port timing
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -24,32 +24,33 @@ set tolerance 8.0
 # Port timing
 # ============================================================================
 
-# Inputs give their worst setup and hold slack, outputs their latest and
-# earliest clock-to-output, over every path of the port. An input without a
-# clock, such as a raw reset under a delay bound, gives its bound's slack.
+# Inputs give their worst setup and hold slack, outputs their worst setup and
+# hold slack and their latest and earliest clock-to-output, over every path
+# of the port. An input without a clock, such as a raw reset under a delay
+# bound, gives its bound's slack.
 proc port_figures {ports} {
     set figures {}
     foreach port $ports {
         set name [get_full_name $port]
         if {[get_property $port direction] eq "input"} {
-            set checks {setup max hold min}
+            set checks {max {setup slack} min {hold slack}}
             set query  -from
-            set value  slack
         } else {
-            set checks {late max early min}
+            set checks {max {setup slack late arrival} min {hold slack early arrival}}
             set query  -to
-            set value  arrival
         }
-        foreach {check side} $checks {
+        foreach {side values} $checks {
             set found [find_timing_paths $query $port -path_delay $side]
             if {![llength $found]} {
                 continue
             }
             set path_end [lindex $found 0]
-            if {$check eq "setup" && [get_property $path_end startpoint_clock] eq ""} {
-                set check bound
+            foreach {check value} $values {
+                if {$check eq "setup" && [get_property $path_end startpoint_clock] eq ""} {
+                    set check bound
+                }
+                dict set figures $name $check [get_property $path_end $value]
             }
-            dict set figures $name $check [get_property $path_end $value]
         }
     }
     return $figures
@@ -75,9 +76,16 @@ if {$step eq "flat"} {
     # Flat timing of the routed layout
     # ========================================================================
 
+    # The project's constraints choose their reference registers as they are
+    # read, so the parasitics come first, as in sign-off, and again after the
+    # port loads. The common-path credit is turned off, because a port delay
+    # given as a number cannot carry it.
     read_db $::env(FINAL_DIR)/$design_name.odb
-    read_sdc $views_dir/${design_name}_func.sdc
     read_spef $views_dir/${design_name}_$tag.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    read_spef $views_dir/${design_name}_$tag.spef
+    set sta_crpr_enabled 0
 
     set output [open $flat_file w]
     puts $output [list set flat_ports [lmap port [signal_ports] {get_full_name $port}]]
@@ -131,7 +139,7 @@ if {$step eq "flat"} {
 
     read_verilog $wrapper_file
     link_design ${design_name}_wrapper
-    read_sdc $views_dir/${design_name}_func.sdc
+    read_sdc $::env(CHECK_SDC)
 
     source $flat_file
     set model_ports   [lmap port [signal_ports] {get_full_name $port}]
@@ -198,7 +206,7 @@ if {$step eq "flat"} {
         }
     }
 
-    # Inputs show their worst slack, outputs their latest or earliest
+    # Slacks show their worst, outputs their latest or earliest
     # clock-to-output.
     puts [format "check_views: %-2s %-14s %-5s %5s %10s %10s %10s" $process Group Check Ports Flat Model Difference]
     foreach key [lsort [dict keys $groups]] {
