@@ -44,7 +44,8 @@ FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.d
 
 signoff: gds
 	@failed=""; \
-	for step in check-port-skew check-port-skew-fails four-state four-state-fails \
+	for step in check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
+	            four-state four-state-fails \
 	            "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
 	            "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
 	            check-floorplan check-macros-fails check-256x128 check-256x128-fails \

@@ -143,7 +143,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 
 $(FINAL_PICTURE): $(FINAL_DEF) scripts/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    openroad -gui -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 $(EQUIV_PASS): $(FLOW_DIR)/equivalence.stamp
@@ -207,6 +207,34 @@ check-port-skew-fails: $(FINAL_DEF)
 	    SDC_FILE=$(FUNC_SDC) $(LAYOUT) scripts/check_port_skew.tcl > $(FLOW_DIR)/check_port_skew_bad.log 2>&1
 	@grep -E "^FAIL port skew" $(FLOW_DIR)/check_port_skew_bad.log
 
+CLOCK_SKEW_RUNS := $(foreach mode,func shift,$(foreach process,ss tt ff,$(mode)-$(process)))
+
+.PHONY: check-clock-skew check-clock-skew-fails
+
+# One timing session of the full layout at a time, even under -j
+.NOTPARALLEL: check-clock-skew
+
+check-clock-skew: $(addprefix check-clock-skew-,$(CLOCK_SKEW_RUNS))
+
+check-clock-skew-%: $(FINAL_DEF)
+	CORNER=$(lastword $(subst -, ,$*)) CHECK_SDC=flow/constraints/$(firstword $(subst -, ,$*)).sdc \
+	    FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
+	    $(call run_layout,scripts/check_clock_skew.tcl,$(FLOW_DIR)/check_clock_skew_$*.log)
+	@grep -E "^(PASS|FAIL|check_clock_skew)" $(FLOW_DIR)/check_clock_skew_$*.log
+
+# A copy of the final layout whose first SRAM clock buffer is a hold buffer,
+# which clocks that SRAM some 250 ps late, must fail the check.
+check-clock-skew-fails: $(FINAL_DEF)
+	perl -0pe 's/(\n *- clkbuf_macro[0-9]+ )BUFx[0-9]+f?_ASAP7_75t_[RLS]+ /$$1HB1xp67_ASAP7_75t_R /' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/check_clock_skew_bad.def
+	! cmp -s $(FINAL_DEF) $(FLOW_DIR)/check_clock_skew_bad.def
+	! CORNER=ss CHECK_SDC=$(FUNC_SDC) FINAL_DEF=$(FLOW_DIR)/check_clock_skew_bad.def \
+	    SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef SDC_FILE=$(FUNC_SDC) \
+	    $(LAYOUT) scripts/check_clock_skew.tcl > $(FLOW_DIR)/check_clock_skew_bad.log 2>&1
+	grep -E "^check_clock_skew: func +SS core_clk +late +skew .* at \S+\.u_macro/clk$$" \
+	    $(FLOW_DIR)/check_clock_skew_bad.log
+	@grep -E "^FAIL clock skew func SS core_clk: " $(FLOW_DIR)/check_clock_skew_bad.log
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -227,7 +255,7 @@ FORCE:
 picture-placed: $(PLACED_DEF) scripts/picture.tcl
 	@mkdir -p doc/figures
 	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(PLACED_DEF) PICTURE=doc/figures/frondelite_sf_placed.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture_placed.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture_placed.log; exit 1; }
 
 # ============================================================================

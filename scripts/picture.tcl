@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : layout picture of a placed or routed block
+# picture.tcl : floorplan picture of a placed or routed block
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -13,9 +13,64 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeram7_64x256.lef
 read_def $::env(FINAL_DEF)
 
-# The M8 and M9 supply mesh would cover the block, so it is left out
-set options {}
-foreach layer {V7 M8 V8 M9} {
-    lappend options -display_option [list Layers/$layer false]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_x [expr {double([$die xMax]) / $dbu}]
+set die_y [expr {double([$die yMax]) / $dbu}]
+
+# ============================================================================
+# Display
+# ============================================================================
+
+# The display controls work only in the GUI, so openroad runs with -gui on
+# an offscreen display. Wires and supply straps are left out, but the signal
+# nets and pin names stay on, because the block pin markers are drawn with them.
+gui::set_display_controls "*"                           visible false
+gui::set_display_controls "Layers/*"                    visible true
+gui::set_display_controls "Nets/Signal"                 visible true
+gui::set_display_controls "Shape Types/Pins"            visible true
+gui::set_display_controls "Shape Types/Pin Names"       visible true
+gui::set_display_controls "Instances/Macro"             visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Misc/Labels"                 visible true
+
+gui::set_heatmap Placement GridX      4
+gui::set_heatmap Placement GridY      4
+gui::set_heatmap Placement Alpha      200
+gui::set_heatmap Placement ShowLegend 1
+
+# ============================================================================
+# Labels
+# ============================================================================
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box  [$inst getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_bank\[([0-9]+)\]\.u_bank\.u_way([0-9])\.} $name -> bank way]} {
+        add_label -position [list $x [expr {$y + 3}]] -size 9 "bank $bank"
+        add_label -position [list $x [expr {$y - 3}]] -size 9 "way $way"
+    } elseif {[regexp {u_replay_([a-z]+)\.} $name -> half]} {
+        add_label -position [list $x $y] -size 9 "replay $half"
+    } else {
+        add_label -position [list $x $y] -size 9 $name
+    }
 }
-save_image -width 1200 {*}$options $::env(PICTURE)
+
+# Edge names sit in a margin outside the pin markers, and the legend in the
+# wider east margin.
+set west_margin  36
+set east_margin  60
+set margin       12
+add_label -position [list -10 [expr {$die_y / 2}]] -anchor "right center" -size 9 "link layer"
+add_label -position [list [expr {$die_x + 10}] [expr {$die_y / 2}]] -anchor "left center" -size 9 "memory controller"
+add_label -position [list [expr {$die_x / 2}] [expr {$die_y + 6}]] -anchor "bottom center" -size 9 "register port and scan"
+
+save_image -width 1200 \
+    -area [list -$west_margin -$margin [expr {$die_x + $east_margin}] [expr {$die_y + $margin}]] \
+    $::env(PICTURE)
