@@ -217,42 +217,62 @@ output delay is the budget less the early arrival, and an early output delay
 is the late arrival negated. Between SS and FF the arrivals differ by up to
 130 ps, so a file is valid only at its own corner.
 
-The reference arrivals on layout F5, release 1.0, and the slack that the
-outputs lose to the numbers are listed in the table below. Both modes have
-the same reference registers.
+Sign-off credits each output path with the clock path that its launching
+register shares with the reference register (common-path pessimism removal),
+and a number cannot carry that path. Each output's numbers therefore hold
+its own credit. The late delay is lowered and the early delay raised by the
+difference between the output's worst slack with the project's constraints
+and with the plain numbers, both taken in the session that writes the file.
+Sign-off's timer gives inputs no such credit, so their numbers need none.
+
+The reference arrivals on layout F5, release 1.0, and the range of the
+output credit are listed in the table below. Both modes have the same
+reference registers and credits.
 
 ======  ============  ============  ============  ============  =============
-Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output slack
-        early (ps)    late (ps)     early (ps)    late (ps)     lost (ps)
+Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
+        early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
 SS      265.73        314.57        60.12         72.65         8.1 to 26.0
 TT      198.94        230.61        43.34         51.72         5.0 to 10.3
 FF      160.32        184.77        34.04         40.19         3.6 to 7.8
 ======  ============  ============  ============  ============  =============
 
-Inputs time exactly as with the project's constraints. An output delay given
-as a number cannot carry the clock path that its register shares with the
-reference register, which sign-off credits, so setup and hold at the outputs
-are pessimistic by the amounts in the last column, in both modes.
+With the credit folded in, every port has the same worst setup and hold
+slack with the hand-off file as with the project's constraints, to within
+the 0.01 ps rounding of the written delays, in both modes and at every
+corner.
+
+Eight ready and valid outputs are launched by more than one register in
+``func``, each by its own register and by the core reset synchronizer, and
+``e_bireq_ready`` by four registers in ``func`` and three in ``shift``. One
+number cannot give each register its own credit, so each of these outputs
+takes the credit that keeps its worst slack, and the worst register binds.
+A register that does not bind can read more slack than its own, by up to
+10.5 ps at SS, 2.8 ps at TT and 2.2 ps at FF, but never less than the
+output's worst. At TT and FF the worst setup slack of ``e_bireq_ready`` is
+reached through another register, which then reads less than its own.
 
 Sign-off extracts the layout again and chose other registers near the mean
 in the release run. On the extraction of the views their arrivals differ
 from those in the table by up to 3.4 ps in the early ``core_clk`` arrival at
-SS and by up to 1.0 ps elsewhere.
+SS and by up to 1.0 ps elsewhere. The credits were not compared with those
+against sign-off's registers.
 
 ``make views-check`` (section 9) times the flat layout with the project's
 constraints and the model of each corner with the ``func`` file of that
-corner, so it covers the numbers too. The flat side leaves out the
-common-path credit, because no number carries it. Besides the figures of
-section 9, outputs are compared by their worst setup and hold slack, and on
-layout F5, release 1.0, they differed by at most 0.9 ps at SS and TT and
-0.6 ps at FF. ``make views-check-fails`` times the SS model with the FF file,
-which fails on 3,602 port checks (the ``w_req_hdr`` inputs read 129.8 ps
-more setup slack than flat timing, for example).
+corner, so it covers the numbers too. The flat side keeps the common-path
+credit, as sign-off does. Besides the figures of section 9, outputs are
+compared by their worst setup and hold slack, and on layout F5, release 1.0,
+they differed by at most 0.88 ps in setup and 0.45 ps in hold at SS, 0.87
+and 0.35 ps at TT, and 0.64 and 0.38 ps at FF. ``make views-check-fails``
+times the SS model with the FF file, which fails on 3,602 port checks (the
+``w_req_hdr`` inputs read 129.8 ps more setup slack than flat timing, for
+example).
 
-The ``shift`` files are timed against the project's constraints only when
-they are written, which gave the same differences as for ``func``. No check
-reads them, because the Liberty views model ``func`` only.
+The ``shift`` files are read back on the flat layout like the ``func`` files
+(section 9). They are not timed with the Liberty views, which model ``func``
+only.
 
 9 Views
 -------
@@ -322,12 +342,42 @@ TT      1,919        7.2                         pass
 FF      1,919        6.8                         pass
 ======  ===========  ==========================  ===========
 
+``make views-check`` also reads every hand-off file back on the routed
+layout, with the final netlist and the extraction of its corner and only
+that corner loaded. Each port's worst setup and hold slack is compared with
+that of the project's constraints of the same mode and corner, with the
+common-path credit on. A difference over 1 ps, a port or path that either
+side lacks, or a line that the timer refuses or warns about fails the check.
+The written delays are rounded to 0.01 ps and the smallest output credit is
+3.6 ps, so 1 ps passes the rounding and fails a port that lost its credit.
+The results on layout F5, release 1.0, are listed in the table below. The
+two raw resets are compared by the slack of their bound.
+
+=========  ======  =====  ========================  ======
+Mode       Corner  Ports  Largest difference (ps)   Result
+=========  ======  =====  ========================  ======
+``func``   SS      1,919  0.01                      pass
+``func``   TT      1,919  0.01                      pass
+``func``   FF      1,919  0.01                      pass
+``shift``  SS      1,919  0.01                      pass
+``shift``  TT      1,919  0.01                      pass
+``shift``  FF      1,919  0.01                      pass
+=========  ======  =====  ========================  ======
+
+``make views-check-fails`` reads back two copies of the ``shift`` file at
+SS, and both must fail. In the first the late delay of ``csr_ack`` is 10 ps
+later, and only that port fails. In the second the first output load names
+a port that the block lacks, and the timer's warning fails the reading.
+
 10 Not checked
 --------------
 
 The following are not checked by the views or their check:
 
-* Timing in ``shift`` at the top. The Liberty views model ``func`` only.
+* Timing in ``shift`` with the Liberty views, which model ``func`` only.
+  The ``shift`` files are read back on the flat layout alone (section 9).
+* The output credits against the registers that sign-off chooses on its
+  own extraction (section 8).
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   1,111 ps bound as a setup arc against the clock with the block's latency in
   it, so they are listed by the check but not compared. On the final layout

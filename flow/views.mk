@@ -28,7 +28,13 @@ PROCESS_OF_ff   := FF
 
 .PHONY: views views-check views-check-fails
 
-.SECONDARY: $(foreach process,$(VIEWS_PROCESSES),$(VIEWS_WORK)/check/flat_$(process).tcl) \
+VIEWS_CASES     := $(foreach mode,$(VIEWS_MODES),$(foreach process,$(VIEWS_PROCESSES),$(mode)_$(process)))
+
+# $(call view_mode,MODE_PROCESS) and $(call view_process,MODE_PROCESS)
+view_mode       = $(word 1,$(subst _, ,$(1)))
+view_process    = $(word 2,$(subst _, ,$(1)))
+
+.SECONDARY: $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/check/flat_$(case).tcl) \
             $(VIEWS_WORK)/func_no_driver.sdc
 
 views: $(VIEWS_FILES)
@@ -96,10 +102,11 @@ standalone_sdc = ! grep -nE "^[[:space:]]*source([[:space:]]|$$)" $(1) && ! grep
 
 # Port delays count from a register's clock arrival in the project's
 # constraints, and that arrival differs from corner to corner. Each file
-# carries them as numbers taken in a session with only its own corner loaded.
+# carries them as numbers taken in a session with only its own corner loaded,
+# each output's with its common-path credit at that corner.
 $(VIEWS_DIR)/frondelite_sf_%.sdc: $(VIEWS_WORK)/views.stamp $(VIEWS_SPEF)
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_SDC=$(SDC_OF_$(word 1,$(subst _, ,$*))) \
-	VIEW_PROCESS=$(PROCESS_OF_$(word 2,$(subst _, ,$*))) $(VIEWS_ENV) \
+	VIEW_MODE=$(call view_mode,$*) VIEW_SDC=$(SDC_OF_$(call view_mode,$*)) \
+	VIEW_PROCESS=$(PROCESS_OF_$(call view_process,$*)) $(VIEWS_ENV) \
 	    $(call run_layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 	@grep -E "^views:" $(VIEWS_WORK)/sdc_$*.log
 	$(call standalone_sdc,$@)
@@ -111,11 +118,14 @@ $(VIEWS_DIR)/frondelite_sf_%.sdc: $(VIEWS_WORK)/views.stamp $(VIEWS_SPEF)
 VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
 VIEWS_BAD_DIR   := $(VIEWS_WORK)/check_bad
 
-# The flat side times the routed layout with the project's constraints, and
-# the model side the views with the hand-off constraints of the same corner.
+# The flat side times the routed layout with the project's constraints of
+# one mode, as sign-off does. The model side times the views with the
+# hand-off func constraints of the same corner, and the read-back times the
+# routed layout with each hand-off file.
 $(VIEWS_CHECK_DIR)/flat_%.tcl: $(VIEWS_FILES) scripts/check_views.tcl
 	@mkdir -p $(@D)
-	CHECK_STEP=flat VIEW_PROCESS=$(PROCESS_OF_$*) CHECK_SDC=$(FUNC_SDC) CHECK_FLAT=$@ $(VIEWS_ENV) \
+	CHECK_STEP=flat VIEW_PROCESS=$(PROCESS_OF_$(call view_process,$*)) CHECK_SDC=$(SDC_OF_$(call view_mode,$*)) \
+	CHECK_FLAT=$@ $(VIEWS_ENV) \
 	    $(call run_layout,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/flat_$*.log)
 	@grep -E "^check_views:" $(VIEWS_CHECK_DIR)/flat_$*.log
 
@@ -124,26 +134,41 @@ $(VIEWS_CHECK_DIR)/flat_%.tcl: $(VIEWS_FILES) scripts/check_views.tcl
 # script itself judges every port.
 # $(call check_model,PROCESS,LIBERTY,SDC,DIR)
 check_model = CHECK_STEP=model VIEW_PROCESS=$(PROCESS_OF_$(1)) CHECK_LIBERTY=$(2) CHECK_SDC=$(3) \
-    CHECK_DIR=$(4) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$(1).tcl $(VIEWS_ENV) SDC_FILE=$(FUNC_SDC) \
+    CHECK_DIR=$(4) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_func_$(1).tcl $(VIEWS_ENV) SDC_FILE=$(FUNC_SDC) \
     $(LAYOUT) scripts/check_views.tcl > $(4)/model_$(1).log 2>&1
 
-views-check: $(foreach process,$(VIEWS_PROCESSES),views-check-$(process))
+# The read-back judges the warnings of its own reading, so that a copy with
+# a bad line can be seen to fail.
+# $(call check_sdc,MODE_PROCESS,SDC,DIR)
+check_sdc = CHECK_STEP=sdc CHECK_MODE=$(call view_mode,$(1)) VIEW_PROCESS=$(PROCESS_OF_$(call view_process,$(1))) \
+    CHECK_SDC=$(2) CHECK_DIR=$(3) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$(1).tcl $(VIEWS_ENV) SDC_FILE=$(FUNC_SDC) \
+    $(LAYOUT) scripts/check_views.tcl > $(3)/sdc_$(1).log 2>&1
 
-views-check-%: $(VIEWS_CHECK_DIR)/flat_%.tcl
+views-check: $(addprefix views-check-model-,$(VIEWS_PROCESSES)) $(addprefix views-check-sdc-,$(VIEWS_CASES))
+
+views-check-model-%: $(VIEWS_CHECK_DIR)/flat_func_%.tcl
 	$(call check_model,$*,$(VIEWS_DIR)/frondelite_sf_$*.lib,$(VIEWS_DIR)/frondelite_sf_func_$*.sdc,$(VIEWS_CHECK_DIR)) \
 	    || { grep -E "^(check_views|FAIL)" $(VIEWS_CHECK_DIR)/model_$*.log || tail -n 20 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }
 	@grep -E "^(check_views|PASS)" $(VIEWS_CHECK_DIR)/model_$*.log
 
-# Three cases at the slow corner must fail: the model with its first input
-# pin that has a setup and a hold arc given a setup arc 50 ps later, the
-# model without its first output pin, and the model timed with the fast
-# corner's constraints. So must a copy of the hand-off constraints that
-# sources a file.
-VIEWS_SLOW_SDC := $(VIEWS_DIR)/frondelite_sf_func_ss.sdc
-VIEWS_FAST_SDC := $(VIEWS_DIR)/frondelite_sf_func_ff.sdc
+views-check-sdc-%: $(VIEWS_CHECK_DIR)/flat_%.tcl
+	$(call check_sdc,$*,$(VIEWS_DIR)/frondelite_sf_$*.sdc,$(VIEWS_CHECK_DIR)) \
+	    || { grep -E "^(check_views|FAIL)" $(VIEWS_CHECK_DIR)/sdc_$*.log || tail -n 20 $(VIEWS_CHECK_DIR)/sdc_$*.log; exit 1; }
+	@grep -E "^(check_views|PASS)" $(VIEWS_CHECK_DIR)/sdc_$*.log
 
-views-check-fails: $(VIEWS_CHECK_DIR)/flat_ss.tcl
-	@mkdir -p $(VIEWS_BAD_DIR)/arc $(VIEWS_BAD_DIR)/pin $(VIEWS_BAD_DIR)/corner
+# Three cases at the slow corner must fail the model side: the model with its
+# first input pin that has a setup and a hold arc given a setup arc 50 ps
+# later, the model without its first output pin, and the model timed with the
+# fast corner's constraints. Two copies of the shift file at the slow corner
+# must fail the read-back: one with its first late output delay 10 ps later,
+# and one whose first output load names a port that the block lacks. So must
+# a copy of the hand-off constraints that sources a file.
+VIEWS_SLOW_SDC  := $(VIEWS_DIR)/frondelite_sf_func_ss.sdc
+VIEWS_FAST_SDC  := $(VIEWS_DIR)/frondelite_sf_func_ff.sdc
+VIEWS_SHIFT_SDC := $(VIEWS_DIR)/frondelite_sf_shift_ss.sdc
+
+views-check-fails: $(VIEWS_CHECK_DIR)/flat_func_ss.tcl $(VIEWS_CHECK_DIR)/flat_shift_ss.tcl
+	@mkdir -p $(VIEWS_BAD_DIR)/arc $(VIEWS_BAD_DIR)/pin $(VIEWS_BAD_DIR)/corner $(VIEWS_BAD_DIR)/delay $(VIEWS_BAD_DIR)/line
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_SLOW_SDC); } > $(VIEWS_BAD_DIR)/sourcing.sdc
 	! ( $(call standalone_sdc,$(VIEWS_BAD_DIR)/sourcing.sdc) )
 	perl -0pe 'my $$done; s{(\n    pin\("[^"]+"\) (\{(?:[^{}]++|(?2))*\}))}{my $$group = $$1; if (!$$done && $$group =~ /hold_rising/ && $$group =~ s/(timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)/my ($$head, $$list) = ($$1, $$2); $$list =~ s{-?[0-9.]+}{$$& + 50}ge; $$head . $$list/e) { $$done = 1 } $$group}ge' \
@@ -162,6 +187,18 @@ views-check-fails: $(VIEWS_CHECK_DIR)/flat_ss.tcl
 	! $(call check_model,ss,$(VIEWS_DIR)/frondelite_sf_ss.lib,$(VIEWS_FAST_SDC),$(VIEWS_BAD_DIR)/corner)
 	grep -E "^check_views: SS \S+ (setup|hold): model" $(VIEWS_BAD_DIR)/corner/model_ss.log
 	grep -E "^FAIL views" $(VIEWS_BAD_DIR)/corner/model_ss.log
+	perl -pe 's/^set_output_delay (-?[0-9.]+)(?= .* -max )/sprintf("set_output_delay %.2f", $$1 + 10)/e && ($$done = 1) unless $$done' \
+	    $(VIEWS_SHIFT_SDC) > $(VIEWS_BAD_DIR)/delay/frondelite_sf_shift_ss.sdc
+	! cmp -s $(VIEWS_SHIFT_SDC) $(VIEWS_BAD_DIR)/delay/frondelite_sf_shift_ss.sdc
+	! $(call check_sdc,shift_ss,$(VIEWS_BAD_DIR)/delay/frondelite_sf_shift_ss.sdc,$(VIEWS_BAD_DIR)/delay)
+	grep -E "^check_views: SS shift \S+ setup: hand-off" $(VIEWS_BAD_DIR)/delay/sdc_shift_ss.log
+	grep -E "^FAIL sdc shift at SS: 1 differences" $(VIEWS_BAD_DIR)/delay/sdc_shift_ss.log
+	perl -pe 's/^(set_load .*\[get_ports \{)([^}]+)/$$1$$2_absent/ && ($$done = 1) unless $$done' \
+	    $(VIEWS_SHIFT_SDC) > $(VIEWS_BAD_DIR)/line/frondelite_sf_shift_ss.sdc
+	! cmp -s $(VIEWS_SHIFT_SDC) $(VIEWS_BAD_DIR)/line/frondelite_sf_shift_ss.sdc
+	! $(call check_sdc,shift_ss,$(VIEWS_BAD_DIR)/line/frondelite_sf_shift_ss.sdc,$(VIEWS_BAD_DIR)/line)
+	grep -E "^check_views: SS shift \S+: \[WARNING " $(VIEWS_BAD_DIR)/line/sdc_shift_ss.log
+	grep -E "^FAIL sdc shift at SS: 1 lines" $(VIEWS_BAD_DIR)/line/sdc_shift_ss.log
 
 # ============================================================================
 # Bank mapping

@@ -78,20 +78,111 @@ if {$step eq "flat"} {
 
     # The project's constraints choose their reference registers as they are
     # read, so the parasitics come first, as in sign-off, and again after the
-    # port loads. The common-path credit is turned off, because a port delay
-    # given as a number cannot carry it.
+    # port loads. The common-path credit stays on, as in sign-off.
     read_db $::env(FINAL_DIR)/$design_name.odb
     read_spef $views_dir/${design_name}_$tag.spef
     set ::clock_tree_built 1
     read_sdc $::env(CHECK_SDC)
     read_spef $views_dir/${design_name}_$tag.spef
-    set sta_crpr_enabled 0
 
     set output [open $flat_file w]
     puts $output [list set flat_ports [lmap port [signal_ports] {get_full_name $port}]]
     puts $output [list set flat_figures [port_figures [signal_ports]]]
     close $output
-    puts "check_views: flat $process timing of [llength [signal_ports]] ports written"
+    puts "check_views: flat $process timing of [llength [signal_ports]] ports with [file tail $::env(CHECK_SDC)] written"
+
+} elseif {$step eq "sdc"} {
+
+    # ========================================================================
+    # Hand-off constraints on the routed layout
+    # ========================================================================
+
+    # The written delays are rounded to 0.01 ps and timed on the same
+    # extraction as the flat side, so the two agree to about 0.01 ps. The
+    # smallest output credit is 3.6 ps at FF, so a port that lost its credit,
+    # or any delay a few ps off, fails at 1 ps.
+    set sdc_tolerance 1.0
+    set mode      $::env(CHECK_MODE)
+    set sdc_file  $::env(CHECK_SDC)
+    set spef_file $views_dir/${design_name}_$tag.spef
+
+    # A line that the timer refuses stops the reading, and one that it warns
+    # about is skipped, so both fail the check. The reading catches its own
+    # error because some timers' output capture discards it.
+    read_db $::env(FINAL_DIR)/$design_name.odb
+    with_output_to_variable messages {
+        set ::refused [catch {read_sdc $::sdc_file; read_spef $::spef_file} ::refusal]
+    }
+    puts $messages
+    set unread [lsearch -all -inline -regexp [split $messages \n] {^\[(WARNING|ERROR) }]
+    if {$refused} {
+        lappend unread $refusal
+    }
+    if {[llength $unread]} {
+        foreach line [lrange $unread 0 19] {
+            puts "check_views: $process $mode [file tail $sdc_file]: $line"
+        }
+        puts "FAIL sdc $mode at $process: [llength $unread] lines of [file tail $sdc_file] not read"
+        exit 1
+    }
+
+    source $flat_file
+    set sdc_ports   [lmap port [signal_ports] {get_full_name $port}]
+    set sdc_figures [port_figures [signal_ports]]
+
+    # ========================================================================
+    # Comparison by port
+    # ========================================================================
+
+    set failures {}
+    set counts  {}
+    set largest {}
+    set listing [open $::env(CHECK_DIR)/sdc_${mode}_$tag.txt w]
+    foreach name $flat_ports {
+        if {$name ni $sdc_ports} {
+            lappend failures "$name: no port in the hand-off timing"
+            continue
+        }
+        foreach check {setup hold bound} {
+            set in_flat [dict exists $flat_figures $name $check]
+            set in_sdc  [dict exists $sdc_figures $name $check]
+            if {!$in_flat && !$in_sdc} {
+                continue
+            }
+            if {$in_flat != $in_sdc} {
+                lappend failures "$name $check: [expr {$in_flat ? {no path with the hand-off file} : {path that the project's constraints lack}}]"
+                continue
+            }
+            set flat_value [dict get $flat_figures $name $check]
+            set sdc_value  [dict get $sdc_figures $name $check]
+            set difference [expr {$sdc_value - $flat_value}]
+            puts $listing [format "%-20s %-5s %10.2f %10.2f %8.2f" $name $check $flat_value $sdc_value $difference]
+            dict incr counts $check
+            if {![dict exists $largest $check] || abs($difference) > abs([dict get $largest $check])} {
+                dict set largest $check $difference
+            }
+            if {abs($difference) > $sdc_tolerance} {
+                lappend failures [format "%s %s: hand-off %.2f, project %.2f ps" $name $check $sdc_value $flat_value]
+            }
+        }
+    }
+    close $listing
+
+    dict for {check difference} $largest {
+        puts [format "check_views: %s %s %-5s %5d ports, largest difference %6.2f ps" \
+            $process $mode $check [dict get $counts $check] $difference]
+    }
+    foreach failure [lrange $failures 0 19] {
+        puts "check_views: $process $mode $failure"
+    }
+    if {[llength $failures] || ![dict size $largest]} {
+        puts [format "FAIL sdc %s at %s: %d differences over %.1f ps or missing ports and paths" \
+            $mode $process [llength $failures] $sdc_tolerance]
+        exit 1
+    }
+    set worst [tcl::mathfunc::max {*}[lmap difference [dict values $largest] {expr {abs($difference)}}]]
+    puts [format "PASS sdc %s at %s: %d ports, largest difference %.2f ps, tolerance %.1f ps" \
+        $mode $process [llength $flat_ports] $worst $sdc_tolerance]
 
 } else {
 
