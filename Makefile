@@ -32,7 +32,7 @@ model:
 	bash protocol/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-ci: function assertions assertions-fails four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails check-macros-fails scan-shift scan-shift-fails early
+ci: function assertions assertions-fails proof proof-fails four-state four-state-fails check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails check-macros-fails scan-shift scan-shift-fails early
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks

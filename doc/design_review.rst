@@ -62,8 +62,9 @@ The findings of the first review are listed in the table below.
        drop.
      - High
      - A buffer entry is reserved at L1 and released at the E6 edge when no
-       write results, and the buffer has four entries. A one-bank stream runs at
-       one lookup every two cycles, which is contention.
+       write results, and a bank admits a lookup only below 4 reservations.
+       A one-bank stream runs at one lookup every two cycles, which is
+       contention. The buffer had four entries and has two since T1.
      - ``test=review/dr3_one_bank_stream`` and the pipeline model
    * - DR-4
      - A Req that missed in a set whose two lines the host held parked for

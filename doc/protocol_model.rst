@@ -43,8 +43,8 @@ the RTL:
   first, then the E5 register's allocation, then the live entries except the
   one that frees at that edge,
 * the registers L1 to L4 and E5 of one bank, the two way macros of one set
-  with their read at the L2 edge, the 4-entry write buffer with reservation at
-  L1, release and entry at E6 and drain in cycles without a read, the
+  with their read at the L2 edge, the 2-entry write buffer with reservation at
+  L1 (4 reservations), release and entry at E6 and drain in cycles without a read, the
   last-drained register, and the L4 and E5 merges,
 * the decision in the cycle before the E5 edge, with the late match of a B2
   allocation at that edge and of the E5 register's allocation, and a record
@@ -78,7 +78,7 @@ Lines                         2                   3
 Sets and ways                 1 set, 1 way        1 set, 2 ways
 Tracker entries               2                   2 (generation 2 bits)
 Serializer slots              3, 1 kept for RwD   2
-Write buffer                  not modelled        4 entries
+Write buffer                  not modelled        2 entries, 4 reservations
 Host messages per run         3 Reqs              3 (2 for progress)
 BI requests per run           2                   1
 Rogue or bogus messages       1 write-back        1 BIRsp
@@ -159,6 +159,13 @@ run.sh                 pipeline_progress    1,292,552     3,426,924     114 s   
 The pipeline safety run is the longest. It took 230 s in a first run of the
 same file on the same machine, which leaves less than a quarter of the limit
 in hand. A larger pipeline model needs a longer limit.
+
+With the write buffer reduced to two entries, all three runs gave the same
+state and rule counts, the pipeline safety run in 222 s. Within its budget
+of three host messages the model never fills more than two entries, and a
+copy that admits a fifth reservation did not overflow the buffer either, so
+the buffer's bound rests on the proof of the Frondelite-SF Specification,
+section 15.10, and not on this model.
 
 The pipeline model was seen to fail when one rule of the RTL was taken out.
 Each run below changes one rule in a copy of the model and checks the safety

@@ -48,7 +48,7 @@ The units are listed in the table below. Every module name carries the prefix
    * - ``fsf_bank`` (8)
      - One ownership-table bank with its two way macros, tag compare, SEC-DED
        correction, write buffer, merge and initialization sweep
-     - 2 x ``fsf_sram_256x64``, 4-entry write buffer
+     - 2 x ``fsf_sram_256x64``, 2-entry write buffer
    * - ``fsf_checker``
      - Pass, drop or park decision, next table content, drop counters
      -
@@ -681,10 +681,10 @@ parked on the entry has passed E5, and completions leave east in that order.
 8 Write buffer and merges
 -------------------------
 
-Each bank has a 4-entry write buffer and a last-drained register. A table
-write enters the buffer at E6. In a cycle in which the bank is not read (no
-lookup for it in L1), the oldest entry is written into its way macro at the
-next edge and copied into the last-drained register.
+Each bank has a 2-entry write buffer (section 15.10) and a last-drained
+register. A table write enters the buffer at E6. In a cycle in which the bank
+is not read (no lookup for it in L1), the oldest entry is written into its way
+macro at the next edge and copied into the last-drained register.
 
 A lookup reserves a buffer entry when it loads L1, so that every write has an
 entry when it arrives. The bank's count is raised by one when a lookup for the
@@ -1022,8 +1022,8 @@ from the RTL widths, are given in the table below.
        768
      - 5,504
    * - Banks
-     - 8 x (write buffer 4 x 120, last-drained entry, L2 to L4 registers)
-     - about 6,700
+     - 8 x (write buffer 2 x 120, last-drained entry, L2 to L4 registers)
+     - about 4,800
    * - Tracker
      - 16 entries of 85 bits, BISnp queue and output register
      - about 1,600
@@ -1215,10 +1215,33 @@ returning its credit.
 
 In a one-bank stream of writing lookups, a reservation lives 6 cycles, from
 the L1 edge to the drain of its write, so at one lookup every two cycles three
-are outstanding when the arbiter decides on the next. Four entries are
-therefore the least that sustain that rate. The serializer's 64 slots are
-the 64 rows of the replay buffer (two macros of 256 bits each, 512 bits per
-row).
+are outstanding when the arbiter decides on the next. Four reservations are
+therefore the least that sustain that rate.
+
+The buffer holds fewer writes than that, because a reservation also covers
+the lookup's five cycles in L1 to E5. A third write could enter the buffer
+only at the E6 edge of a cycle in which two writes are held after the shift
+and a lookup for the bank is in L1, so that nothing drains. That lookup was
+admitted in the cycle before, when the writing lookup was in L4 and the two
+held writes were already counted, one of them possibly still in E5. In that
+cycle either an entry drained, and was still counted, or the bank was read by
+another lookup in L1, since an empty buffer cannot hold two writes one edge
+later. Either way the count was 4, and the lookup could not have been
+admitted. At most two writes are therefore ever buffered, and the
+buffer has two entries. Both are filled when two writing lookups enter L1 in
+consecutive cycles and a third lookup for the bank is in L1 in the cycle
+after the first write enters the buffer.
+
+The bound rests on two rules of the slice. A bank is sent a lookup only
+while its count is below 4, and only after its sweep is over (section 11),
+because no entry drains while the bank sweeps. Nothing drains while
+``scan_en`` is 1 either, so the bound holds in the functional mode only.
+``make proof`` proves it on one bank whose inputs are free apart from these
+rules, ``scan_en`` at 0, a reset in the first cycle and the lookup stages,
+which reach L1 one edge and E5 five edges after the lookup is sent.
+
+The serializer's 64 slots are the 64 rows of the replay buffer (two macros of
+256 bits each, 512 bits per row).
 
 Every Req and RwD from its west handshake to the E6 edge may still park, so
 the west ready rules keep a free slot for each of them (Frondelite-SF

@@ -326,6 +326,8 @@ ASSERTION_FILE  := tb/fsf_tb_assertions.sv
 ASSERTION_RUNS  := review:1 structures:10 reset_single:5
 BENCH_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BAD_TRACKER     := $(ASSERTION_DIR)/pulse_reset/fsf_tracker.v
+BAD_BANK        := $(ASSERTION_DIR)/seven_reservations/fsf_bank.v
+BAD_INGRESS     := $(ASSERTION_DIR)/ignored_room/fsf_ingress.v
 assertion_seed   = $(word 2,$(subst :, ,$(filter $(1):%,$(ASSERTION_RUNS))))
 
 .PHONY: assertions assertions-fails
@@ -343,7 +345,9 @@ assertions-%:
 	grep -E "^BENCH PASS" $(ASSERTION_DIR)/$*.log
 
 # A copy of the tracker whose bad-ID drop pulse has lost its reset, which no
-# port shows, must fail the tracker's assertion.
+# port shows, must fail the tracker's assertion. A copy whose banks admit up
+# to 7 reservations must fail the bank's assertion on its write buffer, and a
+# copy whose arbiter ignores the bank room must fail the rules of its proof.
 assertions-fails:
 	@mkdir -p $(dir $(BAD_TRACKER))
 	patch -p1 -s -o - rtl/fsf_tracker.v < tests/cases/tracker_pulse_reset.patch > $(BAD_TRACKER)
@@ -352,6 +356,20 @@ assertions-fails:
 	    $(patsubst rtl/fsf_tracker.v,$(BAD_TRACKER),$(DESIGN_FILES)) $(BENCH_FILES) $(ASSERTION_FILE), \
 	    +test=reset_single +seed=5)
 	grep "a BIRsp drop pulse survived a reset edge" $(dir $(BAD_TRACKER))reset_single.log
+	@mkdir -p $(dir $(BAD_BANK))
+	patch -p1 -s -o - rtl/fsf_bank.v < tests/cases/bank_seven_reservations.patch > $(BAD_BANK)
+	! cmp -s rtl/fsf_bank.v $(BAD_BANK)
+	! $(call bench_simulation,$(dir $(BAD_BANK))review.log,$(MACRO_MODELS) $(CELL_MODELS) \
+	    $(patsubst rtl/fsf_bank.v,$(BAD_BANK),$(DESIGN_FILES)) $(BENCH_FILES) $(ASSERTION_FILE), \
+	    +test=review +seed=1)
+	grep -m 1 "a write arrived at a full write buffer" $(dir $(BAD_BANK))review.log
+	@mkdir -p $(dir $(BAD_INGRESS))
+	patch -p1 -s -o - rtl/fsf_ingress.v < tests/cases/ingress_ignores_room.patch > $(BAD_INGRESS)
+	! cmp -s rtl/fsf_ingress.v $(BAD_INGRESS)
+	! $(call bench_simulation,$(dir $(BAD_INGRESS))review.log,$(MACRO_MODELS) $(CELL_MODELS) \
+	    $(patsubst rtl/fsf_ingress.v,$(BAD_INGRESS),$(DESIGN_FILES)) $(BENCH_FILES) $(ASSERTION_FILE), \
+	    +test=review +seed=1)
+	grep -m 1 "a lookup broke the rules of the buffer proof" $(dir $(BAD_INGRESS))review.log
 
 # A copy of the RTL whose completion queue count has lost its reset must
 # leave e_bicmp_valid unknown.
@@ -362,3 +380,48 @@ four-state-fails:
 	! cmp -s rtl/fsf_egress.v $(NO_RESET_FILE)
 	! $(call four_state_simulation,$(XPROP_DIR)/no_reset,,$(patsubst rtl/fsf_egress.v,$(NO_RESET_FILE),$(DESIGN_FILES)))
 	grep "^four-state: e_bicmp_valid unknown" $(XPROP_DIR)/no_reset/four_state.log
+
+# ============================================================================
+# Write buffer proof
+# ============================================================================
+
+PROOF_DIR     := build/proof
+PROOF_SCRIPT  := formal/fsf_bank_buffer.sby
+PROOF_SECONDS := 600
+
+.PHONY: proof proof-fails
+
+# $(call failing_proof,NAME): the proof on $(PROOF_DIR)/fails/NAME/fsf_bank.v
+# must end in a counterexample to the bound
+define failing_proof
+	sed 's|^fsf_bank.v rtl/fsf_bank.v$$|fsf_bank.v $(PROOF_DIR)/fails/$(1)/fsf_bank.v|' $(PROOF_SCRIPT) \
+	    > $(PROOF_DIR)/fails/$(1)/buffer.sby
+	! cmp -s $(PROOF_SCRIPT) $(PROOF_DIR)/fails/$(1)/buffer.sby
+	! timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/fails/$(1)/run $(PROOF_DIR)/fails/$(1)/buffer.sby \
+	    > $(PROOF_DIR)/fails/$(1).log 2>&1
+	grep -E "failed assertion .*fsf_bank_buffer_env\.sv" $(PROOF_DIR)/fails/$(1).log
+	grep -F "DONE (FAIL, rc=2)" $(PROOF_DIR)/fails/$(1).log
+endef
+
+# The proof reads its files from the repository's top. Only a closed proof
+# passes, and an unknown result or a time-out fails.
+proof:
+	@mkdir -p $(PROOF_DIR)
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/buffer $(PROOF_SCRIPT) > $(PROOF_DIR)/buffer.log 2>&1 \
+	    || { tail -n 20 $(PROOF_DIR)/buffer.log; exit 1; }
+	grep -F "DONE (PASS, rc=0)" $(PROOF_DIR)/buffer.log
+
+# A copy of the bank with one buffer entry less, and a copy that admits one
+# reservation more, must each fail the proof.
+proof-fails:
+	rm -rf $(PROOF_DIR)/fails && mkdir -p $(PROOF_DIR)/fails/depth $(PROOF_DIR)/fails/admission
+	depth=$$(sed -nE 's/^ *localparam +BUFFER_DEPTH = ([0-9]+);$$/\1/p' rtl/fsf_bank.v) && test -n "$$depth" && \
+	    sed -E "s/^( *localparam +BUFFER_DEPTH = )[0-9]+;$$/\1$$((depth - 1));/" rtl/fsf_bank.v \
+	    > $(PROOF_DIR)/fails/depth/fsf_bank.v
+	limit=$$(sed -nE "s/^ *localparam +\[2:0\] RESERVATIONS = 3'd([0-9]);$$/\1/p" rtl/fsf_bank.v) && test -n "$$limit" && \
+	    sed -E "s/^( *localparam +\[2:0\] RESERVATIONS = 3'd)[0-9];$$/\1$$((limit + 1));/" rtl/fsf_bank.v \
+	    > $(PROOF_DIR)/fails/admission/fsf_bank.v
+	! cmp -s rtl/fsf_bank.v $(PROOF_DIR)/fails/depth/fsf_bank.v
+	! cmp -s rtl/fsf_bank.v $(PROOF_DIR)/fails/admission/fsf_bank.v
+	$(call failing_proof,depth)
+	$(call failing_proof,admission)

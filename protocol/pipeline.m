@@ -7,7 +7,8 @@ const
   REQUESTER_COUNT : 2;
   ENTRY_COUNT     : 2;
   SLOT_COUNT      : 2;
-  BUFFER_DEPTH    : 4;
+  RESERVATIONS    : 4;
+  BUFFER_DEPTH    : 2;
   SKID_DEPTH      : 2;
   GENERATIONS     : 4;
   HOST_BUDGET     : 3;
@@ -140,7 +141,7 @@ var
   macro          : SetContent;
   buffer         : array [0..BUFFER_DEPTH-1] of BufferEntry;
   buffer_count   : 0..BUFFER_DEPTH;
-  bank_count     : 0..BUFFER_DEPTH;
+  bank_count     : 0..RESERVATIONS;
   drained        : BufferEntry;
   drained_valid  : boolean;
   drained_age    : 0..2;
@@ -762,7 +763,7 @@ begin
       if accept then
         answer_entry := answer.entry;
       endif;
-    elsif bank_count < BUFFER_DEPTH then
+    elsif bank_count < RESERVATIONS then
       consume := true;
       answer_entry := answer.entry;
       enters := true;
@@ -783,7 +784,7 @@ begin
   take_rwd := false;
   if !incoming.valid & !(birsp_count > 0 & !consume) then
     if head_ready then
-      if bank_count < BUFFER_DEPTH then
+      if bank_count < RESERVATIONS then
         grant_replay := true;
         enters := true;
         request := head.request;
@@ -795,7 +796,7 @@ begin
         endif;
         incoming.from_wait := head.list = WAIT_LIST;
       endif;
-    elsif req_count + rwd_count > 0 & bank_count < BUFFER_DEPTH then
+    elsif req_count + rwd_count > 0 & bank_count < RESERVATIONS then
       enters := true;
       take_rwd := rwd_count > 0 & (req_count = 0 | !last_rwd);
       if take_rwd then

@@ -30,6 +30,11 @@ module fsf_bank (
     input  wire [63:0]  e5_flip
 );
 
+    // Four reservations leave at most two writes buffered, given that no
+    // lookup arrives before the sweep is over.
+    localparam [2:0] RESERVATIONS = 3'd4;
+    localparam       BUFFER_DEPTH = 2;
+
     // ------------------------------------------------------------------------
     // Initialization sweep
     // ------------------------------------------------------------------------
@@ -54,11 +59,11 @@ module fsf_bank (
     // Macro ports
     // ------------------------------------------------------------------------
 
-    reg  [3:0]  entry_valid;
-    reg  [7:0]  entry_set [0:3];
-    reg         entry_way [0:3];
-    reg  [46:0] entry_data [0:3];
-    reg  [63:0] entry_code [0:3];
+    reg  [BUFFER_DEPTH-1:0] entry_valid;
+    reg  [7:0]              entry_set [0:BUFFER_DEPTH-1];
+    reg                     entry_way [0:BUFFER_DEPTH-1];
+    reg  [46:0]             entry_data [0:BUFFER_DEPTH-1];
+    reg  [63:0]             entry_code [0:BUFFER_DEPTH-1];
 
     wire        sweeping;
     wire        drain;
@@ -119,17 +124,18 @@ module fsf_bank (
         end
     end
 
-    assign room = !count[2];
+    assign room = count < RESERVATIONS;
 
     // ------------------------------------------------------------------------
     // Write buffer
     // ------------------------------------------------------------------------
 
-    wire        push;
-    wire [63:0] push_encoded;
-    wire [63:0] push_code;
-    reg  [3:0]  shifted_valid;
-    reg  [3:0]  push_slot;
+    wire                    push;
+    wire [63:0]             push_encoded;
+    wire [63:0]             push_code;
+    reg  [BUFFER_DEPTH-1:0] shifted_valid;
+    reg  [BUFFER_DEPTH-1:0] push_slot;
+    integer                 next_slot;
 
     assign push = e5_valid && e5_write;
 
@@ -142,16 +148,16 @@ module fsf_bank (
 
     // entry 0 is the oldest, and a new write takes the first free entry after the shift
     always @* begin
-        shifted_valid = drain ? {1'b0, entry_valid[3:1]} : entry_valid;
+        shifted_valid = drain ? entry_valid >> 1 : entry_valid;
         push_slot[0] = push && !shifted_valid[0];
-        push_slot[1] = push && shifted_valid[0] && !shifted_valid[1];
-        push_slot[2] = push && shifted_valid[1] && !shifted_valid[2];
-        push_slot[3] = push && shifted_valid[2] && !shifted_valid[3];
+        for (next_slot = 1; next_slot < BUFFER_DEPTH; next_slot = next_slot + 1) begin
+            push_slot[next_slot] = push && shifted_valid[next_slot - 1] && !shifted_valid[next_slot];
+        end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 4'b0;
+            entry_valid <= {BUFFER_DEPTH{1'b0}};
         end
         else begin
             entry_valid <= shifted_valid | push_slot;
@@ -160,13 +166,13 @@ module fsf_bank (
 
     genvar slot;
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+        for (slot = 0; slot < BUFFER_DEPTH; slot = slot + 1) begin : g_entry
             wire [7:0]  next_set;
             wire        next_way;
             wire [46:0] next_data;
             wire [63:0] next_code;
 
-            if (slot < 3) begin : g_follow
+            if (slot < BUFFER_DEPTH - 1) begin : g_follow
                 assign next_set = entry_set[slot + 1];
                 assign next_way = entry_way[slot + 1];
                 assign next_data = entry_data[slot + 1];
@@ -297,7 +303,7 @@ module fsf_bank (
                 if (drained_valid && drained_set == l3_set && drained_way == WAY) begin
                     record = drained_data;
                 end
-                for (index = 0; index < 4; index = index + 1) begin
+                for (index = 0; index < BUFFER_DEPTH; index = index + 1) begin
                     if (entry_valid[index] && entry_set[index] == l3_set && entry_way[index] == WAY) begin
                         record = entry_data[index];
                     end
