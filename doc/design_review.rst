@@ -361,9 +361,11 @@ counterexamples of F3 and F1.
        therefore ever buffered, and the logic of the last two entries is
        unused.
      - Low
-     - None. The buffer keeps its four entries, which cost area only.
-     - The bound assertion ``fsf_bank_assertions`` in ``make assertions``
-       (Frondelite-SF Testbench Survivors, section 3, S5)
+     - The buffer has two entries (Frondelite-SF Specification, section
+       15.10), and its bound is proved (section 6).
+     - ``make proof`` and ``make proof-fails``, the bound assertion
+       ``fsf_bank_assertions`` in ``make assertions``, and
+       ``test=structures/buffer_second_entry``
 
 5 Tracker depth of 16 entries
 -----------------------------
@@ -396,3 +398,83 @@ table below. No new fault was found.
    * - The host's view of the depth
      - BITag index 0 to 15, ``STATUS[13:8]`` 0 to 16, widths unchanged
        (Frondelite-SF Interface)
+
+6 Write buffer of two entries
+-----------------------------
+
+The write buffer of every bank was cut from four entries to two after
+release 1.0, because its admission rule never fills more than two (T1). The
+change was reviewed by working cases through the requirements, the
+specification's pipeline, write buffer, merge and sweep sections, and the
+changed RTL and proof. No case broke the bound or the merge. The cases are
+listed in the table below with what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - W1
+     - The derivation of the bound in section 15.10, step by step, with the
+       count as the bank's lookups in L1 to E5 plus its buffered writes
+     - Low
+     - Holds. The step that needs a lookup in L1 to stop the drain rests on
+       the sweep being over and ``scan_en`` at 0, which the text now says
+       there.
+     - ``make proof``, which also proves the count equation and a count of
+       at most 4
+   * - W2
+     - Two writing lookups in L1 in consecutive cycles and a third lookup
+       for the bank one cycle after the first write enters the buffer
+     - None
+     - Both entries are filled, so two is the least depth.
+     - ``make proof-fails`` (a one-entry copy fails at step 264)
+   * - W3
+     - A stream of writing lookups to one bank at the full admission rate
+     - Low
+     - Runs at two back-to-back lookups in every four cycles, not one every
+       two cycles. Section 10 and the Interface, section 5.3, now say so.
+     - ``test=review/dr3_one_bank_stream``
+   * - W4
+     - A stream of lookups to one bank that write nothing
+     - Low
+     - Runs at four lookups in every six cycles, a contention that the
+       documents did not name. Section 10 and the Interface, section 5.3,
+       now give it. It predates the change.
+     - Not covered by a test of its own
+   * - W5
+     - A lookup whose newest write to its set is in entry 1 during its L4
+       cycle
+     - Medium
+     - The merge is correct, but no test failed without the merge of entry 1.
+     - ``test=structures/buffer_second_entry``, in every bank, which fails
+       on a copy whose merge leaves out entry 1
+   * - W6
+     - Newest write in the last-drained register, or in the E5 register,
+       and a drain and a push at one edge with both entries full
+     - None
+     - Holds. The only drain between a lookup's read and its merge is at
+       the edge after the read, which is what the last-drained register
+       holds.
+     - ``test=structures/buffer_every_bank`` and ``make proof``
+   * - W7
+     - Reset in mid-stream, the end of the sweep, and lookups of every kind
+       (host, replay, BIRsp)
+     - Low
+     - Holds. Every lookup goes through the bank's room, and the ports open
+       only after every bank has swept. That the top keeps the proof's
+       rules is checked by an assertion in simulation, not proved.
+     - The second ``fsf_bank_assertions`` in ``make assertions`` and
+       ``make assertions-fails``
+   * - W8
+     - Wording of section 8: a reservation per buffer entry, writes made
+       after the read, and the E5 merge
+     - Low
+     - A lookup takes a reservation, not a buffer entry, and must see every
+       write not yet in the macro at its read. The text now says so.
+     - Text only
+

@@ -791,15 +791,20 @@ The outcomes for lookups that share a bank are given in the table below.
 
    * - Case
      - Outcome
-   * - The bank's count of reserved and buffered writes is 4
+   * - The bank's reservation count (its lookups in L1 to E5 and its
+       buffered writes) is 4
      - No lookup for the bank enters L1 until an entry drains or a
        reservation is released. The waiting message is contended, and the
        lane stays idle meanwhile: a host message of the other channel does
        not overtake it, but an accepted BIRsp for another bank, or a replay
        that becomes ready, takes the lane first. No table write is lost.
    * - Stream of writing lookups to one bank (a 4 KiB stride)
-     - Up to four back-to-back lookups, then one every two cycles. Every
-       message in it after the fourth is contended.
+     - Up to four back-to-back lookups, then two back-to-back lookups in
+       every four cycles. Every message in it after the fourth is contended.
+   * - Stream of lookups to one bank that write nothing
+     - Four back-to-back lookups in every six cycles, since each holds its
+       reservation from L1 to the E6 edge. Every message in it after the
+       fourth is contended.
    * - BIRsp update or replay for a bank without room
      - Enters L1 only once the bank has room. A waiting BIRsp lets the lookup
        candidate take the lane. A waiting replay holds the lane like a host

@@ -188,7 +188,7 @@ the table below.
      - West column
    * - L1
      - Arbitration, tracker match against all entries, bank and set decode,
-       write-buffer slot reserved in the target bank
+       reservation taken in the target bank
      - West column
    * - L2
      - The bank's two way macros capture the set address (read)
@@ -686,15 +686,15 @@ register. A table write enters the buffer at E6. In a cycle in which the bank
 is not read (no lookup for it in L1), the oldest entry is written into its way
 macro at the next edge and copied into the last-drained register.
 
-A lookup reserves a buffer entry when it loads L1, so that every write has an
-entry when it arrives. The bank's count is raised by one when a lookup for the
+A lookup takes a reservation in its bank when it loads L1, so that its write,
+if it makes one, finds a free buffer entry when it arrives (section 15.10). The bank's count is raised by one when a lookup for the
 bank loads L1, lowered by one at the E6 edge when that lookup writes
 nothing, and lowered by one when an entry drains. A write entering the buffer does not
 change it. The arbiter sends a lookup to a bank only while the bank's count is
 below 4.
 
-A lookup must see every write to its set that was made after its own macro
-read. Where the write of an older lookup is when the younger lookup looks for
+A lookup must see every write to its set that is not yet in the macro at its
+own read. Where the write of an older lookup is when the younger lookup looks for
 it is given in the table below, with the stage that merges it.
 
 .. list-table::
@@ -723,8 +723,8 @@ it is given in the table below, with the stage that merges it.
 At L4 the bank applies, in age order over the corrected ways, the last-drained
 entry (if it drained at or after this lookup's read edge), each buffer entry
 for the set, and the write held in the E5 register, so that the newest write
-wins. At E5 the checker in the central band applies first the write held in
-the E5 register, if it is for the same bank and set. Macro chip enables are 0
+wins. At E5 the checker in the central band applies the write that the
+lookup one stage ahead made, if it is for the same bank and set. Macro chip enables are 0
 while ``scan_en`` is 1.
 
 9 Credits and completions
@@ -777,8 +777,11 @@ Every cycle of waiting adds one cycle to the message's west-to-east latency.
 A dropped BIRsp, or one accepted for an entry with a record, does not use the
 lane and is no contention. A stream of lookups that all write the table,
 directed at one bank, is contention. After up to four back-to-back
-lookups it settles at one lookup every two cycles, because every write needs a
-cycle in which the bank is not read. The latency of a replayed message is not
+lookups it settles at two back-to-back lookups in every four cycles, one every
+two cycles on average, because every write needs a cycle in which the bank is
+not read. A stream of lookups to one bank that write nothing is contention
+too. Each holds its reservation for five cycles, so such a stream runs four
+back-to-back lookups in every six cycles. The latency of a replayed message is not
 fixed.
 
 11 Operation after core reset
@@ -855,7 +858,7 @@ read data only in the cycle after the read.
 ------------
 
 The core is a rectangle twice as wide, west to east, as it is tall,
-321.84 x 160.92 um (section 15.2). It has three horizontal bands between a
+314.28 x 157.14 um (section 15.2). It has three horizontal bands between a
 west and an east column, as listed in the table below.
 
 .. list-table::
@@ -866,14 +869,14 @@ west and an east column, as listed in the table below.
      - Size (um)
      - Contents
    * - West column
-     - 48.8 wide
+     - 41.3 wide
      - Ingress skid registers, lane arbitration, tracker, BISnp output
        register
    * - North band
      - 233.0 x 46.8
      - Four bank tiles and one replay macro
    * - Central band
-     - 233.0 x 67.3
+     - 233.0 x 63.5
      - 640-bit request and data path, decision logic
    * - South band
      - 233.0 x 46.8
@@ -977,15 +980,15 @@ buffer.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are mapped to RVT and LVT freely, and to SLVT only where timing needs
-it. SLVT cells must be at most 35% of the cell count. At 16 tracker entries
-they are 4.5% of the synthesized cells (S16) and 4.4% of the placed cells of
-layout F5.
+it. SLVT cells must be at most 35% of the cell count. They are 4.0% of the
+synthesized cells (S16B) and 5.3% of the placed cells of layout F6.
 
 15 Sizes and margins
 --------------------
 
-The sizes below are derived from the synthesis at 16 tracker entries (S16),
-from the macro views and from the specification's limits.
+The sizes below are derived from the synthesis at 16 tracker entries with
+the two-entry write buffer (S16B), from the macro views and from the
+specification's limits.
 
 15.1 Cell count
 ~~~~~~~~~~~~~~~
@@ -996,8 +999,10 @@ synthesis (R1) gave 85,675 logic cells, and the trial T16, with 16 entries,
 gave 75,398. An entry therefore costs about 640 cells, and the accepted
 depths of 16 to 40 span about 75,400 to 90,800 cells. The nearest is 16, and
 the tracker holds 16 entries. Synthesis of the design at 16 entries (run S16)
-gives 75,422 logic cells, 24,576 of them registers, and 25,339.3 um2 with the
-macros.
+gave 75,422 logic cells, 24,576 of them registers, and 25,339.3 um2 with the
+macros. With the write buffer of every bank cut from four entries to the two
+that can be filled (section 15.10), the synthesis S16B gives 66,610 logic
+cells, 22,640 of them registers, and 24,234.7 um2 with the macros.
 
 No depth in the accepted range reaches 50,000 cells. The specification's
 ``cells`` limit bounds the synthesized cells at 1.5 times its setting of
@@ -1039,31 +1044,32 @@ from the RTL widths, are given in the table below.
 
 The outline is computed from the synthesized netlist, with every flip-flop
 counted at the size of the scan cell that replaces it after the floorplan. In
-S16 the standard cells come to 13,087.9 um2 on that count and the macros to
+S16B the standard cells come to 11,842.2 um2 on that count and the macros to
 14,348.0 um2 (16 x 16.72 x 42.00 um plus 2 x 33.25 x 46.80 um). At the
-starting utilization of 53% the core area is (13,087.9 + 14,348.0) / 0.53 =
-51,766 um2. With the width twice the height, the height is the square root of
-51,766 / 2, or 160.88 um, which rounds to 596 rows of 0.27 um, or 160.92 um.
-The width is 321.84 um, and the utilization 52.97%. With a margin of 2.16 um
-on each side the die is 326.16 x 165.24 um, or 53,895 um2, within the
-specification's goal of 55,000 um2.
+starting utilization of 53% the core area is (11,842.2 + 14,348.0) / 0.53 =
+49,415 um2. With the width twice the height, the height is the square root of
+49,415 / 2, or 157.19 um, which rounds to 582 rows of 0.27 um, or 157.14 um.
+The width is 314.28 um, and the utilization 53.03%. With a margin of 2.16 um
+on each side the die is 318.60 x 161.46 um, or 51,441 um2, within the
+specification's goal of 55,000 um2. The four-entry buffer of S16 needed a die
+of 326.16 x 165.24 um (53,895 um2).
 
 The bands follow from the macros. The replay macro, 46.80 um tall, sets the
-height of each macro band, so the central band is 160.92 - 2 x 46.80 =
-67.32 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
+height of each macro band, so the central band is 157.14 - 2 x 46.80 =
+63.54 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
 edge, the east column (40.0 um), the replay macro (33.25 um), a 6 um gap, four
 tiles and three 4 um gaps take 273.0 um, which leaves a west column of
-48.8 um. The floorplan stops if the west column falls under its minimum of
+41.28 um. The floorplan stops if the west column falls under its minimum of
 40 um.
 
 15.3 Pins
 ~~~~~~~~~
 
 The west edge has 968 signal pins and the east edge 856, counted from the
-port list in the Frondelite-SF Interface, section 1. A 160.92 um edge offers
-3,352 tracks on M4 (48 nm pitch) and 2,514 on M6 (64 nm pitch), so the west
+port list in the Frondelite-SF Interface, section 1. A 157.14 um edge offers
+3,273 tracks on M4 (48 nm pitch) and 2,455 on M6 (64 nm pitch), so the west
 pins use about one track in six of the two layers. The north edge has 97 pins
-on 321.84 um of M5 and M7.
+on 314.28 um of M5 and M7.
 
 15.4 Port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1221,7 +1227,8 @@ therefore the least that sustain that rate.
 The buffer holds fewer writes than that, because a reservation also covers
 the lookup's five cycles in L1 to E5. A third write could enter the buffer
 only at the E6 edge of a cycle in which two writes are held after the shift
-and a lookup for the bank is in L1, so that nothing drains. That lookup was
+and nothing drains, which, with the sweep over and ``scan_en`` at 0, means
+that a lookup for the bank is in L1. That lookup was
 admitted in the cycle before, when the writing lookup was in L4 and the two
 held writes were already counted, one of them possibly still in E5. In that
 cycle either an entry drained, and was still counted, or the bank was read by
@@ -1238,7 +1245,9 @@ because no entry drains while the bank sweeps. Nothing drains while
 ``scan_en`` is 1 either, so the bound holds in the functional mode only.
 ``make proof`` proves it on one bank whose inputs are free apart from these
 rules, ``scan_en`` at 0, a reset in the first cycle and the lookup stages,
-which reach L1 one edge and E5 five edges after the lookup is sent.
+which reach L1 one edge and E5 five edges after the lookup is sent. The same
+proof shows that the count always equals the bank's lookups in L1 to E5 plus
+its buffered writes, and never exceeds 4.
 
 The serializer's 64 slots are the 64 rows of the replay buffer (two macros of
 256 bits each, 512 bits per row).

@@ -120,4 +120,15 @@ module fsf_bank_buffer_env (
         end
     end
 
+    // The reservation count is the bank's lookups in L1 to E5 plus its
+    // buffered writes, which is the step that the bound's derivation rests on.
+    wire [2:0] in_lane = l1_valid + l2_valid + l3_valid + l4_valid + e5_valid;
+
+    always @(posedge clk) begin
+        if (rst_n && started) begin
+            assert (u_bank.count == in_lane + $countones(u_bank.entry_valid));
+            assert (u_bank.count <= 3'd4);
+        end
+    end
+
 endmodule
