@@ -108,9 +108,10 @@ module four_state_tb;
                                     e_req_valid, e_rwd_valid, e_bireq_ready, e_bicmp_valid,
                                     csr_ack, scan_out};
 
-    // core_clk outputs, then csr_ack, then scan_out
-    localparam [CONTROLS-1:0] CORE_GROUP = 17'b11111111_0_11111111;
-    localparam [CONTROLS-1:0] REG_GROUP  = 17'b00000000_1_11111111;
+    // Chains 0 to 6 shift on core_clk and chain 7 on reg_clk, so each scan
+    // output is sampled with the other outputs of its own clock.
+    localparam [CONTROLS-1:0] CORE_GROUP = 17'b11111111_0_01111111;
+    localparam [CONTROLS-1:0] REG_GROUP  = 17'b00000000_1_10000000;
 
     string  names [0:CONTROLS-1];
     integer unknowns [0:CONTROLS-1];
