@@ -63,8 +63,8 @@ pipeline, as listed below:
 * In the L3 cycle both 64-bit words come out together. Each goes through its
   own syndrome logic, and the syndromes, parities and raw data of both ways
   are registered at the L3 edge.
-* In the L4 cycle each way is corrected, merged with the writes made after
-  the read, and compared with the one tag of the lookup. The hit, state,
+* In the L4 cycle each way is corrected, merged with the writes not yet in
+  the macro at the read, and compared with the one tag of the lookup. The hit, state,
   requester ID and error flags of both ways are registered at the L4 edge.
 
 No stage waits for one way before the other, and the ECC work follows the
@@ -81,7 +81,7 @@ macros stand at the east end of the two bands with their pins facing east
 toward the serializer. ``u_replay_low`` holds bits 255:0 of each 512-bit
 replay row and ``u_replay_high`` bits 511:256.
 
-The placement of every macro in the final layout of run F5 is given
+The placement of every macro in the final layout of run F6 (release 1.1) is given
 in the table below, with x and y at the lower-left corner of the macro in um.
 The table is written by ``scripts/bank_mapping.py`` from the final DEF, and
 ``make bank-mapping`` writes it again and fails where it differs from this
@@ -92,24 +92,24 @@ page.
 ======  =============  ===  ======================================  =======  =======  ======  =====  ========  =========
 Bank    Old word bits  Way  Instance                                x (um)   y (um)   Orient  Band   Tile      Pins face
 ======  =============  ===  ======================================  =======  =======  ======  =====  ========  =========
-0       63:0           0    ``g_bank[0].u_bank.u_way0.u_macro``     50.990   120.816  FN      north  0         east
-0       127:64         1    ``g_bank[0].u_bank.u_way1.u_macro``     79.710   120.816  N       north  0         west
-1       63:0           0    ``g_bank[1].u_bank.u_way0.u_macro``     100.430  120.816  FN      north  1         east
-1       127:64         1    ``g_bank[1].u_bank.u_way1.u_macro``     129.150  120.816  N       north  1         west
-2       63:0           0    ``g_bank[2].u_bank.u_way0.u_macro``     149.870  120.816  FN      north  2         east
-2       127:64         1    ``g_bank[2].u_bank.u_way1.u_macro``     178.590  120.816  N       north  2         west
-3       63:0           0    ``g_bank[3].u_bank.u_way0.u_macro``     199.310  120.816  FN      north  3         east
-3       127:64         1    ``g_bank[3].u_bank.u_way1.u_macro``     228.030  120.816  N       north  3         west
-4       63:0           0    ``g_bank[4].u_bank.u_way0.u_macro``     50.990   2.160    FN      south  0         east
-4       127:64         1    ``g_bank[4].u_bank.u_way1.u_macro``     79.710   2.160    N       south  0         west
-5       63:0           0    ``g_bank[5].u_bank.u_way0.u_macro``     100.430  2.160    FN      south  1         east
-5       127:64         1    ``g_bank[5].u_bank.u_way1.u_macro``     129.150  2.160    N       south  1         west
-6       63:0           0    ``g_bank[6].u_bank.u_way0.u_macro``     149.870  2.160    FN      south  2         east
-6       127:64         1    ``g_bank[6].u_bank.u_way1.u_macro``     178.590  2.160    N       south  2         west
-7       63:0           0    ``g_bank[7].u_bank.u_way0.u_macro``     199.310  2.160    FN      south  3         east
-7       127:64         1    ``g_bank[7].u_bank.u_way1.u_macro``     228.030  2.160    N       south  3         west
-Replay                      ``u_serializer.u_replay_high.u_macro``  250.750  116.016  FN      north  east end  east
-Replay                      ``u_serializer.u_replay_low.u_macro``   250.750  2.160    FN      south  east end  east
+0       63:0           0    ``g_bank[0].u_bank.u_way0.u_macro``     43.430   117.072  FN      north  0         east
+0       127:64         1    ``g_bank[0].u_bank.u_way1.u_macro``     72.150   117.072  N       north  0         west
+1       63:0           0    ``g_bank[1].u_bank.u_way0.u_macro``     92.870   117.072  FN      north  1         east
+1       127:64         1    ``g_bank[1].u_bank.u_way1.u_macro``     121.590  117.072  N       north  1         west
+2       63:0           0    ``g_bank[2].u_bank.u_way0.u_macro``     142.310  117.072  FN      north  2         east
+2       127:64         1    ``g_bank[2].u_bank.u_way1.u_macro``     171.030  117.072  N       north  2         west
+3       63:0           0    ``g_bank[3].u_bank.u_way0.u_macro``     191.750  117.072  FN      north  3         east
+3       127:64         1    ``g_bank[3].u_bank.u_way1.u_macro``     220.470  117.072  N       north  3         west
+4       63:0           0    ``g_bank[4].u_bank.u_way0.u_macro``     43.430   2.160    FN      south  0         east
+4       127:64         1    ``g_bank[4].u_bank.u_way1.u_macro``     72.150   2.160    N       south  0         west
+5       63:0           0    ``g_bank[5].u_bank.u_way0.u_macro``     92.870   2.160    FN      south  1         east
+5       127:64         1    ``g_bank[5].u_bank.u_way1.u_macro``     121.590  2.160    N       south  1         west
+6       63:0           0    ``g_bank[6].u_bank.u_way0.u_macro``     142.310  2.160    FN      south  2         east
+6       127:64         1    ``g_bank[6].u_bank.u_way1.u_macro``     171.030  2.160    N       south  2         west
+7       63:0           0    ``g_bank[7].u_bank.u_way0.u_macro``     191.750  2.160    FN      south  3         east
+7       127:64         1    ``g_bank[7].u_bank.u_way1.u_macro``     220.470  2.160    N       south  3         west
+Replay                      ``u_serializer.u_replay_high.u_macro``  243.190  112.272  FN      north  east end  east
+Replay                      ``u_serializer.u_replay_low.u_macro``   243.190  2.160    FN      south  east end  east
 ======  =============  ===  ======================================  =======  =======  ======  =====  ========  =========
 
 .. placement table end

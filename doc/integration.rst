@@ -16,7 +16,7 @@ The main figures of the block are listed in the table below.
 Item                   Value
 =====================  =============================================
 Cell                   ``frondelite_sf``
-Outline                326.16 x 165.24 um
+Outline                318.60 x 161.46 um
 Signal pins            1,921: 968 west, 856 east, 97 north
 Signal layers          M1 to M7
 Supply mesh            M8 horizontal, M9 vertical
@@ -63,8 +63,9 @@ M8     Horizontal  1.6          10.8         1.0          Pins ``VDD``, ``VSS``
 =====  ==========  ===========  ===========  ===========  =====================
 
 The pitch is that of each net's straps, and the ``VDD`` and ``VSS`` straps
-alternate, 30 of each net on M9 and 15 of each net on M8. Both layers run
-out to the outline, and the abstract gives each net 120 pin shapes on them.
+alternate, 29 of ``VDD`` and 30 of ``VSS`` on M9 and 14 of ``VDD`` and 15 of
+``VSS`` on M8. Both layers run out to the outline, and the abstract gives
+``VDD`` 115 pin shapes on them and ``VSS`` 120.
 The top joins the block on these pins, and any M9 strap of the top that
 crosses the block must lie on the block's grid. The top may route on M8 and
 M9 only between the block's straps. Cell rails on M1 and M2
@@ -85,30 +86,46 @@ Clock           Pin edge   ``func``    ``shift``    Uncertainty
 
 The clock trees are inside the block. The top delivers each clock to its pin
 and balances its own registers against the block's insertion delay, which
-runs from the pin to the clock pins of the block's registers and SRAMs. The
-insertion delays are listed in the table below, as timed for the Liberty
-views with an ideal edge at the pin.
+runs from the pin to the clock pins of the block's registers and SRAMs, its
+sinks. ``make check-clock-skew`` measures it on the final layout with one
+mode and one corner loaded, without derates and with an ideal edge at the
+pin, and fails where the skew over the sinks of a clock exceeds 80 ps. The
+figures of layout F6 (release 1.1, run SO6) are listed in the table below.
+They are the same in ``func`` and ``shift``. The insertion range spans every
+sink of the clock, 22,573 registers and 18 SRAM clock pins of ``core_clk``
+and 67 registers of ``reg_clk``, and gives their late arrivals.
 
-==========  =========================  =========================
-Corner      ``core_clk`` min to max    ``reg_clk`` min to max
-==========  =========================  =========================
-SS          240.4 to 319.7 ps          39.2 to 47.8 ps
-TT          178.5 to 237.6 ps          29.9 to 36.4 ps
-FF          144.1 to 191.9 ps          24.7 to 30.1 ps
-==========  =========================  =========================
+======  ========  ===============  ===============  =====  ============================================
+Corner  Clock     Registers (ps)   SRAMs (ps)       Skew   Ends of the skew
+======  ========  ===============  ===============  =====  ============================================
+SS      core_clk  269.2 to 299.5   289.8 to 302.4   33.2   ``u_checker.l3_data[268]`` to
+                                                           ``g_bank[1].u_bank.u_way1.u_macro``
+TT      core_clk  198.5 to 222.9   212.8 to 221.8   24.4   ``u_ingress.u_rwd_skid.head_data[343]`` to
+                                                           ``u_serializer.g_slot[23].rwd_q``
+FF      core_clk  158.5 to 181.2   169.1 to 178.5   22.7   ``u_checker.l2_hdr[3]`` to
+                                                           ``u_serializer.g_slot[23].rwd_q``
+SS      reg_clk   60.8 to 61.4     none             0.6    ``u_csr.rdata_out[10]`` to ``u_csr.rdata_out[1]``
+TT      reg_clk   43.3 to 43.9     none             0.6    ``u_csr.rdata_out[10]`` to ``u_csr.rdata_out[1]``
+FF      reg_clk   33.3 to 34.0     none             0.7    ``u_csr.rdata_out[10]`` to ``u_csr.access_write``
+======  ========  ===============  ===============  =====  ============================================
+
+Over the early arrivals the ``core_clk`` skew is 32.5, 22.1 and 20.0 ps at
+SS, TT and FF. The 131 clock gates of ``core_clk`` are not sinks. Their clock
+pins are reached at 110.4 to 252.4 ps at SS, 82.6 to 186.4 ps at TT and 67.3
+to 149.3 ps at FF.
 
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout F5, is given in the table below.
+``make check-port-skew`` on the final layout F6, is given in the table below.
 The west and east columns give the mean arrival of each side.
 The limit is 80 ps at every corner.
 
 ======  ===========  ===========  ===========  ===========  ======
 Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
 ======  ===========  ===========  ===========  ===========  ======
-SS      313.2        307.5        27.0         3,143        pass
-FF      185.2        180.1        19.9         3,143        pass
+SS      295.2        292.3        25.3         3,143        pass
+FF      177.2        173.0        18.8         3,143        pass
 ======  ===========  ===========  ===========  ===========  ======
 
 5 Resets
@@ -171,18 +188,18 @@ data when it holds an odd number of inversions.
 =====  ============  ==============  ===============  ===========
 Chain  Clock         Scan input      Scan output      Length
 =====  ============  ==============  ===============  ===========
-0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,501      
-1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,500      
-2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,501      
-3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,500      
-4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,501      
-5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,501      
-6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,501      
+0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,224      
+1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,224      
+2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,224      
+3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,224      
+4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,224      
+5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,224      
+6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,225      
 7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63         
 =====  ============  ==============  ===============  ===========
 
-On the final netlist of F5, ``make scan-shift`` finds that chains 0, 2, 4,
-5, 6 and 7 invert and chains 1 and 3 do not. The reset synchronizers are on
+On the final netlist of F6, ``make scan-shift`` finds that chains 6 and 7
+invert and chains 0 to 5 do not. The reset synchronizers are on
 no chain, no chain ends on a synchronizer's first stage, and every chain ends
 on a register with a reset, so every scan output is known after reset.
 
@@ -225,7 +242,7 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout F5, release 1.0, and the range of the
+The reference arrivals on layout F6, release 1.1, and the range of the
 output credit are listed in the table below. Both modes have the same
 reference registers and credits.
 
@@ -233,9 +250,9 @@ reference registers and credits.
 Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
         early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
-SS      265.73        314.57        60.12         72.65         8.1 to 26.0
-TT      198.94        230.61        43.34         51.72         5.0 to 10.3
-FF      160.32        184.77        34.04         40.19         3.6 to 7.8
+SS      254.44        298.05        52.67         64.19         7.0 to 22.1
+TT      188.10        222.07        38.14         45.84         4.6 to 10.6
+FF      152.50        178.20        29.91         35.39         3.2 to 15.9
 ======  ============  ============  ============  ============  =============
 
 With the credit folded in, every port has the same worst setup and hold
@@ -249,23 +266,21 @@ Eight ready and valid outputs are launched by more than one register in
 number cannot give each register its own credit, so each of these outputs
 takes the credit that keeps its worst slack, and the worst register binds.
 A register that does not bind can read more slack than its own, by up to
-10.5 ps at SS, 2.8 ps at TT and 2.2 ps at FF, but never less than the
-output's worst. At TT and FF the worst setup slack of ``e_bireq_ready`` is
-reached through another register, which then reads less than its own.
+11.7 ps at SS, 3.4 ps at TT and 10.5 ps at FF on layout F6, but never less
+than the output's worst.
 
-Sign-off extracts the layout again and chose other registers near the mean
-in the release run. On the extraction of the views their arrivals differ
-from those in the table by up to 3.4 ps in the early ``core_clk`` arrival at
-SS and by up to 1.0 ps elsewhere. The credits were not compared with those
-against sign-off's registers.
+Sign-off extracts the layout again and may choose other registers near the
+mean. In release 1.0 its registers' arrivals differed from those of the
+views by up to 3.4 ps. The credits were not compared with those against
+sign-off's registers.
 
 ``make views-check`` (section 9) times the flat layout with the project's
 constraints and the model of each corner with the ``func`` file of that
 corner, so it covers the numbers too. The flat side keeps the common-path
 credit, as sign-off does. Besides the figures of section 9, outputs are
-compared by their worst setup and hold slack, and on layout F5, release 1.0,
-they differed by at most 0.88 ps in setup and 0.45 ps in hold at SS, 0.87
-and 0.35 ps at TT, and 0.64 and 0.38 ps at FF. ``make views-check-fails``
+compared by their worst setup and hold slack, and on layout F6, release 1.1,
+they differed by at most 0.9 ps in setup and 0.3 ps in hold at SS, 0.8 and
+0.3 ps at TT, and 0.6 and 0.3 ps at FF. ``make views-check-fails``
 times the SS model with the FF file, which fails on 3,602 port checks (the
 ``w_req_hdr`` inputs read 129.8 ps more setup slack than flat timing, for
 example).
@@ -278,8 +293,8 @@ only.
 -------
 
 The views are written by ``make views`` into one folder (``VIEWS_DIR``,
-``build/views`` by default), from the final layout of run F5 (commit
-22a0140), and ``manifest.sha256`` beside them holds their hashes.
+``build/views`` by default), from the final layout of run F6 (release 1.1),
+and ``manifest.sha256`` beside them holds their hashes.
 They are listed in the table below.
 
 ==============================  ======================================================
@@ -320,7 +335,7 @@ The SRAMs have a typical view only, which serves every corner under a 10%
 derate, so every figure that rests on an SRAM is an estimate. When the views
 are written, each corner is searched for port paths through an SRAM, and the
 comment of each Liberty view names the ports that have one and says whether
-its minimum period rests on an SRAM path. On the final layout F5 no port
+its minimum period rests on an SRAM path. On the final layout F6 no port
 has such a path at any corner.
 
 ``make views-check`` reads the abstract and each Liberty view into a wrapper
@@ -337,9 +352,9 @@ the final layout are listed in the table below.
 ======  ===========  ==========================  ===========
 Corner  Ports        Largest difference (ps)     Result
 ======  ===========  ==========================  ===========
-SS      1,919        7.0                         pass
-TT      1,919        7.2                         pass
-FF      1,919        6.8                         pass
+SS      1,919        5.3                         pass
+TT      1,919        5.1                         pass
+FF      1,919        5.1                         pass
 ======  ===========  ==========================  ===========
 
 ``make views-check`` also reads every hand-off file back on the routed
@@ -349,8 +364,8 @@ that of the project's constraints of the same mode and corner, with the
 common-path credit on. A difference over 1 ps, a port or path that either
 side lacks, or a line that the timer refuses or warns about fails the check.
 The written delays are rounded to 0.01 ps and the smallest output credit is
-3.6 ps, so 1 ps passes the rounding and fails a port that lost its credit.
-The results on layout F5, release 1.0, are listed in the table below. The
+3.2 ps, so 1 ps passes the rounding and fails a port that lost its credit.
+The results on layout F6, release 1.1, are listed in the table below. The
 two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
@@ -381,8 +396,8 @@ The following are not checked by the views or their check:
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   1,111 ps bound as a setup arc against the clock with the block's latency in
   it, so they are listed by the check but not compared. On the final layout
-  the model reads 233.6 ps more slack than flat timing at SS on
-  ``core_rst_n`` and 47.3 ps on ``reg_rst_n``.
+  F6 the model reads 134.3 ps more slack than flat timing at SS on
+  ``core_rst_n`` and 43.2 ps on ``reg_rst_n``.
 * The register port's crossing bounds. The model leaves out exceptions
   between clocks, which makes it tighter than the block on those paths.
 * The SRAMs' own timing at SS and FF, beyond their 10% derate.
