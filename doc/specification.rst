@@ -1179,7 +1179,9 @@ each of V5, V6 and V7), about 0.5 mA and 3.2 mV a stack. M8 and M9 cost no
 signal tracks, and the M5 straps take 4.4% of M5's tracks. The drop of this
 grid in SO3 was 8.6 mV (1.23%) on ``VDD`` and 5.6 mV (0.80%) on
 ``VSS``, with the macros' power taken from their typical views, so the
-figures are estimates.
+figures are estimates. With the two-entry write buffer (layout F6, run SO6)
+the block draws 99.2 mW, 69.1 mW of it in the macros, and the same grid
+drops 8.6 mV (1.23%) on ``VDD`` and 6.2 mV (0.88%) on ``VSS``.
 
 15.7 Throughput
 ~~~~~~~~~~~~~~~

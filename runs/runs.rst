@@ -86,6 +86,16 @@ that they led to.
      - not run
      - 13,088
      - 75,422
+   * - P16B
+     - 357e17a
+     - placement and repair, two-entry write buffer
+     - +59.3
+     - 0
+     - 21.8
+     - 0.098
+     - not run
+     - 11,842
+     - 66,610
 
 Hold is read at the slow corner with ideal clocks, so it is not the sign-off
 hold figure. Overflow is the placer's final overflow; "n/a" marks runs whose
@@ -95,12 +105,16 @@ logic cells of synthesis, macros aside.
 One synthesis-only run, T16, set the tracker to 16 entries (75,398 cells,
 25,338.5 um2 with macros). The depth was then set to 16 (commit 8895b2d), and
 its synthesis S16 gave 75,422 cells and 25,339.3 um2 with macros; P16 and
-the layout F5 are built from it. Two runs of ``signoff run --early``, E1 and E2,
+the layout F5 are built from it. The write buffer of every bank was then cut
+to two entries (commit 357e17a), and its synthesis S16B gave 66,610 cells and
+24,234.7 um2 with macros; P16B and the layout F6 of release 1.1 are built
+from it (record 11). Two runs of ``signoff run --early``, E1 and E2,
 decided the port budgets of the scan ports and the shift mode, which the
 specification gives for the functional mode only.
 
 The back end ran from the placed database of R7's RTL (commit 13de2ec) up
-to F4, and from that of P16 for F5, as listed below. Slack is from the
+to F4, from that of P16 for F5, and from that of P16B for F6, as listed
+below. Slack is from the
 flow's own timing: setup at SS and hold at FF, extracted parasitics from F2
 on. Area is that of the cells and macros.
 
@@ -155,13 +169,23 @@ on. Area is that of the cells and macros.
      - n/a
      - 0 router, 0 deck (SO3)
      - 29,848
+   * - F6
+     - final, two-entry write buffer (commit 357e17a)
+     - +71.2
+     - 0
+     - +10.0
+     - 2 edges
+     - 0 router, 0 deck (SO6)
+     - 28,407
 
 The remaining overflow is one track over the reduced global-route capacity at
 a few edges, each with free real tracks.
 
 The sign-off runs are listed in the table below. SO1 to SO3 are partial or
 failing runs that decided fixes; SO4 is the first whole run that passed, and
-its figures are the record in ``runs/signoff.csv``. SO5 is the release run.
+its figures were the record of release 1.0. SO5 is the release run of
+release 1.0. SO6 rebuilt the block with the two-entry write buffer and wrote
+the record of release 1.1 in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +220,11 @@ its figures are the record in ``runs/signoff.csv``. SO5 is the release run.
      - whole, compared with the record
      - PASS
      - r10
+   * - SO6
+     - F6, 357e17a (clean checkout)
+     - whole, with ``--record``
+     - PASS; two project checks failed (four-state netlist, bank mapping)
+     - r11
 
 2 Records
 ---------
@@ -208,3 +237,4 @@ its figures are the record in ``runs/signoff.csv``. SO5 is the release run.
    r08_first_signoff
    r09_depth16_layout
    r10_whole_signoff
+   r11_release_1_1

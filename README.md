@@ -12,68 +12,98 @@ replayed in order. The block is implemented flat on ASAP7 at 900 MHz, with
 16 `fakeram_256x64` way macros (two per bank) and 2 `fakeram7_64x256`
 replay-buffer macros.
 
-![Routed frondelite_sf](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, release 1.1](doc/figures/frondelite_sf_routed.png)
 
-The picture shows the final layout F5 (commit 22a0140) without its
-M8 and M9 supply mesh: four bank tiles and a replay macro in each of the
-north and south bands, and the lane in the central band.
+The picture shows the final layout F6 of release 1.1 as placement density,
+without its wiring: four bank tiles of two way macros and a replay macro in
+each of the north and south bands, the lane in the central band, the link
+layer's pins on the west edge, the memory controller's on the east edge,
+and the register port and scan pins on the north edge.
 
 ## Status
 
-The block is signed off. Release 1.0 is commit 195245e: `make signoff` from a
-clean checkout of that commit (run SO5, 48 minutes on 8 threads) rebuilt
-layout F5 from synthesis to GDS, passed every project check, and gave
-SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna,
-rebuilt, levels, faults), its figures matching the record in
-[runs/signoff.csv](runs/signoff.csv) that SO4 wrote. Nothing is open:
-[signoff/pending](signoff/pending) is empty. Later commits change only
-documents and CI set-up, and the design stays buildable.
+Release 1.1 is this commit. Run SO6, `make signoff RECORD=1` on 8 threads
+from a clean checkout of commit 357e17a, rebuilt layout F6 from synthesis to
+GDS and gave SIGNOFF PASS with 28 checks passed and 6 not applicable
+(frozen, antenna, rebuilt, levels, faults, record), and wrote its figures to
+[runs/signoff.csv](runs/signoff.csv). Two project checks failed in SO6 and
+were mended after it: the four-state run sampled the `reg_clk` scan chain's
+output at `core_clk` edges, and the bank mapping table still gave layout F5
+([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). Neither change
+touches the layout. The release run SO7, `make signoff` from a clean
+checkout of this commit, is recorded in the commit that follows it. Nothing
+is open: [signoff/pending](signoff/pending) is empty. A whole run took 48
+to 80 minutes on 8 threads on machines of the same kind, so the time depends
+on the machine.
 
-RTL freeze stands at commit 8895b2d, which set the tracker to 16 entries:
-75,422 logic cells and 18 macros at synthesis, 25,339.3 um2 of cells and
-macros, and at 53% starting utilization a core of 321.84 x 160.92 um
-(52.97%) in a die of 326.16 x 165.24 um (53,895 um2). After the freeze an
-RTL change needs a reason from a report, a review or a failing test.
+Release 1.1 is the block's first ECO. It differs from release 1.0 in the
+following:
+
+* The write buffer of every bank has two entries, the most that its
+  admission rule can fill, which is proved by `make proof`
+  (Frondelite-SF Specification, section 15.10). Synthesis gives 66,610
+  logic cells (was 75,422), 22,640 registers (was 24,576) and 24,234.7 um2
+  with the macros (was 25,339.3), and the die shrinks to 51,441 um2 (was
+  53,895).
+* The order of superseded replays (review finding F2) has a directed test.
+* `make check-clock-skew` measures the skew of each clock over every register
+  and SRAM clock pin, in both modes at SS, TT and FF.
+* The ECO stage repairs only the ends that fail, within a bound of 100 cells,
+  and lists every cell that it adds or resizes.
+* The hand-off constraints are written once for each mode and corner, and
+  each is read back against the project's constraints.
+* The four-state run samples the `reg_clk` scan chain's output at `reg_clk`
+  edges.
+
+Release 1.0 remains commit 195245e (run SO5, layout F5), and it still builds
+from its own checkout. The runs of release 1.1 are recorded in
+[runs/r11_release_1_1.rst](runs/r11_release_1_1.rst).
+
+RTL freeze stands at commit 357e17a, which set the write buffer to two
+entries after the freeze of commit 8895b2d, for the reason given in review
+finding T1. At 53% starting utilization the core is 314.28 x 157.14 um
+(53.03%) in a die of 318.60 x 161.46 um.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
 The table below gives each target of the specification against the figure
-measured on release 1.0, with the run that made it. SO4 and SO5 are recorded
-in [runs/r10_whole_signoff.rst](runs/r10_whole_signoff.rst), and the layout
-F5 in [runs/r09_depth16_layout.rst](runs/r09_depth16_layout.rst).
+measured on release 1.1, with the run that made it. Coverage is that of the
+final testbench, in its own run of the coverage check FN2 (record 11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +84.1 ps (func, SS); 42 of 42 slack items | SO5 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.5 ps (FF, into a way macro, estimate) | SO5 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO5 |
-| West-east port-register skew | <= 80 ps | 27.0 ps at SS, 19.9 ps at FF (own check); 13.5 ps in sign-off | SO5 |
-| Clock-pin slew | <= 60 ps | 32.5 ps at TT, 0 of 24,576 pins over | SO5 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO5, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | SO5, test=latency |
-| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO5, test=workload |
-| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.80% on VSS (estimate) | SO5 |
-| Power at TT, workload | computed | 102.5 mW, 69.1 mW of it in the macros (estimate) | SO5 |
-| DRC | no class beyond a stock block's | 0 (64,666 markers in stock classes) | SO5 |
-| LVS, equivalence, crossings, electrical | clean | pass | SO5 |
-| Die area | <= 55,000 um2 | 53,895 um2 | SO5 |
-| Starting utilization | 53% | 52.97% | floorplan check, SO5 |
-| SLVT share | <= 35% of cells | 4.4% of placed cells | floorplan check, SO5 |
-| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 75,422 synthesized; 110,819 routed instances without fill, taps and buffers included | SO5; F5 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | SO5 |
-| Coverage | 90% lines and branches | 99.5% lines, 96.3% branches | SO5 |
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +85.9 ps (func, SS, from `w_rwd_valid` to the egress credit count); 42 of 42 slack items | SO6 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +9.5 ps (FF, from an RwD skid register to the checker's L2 header) | SO6 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO6 |
+| Clock skew over every sink | <= 80 ps | core_clk 33.2 ps at SS, 24.4 at TT, 22.7 at FF, from a checker register to a way macro of bank 1 at SS; reg_clk 0.7 ps at most; both modes (own check) | SO6 |
+| West-east port-register skew | <= 80 ps | 25.3 ps at SS, 18.8 ps at FF (own check); 13.0 ps in sign-off | SO6 |
+| Clock-pin slew | <= 60 ps | 32.9 ps at TT, 0 of 22,640 pins over | SO6 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO6, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | SO6, test=latency |
+| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO6, test=workload |
+| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.88% on VSS (estimate) | SO6 |
+| Power at TT, workload | computed | 99.2 mW, 69.1 mW of it in the macros (estimate) | SO6 |
+| DRC | no class beyond a stock block's | 0 (59,899 markers in the 15 stock classes) | SO6 |
+| LVS, equivalence, crossings, electrical | clean | pass | SO6 |
+| Die area | <= 55,000 um2 | 51,441 um2 | SO6 |
+| Starting utilization | 53% | 53.03% | floorplan check, SO6 |
+| SLVT share | <= 35% of cells | 5.3% of placed cells | floorplan check, SO6 |
+| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 66,610 synthesized; 99,862 routed instances without fill, taps and buffers included | SO6; F6 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | SO6 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | FN2 |
 
 ## Building and testing
 
 The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants`, the bound assertions and their failing
-copy, the four-state simulation, synthesis, the floorplan and its west-column
+copies, the proof of the write buffer's bound and its failing copies, the
+four-state simulation, synthesis, the floorplan and its west-column
 check, placement with scan, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan check, the scan shift through every
 chain, the check that no `fakeram_256x128` reaches a netlist or layout (each
 check also shown failing on a bad input), and `signoff run --early` on the
-placed DEF. It took 8.4 minutes on 8 threads from a clean clone.
+placed DEF. It took about 9 minutes on 8 threads from a clean clone.
 
 | Target | What it does |
 |---|---|
@@ -83,11 +113,13 @@ placed DEF. It took 8.4 minutes on 8 threads from a clean clone.
 | `make views` | the hand-off views into `build/views`; `make views-check` reads them back |
 | `make bank-mapping` | the macro placement table of [doc/bank_mapping.rst](doc/bank_mapping.rst), compared with the final DEF |
 | `make signoff` | everything to GDS, the project's own checks and the whole sign-off run (`RECORD=1` renews `runs/signoff.csv`) |
+| `make proof` | the proof of the write buffer's bound; `make proof-fails` shows it failing |
 | `make model` | the two protocol models in rumur (outside CI) |
 | `make picture` | redraws the layout picture above |
 
 The project's own checks in `make signoff` are the port-register skew at both
-corners, the four-state run on the RTL and on the final netlist, the scan
+corners, the skew of every clock sink in both modes at three corners, the
+four-state run on the RTL and on the final netlist, the scan
 shift through every chain of the final netlist, the floorplan, the west
 column, the views and their read-back, the bank mapping, and the 256x128
 check on the final netlist, DEF and GDS; each is also shown failing on a bad
@@ -99,8 +131,8 @@ input. Every stage is redone when the content of its inputs changes.
 The project needs the sign-off command `signoff` (version 1.6d), which is
 the project's sign-off, the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME`, OpenROAD (for the layout picture), KLayout's Python module at
-`$PYTHON_EXE`, Verilator and rumur (`make model` installs it from the
-distribution). The team's synthesis, place-and-route, simulation and
+`$PYTHON_EXE`, Verilator, SymbiYosys with Yosys, ABC and Z3 (`make proof`),
+and rumur (`make model` installs it from the distribution). The team's synthesis, place-and-route, simulation and
 equivalence tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
 
