@@ -248,3 +248,23 @@ the saturation of the 32-bit event counters.
 Not checked in SO6: antenna (ASAP7 has no antenna rules), faults (none
 listed), and the drc deck on the windows that it does not draw (109 of 544
 were checked).
+
+SO7: release run
+----------------
+
+SO7 was ``make signoff`` on 8 threads from a clean checkout of commit
+6f2d463, which holds the final testbench, the mended project checks and the
+record of SO6. It rebuilt the same layout (the same final netlist as SO6),
+passed every project check, and gave:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS  record       20 of 20 items passed
+   PASS  mutants      2 of 2 items passed   (29 of 30, 20 of 20)
+   PASS  coverage     3 of 3 items passed   (100% lines, 99.509% branches)
+
+Every recorded figure and every worst path above came out the same as in
+SO6. The run took 54 minutes, while the CI run of the same commit took the
+first 9 of them beside it. Commit 6f2d463 is release 1.1.

@@ -185,7 +185,8 @@ The sign-off runs are listed in the table below. SO1 to SO3 are partial or
 failing runs that decided fixes; SO4 is the first whole run that passed, and
 its figures were the record of release 1.0. SO5 is the release run of
 release 1.0. SO6 rebuilt the block with the two-entry write buffer and wrote
-the record of release 1.1 in ``runs/signoff.csv``.
+the record of release 1.1 in ``runs/signoff.csv``, and SO7 is the release
+run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +225,11 @@ the record of release 1.1 in ``runs/signoff.csv``.
      - F6, 357e17a (clean checkout)
      - whole, with ``--record``
      - PASS; two project checks failed (four-state netlist, bank mapping)
+     - r11
+   * - SO7
+     - F6, 6f2d463 (clean checkout, release 1.1)
+     - whole, compared with the record
+     - PASS
      - r11
 
 2 Records

@@ -22,19 +22,16 @@ and the register port and scan pins on the north edge.
 
 ## Status
 
-Release 1.1 is this commit. Run SO6, `make signoff RECORD=1` on 8 threads
-from a clean checkout of commit 357e17a, rebuilt layout F6 from synthesis to
-GDS and gave SIGNOFF PASS with 28 checks passed and 6 not applicable
-(frozen, antenna, rebuilt, levels, faults, record), and wrote its figures to
-[runs/signoff.csv](runs/signoff.csv). Two project checks failed in SO6 and
-were mended after it: the four-state run sampled the `reg_clk` scan chain's
-output at `core_clk` edges, and the bank mapping table still gave layout F5
-([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). Neither change
-touches the layout. The release run SO7, `make signoff` from a clean
-checkout of this commit, is recorded in the commit that follows it. Nothing
-is open: [signoff/pending](signoff/pending) is empty. A whole run took 48
-to 80 minutes on 8 threads on machines of the same kind, so the time depends
-on the machine.
+The block is signed off. Release 1.1 is commit 6f2d463 (local tag
+`release-1.1`): `make signoff` on 8 threads from a clean checkout of that
+commit (run SO7, 54 minutes on 8 threads) rebuilt
+layout F6 from synthesis to GDS, passed every project check, and gave
+SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna,
+rebuilt, levels, faults), its figures matching in 20 of 20 items the record
+in [runs/signoff.csv](runs/signoff.csv) that SO6 wrote. Nothing is open:
+[signoff/pending](signoff/pending) is empty. A whole run took 48 to 80
+minutes on 8 threads on machines of the same kind, so the time depends on
+the machine. Later commits change only documents.
 
 Release 1.1 is the block's first ECO. It differs from release 1.0 in the
 following:
@@ -68,30 +65,31 @@ Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
 The table below gives each target of the specification against the figure
-measured on release 1.1, with the run that made it. Coverage is that of the
-final testbench, in its own run of the coverage check FN2 (record 11).
+measured on release 1.1, with the run that made it. SO6 gave the same
+figures, apart from coverage, which it measured on the testbench before its
+last cases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +85.9 ps (func, SS, from `w_rwd_valid` to the egress credit count); 42 of 42 slack items | SO6 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +9.5 ps (FF, from an RwD skid register to the checker's L2 header) | SO6 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO6 |
-| Clock skew over every sink | <= 80 ps | core_clk 33.2 ps at SS, 24.4 at TT, 22.7 at FF, from a checker register to a way macro of bank 1 at SS; reg_clk 0.7 ps at most; both modes (own check) | SO6 |
-| West-east port-register skew | <= 80 ps | 25.3 ps at SS, 18.8 ps at FF (own check); 13.0 ps in sign-off | SO6 |
-| Clock-pin slew | <= 60 ps | 32.9 ps at TT, 0 of 22,640 pins over | SO6 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO6, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | SO6, test=latency |
-| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO6, test=workload |
-| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.88% on VSS (estimate) | SO6 |
-| Power at TT, workload | computed | 99.2 mW, 69.1 mW of it in the macros (estimate) | SO6 |
-| DRC | no class beyond a stock block's | 0 (59,899 markers in the 15 stock classes) | SO6 |
-| LVS, equivalence, crossings, electrical | clean | pass | SO6 |
-| Die area | <= 55,000 um2 | 51,441 um2 | SO6 |
-| Starting utilization | 53% | 53.03% | floorplan check, SO6 |
-| SLVT share | <= 35% of cells | 5.3% of placed cells | floorplan check, SO6 |
-| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 66,610 synthesized; 99,862 routed instances without fill, taps and buffers included | SO6; F6 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | SO6 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | FN2 |
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +85.9 ps (func, SS, from `w_rwd_valid` to the egress credit count); 42 of 42 slack items | SO7 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +9.5 ps (FF, from an RwD skid register to the checker's L2 header) | SO7 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO7 |
+| Clock skew over every sink | <= 80 ps | core_clk 33.2 ps at SS, 24.4 at TT, 22.7 at FF, from a checker register to a way macro of bank 1 at SS; reg_clk 0.7 ps at most; both modes (own check) | SO7 |
+| West-east port-register skew | <= 80 ps | 25.3 ps at SS, 18.8 ps at FF (own check); 13.0 ps in sign-off | SO7 |
+| Clock-pin slew | <= 60 ps | 32.9 ps at TT, 0 of 22,640 pins over | SO7 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO7, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | SO7, test=latency |
+| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO7, test=workload |
+| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.88% on VSS (estimate) | SO7 |
+| Power at TT, workload | computed | 99.2 mW, 69.1 mW of it in the macros (estimate) | SO7 |
+| DRC | no class beyond a stock block's | 0 (59,899 markers in the 15 stock classes) | SO7 |
+| LVS, equivalence, crossings, electrical | clean | pass | SO7 |
+| Die area | <= 55,000 um2 | 51,441 um2 | SO7 |
+| Starting utilization | 53% | 53.03% | floorplan check, SO7 |
+| SLVT share | <= 35% of cells | 5.3% of placed cells | floorplan check, SO7 |
+| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 66,610 synthesized; 99,862 routed instances without fill, taps and buffers included | SO7; F6 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | SO7 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | SO7 |
 
 ## Building and testing
 
@@ -103,7 +101,7 @@ check, placement with scan, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan check, the scan shift through every
 chain, the check that no `fakeram_256x128` reaches a netlist or layout (each
 check also shown failing on a bad input), and `signoff run --early` on the
-placed DEF. It took about 9 minutes on 8 threads from a clean clone.
+placed DEF. It took 9.0 minutes on 8 threads from a clean clone.
 
 | Target | What it does |
 |---|---|
