@@ -23,9 +23,8 @@ and the register port and scan pins on the north edge.
 ## Status
 
 The block is signed off. Release 1.1 is commit 6f2d463 (local tag
-`release-1.1`): `make signoff` on 8 threads from a clean checkout of that
-commit (run SO7, 54 minutes on 8 threads) rebuilt
-layout F6 from synthesis to GDS, passed every project check, and gave
+`release-1.1`): `make signoff` from a clean checkout of that commit (run
+SO7, 54 minutes on 8 threads) rebuilt layout F6 from synthesis to GDS, passed every project check, and gave
 SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna,
 rebuilt, levels, faults), its figures matching in 20 of 20 items the record
 in [runs/signoff.csv](runs/signoff.csv) that SO6 wrote. Nothing is open:
