@@ -6,6 +6,17 @@ DESIGN  := frondelite_sf
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
+# Speed grades: the layout is built and closed against the 1.0 GHz grade,
+# and both grades are signed off on it. Each tool reads the period of its
+# grade, in ps, from CORE_PERIOD.
+GRADES         := 900mhz 1ghz
+PERIOD_900mhz  := 1111
+PERIOD_1ghz    := 1000
+CONFIG_900mhz  := signoff/frondelite_sf.toml
+CONFIG_1ghz    := signoff/frondelite_sf_1ghz.toml
+LAYOUT_GRADE   := 1ghz
+export CORE_PERIOD := $(PERIOD_$(LAYOUT_GRADE))
+
 .PHONY: all ci function bench mutants coverage model signoff clean
 
 all: place

@@ -68,29 +68,29 @@ $(FLOW_DIR)/platform.stamp: FORCE
 
 $(FLOW_DIR)/synth.stamp: $(PLATFORM_READY) FORCE
 	$(call stamp,$(FLOW_DIR)/platform.stamp $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl, \
-	    TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_DONT_USE=$(SYNTH_DONT_USE))
+	    TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_DONT_USE=$(SYNTH_DONT_USE) CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl \
-	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
+	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/cts.stamp: $(PLACED_DEF) FORCE
-	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl)
+	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/global_route.stamp: $(CTS_DEF) FORCE
-	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/route.tcl)
+	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/route.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/route.stamp: $(GLOBAL_ROUTE_DEF) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_DEF) $(BACKEND_COMMON) flow/route.tcl)
 
 $(FLOW_DIR)/eco.stamp: $(ROUTED_DEF) FORCE
-	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl)
+	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/final.stamp: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl)
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(FLOW_DIR)/equivalence.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB))

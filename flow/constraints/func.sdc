@@ -3,10 +3,19 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The core_clk period in ps is set by the speed grade: 1111 for the 900 MHz
+# grade and 1000 for the 1.0 GHz grade. The crossings and raw resets are
+# bounded to that period in both modes.
+set core_period $::env(CORE_PERIOD)
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 8000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -25,8 +34,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # pass through two-stage synchronizers, and address, write data and read data
 # are held stable until the toggle returns, so each path is only bounded to one
 # core_clk period and has no hold requirement.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 
@@ -38,7 +47,7 @@ set raw_resets [get_ports {core_rst_n reg_rst_n}]
 
 # Both raw resets are asserted asynchronously and released through the reset
 # synchronizers of each domain, so they are only bounded and not hold-checked.
-set_max_delay -ignore_clock_latency 1111 -from $raw_resets
+set_max_delay -ignore_clock_latency $core_period -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ============================================================================

@@ -3,6 +3,15 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The core_clk period in ps is set by the speed grade: 1111 for the 900 MHz
+# grade and 1000 for the 1.0 GHz grade. The crossings and raw resets are
+# bounded to that period in both modes.
+set core_period $::env(CORE_PERIOD)
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
@@ -24,8 +33,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The tester runs both clocks from one source, but the functional crossing
 # paths through the register port synchronizers are kept bounded as in
 # functional mode, because the two clock trees are not balanced to each other.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 
@@ -37,7 +46,7 @@ set raw_resets [get_ports {core_rst_n reg_rst_n}]
 
 # The raw resets still reach the asynchronous clears of the reset
 # synchronizers, so they keep the functional bound and no hold check.
-set_max_delay -ignore_clock_latency 1111 -from $raw_resets
+set_max_delay -ignore_clock_latency $core_period -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ============================================================================
