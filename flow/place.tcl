@@ -24,6 +24,52 @@ proc report_stage {stage} {
 }
 
 # ============================================================================
+# Credit counters in the west column
+# ============================================================================
+
+# The west handshake takes an east credit late in the cycle, behind the
+# 500 ps input delay, and the counters feed the ready outputs there, so the
+# Req and RwD credit counters are fenced into the west column's part of the
+# central band. The returned credits still reach them from the east pins in
+# the cycle in which they arrive, so the credit loop keeps its length.
+set core_box     [$block getCoreArea]
+set band_bottom [$core_box yMin]
+set band_top    [$core_box yMax]
+set column_left [$core_box xMin]
+set column_right [$core_box xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set column_right [expr {min($column_right, [$box xMin])}]
+    if {[$box yMin] > [$core_box yCenter]} {
+        set band_top [expr {min($band_top, [$box yMin])}]
+    } else {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    }
+}
+set column_right [expr {$column_right - round($macro_halo_x * $dbu)}]
+
+set credit_region [odb::dbRegion_create $block credit_counters]
+odb::dbBox_create $credit_region $column_left $band_bottom $column_right $band_top
+$credit_region setRegionType INCLUSIVE
+set credit_group [odb::dbGroup_create $credit_region credit_counters]
+set credit_registers 0
+foreach inst [$block getInsts] {
+    if {[string match {u_egress.*_credit_count*} [$inst getName]]} {
+        $credit_group addInst $inst
+        incr credit_registers
+    }
+}
+if {$credit_registers != 16} {
+    error "place: expected 16 credit counter registers, found $credit_registers"
+}
+puts [format "place: %d credit counter registers fenced into x %.1f to %.1f um, y %.1f to %.1f um" \
+    $credit_registers [expr {$column_left / double($dbu)}] [expr {$column_right / double($dbu)}] \
+    [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
