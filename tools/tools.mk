@@ -101,15 +101,17 @@ define run_scan_shift
 	@grep -q "^scan-shift: PASS" $(1)/shift.log
 endef
 
-# $(call bench_simulation,LOG,FILES,PLUSARGS): the top-level testbench
+# $(call bench_simulation,LOG,FILES,PLUSARGS): the top-level testbench at the
+# core_clk period of the grade
 define bench_simulation
-	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=1.111 > $(1) 2>&1
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
 
 # $(call four_state_simulation,DIR,OPTIONS,DESIGN_FILES)
 define four_state_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
-	    tests/xprop/four_state_tb.sv $(3) $(MACRO_MODELS) $(CELL_MODELS) > $(1)/four_state.log 2>&1
+	    tests/xprop/four_state_tb.sv $(3) $(MACRO_MODELS) $(CELL_MODELS) +period_ns=$(CORE_PERIOD_NS) \
+	    > $(1)/four_state.log 2>&1
 endef
 
 # $(call run_four_state,DIR,OPTIONS,DESIGN_FILES)
