@@ -35,6 +35,7 @@ export OMP_NUM_THREADS := $(THREADS)
 
 .PHONY: platform synth floorplan place equivalence early \
         check-floorplan check-floorplan-fails check-macros-fails check-256x128 check-256x128-fails FORCE \
+        check-slvt check-slvt-fails timing-classes \
         cts global-route route eco final gds picture check-port-skew check-port-skew-fails signoff-full
 
 platform:  $(PLATFORM_READY)
@@ -68,29 +69,29 @@ $(FLOW_DIR)/platform.stamp: FORCE
 
 $(FLOW_DIR)/synth.stamp: $(PLATFORM_READY) FORCE
 	$(call stamp,$(FLOW_DIR)/platform.stamp $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl, \
-	    TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_DONT_USE=$(SYNTH_DONT_USE) CORE_PERIOD=$(CORE_PERIOD))
+	    TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_DONT_USE=$(SYNTH_DONT_USE) CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl \
-	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/cts.stamp: $(PLACED_DEF) FORCE
-	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/global_route.stamp: $(CTS_DEF) FORCE
-	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/route.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/route.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/route.stamp: $(GLOBAL_ROUTE_DEF) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_DEF) $(BACKEND_COMMON) flow/route.tcl)
 
 $(FLOW_DIR)/eco.stamp: $(ROUTED_DEF) FORCE
-	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/final.stamp: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl,CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/equivalence.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB))
@@ -105,35 +106,35 @@ $(PLATFORM_READY): $(FLOW_DIR)/platform.stamp
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	$(run_synthesis)
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(run_synthesis)
 
 $(FLOORPLAN_DEF): $(FLOW_DIR)/floorplan.stamp
-	NETLIST=$(SYNTH_NETLIST) $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) NETLIST=$(SYNTH_NETLIST) $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 	@grep -E "^(floorplan|macros|scan):" $(FLOW_DIR)/2_floorplan.log
 
 $(PLACED_DEF): $(FLOW_DIR)/place.stamp
-	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 	@grep -E "^(place:|worst slack|tns|scan:|Design area)" $(FLOW_DIR)/3_place.log
 
 $(CTS_DEF): $(FLOW_DIR)/cts.stamp
-	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(call run_layout,flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
 	@grep -E "^(cts:|Design area)" $(FLOW_DIR)/4_cts.log
 
 $(GLOBAL_ROUTE_DEF): $(FLOW_DIR)/global_route.stamp
-	ROUTE_STEP=global $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) ROUTE_STEP=global $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.log)
 	@grep -E "^(route:|Design area)" $(FLOW_DIR)/5_1_global_route.log
 
 $(ROUTED_DEF): $(FLOW_DIR)/route.stamp
-	ROUTE_STEP=detailed $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) ROUTE_STEP=detailed $(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 	@grep -E "^(route:|Design area)" $(FLOW_DIR)/5_2_route.log
 
 $(ECO_DEF): $(FLOW_DIR)/eco.stamp
-	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/5_3_eco.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(call run_layout,flow/eco.tcl,$(FLOW_DIR)/5_3_eco.log)
 	@grep -E "^eco:" $(FLOW_DIR)/5_3_eco.log
 
 $(FINAL_DEF): $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FINAL_DIR)
-	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(call run_layout,flow/finish.tcl,$(FLOW_DIR)/6_final.log)
 	@grep -E "^(final:|Design area)" $(FLOW_DIR)/6_final.log
 
 $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
@@ -192,20 +193,38 @@ check-256x128-fails:
 check-port-skew: check-port-skew-slow check-port-skew-fast
 
 check-port-skew-%: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
 	CORNER=$* FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
-	    $(call run_layout,scripts/check_port_skew.tcl,$(FLOW_DIR)/check_port_skew_$*.log)
-	@grep -E "^(PASS|FAIL|check_port_skew)" $(FLOW_DIR)/check_port_skew_$*.log
+	    $(call run_layout,scripts/check_port_skew.tcl,$(CHECK_DIR)/check_port_skew_$*.log)
+	@grep -E "^(PASS|FAIL|check_port_skew)" $(CHECK_DIR)/check_port_skew_$*.log
 
 # A copy of the final layout with one east port register clocked straight
 # from the clock port, ahead of the tree, must fail the check.
 check-port-skew-fails: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
 	perl -0pe 'if (s/ \( (u_egress\.e_req_hdr\S+) CLK \)//) { my $$register = $$1; \
 	    s/(\n *- core_clk \( PIN core_clk \))/$$1 ( $$register CLK )/ }' \
-	    $(FINAL_DEF) > $(FLOW_DIR)/check_port_skew_bad.def
-	! cmp -s $(FINAL_DEF) $(FLOW_DIR)/check_port_skew_bad.def
-	! CORNER=slow FINAL_DEF=$(FLOW_DIR)/check_port_skew_bad.def SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
-	    SDC_FILE=$(FUNC_SDC) $(LAYOUT) scripts/check_port_skew.tcl > $(FLOW_DIR)/check_port_skew_bad.log 2>&1
-	@grep -E "^FAIL port skew" $(FLOW_DIR)/check_port_skew_bad.log
+	    $(FINAL_DEF) > $(CHECK_DIR)/check_port_skew_bad.def
+	! cmp -s $(FINAL_DEF) $(CHECK_DIR)/check_port_skew_bad.def
+	! CORNER=slow FINAL_DEF=$(CHECK_DIR)/check_port_skew_bad.def SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
+	    SDC_FILE=$(FUNC_SDC) $(LAYOUT) scripts/check_port_skew.tcl > $(CHECK_DIR)/check_port_skew_bad.log 2>&1
+	@grep -E "^FAIL port skew" $(CHECK_DIR)/check_port_skew_bad.log
+
+# The threshold-voltage share is counted on the final layout, since the
+# clock tree, repair and ECO stages swap threshold voltages after placement.
+check-slvt: $(FINAL_DEF)
+	FINAL_DEF=$(FINAL_DEF) $(call run_layout,scripts/check_slvt.tcl,$(FLOW_DIR)/check_slvt.log)
+	@grep -E "^(PASS|FAIL|check_slvt)" $(FLOW_DIR)/check_slvt.log
+
+# A copy of the final layout whose RVT and LVT logic cells are all turned to
+# SLVT must fail the check.
+check-slvt-fails: $(FINAL_DEF)
+	perl -pe 's/^(\s*- \S+ (?!TAPCELL|FILLER)\S+_ASAP7_75t_)(R|L) /$${1}SL /' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/check_slvt_bad.def
+	! cmp -s $(FINAL_DEF) $(FLOW_DIR)/check_slvt_bad.def
+	! FINAL_DEF=$(FLOW_DIR)/check_slvt_bad.def SDC_FILE=$(FUNC_SDC) \
+	    $(LAYOUT) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt_bad.log 2>&1
+	@grep -E "^FAIL slvt_share" $(FLOW_DIR)/check_slvt_bad.log
 
 CLOCK_SKEW_RUNS := $(foreach mode,func shift,$(foreach process,ss tt ff,$(mode)-$(process)))
 
@@ -217,33 +236,51 @@ CLOCK_SKEW_RUNS := $(foreach mode,func shift,$(foreach process,ss tt ff,$(mode)-
 check-clock-skew: $(addprefix check-clock-skew-,$(CLOCK_SKEW_RUNS))
 
 check-clock-skew-%: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
 	CORNER=$(lastword $(subst -, ,$*)) CHECK_SDC=flow/constraints/$(firstword $(subst -, ,$*)).sdc \
 	    FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef \
-	    $(call run_layout,scripts/check_clock_skew.tcl,$(FLOW_DIR)/check_clock_skew_$*.log)
-	@grep -E "^(PASS|FAIL|check_clock_skew)" $(FLOW_DIR)/check_clock_skew_$*.log
+	    $(call run_layout,scripts/check_clock_skew.tcl,$(CHECK_DIR)/check_clock_skew_$*.log)
+	@grep -E "^(PASS|FAIL|check_clock_skew)" $(CHECK_DIR)/check_clock_skew_$*.log
+
+# Ends below CLASS_SLACK ps (0 unless given) by path class, in each mode and
+# corner of the grade
+.NOTPARALLEL: timing-classes
+
+timing-classes: $(addprefix timing-classes-,$(CLOCK_SKEW_RUNS))
+
+timing-classes-%: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	CORNER=$(lastword $(subst -, ,$*)) CHECK_SDC=flow/constraints/$(firstword $(subst -, ,$*)).sdc \
+	    FINAL_DEF=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef CLASS_REPORT=$(CHECK_DIR)/timing_classes_$*.txt \
+	    $(call run_layout,scripts/timing_classes.tcl,$(CHECK_DIR)/timing_classes_$*.log)
+	@grep -E "^timing_classes:" $(CHECK_DIR)/timing_classes_$*.log | cut -c 1-160
 
 # A copy of the final layout whose first SRAM clock buffer is a hold buffer,
 # which clocks that SRAM some 250 ps late, must fail the check.
 check-clock-skew-fails: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
 	perl -0pe 's/(\n *- clkbuf_macro[0-9]+ )BUFx[0-9]+f?_ASAP7_75t_[RLS]+ /$$1HB1xp67_ASAP7_75t_R /' \
-	    $(FINAL_DEF) > $(FLOW_DIR)/check_clock_skew_bad.def
-	! cmp -s $(FINAL_DEF) $(FLOW_DIR)/check_clock_skew_bad.def
-	! CORNER=ss CHECK_SDC=$(FUNC_SDC) FINAL_DEF=$(FLOW_DIR)/check_clock_skew_bad.def \
+	    $(FINAL_DEF) > $(CHECK_DIR)/check_clock_skew_bad.def
+	! cmp -s $(FINAL_DEF) $(CHECK_DIR)/check_clock_skew_bad.def
+	! CORNER=ss CHECK_SDC=$(FUNC_SDC) FINAL_DEF=$(CHECK_DIR)/check_clock_skew_bad.def \
 	    SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef SDC_FILE=$(FUNC_SDC) \
-	    $(LAYOUT) scripts/check_clock_skew.tcl > $(FLOW_DIR)/check_clock_skew_bad.log 2>&1
+	    $(LAYOUT) scripts/check_clock_skew.tcl > $(CHECK_DIR)/check_clock_skew_bad.log 2>&1
 	grep -E "^check_clock_skew: func +SS core_clk +late +skew .* at \S+\.u_macro/clk$$" \
-	    $(FLOW_DIR)/check_clock_skew_bad.log
-	@grep -E "^FAIL clock skew func SS core_clk: " $(FLOW_DIR)/check_clock_skew_bad.log
+	    $(CHECK_DIR)/check_clock_skew_bad.log
+	@grep -E "^FAIL clock skew func SS core_clk: " $(CHECK_DIR)/check_clock_skew_bad.log
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 signoff-full: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/frondelite_sf.toml --out build/signoff/full -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff/full_$(GRADE) -j $(THREADS)
 
-early: $(PLACED_DEF)
-	signoff run signoff/frondelite_sf.toml --early $(PLACED_DEF)
+# Each grade's constraints are held to its limits on the placed layout.
+early: $(addprefix early-,$(GRADES))
+
+early-%: $(PLACED_DEF)
+	signoff run $(CONFIG_$*) --early $(PLACED_DEF) --out build/signoff/early_$*
 
 FORCE:
 
@@ -263,7 +300,7 @@ picture-placed: $(PLACED_DEF) scripts/picture.tcl
 # ============================================================================
 
 SCAN_DIR      := build/scan
-XPROP_DIR     := build/xprop
+XPROP_DIR     := build/xprop/$(GRADE)
 SCAN_NETLIST  ?= $(PLACED_NETLIST)
 STITCH_LOG    ?= $(FLOW_DIR)/3_place.log
 SCAN_SEED     ?= 1

@@ -2,7 +2,7 @@
 # views.mk : block views of the final layout and their checks
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR       ?= build/views
+VIEWS_DIR       ?= build/views/$(GRADE)
 VIEWS_PROCESSES := ss tt ff
 VIEWS_MODES     := func shift
 SHIFT_SDC       := flow/constraints/shift.sdc

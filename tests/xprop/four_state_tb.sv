@@ -5,7 +5,6 @@
 
 module four_state_tb;
 
-    localparam real    CORE_PERIOD  = 1.111;
     localparam real    REG_PERIOD   = 8.0;
     localparam integer RESET_CYCLES = 4;
     localparam integer RUN_CYCLES   = 2400;
@@ -45,12 +44,22 @@ module four_state_tb;
     wire         e_bicmp_valid;
     wire [15:0]  e_bicmp_msg;
 
-    // The clocks start a third of a core cycle apart and never line up again
-    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    // core_clk period of the speed grade, in ns
+    real core_period;
 
+    // The clocks start a third of a core cycle apart and never line up again
     initial begin
-        #(CORE_PERIOD / 3.0);
-        forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+        if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+            $fatal(1, "four-state: no core_clk period given (+period_ns=)");
+        end
+        $display("four-state: core_clk period %.3f ns", core_period);
+        fork
+            forever #(core_period / 2.0) core_clk = ~core_clk;
+            begin
+                #(core_period / 3.0);
+                forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+            end
+        join
     end
 
     // Every valid stays low and the data beside it is left unknown, as a
