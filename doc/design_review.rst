@@ -6,6 +6,11 @@ requirements and the plan alone, by working concrete cases through it. The
 fixed plan was reviewed a second time, which gave cases C1 to C6. Four more
 faults were found in the decided rules while the RTL was written, and the
 protocol models found seven (Frondelite-SF Protocol Model Checks, section 5).
+The 1.0 GHz speed grade was reviewed from the requirements, the speed-grade
+section of the Frondelite-SF Architecture (section 10), the limits of both
+grades, and release 1.1's specification, interface, integration notes,
+constraints and run record. One run of release 1.1's testbench at 1.000 ns
+gave finding SG-5.
 Every finding below has a failing case, a severity, the fix as built, which
 the Frondelite-SF Specification and Interface describe, and the test or run
 that covers it.
@@ -478,3 +483,86 @@ listed in the table below with what covers them.
        write not yet in the macro at its read. The text now says so.
      - Text only
 
+7 Speed grade of 1.0 GHz
+------------------------
+
+The 1.0 GHz grade shares the RTL and the layout with the 900 MHz grade
+(Frondelite-SF Specification, section 16). The findings of its review are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The grade's design description gave ``core_clk`` 1.111 ns. The bench
+       therefore ran at that period and printed 57.61 GB/s against the
+       grade's 64.0 GB/s, and the power run's period lay 11% from the
+       constraints' 1.000 ns. The shift constraints bounded the
+       register-port crossing and the raw resets at 1,111 ps, and the flow
+       built with the 900 MHz constraints, so the two grades would have read
+       different layouts.
+     - High
+     - The 1.0 GHz grade has its own design description at 1.000 ns, and
+       the bench then prints 64.00 GB/s. The constraints of both grades come
+       from one source, with the period and the bounds set by the grade in
+       both modes. The flow builds the one layout with the 1.0 GHz
+       constraints.
+     - The whole sign-off runs of both configurations on the same layout
+       (SO8 and SO9), with the bench, power, sdc and goals checks of
+       ``frondelite_sf_1ghz``
+   * - SG-2
+     - The input budget counted the clock insertion twice. The port delays
+       are set against the mean clock arrival, so the insertion cancels. A
+       budget of 465 ps plus the insertion, about 760 ps, would have passed
+       release 1.1's worst path (490 ps) by about 270 ps, while the plan
+       itself states a miss of about 25 ps.
+     - Medium
+     - An input path has 465 ps less setup at the west edge (443 ps after
+       the derate) and 575 ps at the east edge (548 ps). Section 15.4 of the
+       specification has the 1.0 GHz rows.
+     - Run G1, release 1.1's layout timed at 1.0 GHz before any change, with
+       its failing ends by class (specification, section 16.4)
+   * - SG-3
+     - A longer credit loop would cut the rate at both grades and no test
+       would fail. The loop is 9 cycles, and 12 credits cover it and 3
+       cycles of the receiver. If the returned credits reached a west counter
+       through one more register, the loop would be 10 cycles and need 13
+       credits, so a receiver built to the interface's 12 would run at 12/13
+       of full rate (53.2 GB/s at 900 MHz, under 57.6). The bench returns 16
+       credits in the next cycle, so any loop up to about 15 cycles still
+       prints full rate, and no run used 12 credits.
+     - Medium
+     - The credit counters are placed in the west column, and the returned
+       credits still enter them in the cycle in which they arrive, so the
+       loop stays at 9 cycles. The RTL is unchanged.
+     - The credit-rate testbench ``fsf_credit_tb`` at exactly 12 credits
+       returned 3 cycles late, at full rate at both grades (an extra bench
+       of both sign-off configurations, and ``make credit-rate``), and
+       ``make credit-rate-fails``, which sees it fail on a copy whose loop is
+       one cycle longer
+   * - SG-4
+     - SLVT cells were counted at synthesis and on the placed layout, while
+       the clock-tree and ECO stages swap threshold voltages later, so a
+       final layout over 35% would have passed.
+     - Low
+     - The share is counted on the final layout in ``make signoff``
+       (``make check-slvt``).
+     - ``make check-slvt``, and ``make check-slvt-fails``, which sees the
+       count fail on a copy of the final layout turned to SLVT
+   * - SG-5
+     - At 1.000 ns the structures run stopped with "sweep: set-up took too
+       long to end the quiet time before the sweep". Its guard bounded three
+       register writes after a core reset by 200 ``core_clk`` edges, and
+       each ``reg_clk`` access spans more ``core_clk`` edges at 1.000 ns.
+     - Medium
+     - The guard states the case's premise, that the set-up ends while the
+       sweep still holds the ports closed, at any period. Nothing else in
+       the file changes.
+     - ``test=structures`` passing at both periods (``make bench-900mhz``
+       and ``make bench-1ghz``)

@@ -17,8 +17,9 @@ not answer a pending BISnp is dropped and counted, and so is a host write-back
 to a line that the host does not own. Host requests that meet a line with a
 back-invalidate in flight are parked and replayed in order.
 
-The slice is implemented flat on ASAP7 at 900 MHz. The top module and the
-sign-off level are both ``frondelite_sf``, with one parameter,
+The slice is implemented flat on ASAP7 and is released in two speed grades,
+900 MHz and 1.0 GHz, from one RTL and one layout (section 16). The top module
+and the sign-off level are both ``frondelite_sf``, with one parameter,
 ``TRACKER_DEPTH`` (16, range 16 to 40). There is no hardened partition,
 because the tightest cycles (the tracker match and the bank read) run from
 registers into macros and back, and a partition boundary would cut exactly
@@ -89,7 +90,7 @@ The clocks are listed in the table below.
      - Frequency
      - Use
    * - ``core_clk``
-     - 900 MHz (1.111 ns)
+     - 900 MHz (1.111 ns) or 1.0 GHz (1.000 ns), by speed grade
      - Datapath, tables, tracker, serializer, configuration and counters
    * - ``reg_clk``
      - 125 MHz (8.0 ns)
@@ -103,8 +104,9 @@ The only crossing between the clocks is the register port. A register access
 is carried into ``core_clk`` by a request toggle through a two-stage
 synchronizer, and its end is carried back by an acknowledge toggle through
 another. Address, write data and read data are held stable while the toggles
-travel, so these paths are bounded to one ``core_clk`` period (1.111 ns) and
-have no hold check. The asynchronous reset inputs carry the same bound.
+travel, so these paths are bounded to one ``core_clk`` period of the speed
+grade (1.111 ns or 1.000 ns) in both modes and have no hold check. The
+asynchronous reset inputs carry the same bound.
 
 2.2 Resets
 ~~~~~~~~~~
@@ -871,7 +873,7 @@ west and an east column, as listed in the table below.
    * - West column
      - 41.3 wide
      - Ingress skid registers, lane arbitration, tracker, BISnp output
-       register
+       register, Req and RwD credit counters (section 15.9)
    * - North band
      - 233.0 x 46.8
      - Four bank tiles and one replay macro
@@ -883,9 +885,8 @@ west and an east column, as listed in the table below.
      - Four bank tiles and one replay macro
    * - East column
      - 40.0 wide
-     - Serializer header store, egress registers, credit counters,
-       completion queue, BI request input (together with the east end of the
-       central band)
+     - Serializer header store, egress registers, completion queue, BI
+       request input (together with the east end of the central band)
    * - North-west corner
      -
      - Register port logic and its synchronizers, near their pins
@@ -981,7 +982,9 @@ buffer.
 
 Cells are mapped to RVT and LVT freely, and to SLVT only where timing needs
 it. SLVT cells must be at most 35% of the cell count. They are 4.0% of the
-synthesized cells (S16B) and 5.3% of the placed cells of layout F6.
+synthesized cells (S16B) and 5.3% of the placed cells of layout F6. The share
+is counted on the final layout, because the clock-tree and ECO stages swap
+threshold voltages after placement.
 
 15 Sizes and margins
 --------------------
@@ -1076,37 +1079,67 @@ on 314.28 um of M5 and M7.
 
 Port delays are counted from the mean clock arrival at the port registers.
 What is left inside the slice for the path between the pin and its first or
-last register is derived in the table below, with the setup uncertainty and a
-5% late derate taken off.
+last register is derived in the table below for each speed grade, with the
+setup uncertainty and a 5% late derate taken off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 14 20 20
+   :widths: 12 18 12 12 10 18 18
 
-   * - Ports
+   * - Grade
+     - Ports
      - Period (ps)
      - Outside (ps)
      - Left (ps)
      - Less 35 ps uncertainty
      - Less 5% derate
-   * - West (``w_*``)
+   * - 900 MHz
+     - West (``w_*``)
      - 1,111
      - 500
      - 611
      - 576
      - 549
-   * - East (``e_*``)
+   * - 900 MHz
+     - East (``e_*``)
      - 1,111
      - 390
      - 721
      - 686
      - 653
-   * - Register (``csr_*``)
+   * - 900 MHz
+     - Register (``csr_*``)
      - 8,000
      - 4,000
      - 4,000
      - 3,965
      - 3,776
+   * - 1.0 GHz
+     - West (``w_*``)
+     - 1,000
+     - 500
+     - 500
+     - 465
+     - 443
+   * - 1.0 GHz
+     - East (``e_*``)
+     - 1,000
+     - 390
+     - 610
+     - 575
+     - 548
+   * - 1.0 GHz
+     - Register (``csr_*``)
+     - 8,000
+     - 4,000
+     - 4,000
+     - 3,965
+     - 3,776
+
+At 1.0 GHz an input path therefore has 465 ps less setup at the west edge
+(443 ps after the derate) and 575 ps at the east edge (548 ps). Because the
+port delays are counted from the mean clock arrival at the port registers,
+the clock insertion cancels and is never added to these budgets.
 
 The west budget pays for the input buffering, the wire and the setup of the
 W0 register, or the clock-to-output and wire of an output register. It is the
@@ -1133,7 +1166,7 @@ The clock margins are listed in the table below.
      - 8 ps
      - From the specification's limits
    * - Skew between west and east port registers
-     - 80 ps (7.2% of the period)
+     - 80 ps (7.2% of the period at 900 MHz, 8.0% at 1.0 GHz)
      - The port registers are nearly the core's width apart, and each port
        budget is counted from the mean arrival
    * - On-chip variation
@@ -1144,7 +1177,8 @@ The clock margins are listed in the table below.
      - The macros have typical views only
 
 With the setup uncertainty and the late derate, a ``core_clk`` stage has
-(1,111 - 35) / 1.05 = 1,025 ps of path delay. Because every port register is
+(1,111 - 35) / 1.05 = 1,025 ps of path delay at 900 MHz and
+(1,000 - 35) / 1.05 = 919 ps at 1.0 GHz. Because every port register is
 within 80 ps of every other, none is more than 80 ps from the mean arrival,
 and a balanced tree keeps each within about 40 ps of it. That offset comes out
 of the port budgets in section 15.4. The tree is rooted at the middle so that
@@ -1187,13 +1221,14 @@ drops 8.6 mV (1.23%) on ``VDD`` and 6.2 mV (0.88%) on ``VSS``.
 ~~~~~~~~~~~~~~~
 
 The slice takes one request and one 64-byte write beat per cycle, so its
-sustained write rate is 64 bytes per 1.111 ns, 57.6 GB/s. One lane is enough
-because the slice's share of two x16 links carries fewer than 900 million M2S
-messages per second. BIRsp updates and replays take lane cycles. At 27
-million back-invalidates per second (section 15.8), one BIRsp cycle each
-takes at most 3.0% of the lane (BIRsps of victim and holder entries take
-none) and one replayed write-back each another 3.0%, so a write-back stream
-then runs at 54.1 to 55.9 GB/s, which is contention.
+sustained write rate is 64 bytes per cycle, 57.6 GB/s at 900 MHz and
+64.0 GB/s at 1.0 GHz. One lane is enough because the slice's share of two x16
+links carries fewer than 900 million M2S messages per second. The figures
+that follow are those of the 900 MHz grade. BIRsp updates and replays take
+lane cycles. At 27 million back-invalidates per second (section 15.8), one
+BIRsp cycle each takes at most 3.0% of the lane (BIRsps of victim and holder
+entries take none) and one replayed write-back each another 3.0%, so a
+write-back stream then runs at 54.1 to 55.9 GB/s, which is contention.
 
 15.8 Tracker depth
 ~~~~~~~~~~~~~~~~~~
@@ -1214,9 +1249,20 @@ east at edge 7. A receiver that returns the credit in the cycle after it takes
 the message raises the counter at edge 8, and the credit can be taken again at
 the handshake of edge 9. The shortest credit loop is therefore 9 cycles, and
 N credits give at most N / 9 of the full rate (two credits would give
-12.8 GB/s). Full rate needs 12 credits per class, which covers the 9-cycle
-loop and allows the receiver 3 further cycles between taking a message and
-returning its credit.
+12.8 GB/s at 900 MHz and 14.2 GB/s at 1.0 GHz). Full rate needs 12 credits
+per class, which covers the 9-cycle loop and allows the receiver 3 further
+cycles between taking a message and returning its credit. The loop and the
+12 credits are the same at both speed grades, because the grades share the
+RTL.
+
+The Req and RwD credit counters are placed in the west column beside the
+ingress. The credit taken at the west handshake arrives late, behind the
+500 ps input delay, and in release 1.1, whose counters stood in the east
+column, that path missed the 1.000 ns cycle (section 16.4). The returned
+credits still enter the counters in the cycle in which they arrive from the
+east pins, so the loop stays at 9 cycles. One more register in that return
+path would make a 10-cycle loop, which needs 13 credits for full rate and so
+a revision of the interface.
 
 15.10 Write buffer and serializer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1273,3 +1319,194 @@ The bank read stage (L2 to L3), the replay buffer read and the paths into the
 macros rest on typical-only macro views, derated by 10%. Their timing, the
 macro power in section 15.6 and the IR drop that follows from it are
 therefore estimates.
+
+16 Speed grades
+---------------
+
+The block is released in two speed grades, 900 MHz and 1.0 GHz, both at SS,
+0.63 V and 100 C. The grades share the RTL, the outline and the routed
+layout. That one layout is closed against the 1.0 GHz constraints, so the
+900 MHz grade is met with the margin of its 111 ps longer period. Each grade
+has its own sign-off configuration and limits, and both configurations read
+the same layout. The constraints of both grades are written once for each
+mode, and the ``core_clk`` period is taken from the grade's ``CORE_PERIOD``
+(1111 or 1000 ps).
+
+16.1 Items set by the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items that follow from the ``core_clk`` period are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - 900 MHz
+     - 1.0 GHz
+   * - ``core_clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - Maximum delay of the register-port crossing and of the raw resets,
+       in ``func`` and ``shift``
+     - 1.111 ns
+     - 1.000 ns
+   * - Sustained write throughput, one 64-byte RwD beat per cycle
+     - 57.6 GB/s
+     - 64.0 GB/s
+   * - West-to-east latency of 7 cycles
+     - 7.78 ns
+     - 7.00 ns
+   * - BI request to BISnp, at most 6 cycles
+     - 6.67 ns
+     - 6.00 ns
+   * - Macro power added for the static drop, ``fakeram_256x64`` and
+       ``fakeram7_64x256``
+     - 1.2 and 2.0 mW
+     - 1.34 and 2.23 mW
+   * - Period of the testbench and of the power run
+     - 1.111 ns
+     - 1.000 ns
+
+The macro power of the 1.0 GHz grade is the 900 MHz figure scaled with the
+clock and rounded up. The testbench and the power run take their period from
+the design description of their grade.
+
+16.2 Items common to both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items that do not depend on the period are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value at both grades
+   * - Port delays
+     - West 500 ps, east 390 ps, register port 4 ns of ``reg_clk``
+   * - Setup and hold uncertainty
+     - 35 ps and 8 ps
+   * - Clock skew over every sink
+     - At most 80 ps
+   * - Clock-pin slew
+     - At most 60 ps
+   * - SLVT share
+     - At most 35% of the cells, counted on the final layout
+   * - Static IR drop
+     - At most 3% on each rail
+   * - Outline
+     - Core 314.28 x 157.14 um, die 318.60 x 161.46 um (section 15.2)
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for the supply mesh
+   * - ``reg_clk``
+     - 125 MHz
+   * - Scan shift
+     - 100 MHz
+   * - East credits for full rate
+     - 12 per class, for a 9-cycle loop (section 15.9)
+
+The port delays belong to the link layer's channel and to the neighbouring
+blocks, which do not speed up, so at 1.0 GHz the whole 111 ps comes out of
+the budgets inside the slice (section 15.4).
+
+16.3 Path classes
+~~~~~~~~~~~~~~~~~
+
+Timing at 1.0 GHz is judged by path class. The classes are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Class
+     - Paths
+   * - West ports
+     - ``w_*`` inputs to the skid and ready registers, and the west outputs
+   * - East ports
+     - ``e_*`` inputs and outputs
+   * - Egress credits
+     - West handshake to the Req and RwD credit counters
+   * - Bank read
+     - Way macro read into the tag compare and the L3 registers
+   * - Write-buffer merge
+     - L3 to L4 in the bank tile, through the set compare, the hit and the
+       merge
+   * - Tracker match
+     - L1 match against every entry, and the allocation for a BI request
+   * - Lane arbitration
+     - Ingress skid registers to L1
+   * - Serializer
+     - List heads and replay order, from the tracker state and the last-list
+       register
+   * - Checker
+     - L4 to E5, the decision and the record
+   * - Register-port crossing
+     - ``reg_clk`` to ``core_clk`` and back, bounded by the period
+
+16.4 Release 1.1 at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout F6 of release 1.1 was timed by sign-off with the 1.0 GHz constraints
+before any change (run G1). It missed by 25.1 ps at SS in the functional
+mode, from ``w_rwd_valid`` to ``u_egress.rwd_credit_count[2]``, with 46 of
+47,106 endpoints failing and a total negative slack of -366.8 ps. Its slack
+in each mode and corner is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Setup, ``func``
+     - -25.1
+     - +112.3
+     - +183.6
+   * - Setup, ``shift``
+     - +119.7
+     - +428.0
+     - +602.2
+   * - Hold, ``func``
+     - +21.9
+     - +15.8
+     - +9.5
+
+The failing ends at SS fall into the classes listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Class
+     - Ends
+     - Worst (ps)
+     - Paths
+   * - Serializer
+     - 20
+     - -14.4
+     - ``last_list`` to ``list_head`` (13), tracker state to ``list_head``
+       (7)
+   * - Egress credits
+     - 14
+     - -25.1
+     - ``w_rwd_valid`` to the RwD credit count (8), ``w_req_valid`` to the
+       Req credit count (6)
+   * - West ports
+     - 11
+     - -18.0
+     - ``w_rwd_data`` to the RwD skid register (8), ``w_birsp_msg`` to the
+       BIRsp skid register (1), ``w_req_valid`` to ``w_req_ready`` and to
+       the headroom register (2)
+   * - Write-buffer merge
+     - 1
+     - -13.1
+     - ``l3_set`` to ``l4_hit`` in bank 6
+
+The flow's own extraction of the same layout read -39.8 ps at SS, with 143
+failing ends, so the flow started its closure from about -40 ps and not from
+-25 ps.
