@@ -75,7 +75,11 @@ set scan_row_height    10.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer   M5
-set clock_max_skew     40
+# The port budgets count from the mean arrival at the port registers, so
+# every picosecond of skew at a port register comes out of a 1.0 GHz port
+# path. A bound of 25 ps gave 35.6 ps of skew over every sink at SS after
+# routing, against 40.3 ps with 40.
+set clock_max_skew     25
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
