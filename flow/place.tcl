@@ -94,6 +94,24 @@ source flow/scan_stitch.tcl
 # scan_en is held by case analysis in the functional constraints, so its
 # net is buffered only on request.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Setup repair may take out a port buffer whose path runs short of slack,
+# which leaves the pin on logic. Each net that joins a pin to its port
+# buffer alone is held, so the buffer can be sized but never taken out.
+set held_port_nets 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+        $net setDoNotTouch 1
+        incr held_port_nets
+    }
+}
+puts "place: $held_port_nets port nets held between their pins and buffers"
+
 repair_design -case_ports
 detailed_placement
 report_stage "design repair"
