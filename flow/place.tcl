@@ -29,45 +29,52 @@ proc report_stage {stage} {
 
 # The west handshake takes an east credit late in the cycle, behind the
 # 500 ps input delay, and the counters feed the ready outputs there, so the
-# Req and RwD credit counters are fenced into the west column's part of the
-# central band. The returned credits still reach them from the east pins in
-# the cycle in which they arrive, so the credit loop keeps its length.
-set core_box     [$block getCoreArea]
-set band_bottom [$core_box yMin]
-set band_top    [$core_box yMax]
-set column_left [$core_box xMin]
-set column_right [$core_box xMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set column_right [expr {min($column_right, [$box xMin])}]
-    if {[$box yMin] > [$core_box yCenter]} {
-        set band_top [expr {min($band_top, [$box yMin])}]
-    } else {
-        set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    }
-}
-set column_right [expr {$column_right - round($macro_halo_x * $dbu)}]
-
-set credit_region [odb::dbRegion_create $block credit_counters]
-odb::dbBox_create $credit_region $column_left $band_bottom $column_right $band_top
-$credit_region setRegionType INCLUSIVE
-set credit_group [odb::dbGroup_create $credit_region credit_counters]
-set credit_registers 0
+# Req and RwD credit counters are fenced beside the Req and RwD valid pins,
+# in the middle of the west column. The returned credits still reach them
+# from the east pins in the cycle in which they arrive, so the credit loop
+# keeps its length. The placer keeps every other cell out of a fence, so the
+# fence is sized for the counters alone, at half their area.
+set credit_registers {}
+set credit_area 0.0
 foreach inst [$block getInsts] {
     if {[string match {u_egress.*_credit_count*} [$inst getName]]} {
-        $credit_group addInst $inst
-        incr credit_registers
+        lappend credit_registers $inst
+        set master [$inst getMaster]
+        set credit_area [expr {$credit_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-if {$credit_registers != 16} {
-    error "place: expected 16 credit counter registers, found $credit_registers"
+if {[llength $credit_registers] != 16} {
+    error "place: expected 16 credit counter registers, found [llength $credit_registers]"
 }
-puts [format "place: %d credit counter registers fenced into x %.1f to %.1f um, y %.1f to %.1f um" \
-    $credit_registers [expr {$column_left / double($dbu)}] [expr {$column_right / double($dbu)}] \
-    [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
+
+set core_box     [$block getCoreArea]
+set column_right [$core_box xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_right [expr {min($column_right, [[$inst getBBox] xMin])}]
+    }
+}
+set pin_y {}
+foreach name {w_req_valid w_rwd_valid} {
+    lappend pin_y [[[$block findBTerm $name] getBBox] yCenter]
+}
+set row_height   [[lindex [$block getRows] 0] getSite]
+set row_height   [$row_height getHeight]
+set fence_height [expr {8 * $row_height}]
+set fence_width  [expr {round(2.0 * $credit_area / $fence_height)}]
+set fence_x      [expr {([$core_box xMin] + $column_right - $fence_width) / 2}]
+set fence_y      [expr {$row_height * round((([lindex $pin_y 0] + [lindex $pin_y 1]) / 2.0 - $fence_height / 2.0) / $row_height)}]
+
+set credit_region [odb::dbRegion_create $block credit_counters]
+odb::dbBox_create $credit_region $fence_x $fence_y [expr {$fence_x + $fence_width}] [expr {$fence_y + $fence_height}]
+$credit_region setRegionType INCLUSIVE
+set credit_group [odb::dbGroup_create $credit_region credit_counters]
+foreach inst $credit_registers {
+    $credit_group addInst $inst
+}
+puts [format "place: %d credit counter registers fenced into %.2f x %.2f um at (%.2f, %.2f) um" \
+    [llength $credit_registers] [expr {$fence_width / double($dbu)}] [expr {$fence_height / double($dbu)}] \
+    [expr {$fence_x / double($dbu)}] [expr {$fence_y / double($dbu)}]]
 
 # ============================================================================
 # Global placement
