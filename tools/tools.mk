@@ -107,6 +107,12 @@ define bench_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
 
+# $(call credit_simulation,LOG,FILES,PLUSARGS): the credit-rate testbench, at
+# the period given in PLUSARGS
+define credit_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_credit_tb $(2) $(3) > $(1) 2>&1
+endef
+
 # $(call four_state_simulation,DIR,OPTIONS,DESIGN_FILES)
 define four_state_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
