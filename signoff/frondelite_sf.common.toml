@@ -126,3 +126,12 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["reg_rst_n"]
 reason = "raw register-port reset, asserted asynchronously and released through a two-stage synchronizer in each clock"
+
+# ---------------------------------------------------------------- extra benches
+# Full east rate on exactly 12 credits per class, each returned as late as
+# full rate allows (Frondelite-SF Specification, section 15.9)
+[[extra_bench]]
+top       = "fsf_credit_tb"
+files     = ["tb/fsf_credit_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
