@@ -40,7 +40,8 @@ proc port_figures {ports} {
             set query  -to
         }
         foreach {side values} $checks {
-            set found [find_timing_paths $query $port -path_delay $side]
+            set found [find_timing_paths $query $port -path_delay $side \
+                           -group_path_count 16 -endpoint_path_count 16 -unique_paths_to_endpoint]
             if {![llength $found]} {
                 continue
             }
@@ -50,6 +51,16 @@ proc port_figures {ports} {
                     set check bound
                 }
                 dict set figures $name $check [get_property $path_end $value]
+            }
+
+            # An output that several registers launch has its worst slack on
+            # the path with the least common-path credit, which need not be
+            # its earliest or latest, so the arrival is taken over its paths.
+            if {$query eq "-to"} {
+                set arrivals [lmap path_end $found { get_property $path_end arrival }]
+                set pick [expr {$side eq "max" ? "max" : "min"}]
+                dict set figures $name [expr {$side eq "max" ? "late" : "early"}] \
+                    [tcl::mathfunc::$pick {*}$arrivals]
             }
         }
     }
