@@ -102,22 +102,49 @@ source flow/scan_stitch.tcl
 # net is buffered only on request.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Timing-driven placement buffers some input nets itself, and may put that
+# first buffer far from its pin (188 um at one RwD data pin), which leaves a
+# long wire ahead of any buffer. Such a pin gets a port buffer of its own at
+# the pin.
+set core_box   [$block getCoreArea]
+set far_inputs 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    lassign [[lindex [$net getITerms] 0] getAvgXY] found load_x load_y
+    set pin_box [$port getBBox]
+    set pin_x [expr {min(max([$pin_box xCenter], [$core_box xMin]), [$core_box xMax])}]
+    set pin_y [expr {min(max([$pin_box yCenter], [$core_box yMin]), [$core_box yMax])}]
+    if {abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $port_buffer_reach * $dbu} {
+        continue
+    }
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name port_buffer -net_name port_net
+    incr far_inputs
+}
+puts "place: $far_inputs input pins given a port buffer at the pin"
+
 # Setup repair may take out a port buffer whose path runs short of slack,
 # which leaves the pin on logic. Each net that joins a pin to its port
-# buffer alone is held, so the buffer can be sized but never taken out.
-set held_port_nets 0
+# buffer alone is held, so repair can size and move the buffer but never
+# take it out. Holding the buffer itself as well cost 10 ps of setup at SS,
+# on the west data inputs, whose buffers then could not grow.
+set held_ports 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
         continue
     }
-    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
         $net setDoNotTouch 1
-        incr held_port_nets
+        incr held_ports
     }
 }
-puts "place: $held_port_nets port nets held between their pins and buffers"
+puts "place: $held_ports port nets held between their pins and buffers"
 
 repair_design -case_ports
 detailed_placement

@@ -64,6 +64,7 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set placement_density  0.62
 set port_buffer        BUFx2_ASAP7_75t_R
+set port_buffer_reach  5.0
 set core_chain_count   7
 set scan_chain_count   8
 set scan_row_height    10.0
