@@ -34,6 +34,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include tb/credit.mk
 
 # ---------------------------------------------------------------- function
 # The bench and its figures depend on the period, so each grade has a run.
@@ -56,7 +57,8 @@ model:
 	bash protocol/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-ci: function bench-900mhz assertions assertions-fails proof proof-fails four-state four-state-fails \
+ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fails proof proof-fails \
+    four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails early
 
@@ -73,7 +75,8 @@ FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.d
 
 LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
                  check-floorplan check-macros-fails check-256x128 check-256x128-fails \
-                 bank-mapping bank-mapping-fails check-slvt check-slvt-fails
+                 bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
+                 credit-rate credit-rate-fails
 GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
                  four-state four-state-fails \
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
