@@ -9,6 +9,12 @@ set lef_dir      $platform_dir/lef
 
 set_thread_count $::env(THREADS)
 
+# The constraints take the period from the environment, and an SDC line
+# that fails is only a warning here.
+if {![info exists ::env(CORE_PERIOD)] || ![string is integer -strict $::env(CORE_PERIOD)]} {
+    error "synthesis: CORE_PERIOD, the core_clk period in ps, is not set"
+}
+
 # ============================================================================
 # Libraries
 # ============================================================================
