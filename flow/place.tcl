@@ -128,10 +128,12 @@ foreach port [$block getBTerms] {
 puts "place: $far_inputs input pins given a port buffer at the pin"
 
 # Setup repair may take out a port buffer whose path runs short of slack,
-# which leaves the pin on logic. Each net that joins a pin to its port
-# buffer alone is held, so repair can size and move the buffer but never
-# take it out. Holding the buffer itself as well cost 10 ps of setup at SS,
-# on the west data inputs, whose buffers then could not grow.
+# which leaves the pin on logic. Each port buffer and the net that joins it
+# to its pin are held. With only the nets held (layout F12), the timing
+# models of w_rwd_valid and e_rwd_credit read 17 and 19 ps more setup slack
+# than flat timing at SS, for a cause not found. With the buffers held too,
+# every port's model is within 1 ps, for 10 ps less setup slack at SS on
+# the west data inputs.
 set held_ports 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -141,10 +143,11 @@ foreach port [$block getBTerms] {
     set buffer [[lindex [$net getITerms] 0] getInst]
     if {[string match BUF* [[$buffer getMaster] getName]]} {
         $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
         incr held_ports
     }
 }
-puts "place: $held_ports port nets held between their pins and buffers"
+puts "place: $held_ports port buffers and their pin nets held"
 
 repair_design -case_ports
 detailed_placement
