@@ -10,20 +10,49 @@ inside. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
 mesh. Signal pins stand on the west, east and north edges, supply pins on M8
 and M9, and the south edge has no signal pins.
 
+Release 1.2 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
+RTL, the outline and the routed layout F13. The layout is closed against the
+1.0 GHz constraints and signed off at both grades (Frondelite-SF
+Specification, section 16). Every measured figure in this document is from
+run SO9 on layout F13.
+
 The main figures of the block are listed in the table below.
 
-=====================  =============================================
+=====================  ====================================================
 Item                   Value
-=====================  =============================================
+=====================  ====================================================
 Cell                   ``frondelite_sf``
 Outline                318.60 x 161.46 um
 Signal pins            1,921: 968 west, 856 east, 97 north
 Signal layers          M1 to M7
 Supply mesh            M8 horizontal, M9 vertical
-Clocks                 ``core_clk`` 900 MHz, ``reg_clk`` 125 MHz
+Clocks                 ``core_clk`` 900 MHz or 1.0 GHz, ``reg_clk`` 125 MHz
 Modes                  ``func`` and ``shift``
 SRAMs inside           16 ``fakeram_256x64``, 2 ``fakeram7_64x256``
-=====================  =============================================
+Layout                 F13, release 1.2
+=====================  ====================================================
+
+The figures that depend on the grade are listed in the table below. Latency
+and throughput follow from the cycle counts of the Frondelite-SF
+Specification, sections 15.7 and 16.1, and the measured figures come from
+each grade's sign-off in run SO9. Power and static drop rest on the
+SRAMs' typical views, so they are estimates.
+
+=====================================  =================  =================
+Item                                   900 MHz            1.0 GHz
+=====================================  =================  =================
+West-to-east latency, 7 cycles         7.78 ns            7.00 ns
+BI request to BISnp, at most 6 cycles  6.67 ns            6.00 ns
+Sustained write throughput             57.6 GB/s          64.0 GB/s
+Measured write throughput              57.61 GB/s         64.00 GB/s
+Power at TT, workload                  99.6 mW            110.3 mW
+Power in the SRAMs                     69.1 mW            76.7 mW
+Static drop on ``VDD``                 1.25% (8.78 mV)    1.39% (9.75 mV)
+Static drop on ``VSS``                 0.89% (6.24 mV)    0.98% (6.84 mV)
+=====================================  =================  =================
+
+The testbench of each grade measured 7 cycles from west to east on every hit
+and miss and 4 cycles from BI request to BISnp.
 
 2 Pins
 ------
@@ -77,55 +106,56 @@ and the M5 straps over them are inside the block's obstructions.
 The clocks are listed in the table below. ``reg_clk`` is asynchronous to
 ``core_clk`` in ``func``. In ``shift`` both clocks come from the tester.
 
-==============  =========  ==========  ===========  ==========
-Clock           Pin edge   ``func``    ``shift``    Uncertainty
-==============  =========  ==========  ===========  ==========
-``core_clk``    North      1,111 ps    10,000 ps    35 ps setup, 8 ps hold
-``reg_clk``     North      8,000 ps    10,000 ps    35 ps setup, 8 ps hold
-==============  =========  ==========  ===========  ==========
+==============  =========  ================  ================  ===========  ======================
+Clock           Pin edge   ``func``          ``func``          ``shift``    Uncertainty
+                           900 MHz grade     1.0 GHz grade
+==============  =========  ================  ================  ===========  ======================
+``core_clk``    North      1,111 ps          1,000 ps          10,000 ps    35 ps setup, 8 ps hold
+``reg_clk``     North      8,000 ps          8,000 ps          10,000 ps    35 ps setup, 8 ps hold
+==============  =========  ================  ================  ===========  ======================
 
 The clock trees are inside the block. The top delivers each clock to its pin
-and balances its own registers against the block's insertion delay, which
-runs from the pin to the clock pins of the block's registers and SRAMs, its
-sinks. ``make check-clock-skew`` measures it on the final layout with one
-mode and one corner loaded, without derates and with an ideal edge at the
-pin, and fails where the skew over the sinks of a clock exceeds 80 ps. The
-figures of layout F6 (release 1.1, run SO6) are listed in the table below.
-They are the same in ``func`` and ``shift``. The insertion range spans every
-sink of the clock, 22,573 registers and 18 SRAM clock pins of ``core_clk``
-and 67 registers of ``reg_clk``, and gives their late arrivals.
+and balances its own registers against the block's insertion delay, which runs
+from the pin to the clock pins of the block's registers and SRAMs, its sinks.
+``make check-clock-skew`` measures it on the final layout with one mode and
+one corner loaded, without derates and with an ideal edge at the pin, and
+fails where the skew over the sinks of a clock exceeds 80 ps. The figures of
+layout F13 in run SO9 are listed in the table below. They are the same in
+``func`` and ``shift`` and at both grades. The insertion range spans every
+sink of the clock, 22,573 registers and 18 SRAM clock pins of ``core_clk`` and
+67 registers of ``reg_clk``, and gives their late arrivals.
 
 ======  ========  ===============  ===============  =====  ============================================
 Corner  Clock     Registers (ps)   SRAMs (ps)       Skew   Ends of the skew
 ======  ========  ===============  ===============  =====  ============================================
-SS      core_clk  269.2 to 299.5   289.8 to 302.4   33.2   ``u_checker.l3_data[268]`` to
-                                                           ``g_bank[1].u_bank.u_way1.u_macro``
-TT      core_clk  198.5 to 222.9   212.8 to 221.8   24.4   ``u_ingress.u_rwd_skid.head_data[343]`` to
-                                                           ``u_serializer.g_slot[23].rwd_q``
-FF      core_clk  158.5 to 181.2   169.1 to 178.5   22.7   ``u_checker.l2_hdr[3]`` to
-                                                           ``u_serializer.g_slot[23].rwd_q``
-SS      reg_clk   60.8 to 61.4     none             0.6    ``u_csr.rdata_out[10]`` to ``u_csr.rdata_out[1]``
-TT      reg_clk   43.3 to 43.9     none             0.6    ``u_csr.rdata_out[10]`` to ``u_csr.rdata_out[1]``
-FF      reg_clk   33.3 to 34.0     none             0.7    ``u_csr.rdata_out[10]`` to ``u_csr.access_write``
+SS      core_clk  274.2 to 309.4   298.8 to 312.2   38.0   ``u_checker.l4_hdr[44]`` to
+                                                           ``g_bank[0].u_bank.u_way0.u_macro``
+TT      core_clk  203.5 to 233.0   217.3 to 232.0   29.4   ``u_checker.l4_hdr[44]`` to
+                                                           ``u_serializer.g_slot[12].hdr_q[85]``
+FF      core_clk  162.5 to 190.5   171.4 to 186.6   28.0   ``u_egress.b0_data[38]`` to
+                                                           ``u_serializer.g_slot[12].hdr_q[85]``
+SS      reg_clk   65.5 to 67.0     none             1.5    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
+TT      reg_clk   46.3 to 47.8     none             1.6    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
+FF      reg_clk   35.7 to 37.4     none             1.7    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
 ======  ========  ===============  ===============  =====  ============================================
 
-Over the early arrivals the ``core_clk`` skew is 32.5, 22.1 and 20.0 ps at
+Over the early arrivals the ``core_clk`` skew is 38.1, 30.3 and 26.8 ps at
 SS, TT and FF. The 131 clock gates of ``core_clk`` are not sinks. Their clock
-pins are reached at 110.4 to 252.4 ps at SS, 82.6 to 186.4 ps at TT and 67.3
-to 149.3 ps at FF.
+pins are reached at 114.7 to 259.9 ps at SS, 85.5 to 192.5 ps at TT and 69.6
+to 154.4 ps at FF.
 
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout F6, is given in the table below.
-The west and east columns give the mean arrival of each side.
-The limit is 80 ps at every corner.
+``make check-port-skew`` on the final layout F13 in run SO9, is given in the
+table below. The west and east columns give the mean arrival of each side. The
+limit is 80 ps at every corner, and the figures are the same at both grades.
 
 ======  ===========  ===========  ===========  ===========  ======
 Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
 ======  ===========  ===========  ===========  ===========  ======
-SS      295.2        292.3        25.3         3,143        pass
-FF      177.2        173.0        18.8         3,143        pass
+SS      302.5        298.9        24.5         3,143        pass
+FF      182.5        176.8        21.1         3,143        pass
 ======  ===========  ===========  ===========  ===========  ======
 
 5 Resets
@@ -174,7 +204,8 @@ credits after that and before the ports open. Full rate needs 12 credits per
 class: the shortest credit loop is 9 cycles, and the other 3 are the time the
 receiver may take between taking a message and returning its credit. With N
 credits a class runs at N / 9 of full rate at most. No more than 255 credits
-per class may be outstanding.
+per class may be outstanding. The loop and the 12 credits are the same at
+both grades, because the grades share the RTL.
 
 7 Scan
 ------
@@ -198,17 +229,18 @@ Chain  Clock         Scan input      Scan output      Length
 7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63         
 =====  ============  ==============  ===============  ===========
 
-On the final netlist of F6, ``make scan-shift`` finds that chains 6 and 7
-invert and chains 0 to 5 do not. The reset synchronizers are on
-no chain, no chain ends on a synchronizer's first stage, and every chain ends
-on a register with a reset, so every scan output is known after reset.
+On the final netlist of F13, ``make scan-shift`` in run SO9 finds that chains
+6 and 7 invert and chains 0 to 5 do not. The reset synchronizers are on no
+chain, no chain ends on a synchronizer's first stage, and every chain ends on
+a register with a reset, so every scan output is known after reset.
 
 8 Port budgets
 --------------
 
 Each port delay counts from the mean clock arrival at the block's registers
 of its clock, and the time outside the block is listed in the table below.
-Every early delay is 0. Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+It is the same at both grades. Every early delay is 0. Every input is driven
+by a ``BUFx2_ASAP7_75t_R``.
 
 ============================  ============  ==========  ===========  ==========================
 Ports                         Clock         ``func``    ``shift``    Output load (fF)
@@ -220,19 +252,26 @@ Scan ports of chains 0 to 6   ``core_clk``  500 ps      2,500 ps     10
 Scan ports of chain 7         ``reg_clk``   500 ps      2,500 ps     10
 ============================  ============  ==========  ===========  ==========================
 
-The register port's crossing into ``core_clk`` and back is bounded to
-1,111 ps without clock latency and has no hold check, and so are both raw
-resets. ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+Because the outside time does not change, the time left inside the block
+for a ``core_clk`` port path is 111 ps shorter at 1.0 GHz. Before uncertainty
+and derate it is 611 ps at the west edge and 721 ps at the east edge at
+900 MHz, and 500 ps and 610 ps at 1.0 GHz (Frondelite-SF Specification,
+section 15.4).
+
+The register port's crossing into ``core_clk`` and back is bounded to one
+``core_clk`` period without clock latency, 1,111 ps at 900 MHz and 1,000 ps at
+1.0 GHz in both modes, and has no hold check. Both raw resets have the same
+bound. ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
 
 The hand-off constraints (section 9) carry every port delay as a number, in
-one file for each mode and corner. Each file is written in a session with
-only its own corner loaded, from the project's constraints read on the
+one file for each grade, mode and corner. Each file is written in a session
+with only its own corner loaded, from the project's constraints read on the
 extracted layout, so it holds the reference registers and arrivals of that
 corner. A late input delay is the budget plus the late arrival of the
 reference register, and an early input delay is the early arrival. A late
 output delay is the budget less the early arrival, and an early output delay
 is the late arrival negated. Between SS and FF the arrivals differ by up to
-130 ps, so a file is valid only at its own corner.
+122 ps, so a file is valid only at its own corner.
 
 Sign-off credits each output path with the clock path that its launching
 register shares with the reference register (common-path pessimism removal),
@@ -242,17 +281,18 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout F6, release 1.1, and the range of the
-output credit are listed in the table below. Both modes have the same
-reference registers and credits.
+The reference arrivals on layout F13 in run SO9 and the range of the output
+credit in ``func`` are listed in the table below. They are the same at both
+grades. Both modes have the same reference registers and the same credits,
+except that the largest credit at SS is 37.0 ps in ``shift``.
 
 ======  ============  ============  ============  ============  =============
 Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
         early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
-SS      254.44        298.05        52.67         64.19         7.0 to 22.1
-TT      188.10        222.07        38.14         45.84         4.6 to 10.6
-FF      152.50        178.20        29.91         35.39         3.2 to 15.9
+SS      262.06        305.97        57.39         69.52         7.4 to 28.0
+TT      195.11        227.78        41.43         49.41         4.7 to 11.6
+FF      158.21        183.57        32.51         38.41         3.4 to 8.9
 ======  ============  ============  ============  ============  =============
 
 With the credit folded in, every port has the same worst setup and hold
@@ -261,13 +301,16 @@ the 0.01 ps rounding of the written delays, in both modes and at every
 corner.
 
 Eight ready and valid outputs are launched by more than one register in
-``func``, each by its own register and by the core reset synchronizer, and
-``e_bireq_ready`` by four registers in ``func`` and three in ``shift``. One
-number cannot give each register its own credit, so each of these outputs
-takes the credit that keeps its worst slack, and the worst register binds.
-A register that does not bind can read more slack than its own, by up to
-11.7 ps at SS, 3.4 ps at TT and 10.5 ps at FF on layout F6, but never less
-than the output's worst.
+``func``. Seven of them are launched by their own register and by the core
+reset synchronizer, and ``e_bireq_ready`` by four registers in ``func`` and
+three in ``shift``. One number cannot give each register its own credit, so
+each of these outputs takes the credit that keeps its worst slack. A
+register that does not bind can read more slack than its own, by up to
+9.6 ps at SS, 4.3 ps at TT and 3.4 ps at FF in ``func`` on layout F13, but
+never less than the output's worst. In two checks of ``w_bisnp_valid``,
+hold at SS and setup at FF, the worst slack is reached through the other
+register, which then reads less than its own slack but not less than the
+output's worst.
 
 Sign-off extracts the layout again and may choose other registers near the
 mean. In release 1.0 its registers' arrivals differed from those of the
@@ -278,12 +321,12 @@ sign-off's registers.
 constraints and the model of each corner with the ``func`` file of that
 corner, so it covers the numbers too. The flat side keeps the common-path
 credit, as sign-off does. Besides the figures of section 9, outputs are
-compared by their worst setup and hold slack, and on layout F6, release 1.1,
-they differed by at most 0.9 ps in setup and 0.3 ps in hold at SS, 0.8 and
-0.3 ps at TT, and 0.6 and 0.3 ps at FF. ``make views-check-fails``
-times the SS model with the FF file, which fails on 3,602 port checks (the
-``w_req_hdr`` inputs read 129.8 ps more setup slack than flat timing, for
-example).
+compared by their worst setup and hold slack, and on layout F13 they
+differed by at most 0.78 ps in setup and 0.45 ps in hold at SS, 0.74 and
+0.47 ps at TT, and 0.49 and 0.42 ps at FF, at both grades.
+``make views-check-fails`` times the SS model with the FF file, which fails
+on 3,602 port checks (the ``w_req_hdr`` inputs read 122.4 ps more setup
+slack than flat timing, for example).
 
 The ``shift`` files are read back on the flat layout like the ``func`` files
 (section 9). They are not timed with the Liberty views, which model ``func``
@@ -292,10 +335,13 @@ only.
 9 Views
 -------
 
-The views are written by ``make views`` into one folder (``VIEWS_DIR``,
-``build/views`` by default), from the final layout of run F6 (release 1.1),
-and ``manifest.sha256`` beside them holds their hashes.
-They are listed in the table below.
+The views are written from the final layout F13 for one grade at a time.
+``make views GRADE=900mhz`` writes them into ``build/views/900mhz`` and
+``make views GRADE=1ghz`` into ``build/views/1ghz`` (``VIEWS_DIR``), and
+``GRADE`` is ``1ghz`` when it is not given. ``manifest.sha256`` beside the
+views holds their hashes. Each grade's folder holds the files listed in the
+table below, with a Liberty view for each corner and a constraints file for
+each mode and corner.
 
 ==============================  ======================================================
 File                            Content
@@ -318,6 +364,11 @@ File                            Content
 ``frondelite_sf_shift_ff.sdc``  Constraints of ``shift`` at FF, port delays as numbers
 ==============================  ======================================================
 
+The constraints files of the two grades differ only in the ``core_clk``
+period and in the bound of the register-port crossing and the raw resets.
+Every other file, the Liberty views included, was the same in both folders
+in run SO9, byte for byte.
+
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
 over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out
 the tap and filler cells.
@@ -335,38 +386,39 @@ The SRAMs have a typical view only, which serves every corner under a 10%
 derate, so every figure that rests on an SRAM is an estimate. When the views
 are written, each corner is searched for port paths through an SRAM, and the
 comment of each Liberty view names the ports that have one and says whether
-its minimum period rests on an SRAM path. On the final layout F6 no port
+its minimum period rests on an SRAM path. On the final layout F13 no port
 has such a path at any corner.
 
-``make views-check`` reads the abstract and each Liberty view into a wrapper
-that holds one instance of the block, times it with the hand-off ``func``
-constraints, and compares every port with the flat timing of the routed
-layout at the same corner. Inputs are compared by their worst setup and hold
-slack and outputs by their latest and earliest clock-to-output. A port or arc
-that either side lacks, or a difference over 8 ps, fails the check. The 8 ps
-allow for the model's lumped pin capacitance, on which a driver sees a long
-port net at once, and stay below the 15 ps or more by which a driver in the
-arcs, a derate taken twice or a wrong corner would move them. The results on
-the final layout are listed in the table below.
+``make views-check``, with the same ``GRADE``, reads the abstract and each
+Liberty view into a wrapper that holds one instance of the block, times it
+with the hand-off ``func`` constraints of the grade, and compares every port
+with the flat timing of the routed layout at the same corner. Inputs are
+compared by their worst setup and hold slack and outputs by their latest and
+earliest clock-to-output. A port or arc that either side lacks, or a
+difference over 8 ps, fails the check. The 8 ps allow for the model's lumped
+pin capacitance, on which a driver sees a long port net at once, and stay
+below the 15 ps or more by which a driver in the arcs, a derate taken twice or
+a wrong corner would move them. The results on the final layout F13 in run SO9
+are listed in the table below. They are the same at both grades.
 
 ======  ===========  ==========================  ===========
 Corner  Ports        Largest difference (ps)     Result
 ======  ===========  ==========================  ===========
-SS      1,919        5.3                         pass
-TT      1,919        5.1                         pass
-FF      1,919        5.1                         pass
+SS      1,919        0.8                         pass
+TT      1,919        0.7                         pass
+FF      1,919        0.5                         pass
 ======  ===========  ==========================  ===========
 
-``make views-check`` also reads every hand-off file back on the routed
-layout, with the final netlist and the extraction of its corner and only
-that corner loaded. Each port's worst setup and hold slack is compared with
-that of the project's constraints of the same mode and corner, with the
-common-path credit on. A difference over 1 ps, a port or path that either
-side lacks, or a line that the timer refuses or warns about fails the check.
-The written delays are rounded to 0.01 ps and the smallest output credit is
-3.2 ps, so 1 ps passes the rounding and fails a port that lost its credit.
-The results on layout F6, release 1.1, are listed in the table below. The
-two raw resets are compared by the slack of their bound.
+``make views-check`` also reads every hand-off file back on the routed layout,
+with the final netlist and the extraction of its corner and only that corner
+loaded. Each port's worst setup and hold slack is compared with that of the
+project's constraints of the same mode and corner, with the common-path credit
+on. A difference over 1 ps, a port or path that either side lacks, or a line
+that the timer refuses or warns about fails the check. The written delays are
+rounded to 0.01 ps and the smallest output credit is 3.4 ps, so 1 ps passes
+the rounding and fails a port that lost its credit. The results on layout F13
+in run SO9 are listed in the table below, and they are the same at both
+grades. The two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
 Mode       Corner  Ports  Largest difference (ps)   Result
@@ -394,10 +446,11 @@ The following are not checked by the views or their check:
 * The output credits against the registers that sign-off chooses on its
   own extraction (section 8).
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
-  1,111 ps bound as a setup arc against the clock with the block's latency in
-  it, so they are listed by the check but not compared. On the final layout
-  F6 the model reads 134.3 ps more slack than flat timing at SS on
-  ``core_rst_n`` and 43.2 ps on ``reg_rst_n``.
+  bound of one ``core_clk`` period as a setup arc against the clock with the
+  block's latency in it, so they are listed by the check but not compared.
+  On the final layout F13 in run SO9 the model reads 119.9 ps more slack
+  than flat timing at SS on ``core_rst_n`` and 45.3 ps on ``reg_rst_n``, at
+  both grades.
 * The register port's crossing bounds. The model leaves out exceptions
   between clocks, which makes it tighter than the block on those paths.
 * The SRAMs' own timing at SS and FF, beyond their 10% derate.
