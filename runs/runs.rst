@@ -177,6 +177,82 @@ on. Area is that of the cells and macros.
      - 2 edges
      - 0 router, 0 deck (SO6)
      - 28,407
+   * - A1
+     - final, 1.0 GHz constraints (commit c3ebfaf)
+     - +18.2
+     - 0
+     - +9.9
+     - n/a
+     - not run
+     - 28,373
+   * - A2
+     - final, credit counters fenced (1c28f6d)
+     - +18.2
+     - 0
+     - +6.4
+     - n/a
+     - not run
+     - 28,471
+   * - F7
+     - final, tree skew bound 25 ps (3083fa6)
+     - +48.2
+     - 0
+     - +5.8
+     - n/a
+     - not run
+     - 28,568
+   * - F8
+     - final, port nets held (def28d2)
+     - +33.6
+     - 0
+     - +6.1
+     - n/a
+     - not run
+     - 28,454
+   * - F9
+     - final, small credit fence (d43e5c8)
+     - +23.0
+     - 0
+     - +5.1
+     - n/a
+     - not run
+     - 28,444
+   * - F10
+     - final, port buffers held
+     - +37.3
+     - 0
+     - +6.1
+     - n/a
+     - not run
+     - 28,486
+   * - F11
+     - final, port buffers at the pins, held
+     - +16.7
+     - 0
+     - +5.3
+     - n/a
+     - not run
+     - 28,516
+   * - F12
+     - final, only the port nets held (eb860cc)
+     - +26.9
+     - 0
+     - +9.1
+     - n/a
+     - not run
+     - 28,413
+   * - F13
+     - final, release 1.2 (d321825)
+     - +16.7
+     - 0
+     - +5.3
+     - 6 edges
+     - 0 router (SO9)
+     - 28,516
+
+A1 to F13 are the layouts of release 1.2, built with the 1.0 GHz
+constraints, so their slack is at 1.000 ns (record 12). F13 has the
+settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
 a few edges, each with free real tracks.
@@ -186,7 +262,8 @@ failing runs that decided fixes; SO4 is the first whole run that passed, and
 its figures were the record of release 1.0. SO5 is the release run of
 release 1.0. SO6 rebuilt the block with the two-entry write buffer and wrote
 the record of release 1.1 in ``runs/signoff.csv``, and SO7 is the release
-run of release 1.1.
+run of release 1.1. G1 timed release 1.1's layout at 1.0 GHz, and SO8 to
+SO10 are the whole runs of release 1.2, each signing off both grades.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +308,16 @@ run of release 1.1.
      - whole, compared with the record
      - PASS
      - r11
+   * - G1
+     - F6 (release 1.1), at 1.0 GHz
+     - slack, clocks, sdc
+     - FAIL, setup -25.1 ps at SS
+     - r12
+   * - SO8
+     - F12, 990373a (clean checkout)
+     - whole, both grades, with ``--record``
+     - stopped after the views check of both grades failed
+     - r12
 
 2 Records
 ---------
@@ -244,3 +331,4 @@ run of release 1.1.
    r09_depth16_layout
    r10_whole_signoff
    r11_release_1_1
+   r12_release_1_2
