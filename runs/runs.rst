@@ -318,6 +318,11 @@ SO10 are the whole runs of release 1.2, each signing off both grades.
      - whole, both grades, with ``--record``
      - stopped after the views check of both grades failed
      - r12
+   * - SO9
+     - F13, d321825 (clean checkout)
+     - whole, both grades, with ``--record``
+     - PASS at both grades
+     - r12
 
 2 Records
 ---------
