@@ -1194,8 +1194,9 @@ the whole M9 straps.
 
 The currents come from the sustained workload on the final netlist at the
 typical corner. In the sign-off run SO3 of the depth-16 layout the block drew
-102.5 mW, 146 mA at 0.70 V. The macros take 69.1 mW of it, 3.8 mW each by
-their Liberty views, so a way macro draws about 5.5 mA over 16.72 x 42 um,
+102.5 mW, 146 mA at 0.70 V. The macros take 69.1 mW of it, 3.8 mW each on
+average: about 2.55 mW by their Liberty views and the 1.2 or 2.0 mW that the
+specification's limits add to each. A way macro therefore draws about 5.5 mA over 16.72 x 42 um,
 or 7.8 uA/um2, in the two macro bands. The standard cells draw 33.3 mW over
 the rest of the core, about 1.3 uA/um2. The macro bands therefore set the
 grid.
@@ -1215,7 +1216,10 @@ grid in SO3 was 8.6 mV (1.23%) on ``VDD`` and 5.6 mV (0.80%) on
 ``VSS``, with the macros' power taken from their typical views, so the
 figures are estimates. With the two-entry write buffer (layout F6, run SO6)
 the block draws 99.2 mW, 69.1 mW of it in the macros, and the same grid
-drops 8.6 mV (1.23%) on ``VDD`` and 6.2 mV (0.88%) on ``VSS``.
+drops 8.6 mV (1.23%) on ``VDD`` and 6.2 mV (0.88%) on ``VSS``. The layout
+F13 of release 1.2 (run SO9) draws 99.6 mW at 900 MHz and 110.3 mW at
+1.0 GHz, 69.1 and 76.7 mW of it in the macros, and drops 1.25% on ``VDD``
+and 0.89% on ``VSS`` at 900 MHz, 1.39% and 0.98% at 1.0 GHz.
 
 15.7 Throughput
 ~~~~~~~~~~~~~~~
@@ -1510,3 +1514,35 @@ The failing ends at SS fall into the classes listed in the table below.
 The flow's own extraction of the same layout read -39.8 ps at SS, with 143
 failing ends, so the flow started its closure from about -40 ps and not from
 -25 ps.
+
+16.5 Release 1.2 at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 layout F13 closes each class at its cause without an RTL
+change. The credit counters are fenced beside the Req and RwD valid pins
+in the west column, every input has its port buffer at its pin, and the
+clock tree is built to a 25 ps skew bound. Its sign-off figures (run SO9)
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 900 MHz
+     - 1.0 GHz
+   * - Setup, ``func`` (SS / TT / FF)
+     - +129.5 / +262.3 / +337.8 ps
+     - +18.5 / +151.3 / +226.8 ps
+   * - Hold, ``func`` and ``shift`` (SS / TT / FF)
+     - +32.5 / +17.7 / +6.0 ps
+     - +32.5 / +17.7 / +6.0 ps
+   * - Power on the workload at TT
+     - 99.6 mW
+     - 110.3 mW
+   * - Static drop, ``VDD`` / ``VSS``
+     - 1.25% / 0.89%
+     - 1.39% / 0.98%
+
+At 1.0 GHz the worst class is the west ports, from ``w_rwd_data`` to the
+RwD skid register, and every other class keeps more than 40 ps at SS.

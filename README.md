@@ -8,13 +8,14 @@ from a host that does not own the line are dropped, and back-invalidate
 requests from the memory side are sent to the host as BISnp and tracked in a
 16-entry tracker until a matching BIRsp arrives. Requests that meet a line
 with a back-invalidate in flight are parked in a 64-entry serializer and
-replayed in order. The block is implemented flat on ASAP7 at 900 MHz, with
-16 `fakeram_256x64` way macros (two per bank) and 2 `fakeram7_64x256`
-replay-buffer macros.
+replayed in order. The block is implemented flat on ASAP7, with 16
+`fakeram_256x64` way macros (two per bank) and 2 `fakeram7_64x256`
+replay-buffer macros, and is released in two speed grades from one layout:
+900 MHz and 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Layout of frondelite_sf, release 1.1](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, release 1.2](doc/figures/frondelite_sf_routed.png)
 
-The picture shows the final layout F6 of release 1.1 as placement density,
+The picture shows the final layout F13 of release 1.2 (`make picture`) as placement density,
 without its wiring: four bank tiles of two way macros and a replay macro in
 each of the north and south bands, the lane in the central band, the link
 layer's pins on the west edge, the memory controller's on the east edge,
@@ -22,106 +23,134 @@ and the register port and scan pins on the north edge.
 
 ## Status
 
-The block is signed off. Release 1.1 is commit 6f2d463 (local tag
-`release-1.1`): `make signoff` from a clean checkout of that commit (run
-SO7, 54 minutes on 8 threads) rebuilt layout F6 from synthesis to GDS, passed every project check, and gave
-SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna,
-rebuilt, levels, faults), its figures matching in 20 of 20 items the record
-in [runs/signoff.csv](runs/signoff.csv) that SO6 wrote. Nothing is open:
-[signoff/pending](signoff/pending) is empty. A whole run took 48 to 80
-minutes on 8 threads on machines of the same kind, so the time depends on
-the machine. Later commits change only documents.
+The block is signed off at both grades. Release 1.2 is commit 5eaad15
+(local tag `release-1.2`). `make signoff RECORD=1` from a clean checkout of
+commit d321825 (run SO9, 98 minutes on 8 threads) rebuilt layout F13 from
+synthesis to GDS, passed every project check at both grades, and gave
+SIGNOFF PASS for `frondelite_sf` and for `frondelite_sf_1ghz`, each with 28
+checks passed and 6 not applicable (frozen, antenna, rebuilt, levels,
+faults, record); it wrote the record in [runs/signoff.csv](runs/signoff.csv).
+Between d321825 and the release commit only documents, the layout picture
+and that record changed.
+Nothing is open: [signoff/pending](signoff/pending) is empty.
+Later commits change only documents.
 
-Release 1.1 is the block's first ECO. It differs from release 1.0 in the
-following:
+Release 1.2 adds the 1.0 GHz speed grade. Both grades share the RTL, the
+outline and the routed layout, which is built with the 1.0 GHz constraints
+and signed off at both grades (Frondelite-SF Specification, section 16).
+It differs from release 1.1 in the following:
 
-* The write buffer of every bank has two entries, the most that its
-  admission rule can fill, which is proved by `make proof`
-  (Frondelite-SF Specification, section 15.10). Synthesis gives 66,610
-  logic cells (was 75,422), 22,640 registers (was 24,576) and 24,234.7 um2
-  with the macros (was 25,339.3), and the die shrinks to 51,441 um2 (was
-  53,895).
-* The order of superseded replays (review finding F2) has a directed test.
-* `make check-clock-skew` measures the skew of each clock over every register
-  and SRAM clock pin, in both modes at SS, TT and FF.
-* The ECO stage repairs only the ends that fail, within a bound of 100 cells,
-  and lists every cell that it adds or resizes.
-* The hand-off constraints are written once for each mode and corner, and
-  each is read back against the project's constraints.
-* The four-state run samples the `reg_clk` scan chain's output at `reg_clk`
-  edges.
+* The constraints of both grades come from one source, with the `core_clk`
+  period and the bounds of the register-port crossing and the raw resets
+  set by the grade (`CORE_PERIOD`). `signoff/frondelite_sf_1ghz.toml` signs
+  off the 1.0 GHz grade with its own design description at 1.000 ns, and
+  `make signoff` signs off both configurations and runs each project check
+  that depends on the period at both grades.
+* No RTL changed. The Req and RwD credit counters are fenced beside the
+  west valid pins, every input has its port buffer at its pin, the port
+  buffers and their pin nets are held, and the clock tree is built to a
+  25 ps skew bound. Release 1.1's layout missed 1.0 GHz by 25.1 ps (run
+  G1); the release 1.2 layout meets it with 18.5 ps of setup slack at SS.
+* The structures run's set-up guard is bounded by the 256-cycle sweep
+  instead of 200 cycles, so it holds at both periods (review finding SG-5).
+* A second testbench runs the east channels at exactly 12 credits per
+  class, each returned as late as full rate allows, and shows full rate at
+  both grades; `make credit-rate-fails` sees it fall to 11/12 of the rate
+  on a copy whose credits reach their counter one edge late.
+* `make check-slvt` counts the SLVT share on the final layout, and
+  `make timing-classes` sorts the ends below a slack into the path classes
+  of the specification.
+* The views check takes an output's earliest and latest arrival over its
+  paths, so an output that several registers launch is compared fairly.
 
-Release 1.0 remains commit 195245e (run SO5, layout F5), and it still builds
-from its own checkout. The runs of release 1.1 are recorded in
-[runs/r11_release_1_1.rst](runs/r11_release_1_1.rst).
+Release 1.1 remains commit 6f2d463 (run SO7, layout F6) and release 1.0
+commit 195245e (run SO5, layout F5), and each still builds from its own
+checkout. The runs of release 1.2 are recorded in
+[runs/r12_release_1_2.rst](runs/r12_release_1_2.rst).
 
 RTL freeze stands at commit 357e17a, which set the write buffer to two
 entries after the freeze of commit 8895b2d, for the reason given in review
 finding T1. At 53% starting utilization the core is 314.28 x 157.14 um
-(53.03%) in a die of 318.60 x 161.46 um.
+(53.08% with the 1.0 GHz synthesis) in a die of 318.60 x 161.46 um.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
-The table below gives each target of the specification against the figure
-measured on release 1.1, with the run that made it. SO6 gave the same
-figures, apart from coverage, which it measured on the testbench before its
-last cases.
+The table below gives each target of the specification at both grades
+against the figure measured on release 1.2 (layout F13), with the run that
+made it. Where one figure is given, it holds at both grades.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 ns | +85.9 ps (func, SS, from `w_rwd_valid` to the egress credit count); 42 of 42 slack items | SO7 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +9.5 ps (FF, from an RwD skid register to the checker's L2 header) | SO7 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | SO7 |
-| Clock skew over every sink | <= 80 ps | core_clk 33.2 ps at SS, 24.4 at TT, 22.7 at FF, from a checker register to a way macro of bank 1 at SS; reg_clk 0.7 ps at most; both modes (own check) | SO7 |
-| West-east port-register skew | <= 80 ps | 25.3 ps at SS, 18.8 ps at FF (own check); 13.0 ps in sign-off | SO7 |
-| Clock-pin slew | <= 60 ps | 32.9 ps at TT, 0 of 22,640 pins over | SO7 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | SO7, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | SO7, test=latency |
-| Sustained write throughput | >= 57.6 GB/s | 57.61 GB/s | SO7, test=workload |
-| Static IR drop per rail | <= 3% | 1.23% on VDD, 0.88% on VSS (estimate) | SO7 |
-| Power at TT, workload | computed | 99.2 mW, 69.1 mW of it in the macros (estimate) | SO7 |
-| DRC | no class beyond a stock block's | 0 (59,899 markers in the 15 stock classes) | SO7 |
-| LVS, equivalence, crossings, electrical | clean | pass | SO7 |
-| Die area | <= 55,000 um2 | 51,441 um2 | SO7 |
-| Starting utilization | 53% | 53.03% | floorplan check, SO7 |
-| SLVT share | <= 35% of cells | 5.3% of placed cells | floorplan check, SO7 |
-| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 66,610 synthesized; 99,862 routed instances without fill, taps and buffers included | SO7; F6 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | SO7 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | SO7 |
+| Target | Specification | 900 MHz | 1.0 GHz | Run |
+|---|---|---|---|---|
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +129.5 ps | +18.5 ps | SO9 |
+| Worst setup path | | func, SS, from `w_rwd_data[449]` to the RwD skid head register | the same | SO9 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +6.0 ps (FF, scan path from an RwD skid register to a serializer slot) | the same | SO9 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO9 |
+| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO9 |
+| Clock skew over every sink | <= 80 ps | core_clk 38.0 ps at SS, 29.4 at TT, 28.0 at FF, from a checker register to a way macro of bank 0 at SS; reg_clk 1.7 ps at most; both modes (own check) | the same | SO9 |
+| West-east port-register skew | <= 80 ps | 24.5 ps at SS, 21.1 ps at FF (own check); 13.3 ps in sign-off | the same | SO9 |
+| Clock-pin slew | <= 60 ps | 30.5 ps at TT, 0 of 22,640 pins over | the same | SO9 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO9, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO9, test=latency |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO9, test=workload |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles, 57.61 GB/s | 2,000 in 2,000, 64.00 GB/s | SO9, credit-rate |
+| Static IR drop per rail | <= 3% | 1.25% on VDD, 0.89% on VSS (estimate) | 1.39%, 0.98% (estimate) | SO9 |
+| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO9 |
+| DRC | no class beyond a stock block's | 0 (62,469 markers in 14 stock classes) | the same | SO9 |
+| LVS, equivalence, crossings, electrical | clean | pass | pass | SO9 |
+| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO9 |
+| Starting utilization | 53% | 53.08% | the same | floorplan check, SO9 |
+| SLVT share | <= 35% of cells | 2.0% of the final layout's 94,366 cells | the same | check-slvt, SO9 |
+| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 67,069 synthesized; 101,344 routed instances without fill | the same | SO9 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO9 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | the same | SO9 |
 
 ## Building and testing
 
 The test command is `make ci`. It runs `signoff run --only
-lock,design,bench,coverage,mutants`, the bound assertions and their failing
+lock,design,bench,coverage,mutants` of the 1.0 GHz grade and `--only
+lock,design,bench` of the 900 MHz grade, the credit-rate testbench at both
+periods and its failing copy, the bound assertions and their failing
 copies, the proof of the write buffer's bound and its failing copies, the
-four-state simulation, synthesis, the floorplan and its west-column
-check, placement with scan, the equivalence proof of the placed netlist
-against the RTL, the floorplan and scan check, the scan shift through every
-chain, the check that no `fakeram_256x128` reaches a netlist or layout (each
-check also shown failing on a bad input), and `signoff run --early` on the
-placed DEF. It took 9.0 minutes on 8 threads from a clean clone.
+four-state simulation, synthesis, the floorplan and its west-column check,
+placement with scan, the equivalence proof of the placed netlist against
+the RTL, the floorplan and scan check, the scan shift through every chain,
+the check that no `fakeram_256x128` reaches a netlist or layout (each check
+also shown failing on a bad input), and `signoff run --early` of both grades
+on the placed DEF. It took 12 minutes on 8 threads from a clean clone of commit 6b42fd4,
+on a machine busy with a whole sign-off run.
+
+`GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
+or a sign-off run. The flow always builds the layout with the 1.0 GHz
+constraints.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the checks above |
 | `make place` | synthesis through placement with scan, into `build/flow` |
 | `make gds` | clock tree, routing, the ECO stage, final files and GDS |
-| `make views` | the hand-off views into `build/views`; `make views-check` reads them back |
+| `make views` | the hand-off views of the grade into `build/views/GRADE`; `make views-check` reads them back |
+| `make bench` | the testbench at both periods |
+| `make credit-rate` | full east rate on 12 credits at both periods; `make credit-rate-fails` shows it failing |
+| `make timing-classes` | the ends below `CLASS_SLACK` ps by path class, in each mode and corner of the grade |
+| `make check-slvt` | the SLVT share of the final layout; `make check-slvt-fails` shows it failing |
 | `make bank-mapping` | the macro placement table of [doc/bank_mapping.rst](doc/bank_mapping.rst), compared with the final DEF |
-| `make signoff` | everything to GDS, the project's own checks and the whole sign-off run (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything to GDS, the project's own checks and the whole sign-off run of both grades (`RECORD=1` renews `runs/signoff.csv`) |
 | `make proof` | the proof of the write buffer's bound; `make proof-fails` shows it failing |
 | `make model` | the two protocol models in rumur (outside CI) |
 | `make picture` | redraws the layout picture above |
 
-The project's own checks in `make signoff` are the port-register skew at both
-corners, the skew of every clock sink in both modes at three corners, the
-four-state run on the RTL and on the final netlist, the scan
-shift through every chain of the final netlist, the floorplan, the west
-column, the views and their read-back, the bank mapping, and the 256x128
-check on the final netlist, DEF and GDS; each is also shown failing on a bad
-input. Every stage is redone when the content of its inputs changes.
-`build/` holds everything that is built and is never committed.
+The project's own checks in `make signoff` that depend on the period run at
+both grades: the port-register skew at both corners, the skew of every
+clock sink in both modes at three corners, the four-state run on the RTL
+and on the final netlist, and the views and their read-back. The others run
+once, because they read the layout alone or run at a fixed clock: the scan
+shift through every chain of the final netlist (100 MHz in both grades),
+the floorplan, the west column, the bank mapping, the SLVT share of the
+final layout, the credit-rate testbench (which runs both periods itself),
+and the 256x128 check on the final netlist, DEF and GDS. Each is also shown
+failing on a bad input. Every stage is redone when the content of its inputs
+changes. `build/` holds everything that is built and is never committed.
 
 ## Tools
 
