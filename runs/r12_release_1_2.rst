@@ -82,6 +82,46 @@ and at the capturing one.
      - -13.2
      - ``l3_set[6]`` to ``l4_hit[0]`` of bank 6: 299.9, 0, 910.9, 6.3, 252.8
 
+The classes without a failing end came next, and ``make timing-classes``
+with ``CLASS_SLACK=5000`` gave the worst path of every class at SS, listed
+in the table below (ps). Launch and capture are the clock arrivals, and a
+register-port path is bounded without its clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst
+     - Launch, cell, wire, capture
+     - Path
+   * - Tracker match
+     - +6.8
+     - 302.8, 869.5, 24.0, 258.3
+     - ``state[8][1]`` to ``tracker_used[3]``
+   * - Checker
+     - +2.7
+     - 165.4, 976.6, 53.4, 255.7
+     - ``l4_hdr[8]`` to ``e5_alloc_line[39]``
+   * - Lane arbitration
+     - +27.8
+     - 241.6, 751.2, 43.1, 145.1
+     - tracker line to the BIRsp skid's clock-gate enable
+   * - East ports
+     - +54.9
+     - 304.9, 419.3, 66.3, 260.0
+     - core reset synchronizer to ``e_rwd_valid``
+   * - Bank read
+     - +78.5
+     - 313.3, 817.0, 2.3, 254.4
+     - way 1 of bank 2 to its L3 parity register
+   * - Register port
+     - +119.7
+     - 0, 819.0, 21.9, 257.9
+     - ``access_addr[5]`` to ``read_data[2]``
+
+So the tracker match and the checker had less than 7 ps, and needed the
+new layout not to lose any of it.
+
 The credit path crossed 150 um of the die: the counters stood in the middle
 of the central band, between the west handshake, the east credit pins and
 the decision register that releases credits. The serializer and merge paths
@@ -325,8 +365,8 @@ release 1.1 figures at 1.0 GHz are those of run G1.
 
 The 900 MHz grade keeps every target. Its setup slack rises by 43.6 ps,
 because the layout is closed at the shorter period. Hold at FF fell from
-9.5 to 6.0 ps, on the east input ``e_bireq_msg`` into the BI request
-register, and the skew over every sink rose by 4.8 ps at SS, where the way
+9.5 to 6.0 ps, on a scan path from an RwD skid register to a serializer
+slot's scan input, and the skew over every sink rose by 4.8 ps at SS, where the way
 macros' clock pins, hung on the register tree after it is built, are the
 latest sinks. Neither follows from the faster grade: both come from a new
 placement and tree, and both stay inside their limits (0 ps and 80 ps).

@@ -154,7 +154,11 @@ foreach side {max min} {
     foreach path_end $ends {
         set end_pin   [get_full_name [$path_end pin]]
         set start_pin [get_full_name [get_property $path_end startpoint]]
-        set clocks    "[get_name [get_property $path_end startpoint_clock]] [get_name [get_property $path_end endpoint_clock]]"
+        set clocks    {}
+        foreach property {startpoint_clock endpoint_clock} {
+            set clock [get_property $path_end $property]
+            lappend clocks [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        }
         set slack     [get_property $path_end slack]
         set class     [class_of $start_pin $end_pin $clocks]
         dict incr counts $class
