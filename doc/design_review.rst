@@ -514,7 +514,7 @@ listed in the table below.
        both modes. The flow builds the one layout with the 1.0 GHz
        constraints.
      - The whole sign-off runs of both configurations on the same layout
-       (SO8 and SO9), with the bench, power, sdc and goals checks of
+       (SO9 and SO10), with the bench, power, sdc and goals checks of
        ``frondelite_sf_1ghz``
    * - SG-2
      - The input budget counted the clock insertion twice. The port delays
