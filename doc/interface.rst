@@ -30,7 +30,7 @@ The clock, reset and test ports are listed in the table below.
      - in
      - 1
      -
-     - Main clock, 900 MHz in ``func``, 100 MHz in ``shift``
+     - Main clock, 900 MHz or 1.0 GHz in ``func`` by speed grade, 100 MHz in ``shift``
    * - ``reg_clk``
      - in
      - 1
