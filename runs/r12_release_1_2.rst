@@ -292,6 +292,24 @@ signed off both configurations in 98 minutes:
 Every project check passed at both grades. The figures of both
 configurations were written to ``runs/signoff.csv``.
 
+SO10: the release run
+---------------------
+
+SO10 was ``make signoff`` on 8 threads from a clean checkout of the release
+commit 5eaad15, which adds to d321825 only documents, the layout picture
+and SO9's record. It rebuilt F13 byte for byte (the same final DEF), passed
+every project check at both grades, and took 99 minutes:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS frondelite_sf_1ghz: 29 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Its figures matched the record in 20 of 20 items at 900 MHz and 20 of 20 at
+1.0 GHz.
+
 Before and after
 ----------------
 

@@ -323,6 +323,11 @@ SO10 are the whole runs of release 1.2, each signing off both grades.
      - whole, both grades, with ``--record``
      - PASS at both grades
      - r12
+   * - SO10
+     - F13, 5eaad15 (clean checkout, release 1.2)
+     - whole, both grades, compared with the record
+     - PASS at both grades
+     - r12
 
 2 Records
 ---------

@@ -31,9 +31,14 @@ SIGNOFF PASS for `frondelite_sf` and for `frondelite_sf_1ghz`, each with 28
 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels,
 faults, record); it wrote the record in [runs/signoff.csv](runs/signoff.csv).
 Between d321825 and the release commit only documents, the layout picture
-and that record changed.
-Nothing is open: [signoff/pending](signoff/pending) is empty.
-Later commits change only documents.
+and that record changed. `make signoff` from a clean checkout of the release
+commit (run SO10, 99 minutes on 8 threads) rebuilt the same layout,
+byte for byte, passed every project check at both grades, and gave SIGNOFF
+PASS for both configurations, with 29 checks passed and 5 not applicable
+(frozen, antenna, rebuilt, levels, faults), its figures matching the record
+in 20 of 20 items at 900 MHz and 20 of 20 at 1.0 GHz. Nothing is open:
+[signoff/pending](signoff/pending) is empty. Later commits change only
+documents and the class-counting script, which `make signoff` does not run.
 
 Release 1.2 adds the 1.0 GHz speed grade. Both grades share the RTL, the
 outline and the routed layout, which is built with the 1.0 GHz constraints
@@ -64,8 +69,9 @@ It differs from release 1.1 in the following:
   paths, so an output that several registers launch is compared fairly.
 
 Release 1.1 remains commit 6f2d463 (run SO7, layout F6) and release 1.0
-commit 195245e (run SO5, layout F5), and each still builds from its own
-checkout. The runs of release 1.2 are recorded in
+commit 195245e (run SO5, layout F5). Neither was rebuilt for this release,
+and their sign-off runs would now read the new locked limits of release 1.2
+in their lock check. The runs of release 1.2 are recorded in
 [runs/r12_release_1_2.rst](runs/r12_release_1_2.rst).
 
 RTL freeze stands at commit 357e17a, which set the write buffer to two
