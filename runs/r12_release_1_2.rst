@@ -1,5 +1,5 @@
-Release 1.2: the 1.0 GHz speed grade, layouts A1 to F13, runs G1 and SO8 to SO10
-================================================================================
+Release 1.2: the 1.0 GHz speed grade, layouts A1 to F13 and H1, runs G1, SO8 to SO10, RB1 and RB2
+=================================================================================================
 
 Release 1.2 adds a 1.0 GHz speed grade to the 900 MHz grade of release 1.1,
 with the same RTL, outline and routed layout (Frondelite-SF Specification,
@@ -212,6 +212,14 @@ the table below (slack in ps, setup at SS and hold at FF).
      - +18.5
      - +6.0
      - met; release layout (SO9)
+   * - H1
+     - F13 with a hold margin of 22 ps in the global-route repair (a
+       scratch copy of 22d3874, not committed)
+     - +9.1
+     - +5.1
+     - not run
+     - not run
+     - not kept: 6,181 more cells, hold unchanged (see below)
 
 The 1.0 GHz grade was met at the first attempt, by the constraints alone.
 The later attempts took the worst classes at their cause. The fence put the
@@ -391,6 +399,31 @@ placement and tree, and both stay inside their limits (0 ps and 80 ps).
 The synthesis at 1.000 ns gave 459 cells more (0.7%). Power and drop are
 within 0.4% of release 1.1's.
 
+Hold at FF
+----------
+
+The hold slack of the 900 MHz grade fell from +9.5 to +6.0 ps at FF, so
+the ends under 25 ps at FF on layout F13 were listed from sign-off's FF
+parasitics of SO10 (func constraints, one corner loaded). Below 10 ps all 7
+are scan inputs, and below 15 ps 265 are scan inputs and 3 data inputs. The
+worst runs from a register's QN straight into the next scan input, with the
+two registers on different clock gates: the RwD skid's head register is
+clocked at 161.2 ps and a serializer slot's header register at 193.2 ps. The
+flow's repair had left every end at 14.1 ps or more after global routing,
+and the worst end read 5.3 ps after detailed routing, as the gated
+subtrees' arrivals moved (release 1.1's layout went from 14.4 to 10.0 ps).
+
+H1 took F13's inputs with a hold margin of 22 ps in place of 15 in the
+global-route repair. That repair reached 21.0 ps at FF, but the routed
+layout read +5.1 ps at FF in the flow's final stage (F13: +5.3), with 6,181
+more cells and setup at SS down from +16.7 to +9.1 ps, so an end that stood
+at 21.0 ps or more before detailed routing fell to 5.1 ps after it. A margin ahead of
+detailed routing does not reach these ends. A margin after it belongs to the
+ECO stage, which repairs only ends that miss, with the constraints' 8 ps
+hold uncertainty as the margin (release 1.1, ECO stage), so H1 was not kept
+and the release layout stays F13. The reported +6.0 ps is after that 8 ps
+of uncertainty.
+
 Power and drop
 --------------
 
@@ -445,6 +478,42 @@ alike, the 32-entry layout drew 81.1 mW against 79.3 mW at 16 entries, or
 design drew 1.8 mW less, all in its standard cells. The unfinished run's
 own report was never written, so the figure that it would have printed is
 not known.
+
+Rebuilds of releases 1.0 and 1.1
+--------------------------------
+
+RB1 and RB2 were ``make gds`` on 8 threads from clean checkouts of release
+1.0 (195245e) and release 1.1 (6f2d463), followed by ``signoff run
+signoff/frondelite_sf.toml --only slack`` on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release, commit
+     - Flow time
+     - Synthesized, routed cells
+     - Sign-off setup / hold (ps)
+     - Release run's figures
+   * - RB1
+     - 1.0, 195245e
+     - 2 min 33 s
+     - 75,422, 110,819
+     - +84.1 / +7.5
+     - SO5: +84.1 / +7.5
+   * - RB2
+     - 1.1, 6f2d463
+     - 2 min 6 s
+     - 66,610, 99,862
+     - +85.9 / +9.5
+     - SO7: +85.9 / +9.5
+
+RB2's final DEF and netlist are byte for byte those of SO7; its GDS differs
+only in the date fields of its library and structure records. SO5's layout
+was not kept, so RB1 is compared by its figures. A whole sign-off run of
+either commit now stops at the lock check, which reads the locked limits of
+release 1.2 (on RB2: "2 of 21 locked files are missing or changed:
+signoff/frondelite_sf.limits.toml, signoff/frondelite_sf_1ghz.limits.toml").
 
 What was not run
 ----------------

@@ -249,8 +249,16 @@ on. Area is that of the cells and macros.
      - 6 edges
      - 0 router (SO9)
      - 28,516
+   * - H1
+     - final, F13 with a 22 ps hold margin at global route (not kept)
+     - +9.1
+     - 0
+     - +5.1
+     - n/a
+     - not run
+     - 28,883
 
-A1 to F13 are the layouts of release 1.2, built with the 1.0 GHz
+A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
 constraints, so their slack is at 1.000 ns (record 12). F13 has the
 settings of F11 and the same flow figures.
 
@@ -263,7 +271,8 @@ its figures were the record of release 1.0. SO5 is the release run of
 release 1.0. SO6 rebuilt the block with the two-entry write buffer and wrote
 the record of release 1.1 in ``runs/signoff.csv``, and SO7 is the release
 run of release 1.1. G1 timed release 1.1's layout at 1.0 GHz, and SO8 to
-SO10 are the whole runs of release 1.2, each signing off both grades.
+SO10 are the whole runs of release 1.2, each signing off both grades. RB1
+and RB2 rebuilt releases 1.0 and 1.1 from their commits.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +336,16 @@ SO10 are the whole runs of release 1.2, each signing off both grades.
      - F13, 5eaad15 (clean checkout, release 1.2)
      - whole, both grades, compared with the record
      - PASS at both grades
+     - r12
+   * - RB1
+     - F5, 195245e (clean checkout, release 1.0, rebuilt)
+     - slack
+     - PASS, +84.1 / +7.5 ps as in SO5
+     - r12
+   * - RB2
+     - F6, 6f2d463 (clean checkout, release 1.1, rebuilt)
+     - slack
+     - PASS, +85.9 / +9.5 ps as in SO7, same DEF
      - r12
 
 2 Records

@@ -69,10 +69,14 @@ It differs from release 1.1 in the following:
   paths, so an output that several registers launch is compared fairly.
 
 Release 1.1 remains commit 6f2d463 (run SO7, layout F6) and release 1.0
-commit 195245e (run SO5, layout F5). Neither was rebuilt for this release,
-and their sign-off runs would now read the new locked limits of release 1.2
-in their lock check. The runs of release 1.2 are recorded in
-[runs/r12_release_1_2.rst](runs/r12_release_1_2.rst).
+commit 195245e (run SO5, layout F5). Both still build: `make gds` on 8
+threads from a clean checkout of each (runs RB1 and RB2) rebuilt its layout
+from synthesis in under three minutes, release 1.1's with the same final
+DEF and netlist as SO7, and sign-off's slack check on each gave the setup
+and hold slack of its release run (+84.1 and +7.5 ps; +85.9 and +9.5 ps).
+A whole sign-off run of either commit now stops at its lock check, since the
+locked limits are those of release 1.2. The runs of release 1.2 are
+recorded in [runs/r12_release_1_2.rst](runs/r12_release_1_2.rst).
 
 RTL freeze stands at commit 357e17a, which set the write buffer to two
 entries after the freeze of commit 8895b2d, for the reason given in review
