@@ -264,7 +264,17 @@ views check of both grades:
 Both ports end at the RwD credit counter, and the models read them 17 and
 19 ps optimistic. ``w_rwd_valid``'s buffer stood only 18.8 um from its pin,
 so the cause was not found in a wire ahead of the buffer, and it stays
-open. With the buffers held again (F13, the settings of F11), every port's
+open. F12 was later rebuilt from eb860cc on 8 threads with the same flow
+figures, and its 1.0 GHz views check at SS gave the same two differences
+(17.2 and 19.0 ps). Two causes were ruled out there. Both ports' worst flat
+paths end at ``u_egress.rwd_credit_count[5]``; a model that paired the
+latest data arrival of one end with the latest required time of another
+would be at most 6.9 ps optimistic, since no end of ``w_rwd_valid`` is
+required later than ``u_ingress.u_rwd_skid.head_valid`` (1194.0 ps against
+1187.1 ps at the counter). And the two paths meet at
+a full adder whose carry output takes its worst slew from the
+``e_rwd_credit`` input, but with that arc disabled ``w_rwd_valid``'s flat
+slack stays at 35.2 ps. With the buffers held again (F13, the settings of F11), every port's
 model is within 0.8 ps of flat timing at both grades, and F13 is the release
 layout. SO8 was stopped there. The run on F11 had also shown that
 the views check compared the arrival of an output's worst-hold path, which
