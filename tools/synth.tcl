@@ -63,7 +63,13 @@ set_memory_limit 16384
 # Design and constraints
 # ============================================================================
 
-read_rtl -top frondelite_sf -parameter TRACKER_DEPTH=$::env(TRACKER_DEPTH) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top frondelite_sf -parameter TRACKER_DEPTH=$::env(TRACKER_DEPTH) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # ============================================================================

@@ -20,13 +20,14 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT, \
 
 # tools/synth.tcl reads its inputs from the environment. The reference for
 # the equivalence check is written from the same sources in the same step,
-# without the scan outputs, which the RTL ties to 0.
+# without the scan outputs, which the RTL ties to 0. SYNTH_DEFINES holds
+# NAME=VALUE macros for the sources (the revision of a metal-only change).
 define run_synthesis
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	gatesyn ref --top frondelite_sf -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
+	gatesyn ref --top frondelite_sf -G TRACKER_DEPTH=$(TRACKER_DEPTH) $(addprefix -D ,$(SYNTH_DEFINES)) \
 	    $(addprefix --lib $(PLATFORM_DIR)/lib/NLDM/,$(SS_LIBS)) \
 	    --remove-port scan_out --findings $(SYNTH_DIR)/ref.findings \
 	    -o $(SYNTH_DIR)/ref.v $(RTL_FILES) > $(SYNTH_DIR)/ref.log 2>&1 \
@@ -117,7 +118,7 @@ endef
 define four_state_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
 	    tests/xprop/four_state_tb.sv $(3) $(MACRO_MODELS) $(CELL_MODELS) +period_ns=$(CORE_PERIOD_NS) \
-	    > $(1)/four_state.log 2>&1
+	    $(FOUR_STATE_PLUSARGS) > $(1)/four_state.log 2>&1
 endef
 
 # $(call run_four_state,DIR,OPTIONS,DESIGN_FILES)
