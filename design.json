@@ -16,6 +16,7 @@
     "rtl/fsf_serializer.v",
     "rtl/fsf_checker.v",
     "rtl/fsf_egress.v",
+    "rtl/fsf_metal_id.v",
     "rtl/fsf_csr.v",
     "rtl/frondelite_sf.v"
   ],

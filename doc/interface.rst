@@ -584,7 +584,8 @@ are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
      - ``ID``
      - RO
      - 0x46534601
-     - [31:0] identification
+     - [31:8] product code 0x465346; [7:0] revision, metal-programmable
+       (specification, section 17.3), 0x01 in this release
    * - 0x04
      - ``CTRL``
      - RW

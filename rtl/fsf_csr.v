@@ -36,7 +36,10 @@ module fsf_csr (
     input  wire [1:0]   inc_ecc_uncorrected
 );
 
-    localparam [31:0] ID_VALUE    = 32'h4653_4601;
+    // The upper three bytes of ID are fixed; the low byte is the revision,
+    // which fsf_metal_id drives from tie cells that a metal-only change can
+    // reconnect.
+    localparam [23:0] ID_PRODUCT  = 24'h46_5346;
     localparam [15:0] QUIET_RESET = 16'h0800;
 
     // Word addresses (byte address bits 7:2)
@@ -368,11 +371,17 @@ module fsf_csr (
     // Read data
     // ------------------------------------------------------------------------
 
+    (* keep *) wire [7:0] revision;
+
+    fsf_metal_id u_metal_id (
+        .revision (revision)
+    );
+
     reg [31:0] read_value;
 
     always @(*) begin
         case (access_addr)
-            ADDR_ID:         read_value = ID_VALUE;
+            ADDR_ID:         read_value = {ID_PRODUCT, revision};
             ADDR_CTRL:       read_value = {30'd0, slice};
             ADDR_BI_ID:      read_value = {20'd0, bi_id};
             ADDR_QUIET:      read_value = {16'd0, quiet};
