@@ -56,6 +56,19 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     {*}[string map [list @skew@ $clock_max_skew] $::env(TREE_OPTIONS)]
 
+# The spare flip-flops were left free for the tree builder, which a
+# dont_touch sink stops. With their clock pins now on the tree, they are
+# held, so that no repair resizes them or swaps their threshold voltage
+# (Frondelite-SF Specification, section 17.2).
+set held_spares 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g\d+_dff_\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held_spares
+    }
+}
+puts "cts: $held_spares spare flip-flops held after the tree"
+
 # ============================================================================
 # SRAM clock pins onto the register tree
 # ============================================================================

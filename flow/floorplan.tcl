@@ -15,8 +15,9 @@ source $platform_dir/setRC.tcl
 # Outline
 # ============================================================================
 
-# The core is sized from the synthesized cells with every DFFHQN counted at
-# the size of its SDFH scan twin, plus the macros.
+# The core has the fixed outline of settings.tcl. The utilization that the
+# synthesized cells give in it, with every DFFHQN counted at the size of its
+# SDFH scan twin, plus the macros, is reported.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -44,9 +45,10 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_width) / $row_height)}]
-set core_width  [expr {$site_width * round($aspect_width * $core_height / $site_width)}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: the core of $core_width x $core_height um is not on the row and site grid"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

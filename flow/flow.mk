@@ -29,6 +29,7 @@ FINAL_DIR       := $(FLOW_DIR)/final
 FINAL_DEF       := $(FINAL_DIR)/frondelite_sf.def
 FINAL_GDS       := $(FINAL_DIR)/frondelite_sf.gds
 FINAL_PICTURE   := doc/figures/frondelite_sf_routed.png
+SPARE_PICTURE   := doc/figures/frondelite_sf_spares.png
 
 export PLATFORM_DIR FLOW_DIR THREADS TRACKER_DEPTH
 export OMP_NUM_THREADS := $(THREADS)
@@ -49,7 +50,7 @@ route:     $(ROUTED_DEF)
 eco:       $(ECO_DEF)
 final:     $(FINAL_DEF)
 gds:       $(FINAL_GDS)
-picture:   $(FINAL_PICTURE)
+picture:   $(FINAL_PICTURE) $(SPARE_PICTURE)
 
 # ============================================================================
 # Input stamps
@@ -76,7 +77,8 @@ $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
+	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	    flow/spares.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/cts.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) flow/constraints/shift.sdc $(BACKEND_COMMON) flow/cts.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
@@ -146,6 +148,12 @@ $(FINAL_PICTURE): $(FINAL_DEF) scripts/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# The spare groups marked on the final layout
+$(SPARE_PICTURE): $(FINAL_DEF) scripts/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_MODE=spares QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init scripts/picture.tcl > $(FLOW_DIR)/picture_spares.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture_spares.log; exit 1; }
 
 $(EQUIV_PASS): $(FLOW_DIR)/equivalence.stamp
 	$(run_equivalence)

@@ -95,6 +95,13 @@ write_def $flow_dir/3_1_global_place.def
 source flow/scan_stitch.tcl
 
 # ============================================================================
+# Spare cell groups
+# ============================================================================
+
+# After the chains, so that no spare flip-flop is stitched.
+source flow/spares.tcl
+
+# ============================================================================
 # Repair and legal placement
 # ============================================================================
 

@@ -13,6 +13,12 @@ set sdc_file     $::env(SDC_FILE)
 
 set target_utilization 0.53
 set aspect_width       2.0
+
+# The outline is fixed since release 1.2: the core that 53% of that
+# release's synthesized area gave, twice as wide as high. The floorplan
+# reports the utilization that the netlist gives in it.
+set core_width         314.28
+set core_height        157.14
 set core_margin        2.16
 set site_name          asap7sc7p5t
 
@@ -68,6 +74,32 @@ set port_buffer_reach  5.0
 set core_chain_count   7
 set scan_chain_count   8
 set scan_row_height    10.0
+
+# Spare cell groups (Frondelite-SF Specification, section 17). Each group
+# holds these cells, by name within the group and master, in LVT like the
+# logic around them. The grid over each standard-cell region has the fewest
+# points that leave no point of the region more than spare_reach (Manhattan)
+# from a grid point, so that with the group's own extent and legalization
+# every cell stands within 30 um of a whole group. A group's rows are at
+# most spare_row_width wide.
+set spare_cells {
+    nand2_0  NAND2xp33_ASAP7_75t_L
+    nand2_1  NAND2xp33_ASAP7_75t_L
+    nor2_0   NOR2xp33_ASAP7_75t_L
+    nor2_1   NOR2xp33_ASAP7_75t_L
+    inv_0    INVx1_ASAP7_75t_L
+    inv_1    INVx1_ASAP7_75t_L
+    aoi22_0  AOI22xp33_ASAP7_75t_L
+    xor2_0   XOR2xp5_ASAP7_75t_L
+    buf4_0   BUFx4_ASAP7_75t_L
+    dff_0    SDFHx1_ASAP7_75t_L
+    dff_1    SDFHx1_ASAP7_75t_L
+    tie_high TIEHIx1_ASAP7_75t_L
+    tie_low  TIELOx1_ASAP7_75t_L
+}
+set spare_reach        26.0
+set spare_row_width    2.7
+set spare_clock        core_clk
 
 # ============================================================================
 # Clock tree

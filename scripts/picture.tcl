@@ -40,6 +40,35 @@ gui::set_heatmap Placement GridY      4
 gui::set_heatmap Placement Alpha      200
 gui::set_heatmap Placement ShowLegend 1
 
+# PICTURE_MODE=spares marks the spare cell groups over the standard cells
+# in place of the density map (Frondelite-SF Specification, section 17.2).
+set spare_mode [expr {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "spares"}]
+if {$spare_mode} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Instances/*"                 visible true
+    gui::set_display_controls "Instances/Physical/*"        visible false
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+            dict lappend groups $group [$inst getBBox]
+        }
+    }
+    select -type Inst -name "spare_g*" -highlight 0
+    dict for {group boxes} $groups {
+        set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+        foreach box $boxes {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set cx [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set cy [expr {($y0 + $y1) / 2.0 / $dbu}]
+        add_label -position [list $cx [expr {$cy + 3}]] -size 7 "g$group"
+    }
+    puts "picture: [dict size $groups] spare groups marked"
+}
+
 # ============================================================================
 # Labels
 # ============================================================================

@@ -13,6 +13,7 @@ CELL_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+SPARE_FLOP = re.compile(r"^\\?spare_g(\d+)_dff_\d+$")
 
 
 def fail(message):
@@ -143,9 +144,25 @@ def prepare(args):
 
     chains = [trace_chain(netlist, chain) for chain in range(CHAINS)]
     on_chains = sum(len(cells) for cells, _ in chains)
-    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values())
+
+    # The spare flip-flops of the layout's spare groups are on no chain:
+    # each is listed by name, and must have its data, scan-enable and scan
+    # inputs on its group's tie-low net.
+    chained = {name for cells, _ in chains for name in cells}
+    spares = sorted(name for name, (master, _) in netlist.cells.items()
+                    if master.startswith("SDFH") and SPARE_FLOP.match(name))
+    for name in spares:
+        group = SPARE_FLOP.match(name).group(1)
+        pins = netlist.cells[name][1]
+        for pin in ("D", "SE", "SI"):
+            if pins.get(pin, "").lstrip("\\").strip() != f"spare_g{group}_tie_net":
+                fail(f"spare flip-flop {name} has {pin} on {pins.get(pin) or 'no net'}, not its tie-low net")
+        if name in chained:
+            fail(f"spare flip-flop {name} is on a chain")
+    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values()) - len(spares)
     if on_chains != scan_cells:
         fail(f"{on_chains} of {scan_cells} scan cells are on the chains")
+    print(f"scan-shift: {len(spares)} spare flip-flops on no chain: {' '.join(spares)}")
 
     if args.stitch_log:
         if not os.path.isfile(args.stitch_log):
