@@ -35,6 +35,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tb/credit.mk
+include flow/metal.mk
 
 # ---------------------------------------------------------------- function
 # The bench and its figures depend on the period, so each grade has a run.
@@ -60,7 +61,7 @@ model:
 ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fails proof proof-fails \
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
-    check-macros-fails scan-shift scan-shift-fails early
+    check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
@@ -76,7 +77,8 @@ FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.d
 LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
                  check-floorplan check-macros-fails check-256x128 check-256x128-fails \
                  bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
-                 credit-rate credit-rate-fails
+                 credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
+                 check-spares check-spares-fails spare-table spare-table-fails
 GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
                  four-state four-state-fails \
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \

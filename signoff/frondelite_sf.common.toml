@@ -3,12 +3,6 @@
 # ----------------------------------------------------------------------------
 patience = 3
 
-# ---------------------------------------------------------------- files
-[files]
-synth = "build/flow/synth/frondelite_sf.v"
-def   = "build/flow/final/frondelite_sf.def"
-gds   = "build/flow/final/frondelite_sf.gds"
-
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x64"

@@ -4,6 +4,12 @@
 include = ["signoff/frondelite_sf.limits.toml", "signoff/frondelite_sf.common.toml"]
 design  = "design.json"
 
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/flow/synth/frondelite_sf.v"
+def   = "build/flow/final/frondelite_sf.def"
+gds   = "build/flow/final/frondelite_sf.gds"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -197,6 +197,7 @@ module four_state_tb;
     // ------------------------------------------------------------------------
 
     integer failed = 0;
+    reg [31:0] expected_id;
 
     initial begin
         $timeformat(-9, 3, " ns", 0);
@@ -243,6 +244,17 @@ module four_state_tb;
         if ($isunknown(read_data)) begin
             $display("four-state: ID read as 0x%h", read_data);
             failed = 1;
+        end
+        // +id=HEX: the value that ID must read, for a netlist whose revision
+        // byte a metal-only change has set
+        if ($value$plusargs("id=%h", expected_id)) begin
+            if (read_data !== expected_id) begin
+                $display("four-state: ID read as 0x%h, expected 0x%h", read_data, expected_id);
+                failed = 1;
+            end
+            else begin
+                $display("four-state: ID 0x%h as expected", read_data);
+            end
         end
         repeat (8) @(posedge core_clk);
 
