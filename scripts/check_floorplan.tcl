@@ -361,12 +361,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     verdict [expr {$problem eq ""}] "chain $chain" "$length cells [expr {$problem eq {} ? {} : $problem}]"
 }
 
+# The spare flip-flops of the spare groups stand on no chain; they are
+# listed by name, and none may be on a chain.
 set scan_cells 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    incr scan_cells [string match SDFH* [[$inst getMaster] getName]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^spare_g\d+_dff_\d+$} [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } else {
+        incr scan_cells
+    }
 }
-verdict [expr {$scan_cells == [dict size $chained]}] scan_cells \
-    "[dict size $chained] of $scan_cells scan cells in chains of [join $lengths {, }]"
+set chained_spares [llength [lmap name $spare_flops { expr {[dict exists $chained $name] ? $name : [continue]} }]]
+verdict [expr {$scan_cells == [dict size $chained] && $chained_spares == 0}] scan_cells \
+    "[dict size $chained] of $scan_cells scan cells in chains of [join $lengths {, }], $chained_spares spare flip-flops on a chain"
+puts "check_floorplan: [llength $spare_flops] spare flip-flops on no chain: [join $spare_flops { }]"
 
 # ============================================================================
 # Verdict
