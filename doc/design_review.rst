@@ -11,6 +11,10 @@ section of the Frondelite-SF Architecture (section 10), the limits of both
 grades, and release 1.1's specification, interface, integration notes,
 constraints and run record. One run of release 1.1's testbench at 1.000 ns
 gave finding SG-5.
+The spare cells and metal-only changes of release 1.3 were reviewed from the
+requirements and the plan's section on them (Frondelite-SF Architecture,
+section 11), looking for faults across the whole design that the change
+brings in or exposes, which gave findings MO-1 to MO-5.
 Every finding below has a failing case, a severity, the fix as built, which
 the Frondelite-SF Specification and Interface describe, and the test or run
 that covers it.
@@ -566,3 +570,86 @@ listed in the table below.
        the file changes.
      - ``test=structures`` passing at both periods (``make bench-900mhz``
        and ``make bench-1ghz``)
+
+8 Spare cells and metal-only changes
+------------------------------------
+
+Release 1.3 adds spare cell groups, a metal-programmable revision byte and a
+metal-only change stage, with no change of function (Frondelite-SF
+Specification, section 17). The findings of its review are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - Synthesis would remove the spares and half of the revision ties. A
+       spare group in RTL has no loaded output, and its two flip-flops hold
+       a constant from reset on, so synthesis drops them. In the revision
+       wrapper at 0x01, 8 of the 16 tie cells drive nothing, and the used
+       ties' constants fold into the read multiplexer. The change to 0x02
+       needs bit 0's tie-low and bit 1's tie-high, which would be gone, so
+       it would have to add cells.
+     - High
+     - The spare groups are layout cells, created after global placement;
+       combinational spares, ties and tie nets are dont_touch, and spare
+       flip-flops are left free for the tree builder. The revision wrapper
+       instantiates its 16 tie cells with keep, and its 8 bit nets reach
+       the read multiplexer as signals.
+     - ``make check-metal-id`` (16 ties and 8 bit nets into the read
+       registers, after synthesis and on the final layout) and
+       ``make check-metal-id-fails`` (a netlist with the constants
+       propagated); ``make check-spares`` (every group's 13 cells and tie
+       net on the final layout); the revision change passing in
+       ``frondelite_sf_metal``
+   * - MO-2
+     - The revision change would be checked in the netlist, not the
+       layout. A stage that reconnects bits 0 and 1 in the database but
+       leaves their old wires gives a netlist that proves equal to revision
+       0x02, while the GDS still joins bit 0 to its tie-high and bit 1 to
+       its tie-low, and reads 0x46534601.
+     - High
+     - The change stage destroys the old wiring of every touched net before
+       routing, and the changed copy is signed off by its own configuration
+       with sign-off's ``frozen``, ``routing``, ``lvs`` and ``drc``, which
+       read the layout and its GDS.
+     - The ``frondelite_sf_metal`` run on the revision change, and the
+       gate-level read of ``ID`` on the changed and the base netlists
+       (``make metal``)
+   * - MO-3
+     - The checks that must fail could fail for the wrong reason. A wrong
+       change met by any non-zero exit passes on a time-out, a refused path
+       or an unrelated difference, and a cell moved by one site is caught
+       by an instance comparison alone.
+     - Medium
+     - Each wrong change is a sign-off fault that must turn a named passing
+       item into a failing one, where a crash is no catch: one cell moved
+       by one site fails ``frozen``, and the changed layout described
+       against revision 0x01 fails ``rtl``.
+     - Sign-off's ``faults`` check in the ``frondelite_sf_metal`` run
+   * - MO-4
+     - A base-layer XOR of the GDS would see only two layers: the layer map
+       holds only the gate layer and V0 below M1, so a swap of a cell for
+       its other-threshold twin would pass it.
+     - Medium
+     - No project comparison of base layers. Sign-off's ``frozen`` item
+       ``base_layers`` compares every instance with its master, place and
+       orientation, fill included, and ``lvs`` and ``drc`` read the changed
+       GDS. A threshold-voltage swap is a change of master.
+     - The ``frondelite_sf_metal`` run and its moved-cell fault
+   * - MO-5
+     - Spare flip-flops behind a spare clock gate would be one gate delay
+       late: a gate balanced as a sink puts its flip-flops about 23 ps after
+       the other registers, more than release 1.2's +18.5 ps at 1.0 GHz,
+       and a gate whose enable is tied off leaves them without a clock.
+     - Low
+     - No spare clock gate. The spare flip-flops' clock pins are ordinary
+       sinks of the ``core_clk`` tree, balanced with the others.
+     - The skew over every sink on the final layout, spare flip-flops
+       included (``make check-clock-skew`` and the flow's final report)

@@ -436,7 +436,166 @@ SS, and both must fail. In the first the late delay of ``csr_ack`` is 10 ps
 later, and only that port fails. In the second the first output load names
 a port that the block lacks, and the timer's warning fails the reading.
 
-10 Not checked
+10 Spare cells and metal-only changes
+-------------------------------------
+
+The block can take a late fix as a metal-only change: every instance keeps
+its master, place and orientation, fill and taps included, and only wires,
+vias on M1 to M7 and pin connections change (Frondelite-SF Specification,
+section 17). A threshold-voltage swap is a change of master and is not
+metal-only.
+
+10.1 Spare groups
+~~~~~~~~~~~~~~~~~
+
+The layout holds 57 spare groups of 13 LVT cells each: two ``NAND2xp33``,
+two ``NOR2xp33``, two ``INVx1``, one ``AOI22xp33``, one ``XOR2xp5``, one
+``BUFx4``, two ``SDFHx1`` (output QN only), one ``TIEHIx1`` and one
+``TIELOx1``, 741 cells and 83.1 um2 in all. Group NN's cells are named
+``spare_gNN_nand2_0`` to ``spare_gNN_tie_low`` and its tie net
+``spare_gNN_tie_net``, which joins every spare input but the flip-flops'
+clock pins to the tie-low cell. Outputs have no load. The combinational
+spares, the ties and the tie net are dont_touch; the flip-flops' clock pins
+are sinks of the ``core_clk`` tree, and the flip-flops are on no scan chain.
+
+Each standard-cell region has a regular grid with the fewest points that
+leave no point of the region more than 26 um from one: 2 by 5 groups in
+each of the west and east columns, 9 by 3 in the central band, and one in
+each of the eight tile channels and the two gaps beside the replay macros.
+On the final layout every standard cell stands within 27.1 um (Manhattan,
+to the farthest cell of a group) of a whole group, against the 30 um of the
+specification (``make check-spares``). The table below, written from the
+final DEF by ``make spare-table-update`` and compared with it by
+``make spare-table``, gives each group's centre and extent;
+``doc/figures/frondelite_sf_spares.png`` marks them on the layout.
+
+.. spare group table begin
+
+=====  =========================  ======  ======  ===========
+Group  Region                     x (um)  y (um)  Extent (um)
+=====  =========================  ======  ======  ===========
+g00    west column                12.0    17.8    2.70 x 0.54
+g01    west column                31.6    17.8    2.70 x 0.54
+g02    west column                12.0    49.5    3.13 x 0.81
+g03    west column                31.6    49.4    3.02 x 1.08
+g04    west column                12.0    80.6    2.81 x 0.81
+g05    west column                31.7    80.7    2.86 x 0.54
+g06    west column                12.0    112.0   2.70 x 0.54
+g07    west column                31.6    112.0   3.35 x 1.08
+g08    west column                12.0    143.6   2.70 x 0.54
+g09    west column                31.6    143.6   2.70 x 0.54
+g10    east column                287.9   17.8    2.86 x 1.08
+g11    east column                306.9   18.0    3.51 x 1.35
+g12    east column                287.9   49.5    2.81 x 0.81
+g13    east column                306.9   49.4    2.70 x 0.54
+g14    east column                287.9   80.7    2.70 x 0.54
+g15    east column                306.9   80.7    2.70 x 0.54
+g16    east column                287.9   112.0   3.02 x 1.08
+g17    east column                306.9   112.0   2.70 x 0.54
+g18    east column                287.8   143.9   3.40 x 1.08
+g19    east column                306.9   143.8   3.19 x 0.81
+g20    central band               54.6    57.0    2.86 x 0.54
+g21    central band               80.9    57.0    2.70 x 0.54
+g22    central band               107.3   57.2    3.89 x 1.62
+g23    central band               133.9   57.2    3.35 x 1.08
+g24    central band               160.1   57.1    3.24 x 1.35
+g25    central band               186.2   57.0    2.86 x 1.08
+g26    central band               212.6   57.0    3.08 x 1.08
+g27    central band               239.0   57.0    3.02 x 1.08
+g28    central band               265.3   57.0    2.86 x 0.54
+g29    central band               54.8    80.7    3.35 x 1.08
+g30    central band               80.9    80.6    2.92 x 1.35
+g31    central band               107.4   81.0    3.02 x 1.08
+g32    central band               133.5   81.0    2.86 x 1.08
+g33    central band               159.9   80.9    2.86 x 0.81
+g34    central band               186.2   80.7    3.19 x 1.08
+g35    central band               212.5   80.7    2.81 x 1.08
+g36    central band               237.9   81.1    5.40 x 2.43
+g37    central band               265.2   80.7    3.08 x 1.08
+g38    central band               54.6    104.1   3.13 x 1.35
+g39    central band               81.0    104.4   3.19 x 0.81
+g40    central band               107.4   104.4   3.19 x 0.81
+g41    central band               133.6   104.4   3.02 x 0.81
+g42    central band               159.9   104.2   2.86 x 1.08
+g43    central band               186.3   104.4   3.08 x 0.81
+g44    central band               212.7   104.2   3.51 x 1.08
+g45    central band               238.9   104.2   2.86 x 1.08
+g46    central band               265.2   104.2   2.70 x 0.54
+g47    south channel 60.1-72.2    66.2    23.6    2.70 x 0.81
+g48    south channel 109.6-121.6  115.3   24.0    3.29 x 1.08
+g49    south channel 159.0-171.0  165.1   23.9    3.02 x 0.81
+g50    south channel 208.5-220.5  214.3   23.8    3.35 x 1.08
+g51    south channel 237.2-243.2  240.2   23.8    1.73 x 1.62
+g52    north channel 60.1-72.2    66.2    137.7   2.70 x 0.54
+g53    north channel 109.6-121.6  115.9   137.7   3.29 x 1.08
+g54    north channel 159.0-171.0  165.1   137.7   2.75 x 0.54
+g55    north channel 208.5-220.5  214.5   137.7   2.70 x 0.54
+g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
+=====  =========================  ======  ======  ===========
+
+.. spare group table end
+
+10.2 Revision byte
+~~~~~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the revision, 0x01 in this release. Bit N is the
+net on one of the cells ``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin ``H``)
+and ``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which stand side by
+side in the north-west corner; bit 0 is on its tie-high cell, bits 1 to 7 on
+their tie-low cells. A change sets a bit by moving the bit's loads to the
+other cell.
+
+10.3 Making and signing off a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is a Tcl script in ``metal/`` that calls ``metal_move_loads``
+(every load of one pin's net onto another pin's net) or ``metal_connect``
+(one pin onto a net), naming instances and pins, and finding the rest by
+query; ``metal/revision_02.tcl`` is the example. After ``make signoff``, in
+the same checkout, ``make metal METAL_CHANGE=metal/NAME.tcl`` runs it on a
+copy of the final database and writes the changed DEF, netlist, SPEF and
+GDS to ``build/metal/NAME``. The stage destroys the old wiring of every
+touched net before it routes them again, and stops if any instance changed
+or the router left a violation. ``make metal`` then synthesizes the changed
+RTL, checks the changed netlist's revision ties and spare groups, reads
+``ID`` at gate level on the changed and the base netlists, and runs
+``signoff/frondelite_sf_metal.toml`` with the checks that a metal-only
+change can break (the result is SIGNOFF PARTIAL, since the bench, gate
+simulation, coverage, mutants, power and drop are left to the base run).
+A change of function beyond the revision also needs its RTL in the
+repository and ``design_metal.json`` describing it, and the revision is
+advanced with it.
+
+A spare gate with its two wires of up to 30 um adds some 30 to 40 ps at
+SS. The table below gives the worst setup slack of each path class at
+1.0 GHz, ``func``, SS, from the flow's own extraction of the final layout,
+so that a fix knows where a spare gate fits; a path with less slack than a
+spare gate adds needs a stage of its own.
+
+==================  ======  ==============  ==================================================
+Path class          Ends    Worst (ps)      Worst path
+==================  ======  ==============  ==================================================
+Serializer          18,787  +29.7           ``u_serializer.list_busy[0]`` to ``list_head[6][3]``
+West ports           1,753  +31.2           ``w_rwd_data[370]`` to the RwD skid head register
+Write-buffer merge   1,632  +43.9           ``entry_set[0][6]`` to ``l4_hit[1]`` in bank 7
+Egress credits          32  +46.4           ``w_rwd_valid`` to ``u_egress.rwd_credit_count[7]``
+Checker              5,532  +48.7           ``u_tracker.b1_valid`` to ``u_checker.e5_b1_same``
+Tracker match        3,350  +51.5           ``u_tracker.fifo_read[2]`` to ``out_line[32]``
+Other                2,663  +57.2           ``u_egress.queue_count[0]`` to ``scan_out[5]``
+Bank                 8,336  +69.1           BIRsp skid head to ``count[2]`` in bank 1
+Lane arbitration     2,988  +93.5           BIRsp skid head to the L1 data clock gate's enable
+Bank read              864  +113.9          way 0 macro of bank 6 to ``l3_parity``
+East ports             853  +128.6          ``e_bireq_valid`` to ``u_egress.b0_data[52]``
+Register port        1,177  +144.1          core reset synchronizer to ``g_counter[0].count[26]``
+==================  ======  ==============  ==================================================
+
+The figures are from ``make timing-classes GRADE=1ghz`` with
+``CLASS_SLACK=1000`` on the final layout, which counts every end; sign-off's
+own extraction of the same layout gives +39.4 ps as the worst setup slack at
+SS, so these are about 10 ps on the safe side. Only the serializer and west
+port classes have less slack than a spare gate with its wires adds.
+
+11 Not checked
 --------------
 
 The following are not checked by the views or their check:

@@ -1546,3 +1546,158 @@ are listed in the table below.
 
 At 1.0 GHz the worst class is the west ports, from ``w_rwd_data`` to the
 RwD skid register, and every other class keeps more than 40 ps at SS.
+
+17 Spare cells and metal-only changes
+-------------------------------------
+
+A block in a chip takes a late fix as a metal-only change: every base layer
+stays as it is, and only the interconnect changes. Release 1.3 builds the
+base layers for that, with no change of function: spare cell groups, a
+revision byte in ``ID`` that a metal change can set, and a scripted
+metal-only change stage that sign-off's ``frozen`` check judges. ``ID``
+still reads 0x46534601, and the locked testbench passes as it stands.
+
+17.1 What a metal-only change may do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every instance, with its master, position and
+orientation, fill and taps included. It may change wires and vias on M1 to
+M7, reconnect pins of existing instances, and route again. It adds,
+removes, moves, sizes and swaps no cell, so a late fix uses only cells that
+are already in the layout. A change of threshold voltage is a change of
+master (the LVT and SLVT twins of a cell share its footprint but not its
+implant layers), so it is not metal-only either. The pins and the outline
+stay as they are. Sign-off's ``frozen`` item ``base_layers`` compares every
+instance of the changed layout with the base layout; no project comparison
+of base layers is written, since the layout's GDS layer map holds only the
+gate layer and V0 below M1 and would not see a threshold-voltage swap.
+
+17.2 Spare groups
+~~~~~~~~~~~~~~~~~
+
+A spare group holds the 13 cells listed in the table below, all in LVT like
+the logic around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cells
+     - Count
+     - Use
+   * - ``NAND2xp33``, ``NOR2xp33``
+     - 2 each
+     - Gates of a fix
+   * - ``INVx1``
+     - 2
+     - Inversion, or a delay of one gate
+   * - ``AOI22xp33``
+     - 1
+     - A two-way selection
+   * - ``XOR2xp5``
+     - 1
+     - A compare or a parity
+   * - ``BUFx4``
+     - 1
+     - A repeater for a long new wire
+   * - ``SDFHx1``
+     - 2
+     - A register (its only output is QN)
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Constants for the fix; the tie-low drives the group's inputs
+
+Every spare input is tied by the group's net ``spare_gNN_tie_net`` to its
+tie-low cell, so a change disconnects a pin from that net and connects it
+to logic; the outputs have no load. The combinational spares, the two ties
+and the tie net are dont_touch, so no repair or tie-fanout step touches
+them. The spare flip-flops are left free, because a dont_touch flip-flop
+stops the tree builder: their clock pins are ordinary sinks of the
+``core_clk`` tree, balanced with the others and counted in the skew over
+every sink, and their data, scan-enable and scan inputs are tied low. There
+is no spare clock gate, since a gate balanced as a sink would clock its
+flip-flops one gate delay late (design review, MO-5). The spare flip-flops
+are on no scan chain; the scan check lists them by name.
+
+The groups are layout cells, not RTL, since synthesis would remove cells
+with no loaded output (design review, MO-1). A flow stage creates them after
+global placement and before legalization. It finds the standard-cell
+regions from the core, the macros and their halos: the west and east
+columns, the central band between the macro bands, and each channel between
+two macros of a band (the tile channels and the gaps beside the replay
+macros). Each region gets a regular grid with the fewest points that leave
+no point of the region more than 26 um (Manhattan) from a grid point, and a
+group stands at each point, moved to the nearest place clear of the credit
+counters' fence and of the rows of the west and east port registers. The
+4 um left for the group's own extent and for legalization keeps every
+standard cell within 30 um (Manhattan) of a whole group, which a project
+check measures on the final layout: the distance to a group is that to the
+farthest of its 13 cells.
+
+A spare gate's wires to the logic that it joins are therefore at most about
+30 um long, and a spare gate with two such wires adds some 30 to 40 ps to a
+path at SS. A fix on a path with less setup slack than that needs a stage
+of its own (a resynthesis and a new layout), not a metal-only change.
+The integration notes give the worst setup slack of each path class at
+1.0 GHz, so that a fix knows where a spare gate fits.
+
+The outline stays as in release 1.2. The counts, area and utilization of
+the release 1.3 layout are given in section 17.5.
+
+17.3 Revision byte
+~~~~~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the revision. It is driven by eight
+metal-programmable bits in one RTL wrapper, ``fsf_metal_id``, inside
+``fsf_csr``, so that the register port unit keeps its ports. Each bit has a
+tie-high and a tie-low cell side by side, and the bit's net is connected to
+one of them. Synthesis keeps all 16 tie cells, the unloaded ones included,
+and the 8 bit nets as signals into the read multiplexer: a constant
+propagated into the multiplexer would leave nothing for a metal change to
+reconnect. The layout flow holds the ties and their nets dont_touch and
+puts each bit's two ties side by side after global placement; the wrapper
+stands beside the register port's read multiplexer in the north-west
+corner. A project check counts the 16 cells and the 8 nets reaching the
+read registers after synthesis and on the final layout.
+
+The wrapper's parameter ``REVISION`` gives the connection of each bit. Its
+default, 0x01, may be set by the macro ``FSF_METAL_REVISION``, so that the
+description of a changed layout names its revision without a second copy of
+any RTL file. The revision stays 0x01 in release 1.3, since the function is
+unchanged; the first metal-only change that changes the function advances
+it.
+
+17.4 Change stage and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is a readable Tcl script in ``metal/`` that names the instances and
+pins that it reconnects, found by query. ``make metal`` runs it on a copy of
+the final database: incremental global routing, the reconnections, the old
+wiring of every touched net destroyed (design review, MO-2), global and
+detailed routing of those nets, and the variant's DEF, netlist, SPEF and
+GDS in a build folder of its own. The stage stops before writing where any
+instance changed its master, place or orientation, or where the router left
+a violation.
+
+The sign-off configuration ``frondelite_sf_metal`` signs off the changed
+copy at the 1.0 GHz grade, which on one layout is at least as strict as the
+900 MHz grade in every check that depends on the period. It includes the
+1.0 GHz grade's limits, describes the changed RTL by the revision macro,
+and has ``[frozen]`` with ``start`` at the base layout and ``keep`` holding
+``base_layers``, ``pins`` and ``outline``. It runs ``frozen``, ``equiv``,
+``rtl``, ``structure``, ``crossings``, ``placement``, ``routing``,
+``antenna``, ``lvs``, ``drc``, ``parasitics``, ``corners``, ``slack``,
+``electrical`` and ``faults``. It leaves out the bench, gate simulation,
+coverage, mutants, power and drop: the locked testbench reads revision
+0x01, and the base run covers those figures on the same cells. Its verdict
+is therefore SIGNOFF PARTIAL. Two faults show it catching wrong changes
+(design review, MO-3): one cell moved by one site must fail ``frozen``, and
+the changed layout described against the RTL of revision 0x01 must fail
+``rtl``.
+
+The first change, ``metal/revision_02.tcl``, sets the revision from 0x01 to
+0x02 by moving the loads of bit 0 to its tie-low cell and those of bit 1 to
+its tie-high cell. A gate-level read of ``ID`` with the kit's cell models
+gives 0x46534602 on the changed netlist and 0x46534601 on the base netlist.
+The released layout keeps revision 0x01; the changed copy stays in the
+build folder.
