@@ -141,7 +141,12 @@ foreach clock $clock_names {
             continue
         }
         check_library $cell
+        # An output with no net, such as a spare flip-flop's QN, drives
+        # nothing to annotate.
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[$pin net] eq "NULL"} {
+                continue
+            }
             if {[dict exists $unannotated [get_full_name $pin]]} {
                 fail "the clock net of [get_full_name $pin] lacks parasitics"
             }
