@@ -1057,6 +1057,10 @@ on each side the die is 318.60 x 161.46 um, or 51,441 um2, within the
 specification's goal of 55,000 um2. The four-entry buffer of S16 needed a die
 of 326.16 x 165.24 um (53,895 um2).
 
+Since release 1.3 the outline is fixed at that core and die, and the flow
+no longer sizes it from the netlist; the utilization that each netlist
+gives in it is reported (section 17.5).
+
 The bands follow from the macros. The replay macro, 46.80 um tall, sets the
 height of each macro band, so the central band is 157.14 - 2 x 46.80 =
 63.54 um tall. A bank tile is 2 x 16.72 + 12 = 45.44 um wide. From the east
@@ -1701,3 +1705,16 @@ its tie-high cell. A gate-level read of ``ID`` with the kit's cell models
 gives 0x46534602 on the changed netlist and 0x46534601 on the base netlist.
 The released layout keeps revision 0x01; the changed copy stays in the
 build folder.
+
+17.5 Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 layout holds 57 groups: 10 in each of the west and east
+columns (2 by 5), 27 in the central band (9 by 3), one in each of the eight
+tile channels and one in each of the two gaps beside the replay macros. They
+are 741 cells of 83.1 um2, 1.1% of the 67,697 synthesized cells, and 114 of
+the 22,705 ``core_clk`` sinks are spare flip-flops. Every standard cell
+stands within 27.1 um of a whole group. The outline stays at a core of
+314.28 x 157.14 um and a die of 318.60 x 161.46 um: the synthesized cells
+and macros fill 53.15% of the core at the floorplan (53.08% in release
+1.2), and 53.32% with the groups.
