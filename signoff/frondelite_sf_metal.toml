@@ -44,6 +44,7 @@ vars = { CORE_PERIOD = "1000" }
 # One cell of the changed layout moved by one site: a change of a base
 # layer, which frozen must find.
 [[fault]]
+name  = "moved_cell"
 build = "python3 tests/faults/move_one_cell.py build/metal/revision_02/frondelite_sf.def"
 fails = "frozen"
 
