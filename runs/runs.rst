@@ -257,9 +257,42 @@ on. Area is that of the cells and macros.
      - n/a
      - not run
      - 28,883
+   * - B0
+     - final, revision wrapper only, core sized from the netlist (not kept)
+     - +26.7
+     - 0
+     - +11.8
+     - 7 edges
+     - not run
+     - 28,488
+   * - S1
+     - final, 57 spare groups, outline fixed (not kept)
+     - +37.5
+     - 0
+     - +6.0
+     - n/a
+     - not run
+     - n/a
+   * - S2
+     - final, S1 with the tie nets renamed (not kept)
+     - +37.5
+     - 0
+     - +6.0
+     - n/a
+     - not run
+     - n/a
+   * - S3
+     - final, release 1.3 (0eab546)
+     - +29.7
+     - 0
+     - +8.0
+     - 13 edges
+     - 0 router (SO11)
+     - 28,647
 
 A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
-constraints, so their slack is at 1.000 ns (record 12). F13 has the
+constraints, so their slack is at 1.000 ns (record 12); B0 to S3 are those
+of release 1.3, built the same way (record 13). F13 has the
 settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
@@ -272,7 +305,9 @@ release 1.0. SO6 rebuilt the block with the two-entry write buffer and wrote
 the record of release 1.1 in ``runs/signoff.csv``, and SO7 is the release
 run of release 1.1. G1 timed release 1.1's layout at 1.0 GHz, and SO8 to
 SO10 are the whole runs of release 1.2, each signing off both grades. RB1
-and RB2 rebuilt releases 1.0 and 1.1 from their commits.
+and RB2 rebuilt releases 1.0 and 1.1 from their commits. P1 and M0 are
+partial runs on layout S3 of release 1.3, RB3 rebuilt release 1.2, and
+SO11 is the whole run that wrote the record of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +382,26 @@ and RB2 rebuilt releases 1.0 and 1.1 from their commits.
      - slack
      - PASS, +85.9 / +9.5 ps as in SO7, same DEF
      - r12
+   * - P1
+     - S3, working build of b99356d
+     - slack, electrical (clocks stopped)
+     - PASS, +39.4 / +7.9 ps at 1.0 GHz
+     - r13
+   * - M0
+     - S3's revision change, working build
+     - ``frondelite_sf_metal``: 15 checks, then faults alone
+     - all 15 passed over the two runs
+     - r13
+   * - RB3
+     - F13, 5eaad15 (clean checkout, release 1.2, rebuilt)
+     - make gds
+     - same final DEF as SO9
+     - r13
+   * - SO11
+     - S3, 0eab546 (clean checkout)
+     - whole, both grades, with ``--record``
+     - PASS at both grades
+     - r13
 
 2 Records
 ---------
@@ -361,3 +416,4 @@ and RB2 rebuilt releases 1.0 and 1.1 from their commits.
    r10_whole_signoff
    r11_release_1_1
    r12_release_1_2
+   r13_release_1_3

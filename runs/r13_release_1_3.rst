@@ -1,0 +1,186 @@
+Release 1.3: spare cells and metal-only changes, layouts B0 to S3, runs P1 to P3, M0, SO11, SO12, M1 and RB3
+============================================================================================================
+
+Release 1.3 builds the base layers for metal-only changes with no change of
+function (Frondelite-SF Specification, section 17): 57 spare cell groups
+created after global placement, a metal-programmable revision byte in
+``ID``, and a scripted metal-only change stage that sign-off's ``frozen``
+check judges. Both grades are closed again on the new layout.
+
+Layouts
+-------
+
+Each layout was built by ``make gds`` on 8 threads and judged on the flow's
+own extraction (setup at SS, hold at FF, 1.0 GHz) before any sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - core_clk skew SS (ps)
+     - Result
+   * - F13
+     - release 1.2 (for comparison)
+     - +16.7
+     - +5.3
+     - 38.0
+     - released
+   * - B0
+     - revision wrapper only
+     - +26.7
+     - +11.8
+     - 34.7
+     - not kept: the floorplan sized the core from the new synthesis
+       (24,294 um2 of cells against 24,259), and the die grew to
+       319.14 x 161.73 um (51,615 um2)
+   * - S1
+     - groups, outline fixed at release 1.2's
+     - +37.5
+     - +6.0
+     - 42.8
+     - not kept: the clock-tree stage's repair swapped the 114 spare
+       flip-flops to RVT (among 27,219 threshold swaps), and each group's
+       tie net had the name of its tie-low cell, which sign-off's netlist
+       reader refused
+   * - S2
+     - tie nets renamed ``spare_gNN_tie_net``
+     - +37.5
+     - +6.0
+     - 42.8
+     - not kept: the same figures as S1, spare flip-flops still RVT
+   * - S3
+     - spare flip-flops held after the tree is built
+     - +29.7
+     - +8.0
+     - 41.4
+     - released
+
+The groups did not cost setup. S3's worst setup end is a serializer list
+path (``list_busy[0]`` to ``list_head[6][3]``), as in layouts of release
+1.2, and sign-off reads +39.4 ps at SS against release 1.2's +18.5 ps (run
+P1). S3 was rebuilt once in a second build folder, with the same final DEF
+byte for byte.
+
+The skew over every ``core_clk`` sink rose from 38.0 to 41.4 ps at SS. The
+latest sinks on S3 are header registers of serializer slots 26, 27, 46 and
+57 at x 210 to 243 um, y 45 to 66 um, at the south-east end of the central
+band beside the low replay macro; the earliest are RwD skid and checker
+registers. The 114 spare flip-flops arrive within the spread (295.6 to
+320.5 ps, against 294.5 to 338.0 ps for all sinks in the same session), so
+none of them is an end of the skew: the rise comes from the tree built over
+the changed placement. It stays far inside the 80 ps limit, and setup and
+hold both improved.
+
+Partial runs on S3
+------------------
+
+P1 was ``signoff run signoff/frondelite_sf_1ghz.toml --only
+slack,clocks,electrical`` (clocks stopped unfinished, to free the machine
+for SO11): slack and electrical passed. The slack of each mode and corner at
+1.0 GHz (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +39.4
+     - +166.6
+     - +228.2
+   * - Setup, shift
+     - +212.2
+     - +464.5
+     - +607.8
+   * - Hold, func and shift
+     - +26.5
+     - +20.2
+     - +7.9
+
+P2 was ``--only structure,crossings,constrained`` of the same configuration
+(constrained stopped unfinished with P1): structure (7 of 7) and crossings
+(8 of 8) passed with the spare groups and no entry for them. P3 was ``make
+early``, ``signoff run --early`` of both grades on the placed DEF with the
+groups: lock, placement, exceptions, constrained (19 of 19) and sdc (23 of
+23) passed at both grades. Sign-off thus takes the spares without an entry,
+as its guide says.
+
+``make function`` on the new RTL (1.0 GHz grade) passed lock, design, bench
+(16 of 16), coverage (100% lines, 99.5% branches, no exclusion needed) and
+mutants (29 of 30, 20 of 20; the survivor is the one answered in the
+testbench survivors' list). The equivalence proof of the placed S3 netlist,
+with the groups, against the RTL passed.
+
+M0: the revision change on S3
+-----------------------------
+
+``make metal-checks`` in the working checkout ran ``metal/revision_02.tcl``
+on a copy of S3's final database. The stage moved the load of bit 0
+(``_083018_/A``) to its tie-low cell and the two loads of bit 1
+(``_083024_/A2``, ``A3``) to its tie-high cell, rerouted the 4 tie nets of
+the two bits in 6 s with 0 router violations, kept all 704,238 instances
+with their masters, places and orientations, and took 15 s with its
+extraction. Setup and hold in the flow's extraction were unchanged (+29.7
+ps at SS, +8.0 ps at FF). The changed netlist gave revision 0x02 in the
+revision-tie check, every spare group stayed whole, and the gate-level
+read of ``ID`` gave 0x46534602 on it and 0x46534601 on the base netlist;
+the base read told to expect 0x46534602 failed, as it must.
+
+``make metal-signoff`` then ran the configuration ``frondelite_sf_metal``
+with its 15 checks (35 minutes on 4 threads): frozen, equiv, rtl,
+structure, crossings, placement, routing, lvs, drc, parasitics, corners,
+slack and electrical passed, antenna was not applicable (the kit has no
+antenna rules), and faults stopped with an error, since a fault with only a
+build needs a name. With the name added, a faults-only run (27 minutes)
+caught both faults for the reasons they were planted for:
+
+::
+
+   pass moved_cell caught by frozen:base_layers: 2 changes:
+        u_csr.u_metal_id.g_bit[2].u_tie_low (TIELOx1_ASAP7_75t_R gone from
+        40.392 111.78 MY), ... (new at 40.446 111.78 MY)
+   pass metal_described_as_revision_01 caught by rtl:registers: 2 of 22640
+        registers' next states differ from the RTL: u_csr.read_data[0],
+        u_csr.read_data[1]
+
+M0 was split over two runs; the release's metal-only run M1 below runs all
+15 checks at once.
+
+RB3: release 1.2 from its commit
+--------------------------------
+
+``make gds`` on 8 threads from a clean checkout of 5eaad15 (release 1.2)
+rebuilt layout F13 from synthesis in 2.5 minutes, with a final DEF equal
+byte for byte to SO9's (SHA-256 fe0b800b...).
+
+SO11: whole run with the record
+-------------------------------
+
+SO11 was ``make signoff RECORD=1`` on 8 threads from a clean checkout of
+commit 0eab546. It rebuilt every stage from synthesis to GDS (layout S3,
+the same final DEF as the working build), ran the project's checks, the
+period-dependent ones at both grades, and signed off both configurations in
+127 minutes, on a machine that ran the metal-only fault run M0 beside it
+for the first half hour:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   figures: synth_cells=67697 die_area_um2=51441 power_mw=99.585
+            setup_slack_ns=0.15038 hold_slack_ns=0.007924 bench_write_gbps=57.61
+   SIGNOFF PASS frondelite_sf_1ghz: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   figures: synth_cells=67697 die_area_um2=51441 power_mw=110.3
+            setup_slack_ns=0.039377 hold_slack_ns=0.007924 bench_write_gbps=64
+
+Every project check passed at both grades, the new ones included
+(revision ties after synthesis and on the final layout, spare groups and
+the 30 um reach, the group table against the integration notes, each with
+its failing case). The figures of both configurations were written to
+``runs/signoff.csv``.
