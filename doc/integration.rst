@@ -10,11 +10,13 @@ inside. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
 mesh. Signal pins stand on the west, east and north edges, supply pins on M8
 and M9, and the south edge has no signal pins.
 
-Release 1.2 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
-RTL, the outline and the routed layout F13. The layout is closed against the
+Release 1.3 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
+RTL, the outline and the routed layout S3. The layout is closed against the
 1.0 GHz constraints and signed off at both grades (Frondelite-SF
-Specification, section 16). Every measured figure in this document is from
-run SO9 on layout F13.
+Specification, section 16), and holds 57 spare cell groups and a
+metal-programmable revision byte for metal-only changes (section 10).
+Every measured figure in this document is from run SO11 on layout S3, but
+for the path classes of section 10.3.
 
 The main figures of the block are listed in the table below.
 
@@ -29,13 +31,13 @@ Supply mesh            M8 horizontal, M9 vertical
 Clocks                 ``core_clk`` 900 MHz or 1.0 GHz, ``reg_clk`` 125 MHz
 Modes                  ``func`` and ``shift``
 SRAMs inside           16 ``fakeram_256x64``, 2 ``fakeram7_64x256``
-Layout                 F13, release 1.2
+Layout                 S3, release 1.3
 =====================  ====================================================
 
 The figures that depend on the grade are listed in the table below. Latency
 and throughput follow from the cycle counts of the Frondelite-SF
 Specification, sections 15.7 and 16.1, and the measured figures come from
-each grade's sign-off in run SO9. Power and static drop rest on the
+each grade's sign-off in run SO11. Power and static drop rest on the
 SRAMs' typical views, so they are estimates.
 
 =====================================  =================  =================
@@ -47,8 +49,8 @@ Sustained write throughput             57.6 GB/s          64.0 GB/s
 Measured write throughput              57.61 GB/s         64.00 GB/s
 Power at TT, workload                  99.6 mW            110.3 mW
 Power in the SRAMs                     69.1 mW            76.7 mW
-Static drop on ``VDD``                 1.25% (8.78 mV)    1.39% (9.75 mV)
-Static drop on ``VSS``                 0.89% (6.24 mV)    0.98% (6.84 mV)
+Static drop on ``VDD``                 1.06% (7.43 mV)    1.18% (8.26 mV)
+Static drop on ``VSS``                 1.09% (7.66 mV)    1.20% (8.40 mV)
 =====================================  =================  =================
 
 The testbench of each grade measured 7 cycles from west to east on every hit
@@ -120,42 +122,45 @@ from the pin to the clock pins of the block's registers and SRAMs, its sinks.
 ``make check-clock-skew`` measures it on the final layout with one mode and
 one corner loaded, without derates and with an ideal edge at the pin, and
 fails where the skew over the sinks of a clock exceeds 80 ps. The figures of
-layout F13 in run SO9 are listed in the table below. They are the same in
+layout S3 in run SO11 are listed in the table below. They are the same in
 ``func`` and ``shift`` and at both grades. The insertion range spans every
-sink of the clock, 22,573 registers and 18 SRAM clock pins of ``core_clk`` and
-67 registers of ``reg_clk``, and gives their late arrivals.
+sink of the clock, 22,687 registers (the 114 spare flip-flops among them) and
+18 SRAM clock pins of ``core_clk`` and 67 registers of ``reg_clk``, and gives
+their late arrivals.
 
 ======  ========  ===============  ===============  =====  ============================================
 Corner  Clock     Registers (ps)   SRAMs (ps)       Skew   Ends of the skew
 ======  ========  ===============  ===============  =====  ============================================
-SS      core_clk  274.2 to 309.4   298.8 to 312.2   38.0   ``u_checker.l4_hdr[44]`` to
-                                                           ``g_bank[0].u_bank.u_way0.u_macro``
-TT      core_clk  203.5 to 233.0   217.3 to 232.0   29.4   ``u_checker.l4_hdr[44]`` to
-                                                           ``u_serializer.g_slot[12].hdr_q[85]``
-FF      core_clk  162.5 to 190.5   171.4 to 186.6   28.0   ``u_egress.b0_data[38]`` to
-                                                           ``u_serializer.g_slot[12].hdr_q[85]``
-SS      reg_clk   65.5 to 67.0     none             1.5    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
-TT      reg_clk   46.3 to 47.8     none             1.6    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
-FF      reg_clk   35.7 to 37.4     none             1.7    ``u_csr.rdata_out[9]`` to ``u_csr.rdata_out[10]``
+SS      core_clk  280.5 to 321.9   304.7 to 317.1   41.4   ``u_ingress.u_rwd_skid.head_data[345]`` to
+                                                           ``u_serializer.g_slot[26].hdr_q[95]``
+TT      core_clk  207.5 to 242.7   224.9 to 236.5   35.1   ``u_ingress.u_rwd_skid.tail_data[121]`` to
+                                                           ``u_serializer.g_slot[56].hdr_q[118]``
+FF      core_clk  164.9 to 200.4   178.9 to 190.8   35.4   ``u_ingress.u_rwd_skid.tail_data[121]`` to
+                                                           ``u_serializer.g_slot[56].hdr_q[118]``
+SS      reg_clk   64.0 to 65.3     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
+TT      reg_clk   45.4 to 46.6     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
+FF      reg_clk   35.0 to 36.3     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
 ======  ========  ===============  ===============  =====  ============================================
 
-Over the early arrivals the ``core_clk`` skew is 38.1, 30.3 and 26.8 ps at
+Over the early arrivals the ``core_clk`` skew is 39.7, 31.4 and 31.1 ps at
 SS, TT and FF. The 131 clock gates of ``core_clk`` are not sinks. Their clock
-pins are reached at 114.7 to 259.9 ps at SS, 85.5 to 192.5 ps at TT and 69.6
-to 154.4 ps at FF.
+pins are reached at 110.8 to 268.8 ps at SS, 82.8 to 198.3 ps at TT and 67.3
+to 159.8 ps at FF. The latest sinks are header registers of serializer slots
+at the south-east end of the central band, whose slot clock gates stand some
+140 um to their west, so that each gated subtree crosses the band.
 
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout F13 in run SO9, is given in the
+``make check-port-skew`` on the final layout S3 in run SO11, is given in the
 table below. The west and east columns give the mean arrival of each side. The
 limit is 80 ps at every corner, and the figures are the same at both grades.
 
 ======  ===========  ===========  ===========  ===========  ======
 Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
 ======  ===========  ===========  ===========  ===========  ======
-SS      302.5        298.9        24.5         3,143        pass
-FF      182.5        176.8        21.1         3,143        pass
+SS      307.5        302.9        32.3         3,143        pass
+FF      184.7        182.9        28.6         3,143        pass
 ======  ===========  ===========  ===========  ===========  ======
 
 5 Resets
@@ -224,13 +229,14 @@ Chain  Clock         Scan input      Scan output      Length
 2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,224      
 3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,224      
 4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,224      
-5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,224      
-6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,225      
+5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,223      
+6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,226      
 7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63         
 =====  ============  ==============  ===============  ===========
 
-On the final netlist of F13, ``make scan-shift`` in run SO9 finds that chains
-6 and 7 invert and chains 0 to 5 do not. The reset synchronizers are on no
+On the final netlist of S3, ``make scan-shift`` in run SO11 finds that chains
+5 and 7 invert and chains 0 to 4 and 6 do not. The 114 spare flip-flops
+of the spare groups are on no chain, and the check lists them by name. The reset synchronizers are on no
 chain, no chain ends on a synchronizer's first stage, and every chain ends on
 a register with a reset, so every scan output is known after reset.
 
@@ -281,18 +287,20 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout F13 in run SO9 and the range of the output
+The reference arrivals on layout S3 in run SO11 and the range of the output
 credit in ``func`` are listed in the table below. They are the same at both
-grades. Both modes have the same reference registers and the same credits,
-except that the largest credit at SS is 37.0 ps in ``shift``.
+grades, and both modes have the same reference registers and the same
+credits. The reference register at SS is a spare flip-flop,
+``spare_g41_dff_1``, whose clock pin is an ordinary sink of the tree and
+lies nearest the mean arrival; it only fixes the numbers written.
 
 ======  ============  ============  ============  ============  =============
 Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
         early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
-SS      262.06        305.97        57.39         69.52         7.4 to 28.0
-TT      195.11        227.78        41.43         49.41         4.7 to 11.6
-FF      158.21        183.57        32.51         38.41         3.4 to 8.9
+SS      265.13        312.61        56.02         67.98         7.3 to 30.0
+TT      198.67        231.81        40.55         48.43         4.6 to 25.2
+FF      161.27        187.12        31.78         37.64         3.3 to 8.6
 ======  ============  ============  ============  ============  =============
 
 With the credit folded in, every port has the same worst setup and hold
@@ -306,11 +314,10 @@ reset synchronizer, and ``e_bireq_ready`` by four registers in ``func`` and
 three in ``shift``. One number cannot give each register its own credit, so
 each of these outputs takes the credit that keeps its worst slack. A
 register that does not bind can read more slack than its own, by up to
-9.6 ps at SS, 4.3 ps at TT and 3.4 ps at FF in ``func`` on layout F13, but
-never less than the output's worst. In two checks of ``w_bisnp_valid``,
-hold at SS and setup at FF, the worst slack is reached through the other
-register, which then reads less than its own slack but not less than the
-output's worst.
+4.4 ps at SS, 3.1 ps at TT and 2.8 ps at FF in ``func`` on layout S3, but
+never less than the output's worst. On S3, 16 output checks in ``func`` and
+2 in ``shift`` have more than one launching register, and none reaches its
+worst slack through another register.
 
 Sign-off extracts the layout again and may choose other registers near the
 mean. In release 1.0 its registers' arrivals differed from those of the
@@ -321,11 +328,11 @@ sign-off's registers.
 constraints and the model of each corner with the ``func`` file of that
 corner, so it covers the numbers too. The flat side keeps the common-path
 credit, as sign-off does. Besides the figures of section 9, outputs are
-compared by their worst setup and hold slack, and on layout F13 they
-differed by at most 0.78 ps in setup and 0.45 ps in hold at SS, 0.74 and
-0.47 ps at TT, and 0.49 and 0.42 ps at FF, at both grades.
+compared by their worst setup and hold slack, and on layout S3 they
+differed by at most 0.88 ps in setup and 0.43 ps in hold at SS, 0.79 and
+0.46 ps at TT, and 0.52 and 0.40 ps at FF, at both grades.
 ``make views-check-fails`` times the SS model with the FF file, which fails
-on 3,602 port checks (the ``w_req_hdr`` inputs read 122.4 ps more setup
+on 3,602 port checks (the ``w_req_hdr`` inputs read 125.5 ps more setup
 slack than flat timing, for example).
 
 The ``shift`` files are read back on the flat layout like the ``func`` files
@@ -335,7 +342,7 @@ only.
 9 Views
 -------
 
-The views are written from the final layout F13 for one grade at a time.
+The views are written from the final layout S3 for one grade at a time.
 ``make views GRADE=900mhz`` writes them into ``build/views/900mhz`` and
 ``make views GRADE=1ghz`` into ``build/views/1ghz`` (``VIEWS_DIR``), and
 ``GRADE`` is ``1ghz`` when it is not given. ``manifest.sha256`` beside the
@@ -367,7 +374,7 @@ File                            Content
 The constraints files of the two grades differ only in the ``core_clk``
 period and in the bound of the register-port crossing and the raw resets.
 Every other file, the Liberty views included, was the same in both folders
-in run SO9, byte for byte.
+in run SO11, byte for byte.
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
 over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out
@@ -386,7 +393,7 @@ The SRAMs have a typical view only, which serves every corner under a 10%
 derate, so every figure that rests on an SRAM is an estimate. When the views
 are written, each corner is searched for port paths through an SRAM, and the
 comment of each Liberty view names the ports that have one and says whether
-its minimum period rests on an SRAM path. On the final layout F13 no port
+its minimum period rests on an SRAM path. On the final layout S3 no port
 has such a path at any corner.
 
 ``make views-check``, with the same ``GRADE``, reads the abstract and each
@@ -398,15 +405,15 @@ earliest clock-to-output. A port or arc that either side lacks, or a
 difference over 8 ps, fails the check. The 8 ps allow for the model's lumped
 pin capacitance, on which a driver sees a long port net at once, and stay
 below the 15 ps or more by which a driver in the arcs, a derate taken twice or
-a wrong corner would move them. The results on the final layout F13 in run SO9
+a wrong corner would move them. The results on the final layout S3 in run SO11
 are listed in the table below. They are the same at both grades.
 
 ======  ===========  ==========================  ===========
 Corner  Ports        Largest difference (ps)     Result
 ======  ===========  ==========================  ===========
-SS      1,919        0.8                         pass
-TT      1,919        0.7                         pass
-FF      1,919        0.5                         pass
+SS      1,919        0.9                         pass
+TT      1,919        0.8                         pass
+FF      1,919        0.7                         pass
 ======  ===========  ==========================  ===========
 
 ``make views-check`` also reads every hand-off file back on the routed layout,
@@ -415,9 +422,9 @@ loaded. Each port's worst setup and hold slack is compared with that of the
 project's constraints of the same mode and corner, with the common-path credit
 on. A difference over 1 ps, a port or path that either side lacks, or a line
 that the timer refuses or warns about fails the check. The written delays are
-rounded to 0.01 ps and the smallest output credit is 3.4 ps, so 1 ps passes
-the rounding and fails a port that lost its credit. The results on layout F13
-in run SO9 are listed in the table below, and they are the same at both
+rounded to 0.01 ps and the smallest output credit is 3.3 ps, so 1 ps passes
+the rounding and fails a port that lost its credit. The results on layout S3
+in run SO11 are listed in the table below, and they are the same at both
 grades. The two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
@@ -462,7 +469,7 @@ Each standard-cell region has a regular grid with the fewest points that
 leave no point of the region more than 26 um from one: 2 by 5 groups in
 each of the west and east columns, 9 by 3 in the central band, and one in
 each of the eight tile channels and the two gaps beside the replay macros.
-On the final layout every standard cell stands within 27.1 um (Manhattan,
+On the final layout S3 (run SO11) every standard cell stands within 27.1 um (Manhattan,
 to the farthest cell of a group) of a whole group, against the 30 um of the
 specification (``make check-spares``). The table below, written from the
 final DEF by ``make spare-table-update`` and compared with it by
@@ -590,9 +597,10 @@ Register port        1,177  +144.1          core reset synchronizer to ``g_count
 ==================  ======  ==============  ==================================================
 
 The figures are from ``make timing-classes GRADE=1ghz`` with
-``CLASS_SLACK=1000`` on the final layout, which counts every end; sign-off's
-own extraction of the same layout gives +39.4 ps as the worst setup slack at
-SS, so these are about 10 ps on the safe side. Only the serializer and west
+``CLASS_SLACK=1000`` on the final layout S3 (run TC1, in the working build,
+which counts every end); sign-off's own extraction of the same layout gives
++39.4 ps as the worst setup slack at SS (run SO11), so these are about 10 ps
+on the safe side. Only the serializer and west
 port classes have less slack than a spare gate with its wires adds.
 
 11 Not checked
@@ -607,8 +615,8 @@ The following are not checked by the views or their check:
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   bound of one ``core_clk`` period as a setup arc against the clock with the
   block's latency in it, so they are listed by the check but not compared.
-  On the final layout F13 in run SO9 the model reads 119.9 ps more slack
-  than flat timing at SS on ``core_rst_n`` and 45.3 ps on ``reg_rst_n``, at
+  On the final layout S3 in run SO11 the model reads 113.0 ps more slack
+  than flat timing at SS on ``core_rst_n`` and 44.3 ps on ``reg_rst_n``, at
   both grades.
 * The register port's crossing bounds. The model leaves out exceptions
   between clocks, which makes it tighter than the block on those paths.

@@ -184,3 +184,136 @@ Every project check passed at both grades, the new ones included
 the 30 um reach, the group table against the integration notes, each with
 its failing case). The figures of both configurations were written to
 ``runs/signoff.csv``.
+
+Before and after
+----------------
+
+The main figures of release 1.2 (run SO9, layout F13) and release 1.3 (run
+SO11, layout S3) are listed in the table below. Slack is in ps; the own
+checks are ``make check-clock-skew`` and ``make check-port-skew``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2, 900 MHz
+     - 1.3, 900 MHz
+     - 1.2, 1.0 GHz
+     - 1.3, 1.0 GHz
+   * - Setup, func (SS / TT / FF)
+     - 129.5 / 262.3 / 337.8
+     - 150.4 / 277.6 / 339.2
+     - 18.5 / 151.3 / 226.8
+     - 39.4 / 166.6 / 228.2
+   * - Setup, shift (SS / TT / FF)
+     - 387.4 / 635.3 / 771.5
+     - 323.2 / 575.5 / 718.8
+     - 276.4 / 524.3 / 660.5
+     - 212.2 / 464.5 / 607.8
+   * - TNS, every mode and corner
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Hold, func and shift (SS / TT / FF)
+     - 32.5 / 17.7 / 6.0
+     - 26.5 / 20.2 / 7.9
+     - the same as 900 MHz
+     - the same as 900 MHz
+   * - core_clk skew over every sink (SS / TT / FF, own check; sign-off)
+     - 38.0 / 29.4 / 28.0; 30.2
+     - 41.4 / 35.1 / 35.4; 37.6 (22,705 sinks, 114 spare)
+     - same layout
+     - same layout
+   * - Port-register skew (SS / FF own check; sign-off at SS)
+     - 24.5 / 21.1; 13.3
+     - 32.3 / 28.6; 15.5
+     - same layout
+     - same layout
+   * - Clock-pin slew at TT
+     - 30.5
+     - 32.0
+     - same layout
+     - same layout
+   * - SLVT share of the final layout
+     - 2.0% of 94,366 cells
+     - 2.3% of 96,103 cells
+     - same layout
+     - same layout
+   * - Synthesized cells, registers
+     - 67,069, 22,640
+     - 67,697, 22,640
+     - same
+     - same
+   * - Spare cells
+     - none
+     - 741 in 57 groups (83.1 um2), 114 flip-flops
+     - same
+     - same
+   * - Cells without fill (flow), die
+     - 101,344, 51,441 um2
+     - 103,081, 51,441 um2
+     - same
+     - same
+   * - Utilization at the floorplan
+     - 53.08%
+     - 53.15% (53.32% with the groups)
+     - same
+     - same
+   * - Power on the workload at TT (mW)
+     - 99.6
+     - 99.6
+     - 110.3
+     - 110.3
+   * - of it: clock tree, registers, other logic, leakage, SRAMs
+     - 6.89, 16.46, 7.09, 2.36, 69.11
+     - 7.00, 16.53, 6.94, 2.37, 69.11
+     - 7.62, 18.17, 7.77, 2.36, 76.70
+     - 7.75, 18.25, 7.60, 2.37, 76.70
+   * - Static drop, VDD / VSS
+     - 1.25% / 0.89%
+     - 1.06% / 1.09%
+     - 1.39% / 0.98%
+     - 1.18% / 1.20%
+
+Setup in ``func`` and hold at FF improved at both grades. The figures that
+got worse, with their cause where it was found:
+
+* core_clk skew, +3.4 ps at SS (own check): the latest sinks are header
+  registers of serializer slots 26 and 56 at the south-east end of the
+  central band. Slot 26's clock gate stands at (87.8, 69.7) um, some 140 um
+  west of its registers at x 210 to 243 um, so its gated subtree runs three
+  buffer levels across the band (gate at 195.8 ps, leaf at 319.7 ps at SS
+  with derates). The spare flip-flops are not ends of the skew (295.6 to
+  320.5 ps, inside the range). The rise comes from the tree built over the
+  changed placement, not from the groups' sinks themselves.
+* Port-register skew, +7.8 ps at SS (own check), +2.2 ps in sign-off: the
+  west side now spans 294.5 to 326.9 ps; its latest port registers are RwD
+  skid registers in the same late region of the central band. The limit is
+  80 ps (sign-off's 50 ps at 1.0 GHz); the port paths keep their slack
+  (west ports +31.2 ps at 1.0 GHz in the flow's extraction).
+* Setup in ``shift``, 64 ps less at SS at both grades: the worst ``shift``
+  path on S3 is the register port's read path from ``u_csr.access_addr[4]``
+  to ``u_csr.read_data[9]``, whose multiplexer synthesis built anew with the
+  eight revision nets as signals. Release 1.2's worst ``shift`` path was not
+  kept, so the comparison of the two paths was not made. ``shift`` keeps
+  more than 200 ps.
+* Static drop on VSS, +0.20 points at 900 MHz: the worst point is the same
+  as in release 1.2, a buffer at (218.2, 9.2) um in the bank 7 tile channel,
+  now at 7.66 mV against 6.24 mV. The cause was not analysed; the drop
+  stays under half of the 3% limit. VDD fell by 0.19 points.
+* Hold at SS, 6.0 ps less (still +26.5 ps); hold at FF, which binds, rose.
+* Clock power rose by 0.11 mW at 900 MHz and 0.13 mW at 1.0 GHz, about what
+  the 114 spare flip-flops' clock pins and their leaf wires add.
+* Synthesis gave 628 cells more (67,697 against 67,069) and 34 um2 more for
+  the 16 tie cells: the whole netlist is mapped anew when the RTL changes,
+  and the cell mix moved (SLVT 7.5% at synthesis against 6.2%).
+
+TC1: path classes at 1.0 GHz
+----------------------------
+
+``make timing-classes-func-ss GRADE=1ghz`` with ``CLASS_SLACK=1000`` on S3
+in the working build counted every end by path class; the worst setup slack
+of each class, with the flow's own extraction, is the table of the
+integration notes (section 10.3). The serializer (+29.7 ps) and the west
+ports (+31.2 ps) are the only classes under 40 ps.

@@ -387,6 +387,11 @@ SO11 is the whole run that wrote the record of release 1.3.
      - slack, electrical (clocks stopped)
      - PASS, +39.4 / +7.9 ps at 1.0 GHz
      - r13
+   * - TC1
+     - S3, working build of b99356d
+     - make timing-classes at 1.0 GHz, func, SS
+     - every end by class, serializer worst at +29.7 ps
+     - r13
    * - M0
      - S3's revision change, working build
      - ``frondelite_sf_metal``: 15 checks, then faults alone

@@ -13,107 +13,99 @@ replayed in order. The block is implemented flat on ASAP7, with 16
 replay-buffer macros, and is released in two speed grades from one layout:
 900 MHz and 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Layout of frondelite_sf, release 1.2](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, release 1.3](doc/figures/frondelite_sf_routed.png)
 
-The picture shows the final layout F13 of release 1.2 (`make picture`) as placement density,
-without its wiring: four bank tiles of two way macros and a replay macro in
-each of the north and south bands, the lane in the central band, the link
-layer's pins on the west edge, the memory controller's on the east edge,
-and the register port and scan pins on the north edge.
+The picture shows the final layout S3 of release 1.3 (`make picture`, run
+SO11) as placement density, without its wiring: four bank tiles of two way
+macros and a replay macro in each of the north and south bands, the lane in
+the central band, the link layer's pins on the west edge, the memory
+controller's on the east edge, and the register port and scan pins on the
+north edge. [doc/figures/frondelite_sf_spares.png](doc/figures/frondelite_sf_spares.png)
+marks the 57 spare groups on the same layout.
 
 ## Status
 
-The block is signed off at both grades. Release 1.2 is commit 5eaad15
-(local tag `release-1.2`). `make signoff RECORD=1` from a clean checkout of
-commit d321825 (run SO9, 98 minutes on 8 threads) rebuilt layout F13 from
+The block is signed off at both grades. Release 1.3 is commit 9a97a43
+(local tag `release-1.3`). `make signoff RECORD=1` from a clean checkout of
+commit 0eab546 (run SO11, 127 minutes on 8 threads) rebuilt layout S3 from
 synthesis to GDS, passed every project check at both grades, and gave
 SIGNOFF PASS for `frondelite_sf` and for `frondelite_sf_1ghz`, each with 28
 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels,
 faults, record); it wrote the record in [runs/signoff.csv](runs/signoff.csv).
-Between d321825 and the release commit only documents, the layout picture
-and that record changed. `make signoff` from a clean checkout of the release
-commit (run SO10, 99 minutes on 8 threads) rebuilt the same layout,
-byte for byte, passed every project check at both grades, and gave SIGNOFF
-PASS for both configurations, with 29 checks passed and 5 not applicable
-(frozen, antenna, rebuilt, levels, faults), its figures matching the record
-in 20 of 20 items at 900 MHz and 20 of 20 at 1.0 GHz. Nothing is open:
-[signoff/pending](signoff/pending) is empty. Later commits change only
-documents and the class-counting script, which `make signoff` does not run.
+The release commit adds to 0eab546 only documents, one sign-off setting of
+the metal-only configuration (a fault's name) and that record. The release
+run SO12 and the metal-only run M1 on its layout are reported below.
+[signoff/pending](signoff/pending) is empty.
 
-Release 1.2 adds the 1.0 GHz speed grade. Both grades share the RTL, the
-outline and the routed layout, which is built with the 1.0 GHz constraints
-and signed off at both grades (Frondelite-SF Specification, section 16).
-It differs from release 1.1 in the following:
+Release 1.3 builds the base layers for metal-only changes, with no change
+of function (Frondelite-SF Specification, section 17). It differs from
+release 1.2 in the following:
 
-* The constraints of both grades come from one source, with the `core_clk`
-  period and the bounds of the register-port crossing and the raw resets
-  set by the grade (`CORE_PERIOD`). `signoff/frondelite_sf_1ghz.toml` signs
-  off the 1.0 GHz grade with its own design description at 1.000 ns, and
-  `make signoff` signs off both configurations and runs each project check
-  that depends on the period at both grades.
-* No RTL changed. The Req and RwD credit counters are fenced beside the
-  west valid pins, every input has its port buffer at its pin, the port
-  buffers and their pin nets are held, and the clock tree is built to a
-  25 ps skew bound. Release 1.1's layout missed 1.0 GHz by 25.1 ps (run
-  G1); the release 1.2 layout meets it with 18.5 ps of setup slack at SS.
-* The structures run's set-up guard is bounded by the 256-cycle sweep
-  instead of 200 cycles, so it holds at both periods (review finding SG-5).
-* A second testbench runs the east channels at exactly 12 credits per
-  class, each returned as late as full rate allows, and shows full rate at
-  both grades; `make credit-rate-fails` sees it fall to 11/12 of the rate
-  on a copy whose credits reach their counter one edge late.
-* `make check-slvt` counts the SLVT share on the final layout, and
-  `make timing-classes` sorts the ends below a slack into the path classes
-  of the specification.
-* The views check takes an output's earliest and latest arrival over its
-  paths, so an output that several registers launch is compared fairly.
+* The low byte of `ID` (the revision, 0x01) is driven by 16 tie cells in
+  the wrapper `fsf_metal_id` inside `fsf_csr`, a tie-high and a tie-low for
+  each bit, with the bit's net on one of them. Synthesis keeps all 16 and
+  the 8 bit nets into the read multiplexer; `make check-metal-id` counts
+  them after synthesis and on the final layout. This is the one RTL change
+  since the freeze; `ID` still reads 0x46534601 and the locked testbench
+  passes as it stands at both grades.
+* 57 spare groups of 13 LVT cells (two NAND2, two NOR2, two inverters,
+  AOI22, XOR2, BUFx4, two SDFHx1, tie-high, tie-low) are created after
+  global placement on a regular grid over the standard-cell regions: 741
+  cells, 83.1 um2. Every standard cell stands within 27.1 um of a whole
+  group (`make check-spares`, limit 30 um). The outline is fixed at release
+  1.2's; the utilization is 53.15% at the floorplan and 53.32% with the
+  groups.
+* `make metal` runs a change script of `metal/` on a copy of the final
+  database and signs off the changed copy with
+  `signoff/frondelite_sf_metal.toml` at the 1.0 GHz grade (SIGNOFF PARTIAL
+  by design: the bench, gate simulation, coverage, mutants, power and drop
+  are left to the base run, since the locked testbench reads revision 0x01).
+  The first change, `metal/revision_02.tcl`, sets the revision to 0x02.
+* Review findings MO-1 to MO-5 are in
+  [doc/design_review.rst](doc/design_review.rst), and the integration notes
+  have a section on metal-only changes with the group table and the worst
+  setup slack of each path class at 1.0 GHz.
 
-Release 1.1 remains commit 6f2d463 (run SO7, layout F6) and release 1.0
-commit 195245e (run SO5, layout F5). Both still build: `make gds` on 8
-threads from a clean checkout of each (runs RB1 and RB2) rebuilt its layout
-from synthesis in under three minutes, release 1.1's with the same final
-DEF and netlist as SO7, and sign-off's slack check on each gave the setup
-and hold slack of its release run (+84.1 and +7.5 ps; +85.9 and +9.5 ps).
-A whole sign-off run of either commit now stops at its lock check, since the
-locked limits are those of release 1.2. The runs of release 1.2 are
-recorded in [runs/r12_release_1_2.rst](runs/r12_release_1_2.rst).
-
-RTL freeze stands at commit 357e17a, which set the write buffer to two
-entries after the freeze of commit 8895b2d, for the reason given in review
-finding T1. At 53% starting utilization the core is 314.28 x 157.14 um
-(53.08% with the 1.0 GHz synthesis) in a die of 318.60 x 161.46 um.
+Release 1.2 remains commit 5eaad15 (runs SO9 and SO10, layout F13), release
+1.1 commit 6f2d463 (run SO7, layout F6) and release 1.0 commit 195245e (run
+SO5, layout F5). `make gds` on 8 threads from a clean checkout of 5eaad15
+(run RB3) rebuilt F13 in 2.5 minutes with a final DEF equal to SO9's; RB1
+and RB2 did the same for releases 1.0 and 1.1. A whole sign-off run of an
+older commit stops at its lock check, since the locked files are those of
+release 1.3. The runs of release 1.3 are recorded in
+[runs/r13_release_1_3.rst](runs/r13_release_1_3.rst).
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
 The table below gives each target of the specification at both grades
-against the figure measured on release 1.2 (layout F13), with the run that
+against the figure measured on release 1.3 (layout S3), with the run that
 made it. Where one figure is given, it holds at both grades.
 
 | Target | Specification | 900 MHz | 1.0 GHz | Run |
 |---|---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +129.5 ps | +18.5 ps | SO9 |
-| Worst setup path | | func, SS, from `w_rwd_data[449]` to the RwD skid head register | the same | SO9 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +6.0 ps (FF, scan path from an RwD skid register to a serializer slot) | the same | SO9 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO9 |
-| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO9 |
-| Clock skew over every sink | <= 80 ps | core_clk 38.0 ps at SS, 29.4 at TT, 28.0 at FF, from a checker register to a way macro of bank 0 at SS; reg_clk 1.7 ps at most; both modes (own check) | the same | SO9 |
-| West-east port-register skew | <= 80 ps | 24.5 ps at SS, 21.1 ps at FF (own check); 13.3 ps in sign-off | the same | SO9 |
-| Clock-pin slew | <= 60 ps | 30.5 ps at TT, 0 of 22,640 pins over | the same | SO9 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO9, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO9, test=latency |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO9, test=workload |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles, 57.61 GB/s | 2,000 in 2,000, 64.00 GB/s | SO9, credit-rate |
-| Static IR drop per rail | <= 3% | 1.25% on VDD, 0.89% on VSS (estimate) | 1.39%, 0.98% (estimate) | SO9 |
-| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO9 |
-| DRC | no class beyond a stock block's | 0 (62,469 markers in 14 stock classes) | the same | SO9 |
-| LVS, equivalence, crossings, electrical | clean | pass | pass | SO9 |
-| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO9 |
-| Starting utilization | 53% | 53.08% | the same | floorplan check, SO9 |
-| SLVT share | <= 35% of cells | 2.0% of the final layout's 94,366 cells | the same | check-slvt, SO9 |
-| Cells | synthesized cells <= 150,000 (1.5 x 100,000) | 67,069 synthesized; 101,344 routed instances without fill | the same | SO9 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO9 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | the same | SO9 |
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.4 ps | +39.4 ps | SO11 |
+| Worst setup path | | func, SS, serializer list (`list_busy[0]` to `list_head[6][3]`) | the same | SO11, make timing-classes |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | the same | SO11 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO11 |
+| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO11 |
+| Clock skew over every sink, spare flip-flops included | <= 80 ps | core_clk 41.4 ps at SS, 35.1 at TT, 35.4 at FF (own check, 22,705 sinks); 37.6 ps in sign-off; reg_clk 1.3 ps | the same | SO11 |
+| West-east port-register skew | <= 80 ps | 32.3 ps at SS, 28.6 ps at FF (own check); 15.5 ps in sign-off | the same | SO11 |
+| Clock-pin slew | <= 60 ps | 32.0 ps at TT, 0 of 22,754 pins over | the same | SO11 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO11, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO11, test=latency |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO11, test=workload |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 in 2,000 | SO11, credit-rate |
+| Static IR drop per rail | <= 3% | 1.06% on VDD, 1.09% on VSS (estimate) | 1.18%, 1.20% (estimate) | SO11 |
+| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO11 |
+| DRC, LVS, equivalence, crossings, electrical | clean | pass | pass | SO11 |
+| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO11 |
+| Utilization | 53% at the floorplan | 53.15%, 53.32% with the spare groups | the same | floorplan check, SO11 |
+| SLVT share | <= 35% of cells | 2.3% of the final layout's 96,103 cells | the same | check-slvt, SO11 |
+| Cells | synthesized cells <= 150,000 | 67,697 synthesized; 96,103 placed cells, 741 of them spares | the same | SO11 |
+| Spare groups | every cell within 30 um of a group | 57 groups, worst 27.1 um | the same | check-spares, SO11 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO11 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | the same | SO11 |
 
 ## Building and testing
 
@@ -125,9 +117,10 @@ copies, the proof of the write buffer's bound and its failing copies, the
 four-state simulation, synthesis, the floorplan and its west-column check,
 placement with scan, the equivalence proof of the placed netlist against
 the RTL, the floorplan and scan check, the scan shift through every chain,
-the check that no `fakeram_256x128` reaches a netlist or layout (each check
-also shown failing on a bad input), and `signoff run --early` of both grades
-on the placed DEF. It took 12 minutes on 8 threads from a clean clone of commit 6b42fd4,
+the check that no `fakeram_256x128` reaches a netlist or layout, the count
+of the revision ties in the synthesized netlist (each check also shown
+failing on a bad input), and `signoff run --early` of both grades on the
+placed DEF, spare groups included. It took 16 minutes on 8 threads from a clean clone of commit 02e0150,
 on a machine busy with a whole sign-off run.
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
@@ -148,7 +141,11 @@ constraints.
 | `make signoff` | everything to GDS, the project's own checks and the whole sign-off run of both grades (`RECORD=1` renews `runs/signoff.csv`) |
 | `make proof` | the proof of the write buffer's bound; `make proof-fails` shows it failing |
 | `make model` | the two protocol models in rumur (outside CI) |
-| `make picture` | redraws the layout picture above |
+| `make picture` | redraws the layout picture above and the picture of the spare groups |
+| `make check-metal-id` | the 16 revision ties and 8 bit nets after synthesis and on the final layout; `make check-metal-id-fails` shows it failing |
+| `make check-spares` | every spare group whole and every cell within 30 um of one; `make check-spares-fails` shows it failing |
+| `make spare-table` | the group table of [doc/integration.rst](doc/integration.rst), compared with the final DEF (`make spare-table-update` pastes it) |
+| `make metal` | after `make signoff`, in the same checkout: the metal-only change `METAL_CHANGE` (default `metal/revision_02.tcl`) on a copy of the final database, its own checks, the gate-level read of `ID`, and the partial sign-off run of `signoff/frondelite_sf_metal.toml` (about 40 minutes; too long for CI) |
 
 The project's own checks in `make signoff` that depend on the period run at
 both grades: the port-register skew at both corners, the skew of every
@@ -158,7 +155,9 @@ once, because they read the layout alone or run at a fixed clock: the scan
 shift through every chain of the final netlist (100 MHz in both grades),
 the floorplan, the west column, the bank mapping, the SLVT share of the
 final layout, the credit-rate testbench (which runs both periods itself),
-and the 256x128 check on the final netlist, DEF and GDS. Each is also shown
+the 256x128 check on the final netlist, DEF and GDS, the revision ties on
+the synthesized and final netlists, the spare groups and their reach, and
+the group table of the integration notes. Each is also shown
 failing on a bad input. Every stage is redone when the content of its inputs
 changes. `build/` holds everything that is built and is never committed.
 
