@@ -317,3 +317,74 @@ in the working build counted every end by path class; the worst setup slack
 of each class, with the flow's own extraction, is the table of the
 integration notes (section 10.3). The serializer (+29.7 ps) and the west
 ports (+31.2 ps) are the only classes under 40 ps.
+
+SO12: the release run
+---------------------
+
+SO12 was ``make signoff`` on 8 threads from a clean checkout of the release
+commit 9a97a43, which adds to 0eab546 only documents, the name of one fault
+of the metal-only configuration and SO11's record. It rebuilt S3 byte for
+byte (the same final DEF as SO11), passed every project check at both
+grades, and took 144 minutes, beside M1 and a CI run for most of
+its first hour:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS frondelite_sf_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures matched the record in 20 of 20 items at 900 MHz and
+20 of 20 items at 1.0 GHz.
+
+M1: the metal-only change on the release layout
+-----------------------------------------------
+
+M1 was ``make metal`` in SO12's checkout, started once SO12 had built the
+final layout (with that layout's files marked as made, so that the two
+runs did not both rebuild the flow's input stamps), on 4 threads. The
+change stage moved bit 0's load and bit 1's two loads, rerouted the 4 tie
+nets in 5 s with 0 router violations, kept all 704,238 instances, and took
+16 s with its extraction; setup and hold in the flow's extraction were
+unchanged (+29.7 ps at SS, +8.0 ps at FF). The changed netlist gave
+revision 0x02 in the revision-tie check, the spare groups stayed whole,
+and the gate-level read of ``ID`` gave 0x46534602 on the changed netlist
+and 0x46534601 on the base netlist, while the base read told to expect
+0x46534602 failed. The sign-off run of ``frondelite_sf_metal`` took 70
+minutes:
+
+::
+
+   SIGNOFF PARTIAL frondelite_sf_metal (not signed off): 14 passed; not
+   applicable: antenna; not run: lock, design, bench, coverage, mutants,
+   gatesim, size, macros, grid, power, ir, clocks, sdc, constrained,
+   exceptions, rebuilt, levels, goals, record
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+            nets_rerouted=4 setup_slack_ns=0.039377 hold_slack_ns=0.007924
+   pass moved_cell caught by frozen:base_layers
+   pass metal_described_as_revision_01 caught by rtl:registers: 2 of 22640
+        registers' next states differ from the RTL: u_csr.read_data[0],
+        u_csr.read_data[1]
+
+Every check of the run passed: frozen (base layers, pins, outline), equiv
+against the changed RTL's synthesis, rtl against the RTL at revision 0x02,
+structure, crossings, placement, routing, lvs, drc, parasitics, corners,
+slack (+39.4 ps setup at SS, +7.9 ps hold at FF, as the base layout) and
+electrical, and both faults were caught for the reason they were planted
+for. The verdict is PARTIAL because the run leaves out the bench, gate
+simulation, coverage, mutants, power and drop by design (the locked
+testbench reads revision 0x01, and SO12 covers those figures on the same
+cells); antenna is not applicable, since the kit has no antenna rules.
+The release keeps revision 0x01; the changed copy stays in SO12's build
+folder.
+
+What was not run
+----------------
+
+* A metal-only change that uses the spare cells (only the revision ties
+  were reconnected); the flow supports it through ``metal_connect``.
+* A sign-off run of the changed copy at the 900 MHz grade: the 1.0 GHz grade
+  is at least as strict in every check that depends on the period.
+* The credit-rate bench in sign-off's own bench check (it runs in
+  ``make signoff``, CI and as sign-off's second mutant bench), as in
+  release 1.2.

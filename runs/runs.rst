@@ -307,7 +307,8 @@ run of release 1.1. G1 timed release 1.1's layout at 1.0 GHz, and SO8 to
 SO10 are the whole runs of release 1.2, each signing off both grades. RB1
 and RB2 rebuilt releases 1.0 and 1.1 from their commits. P1 and M0 are
 partial runs on layout S3 of release 1.3, RB3 rebuilt release 1.2, and
-SO11 is the whole run that wrote the record of release 1.3.
+SO11 is the whole run that wrote the record of release 1.3, SO12 its
+release run and M1 the metal-only change on the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +407,16 @@ SO11 is the whole run that wrote the record of release 1.3.
      - S3, 0eab546 (clean checkout)
      - whole, both grades, with ``--record``
      - PASS at both grades
+     - r13
+   * - SO12
+     - S3, 9a97a43 (clean checkout, release 1.3)
+     - whole, both grades, compared with the record
+     - PASS at both grades
+     - r13
+   * - M1
+     - S3's revision change, SO12's checkout
+     - ``frondelite_sf_metal``: 15 checks with the faults
+     - PARTIAL by design, 14 passed, antenna not applicable
      - r13
 
 2 Records

@@ -33,9 +33,23 @@ SIGNOFF PASS for `frondelite_sf` and for `frondelite_sf_1ghz`, each with 28
 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels,
 faults, record); it wrote the record in [runs/signoff.csv](runs/signoff.csv).
 The release commit adds to 0eab546 only documents, one sign-off setting of
-the metal-only configuration (a fault's name) and that record. The release
-run SO12 and the metal-only run M1 on its layout are reported below.
-[signoff/pending](signoff/pending) is empty.
+the metal-only configuration (a fault's name) and that record. `make
+signoff` from a clean checkout of the release commit (run SO12, 144
+minutes on 8 threads) rebuilt the same layout, byte for byte, passed every
+project check at both grades, and gave SIGNOFF PASS for both
+configurations, with 29 checks passed and 5 not applicable (frozen,
+antenna, rebuilt, levels, faults), its figures matching the record in 20
+of 20 items at 900 MHz and 20 of 20 items at 1.0 GHz. `make metal` in the same
+checkout (run M1) changed the revision to 0x02 on a copy of that layout:
+4 nets rerouted, no cell added, moved or changed, 0 router violations, and
+`frondelite_sf_metal` gave SIGNOFF PARTIAL with all 14 of its run checks
+passed (antenna not applicable) and both faults caught; the run leaves
+out the bench, gate simulation, coverage, mutants, power and drop by
+design, because the locked testbench reads revision 0x01 and SO12 covers
+them on the same cells. The gate-level read of `ID` gave 0x46534602 on the
+changed netlist and 0x46534601 on the base one. Nothing is open:
+[signoff/pending](signoff/pending) is empty. Later commits change only
+documents.
 
 Release 1.3 builds the base layers for metal-only changes, with no change
 of function (Frondelite-SF Specification, section 17). It differs from
@@ -145,7 +159,7 @@ constraints.
 | `make check-metal-id` | the 16 revision ties and 8 bit nets after synthesis and on the final layout; `make check-metal-id-fails` shows it failing |
 | `make check-spares` | every spare group whole and every cell within 30 um of one; `make check-spares-fails` shows it failing |
 | `make spare-table` | the group table of [doc/integration.rst](doc/integration.rst), compared with the final DEF (`make spare-table-update` pastes it) |
-| `make metal` | after `make signoff`, in the same checkout: the metal-only change `METAL_CHANGE` (default `metal/revision_02.tcl`) on a copy of the final database, its own checks, the gate-level read of `ID`, and the partial sign-off run of `signoff/frondelite_sf_metal.toml` (about 40 minutes; too long for CI) |
+| `make metal` | after `make signoff`, in the same checkout: the metal-only change `METAL_CHANGE` (default `metal/revision_02.tcl`) on a copy of the final database, its own checks, the gate-level read of `ID`, and the partial sign-off run of `signoff/frondelite_sf_metal.toml` (70 minutes on 4 threads in run M1; too long for CI) |
 
 The project's own checks in `make signoff` that depend on the period run at
 both grades: the port-register skew at both corners, the skew of every
