@@ -36,6 +36,8 @@ include flow/flow.mk
 include flow/views.mk
 include tb/credit.mk
 include flow/metal.mk
+include flow/eco_change.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------- function
 # The bench and its figures depend on the period, so each grade has a run.
@@ -61,7 +63,8 @@ model:
 ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fails proof proof-fails \
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
-    check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early
+    check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
+    eco-bench
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
@@ -84,6 +87,18 @@ GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-cl
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
                  views views-check views-check-fails
 
+# The ECO of release 1.4 follows on a copy of the base: its layout, own
+# checks, timing and views, with the same checks of the period at each
+# grade. The four sign-off runs (base and ECO at both grades) then go
+# SIGNOFF_JOBS at a time, each on THREADS / SIGNOFF_JOBS threads. One at a
+# time is the default, because two whole runs side by side ran out of
+# memory on a 47 GB machine.
+SIGNOFF_JOBS    ?= 1
+SIGNOFF_THREADS := $(shell echo $$(( $(THREADS) / $(SIGNOFF_JOBS) > 0 ? $(THREADS) / $(SIGNOFF_JOBS) : 1 )))
+SIGNOFF_RUNS    := $(addprefix signoff-base-,$(GRADES)) $(addprefix eco-signoff-,$(GRADES))
+ECO_STEPS       := eco-checks eco-timing eco-timing-fails eco-picture
+ECO_GRADE_STEPS := views views-check
+
 signoff: gds
 	@failed=""; \
 	for step in $(LAYOUT_CHECKS); do \
@@ -95,11 +110,22 @@ signoff: gds
 	    done; \
 	done; \
 	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \
-	for grade in $(GRADES); do \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-full $(if $(RECORD),SIGNOFF_RECORD=--record) \
-	        || failed="$$failed [$$grade signoff]"; \
+	for step in $(ECO_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
+	for grade in $(GRADES); do \
+	    for step in $(ECO_GRADE_STEPS); do \
+	        $(MAKE) --no-print-directory GRADE=$$grade FINAL_DIR=$(ECO_LAYOUT) VIEWS_DIR=build/views/eco_$$grade $$step \
+	            || failed="$$failed [eco $$grade $$step]"; \
+	    done; \
+	done; \
+	sh scripts/check_no_256x128.sh $(CHANGE_NETLIST) $(CHANGE_DEF) $(CHANGE_GDS) || failed="$$failed [check-256x128 eco]"; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target THREADS=$(SIGNOFF_THREADS) \
+	    $(if $(RECORD),SIGNOFF_RECORD=--record) -k $(SIGNOFF_RUNS) || failed="$$failed [sign-off runs]"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-base-%: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG_$*) $(SIGNOFF_RECORD) --out build/signoff/full_$* -j $(THREADS)
 
 clean:
 	rm -rf build/*

@@ -1,24 +1,12 @@
 # ----------------------------------------------------------------------------
-# metal.mk : revision ties, spare groups and the metal-only change stage
+# metal.mk : revision ties and spare groups
 # ----------------------------------------------------------------------------
 # Frondelite-SF Specification, section 17.
 
-METAL_CHANGE    ?= metal/revision_02.tcl
-METAL_NAME      := $(basename $(notdir $(METAL_CHANGE)))
-METAL_DIR       := build/metal/$(METAL_NAME)
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_CONFIG    := signoff/frondelite_sf_metal.toml
-METAL_CHECKS    := frozen,equiv,rtl,structure,crossings,placement,routing,antenna,lvs,drc,parasitics,corners,slack,electrical,faults
-# The revision that the change gives, as the change's RTL description sets it
-METAL_REVISION  := $(shell python3 -c "import json; d = json.load(open('design_metal.json')); \
-    print([v.split('=')[1] for v in d['defines'] if v.startswith('FSF_METAL_REVISION=')][0])")
-METAL_DEF       := $(METAL_DIR)/frondelite_sf.def
-METAL_GDS       := $(METAL_DIR)/frondelite_sf.gds
 CELL_LEFS        = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ID_PRODUCT      := 465346
 
-.PHONY: check-metal-id check-metal-id-synth check-metal-id-final check-metal-id-fails check-spares check-spares-fails \
-        metal metal-layout metal-synth metal-checks metal-signoff
+.PHONY: check-metal-id check-metal-id-synth check-metal-id-final check-metal-id-fails check-spares check-spares-fails
 
 # ============================================================================
 # Revision ties
@@ -63,75 +51,14 @@ check-spares-fails: $(FINAL_DEF)
 	grep -E "^spares: FAIL [0-9]+ standard cells stand beyond" $(FLOW_DIR)/check_spares/no_band.log
 
 # ============================================================================
-# Metal-only change
+# Gate-level read of ID
 # ============================================================================
 
-# make metal [METAL_CHANGE=metal/NAME.tcl]: after make signoff, from the same
-# checkout. The change runs on a copy of the final database; the variant's
-# layout, its synthesized RTL, its own checks and its sign-off run go to
-# build/metal/NAME and build/signoff/frondelite_sf_metal.
-metal: metal-checks metal-signoff
-
-metal-layout: $(METAL_GDS)
-
-$(METAL_DEF): $(FINAL_DEF) flow/metal.tcl $(METAL_CHANGE)
-	@mkdir -p $(METAL_DIR)
-	CORE_PERIOD=$(LAYOUT_PERIOD) METAL_CHANGE=$(METAL_CHANGE) METAL_DIR=$(METAL_DIR) \
-	    $(call run_layout,flow/metal.tcl,$(METAL_DIR)/metal.log)
-	@grep -E "^(metal|revision):" $(METAL_DIR)/metal.log
-
-$(METAL_GDS): $(METAL_DEF) flow/stream.py
-	$(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --def $(METAL_DEF) --out $@ \
-	    > $(METAL_DIR)/stream.log 2>&1 || { tail -n 20 $(METAL_DIR)/stream.log; exit 1; }
-	@grep -E "^stream:" $(METAL_DIR)/stream.log
-
-# The changed RTL, synthesized for sign-off's equivalence check
-metal-synth: $(METAL_SYNTH_DIR)/frondelite_sf.v
-
-$(METAL_SYNTH_DIR)/frondelite_sf.v: $(PLATFORM_READY) $(RTL_FILES) $(FUNC_SDC) design_metal.json
-	@mkdir -p $(METAL_SYNTH_DIR)
-	$(MAKE) --no-print-directory SYNTH_DIR=$(METAL_SYNTH_DIR) \
-	    SYNTH_DEFINES=FSF_METAL_REVISION=$(METAL_REVISION) metal-synth-run
-
-.PHONY: metal-synth-run
-metal-synth-run:
-	CORE_PERIOD=$(LAYOUT_PERIOD) $(run_synthesis)
-
-# The revision ties and spare groups of the changed layout, and a gate-level
-# read of ID on the changed and the base netlists; the read of the base
-# netlist must fail where it is told to expect the changed revision.
-metal-checks: $(METAL_GDS) $(METAL_SYNTH_DIR)/frondelite_sf.v
-	python3 scripts/check_metal_id.py check $(METAL_DIR)/frondelite_sf.v \
-	    --revision $$(printf "0x%02x" $(METAL_REVISION))
-	$(PYTHON_EXE) scripts/check_spares.py check $(METAL_DEF) --lef $(CELL_LEFS) > $(METAL_DIR)/check_spares.log
-	grep "^spares: PASS" $(METAL_DIR)/check_spares.log
-	@mkdir -p $(METAL_DIR)/read_id $(METAL_DIR)/read_id_base
-	python3 scripts/scan_shift.py copy $(METAL_DIR)/frondelite_sf.v --out $(METAL_DIR)/read_id/netlist.v \
-	    --models $(CELL_MODELS) $(MACRO_MODELS)
-	$(MAKE) --no-print-directory CORE_PERIOD_NS=1.0 \
-	    FOUR_STATE_PLUSARGS=+id=$(ID_PRODUCT)$$(printf "%02x" $(METAL_REVISION)) \
-	    READ_ID_DIR=$(METAL_DIR)/read_id metal-read-id
-	grep "^four-state: ID 0x$(ID_PRODUCT)$$(printf "%02x" $(METAL_REVISION)) as expected" \
-	    $(METAL_DIR)/read_id/four_state.log
-	python3 scripts/scan_shift.py copy $(FINAL_DIR)/frondelite_sf.v --out $(METAL_DIR)/read_id_base/netlist.v \
-	    --models $(CELL_MODELS) $(MACRO_MODELS)
-	$(MAKE) --no-print-directory CORE_PERIOD_NS=1.0 FOUR_STATE_PLUSARGS=+id=$(ID_PRODUCT)01 \
-	    READ_ID_DIR=$(METAL_DIR)/read_id_base metal-read-id
-	grep "^four-state: ID 0x$(ID_PRODUCT)01 as expected" $(METAL_DIR)/read_id_base/four_state.log
-	@mkdir -p $(METAL_DIR)/read_id_wrong
-	cp $(METAL_DIR)/read_id_base/netlist.v $(METAL_DIR)/read_id_wrong/netlist.v
-	! $(MAKE) --no-print-directory CORE_PERIOD_NS=1.0 \
-	    FOUR_STATE_PLUSARGS=+id=$(ID_PRODUCT)$$(printf "%02x" $(METAL_REVISION)) \
-	    READ_ID_DIR=$(METAL_DIR)/read_id_wrong metal-read-id > $(METAL_DIR)/read_id_wrong/make.log 2>&1
-	grep "^four-state: ID read as 0x$(ID_PRODUCT)01, expected 0x$(ID_PRODUCT)$$(printf "%02x" $(METAL_REVISION))" \
-	    $(METAL_DIR)/read_id_wrong/four_state.log
-
+# The ID register read through the register port on a copy of a netlist in
+# READ_ID_DIR, expecting FOUR_STATE_PLUSARGS' value (make eco-checks).
 .PHONY: metal-read-id
 metal-read-id:
 	$(call run_four_state,$(READ_ID_DIR),-nospecify,$(READ_ID_DIR)/netlist.v)
-
-metal-signoff: $(METAL_GDS) $(METAL_SYNTH_DIR)/frondelite_sf.v
-	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS) --out build/signoff/frondelite_sf_metal -j $(THREADS)
 
 # ============================================================================
 # Group table of the integration notes

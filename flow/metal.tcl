@@ -7,10 +7,11 @@
 # included; it reconnects pins of existing instances and routes again.
 #
 # The stage reads the final database, starts incremental global routing,
-# sources the change script (METAL_CHANGE), which reconnects pins through
-# the procedures below, destroys the old wiring of every net that a change
-# touched, routes those nets globally and in detail, and writes the
-# variant's DEF, netlist, constraints and parasitics into METAL_DIR. It
+# sources the change scripts (METAL_CHANGE, in order), which reconnect pins
+# through the procedures below, destroys the old wiring of every net that a
+# change touched, routes those nets globally and in detail, and writes the
+# variant's database, DEF, netlist, constraints and parasitics into
+# METAL_DIR. It
 # stops with an error, before writing anything, where a change added,
 # removed, moved, resized or turned a cell, or where the router left a
 # violation.
@@ -19,10 +20,12 @@ source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 
-set change_script $::env(METAL_CHANGE)
-set metal_dir     $::env(METAL_DIR)
-if {![file exists $change_script]} {
-    error "metal: no change script $change_script"
+set change_scripts $::env(METAL_CHANGE)
+set metal_dir      $::env(METAL_DIR)
+foreach change_script $change_scripts {
+    if {![file exists $change_script]} {
+        error "metal: no change script $change_script"
+    }
 }
 
 read_db $flow_dir/final/$design_name.odb
@@ -145,9 +148,12 @@ proc metal_move_loads {from_inst from_pin to_inst to_pin} {
 set before [instance_states $block]
 set start  [clock milliseconds]
 global_route -start_incremental
-source $change_script
-if {[llength $::metal_changes] == 0} {
-    error "metal: $change_script changed nothing"
+foreach change_script $change_scripts {
+    set changes_before [llength $::metal_changes]
+    source $change_script
+    if {[llength $::metal_changes] == $changes_before} {
+        error "metal: $change_script changed nothing"
+    }
 }
 foreach change $::metal_changes {
     puts "metal: reconnected $change"
@@ -208,6 +214,7 @@ puts "metal: [dict size $after] instances kept with their masters, places and or
 # Results
 # ============================================================================
 
+write_db      $metal_dir/$design_name.odb
 write_def     $metal_dir/$design_name.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $metal_dir/$design_name.v
 write_sdc     $metal_dir/$design_name.sdc

@@ -147,19 +147,28 @@ def prepare(args):
 
     # The spare flip-flops of the layout's spare groups are on no chain:
     # each is listed by name, and must have its data, scan-enable and scan
-    # inputs on its group's tie-low net.
+    # inputs on its group's tie-low net. A spare flip-flop that a metal-only
+    # change made functional keeps its scan inputs there.
+    functional = dict(entry.split("=", 1) for entry in args.functional)
     chained = {name for cells, _ in chains for name in cells}
     spares = sorted(name for name, (master, _) in netlist.cells.items()
                     if master.startswith("SDFH") and SPARE_FLOP.match(name))
+    for name in functional:
+        if name not in spares:
+            fail(f"functional flip-flop {name} is not a spare flip-flop of the netlist")
     for name in spares:
         group = SPARE_FLOP.match(name).group(1)
         pins = netlist.cells[name][1]
-        for pin in ("D", "SE", "SI"):
+        for pin in ("SE", "SI") if name in functional else ("D", "SE", "SI"):
             if pins.get(pin, "").lstrip("\\").strip() != f"spare_g{group}_tie_net":
                 fail(f"spare flip-flop {name} has {pin} on {pins.get(pin) or 'no net'}, not its tie-low net")
         if name in chained:
             fail(f"spare flip-flop {name} is on a chain")
-    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values()) - len(spares)
+    for name, reason in functional.items():
+        print(f"scan-shift: functional flip-flop {name} on no chain: {reason}")
+    spares = [name for name in spares if name not in functional]
+    scan_cells_off = len(spares) + len(functional)
+    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values()) - scan_cells_off
     if on_chains != scan_cells:
         fail(f"{on_chains} of {scan_cells} scan cells are on the chains")
     print(f"scan-shift: {len(spares)} spare flip-flops on no chain: {' '.join(spares)}")
@@ -226,6 +235,8 @@ prepare_parser.add_argument("netlist")
 prepare_parser.add_argument("--out", required=True)
 prepare_parser.add_argument("--stitch-log")
 prepare_parser.add_argument("--models", nargs="+", required=True)
+prepare_parser.add_argument("--functional", nargs="*", default=[],
+                            help="NAME=REASON of a spare flip-flop that a change made functional")
 prepare_parser.set_defaults(run=prepare)
 
 copy_parser = commands.add_parser("copy")
