@@ -64,7 +64,7 @@ ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fa
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
-    eco-bench
+    eco-bench eco-unit eco-unit-fails
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
@@ -96,7 +96,7 @@ GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-cl
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS := $(shell echo $$(( $(THREADS) / $(SIGNOFF_JOBS) > 0 ? $(THREADS) / $(SIGNOFF_JOBS) : 1 )))
 SIGNOFF_RUNS    := $(addprefix signoff-base-,$(GRADES)) $(addprefix eco-signoff-,$(GRADES))
-ECO_STEPS       := eco-checks eco-timing eco-timing-fails eco-picture
+ECO_STEPS       := eco-unit eco-unit-fails eco-checks eco-timing eco-timing-fails eco-picture
 ECO_GRADE_STEPS := views views-check
 
 signoff: gds
@@ -120,7 +120,7 @@ signoff: gds
 	    done; \
 	done; \
 	sh scripts/check_no_256x128.sh $(CHANGE_NETLIST) $(CHANGE_DEF) $(CHANGE_GDS) || failed="$$failed [check-256x128 eco]"; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target THREADS=$(SIGNOFF_THREADS) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(SIGNOFF_THREADS) \
 	    $(if $(RECORD),SIGNOFF_RECORD=--record) -k $(SIGNOFF_RUNS) || failed="$$failed [sign-off runs]"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

@@ -34,3 +34,35 @@ $(ECO_APPLIED): $(ECO_BUILD)/sources.stamp
 	done
 	@grep -c "" $(ECO_PATCHES) | sed 's/^/eco: applied /; s/:\([0-9]*\)$$/ (\1 lines)/'
 	touch $@
+
+# ============================================================================
+# Unit testbench of the patched register block
+# ============================================================================
+
+ECO_UNIT_DIR   := $(ECO_BUILD)/unit
+ECO_UNIT_FAILS := $(ECO_BUILD)/unit_fails
+ECO_UNIT_BENCH := $(ECO_SRC)/tb/unit/fsf_csr_tb.sv
+ECO_UNIT_RTL   := $(addprefix $(ECO_SRC)/rtl/,fsf_sync.v fsf_reset_sync.v fsf_metal_id.v)
+
+.PHONY: eco-unit eco-unit-fails
+
+# $(call eco_unit_simulation,LOG,CSR_FILE)
+define eco_unit_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_csr_tb $(ECO_UNIT_BENCH) $(2) $(ECO_UNIT_RTL) \
+	    $(CELL_MODELS) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+endef
+
+eco-unit: $(ECO_APPLIED)
+	@mkdir -p $(ECO_UNIT_DIR)
+	$(call eco_unit_simulation,$(ECO_UNIT_DIR)/csr.log,$(ECO_SRC)/rtl/fsf_csr.v)
+	tail -n 1 $(ECO_UNIT_DIR)/csr.log | grep -x "BENCH PASS"
+
+# The bench ends a failing run normally, so a copy whose flag ignores the
+# clear must run to its end and report the flag still set after a clear.
+eco-unit-fails: $(ECO_APPLIED)
+	@mkdir -p $(ECO_UNIT_FAILS)
+	sed 's/(uncorrected_seen && !clear_counters)/uncorrected_seen/' $(ECO_SRC)/rtl/fsf_csr.v > $(ECO_UNIT_FAILS)/fsf_csr.v
+	! cmp -s $(ECO_SRC)/rtl/fsf_csr.v $(ECO_UNIT_FAILS)/fsf_csr.v
+	$(call eco_unit_simulation,$(ECO_UNIT_FAILS)/csr.log,$(ECO_UNIT_FAILS)/fsf_csr.v)
+	! grep -x "BENCH PASS" $(ECO_UNIT_FAILS)/csr.log
+	grep -E "^ERROR [0-9]+: after a clear: STATUS\[2\] reads 1, expected 0" $(ECO_UNIT_FAILS)/csr.log
