@@ -606,8 +606,8 @@ table below.
        registers, after synthesis and on the final layout) and
        ``make check-metal-id-fails`` (a netlist with the constants
        propagated); ``make check-spares`` (every group's 13 cells and tie
-       net on the final layout); the revision change passing in
-       ``frondelite_sf_metal``
+       net on the final layout); the revision change passing in the ECO's
+       runs (``frondelite_sf_metal`` in release 1.3)
    * - MO-2
      - The revision change would be checked in the netlist, not the
        layout. A stage that reconnects bits 0 and 1 in the database but
@@ -619,9 +619,9 @@ table below.
        routing, and the changed copy is signed off by its own configuration
        with sign-off's ``frozen``, ``routing``, ``lvs`` and ``drc``, which
        read the layout and its GDS.
-     - The ``frondelite_sf_metal`` run on the revision change, and the
+     - The ECO's runs (``frondelite_sf_metal`` in release 1.3), and the
        gate-level read of ``ID`` on the changed and the base netlists
-       (``make metal``)
+       (``make eco-checks``)
    * - MO-3
      - The checks that must fail could fail for the wrong reason. A wrong
        change met by any non-zero exit passes on a time-out, a refused path
@@ -632,7 +632,8 @@ table below.
        item into a failing one, where a crash is no catch: one cell moved
        by one site fails ``frozen``, and the changed layout described
        against revision 0x01 fails ``rtl``.
-     - Sign-off's ``faults`` check in the ``frondelite_sf_metal`` run
+     - Sign-off's ``faults`` check in the ECO's runs
+       (``frondelite_sf_metal`` in release 1.3)
    * - MO-4
      - A base-layer XOR of the GDS would see only two layers: the layer map
        holds only the gate layer and V0 below M1, so a swap of a cell for
@@ -642,7 +643,8 @@ table below.
        ``base_layers`` compares every instance with its master, place and
        orientation, fill included, and ``lvs`` and ``drc`` read the changed
        GDS. A threshold-voltage swap is a change of master.
-     - The ``frondelite_sf_metal`` run and its moved-cell fault
+     - The ECO's runs and their moved-cell fault (``frondelite_sf_metal``
+       in release 1.3)
    * - MO-5
      - Spare flip-flops behind a spare clock gate would be one gate delay
        late: a gate balanced as a sink puts its flip-flops about 23 ps after
@@ -653,3 +655,89 @@ table below.
        sinks of the ``core_clk`` tree, balanced with the others.
      - The skew over every sink on the final layout, spare flip-flops
        included (``make check-clock-skew`` and the flow's final report)
+
+9 Uncorrectable-error flag as a metal-only ECO
+----------------------------------------------
+
+Release 1.4 adds ``STATUS[2]`` and revision 0x02 as a metal-only change on
+release 1.3's base layers (Frondelite-SF Specification, section 18). The
+findings of its review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - The ECO would change the frozen design in place. Editing
+       ``fsf_csr``, the revision wrapper and four locked testbench files in
+       the tree, building the base from release 1.3's commit out of the
+       repository's history, and signing the changed layout off as
+       ``frondelite_sf`` would leave a checkout that cannot build the base.
+       The tree's placement, equivalence proof and revision-tie count would
+       then run the patched RTL against a flow that places the base, and
+       fail on the flag register and ``read_data[0]`` to ``read_data[2]``.
+     - High
+     - The tree keeps release 1.3's RTL, testbench and scripts, so ``make``
+       rebuilds layout S3 from the checkout. The RTL and testbench changes
+       are patches in ``eco/`` that ``make`` applies to a copy; the change
+       script runs on a copy of S3's database; ``frondelite_sf_eco`` and
+       ``frondelite_sf_eco_1ghz`` sign it off with the same locked limits,
+       ``[frozen]`` and their own targets. No locked file leaves the lock.
+     - ``make signoff`` from a clean checkout (base and ECO at both
+       grades), and CI's ``lock``, ``design`` and ``bench`` of the ECO on
+       the patched copy
+   * - ME-2
+     - The spare gates' delay was taken as 30 to 40 ps. The spares are
+       ``xp33`` gates and ``INVx1``: at SS, LVT, into a 30 um wire and one
+       input (5.8 fF), NAND2xp33 gives 97/64 ps rise/fall, NOR2xp33 92/75,
+       AOI22xp33 94/65 and INVx1 64/50, with output slews near 200 ps. Three
+       such gates take 195 to 300 ps, and the decoded read of the flag
+       needs up to four levels from the address register, whose read path
+       has +144.1 ps in ``func`` at 1.0 GHz.
+     - High
+     - About 25 ps per gate inside a group and 65 to 100 ps for a gate that
+       drives 30 um. The flag's gates stand together beside the registers
+       that they feed, the one long wire is driven by a ``BUFx4``, and the
+       STATUS decode is taken from the base netlist rather than rebuilt.
+       The changed copy is timed in the flow before sign-off, and the
+       specification's figure is replaced by the one measured on it.
+     - The flow's timing of the changed copy (``make eco-timing``), and
+       ``slack`` in the ECO's whole runs at both grades
+   * - ME-3
+     - The flag's tests would have no run to go into. The top bench's list
+       of tests is locked and ``design.json`` has the twelve runs that
+       sign-off allows, so a new test module or run fails ``design``, and
+       tests only in the unit bench never reach sign-off's bench, gate
+       simulation or mutants.
+     - Medium
+     - The testbench patch puts the flag's tests into the tasks of existing
+       runs (the register tests that the ``structures`` run calls, and the
+       reset runs), and the unit bench's model of ``STATUS`` gains the flag.
+     - ``bench`` and ``gatesim`` of the ECO's whole runs, its mutants, and
+       ``make eco-unit``
+   * - ME-4
+     - The 30 um reach fails once a group beside the read multiplexer is
+       used. With g07 used, a west-column cell at (40, 120.8) um is 31.25 um
+       from the nearest whole groups, and the spare check that ``make
+       signoff`` runs would fail on the ECO.
+     - Low
+     - The 30 um reach is a rule of the base layout. After a change the
+       check lists the cells taken, checks the rest of each group, and
+       gives the reach over whole groups and the distance to the nearest
+       unused cell of each type, without a limit.
+     - The spare check on the ECO's layout (``make eco-checks``) and its
+       failing case, a taken cell that the change does not list
+   * - ME-5
+     - The base's hash was not recorded. The records gave only release
+       1.2's hash, truncated, and runs SO11 and SO12 record byte equality
+       without a hash, so a rebuilt base could not be compared with S3.
+     - Low
+     - The run record gives the full SHA-256 of S3's final DEF, which
+       ``eco/uncorrectable_flag/base.sha256`` holds, and the ECO stage
+       compares the rebuilt base with it before the change is applied.
+     - The ECO stage's comparison in ``make signoff``

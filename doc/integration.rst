@@ -545,36 +545,38 @@ g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
 10.2 Revision byte
 ~~~~~~~~~~~~~~~~~~
 
-The low byte of ``ID`` is the revision, 0x01 in this release. Bit N is the
-net on one of the cells ``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin ``H``)
-and ``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which stand side by
-side in the north-west corner; bit 0 is on its tie-high cell, bits 1 to 7 on
-their tie-low cells. A change sets a bit by moving the bit's loads to the
-other cell.
+The low byte of ``ID`` is the revision: 0x01 on layout S3, 0x02 on the
+changed layout of release 1.4. Bit N is the net on one of the cells
+``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin ``H``) and
+``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which stand side by
+side in the north-west corner. On S3 bit 0 is on its tie-high cell and bits
+1 to 7 on their tie-low cells; release 1.4 moves bit 0 to its tie-low cell
+and bit 1 to its tie-high cell. A change sets a bit by moving the bit's
+loads to the other cell.
 
 10.3 Making and signing off a change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change is a Tcl script in ``metal/`` that calls ``metal_move_loads``
-(every load of one pin's net onto another pin's net) or ``metal_connect``
-(one pin onto a net), naming instances and pins, and finding the rest by
-query; ``metal/revision_02.tcl`` is the example. After ``make signoff``, in
-the same checkout, ``make metal METAL_CHANGE=metal/NAME.tcl`` runs it on a
-copy of the final database and writes the changed DEF, netlist, SPEF and
-GDS to ``build/metal/NAME``. The stage destroys the old wiring of every
-touched net before it routes them again, and stops if any instance changed
-or the router left a violation. ``make metal`` then synthesizes the changed
-RTL, checks the changed netlist's revision ties and spare groups, reads
-``ID`` at gate level on the changed and the base netlists, and runs
-``signoff/frondelite_sf_metal.toml`` with the checks that a metal-only
-change can break (the result is SIGNOFF PARTIAL, since the bench, gate
-simulation, coverage, mutants, power and drop are left to the base run).
-A change of function beyond the revision also needs its RTL in the
-repository and ``design_metal.json`` describing it, and the revision is
-advanced with it.
+A change is a Tcl script that calls ``metal_move_loads`` (every load of one
+pin's net onto another pin's net) or ``metal_connect`` (one pin onto a net),
+naming instances and pins, and finding the rest by query;
+``metal/revision_02.tcl`` and ``eco/uncorrectable_flag/change.tcl`` are the
+examples. The change stage, ``flow/metal.tcl``, runs its scripts in order on
+a copy of the final database, destroys the old wiring of every touched net
+before it routes them again, stops if any instance changed or the router
+left a violation, and writes the changed database, DEF, netlist, SPEF and
+GDS. A change of function keeps the repository's RTL and testbench as they
+are: its RTL and test changes are patches that ``make`` applies to a copy,
+and it has sign-off configurations of its own with ``[frozen]`` at the base
+layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` are the pattern, and
+section 10.4 gives the change that they make.
 
-A spare gate with its two wires of up to 30 um adds some 30 to 40 ps at
-SS. The table below gives the worst setup slack of each path class at
+A spare gate that drives a neighbour in its group takes 15 to 50 ps at SS,
+and one that drives a wire of about 30 um takes 65 to 100 ps, so a long new
+wire is driven by a group's ``BUFx4``. On the changed layout of release 1.4
+(run E1) the change's eight gates took 15 to 50 ps each at SS, the
+``BUFx4`` into a 32 um wire included (Frondelite-SF Specification, section
+18.3). The table below gives the worst setup slack of each path class at
 1.0 GHz, ``func``, SS, from the flow's own extraction of the final layout,
 so that a fix knows where a spare gate fits; a path with less slack than a
 spare gate adds needs a stage of its own.
@@ -600,8 +602,37 @@ The figures are from ``make timing-classes GRADE=1ghz`` with
 ``CLASS_SLACK=1000`` on the final layout S3 (run TC1, in the working build,
 which counts every end); sign-off's own extraction of the same layout gives
 +39.4 ps as the worst setup slack at SS (run SO11), so these are about 10 ps
-on the safe side. Only the serializer and west
-port classes have less slack than a spare gate with its wires adds.
+on the safe side. Only the serializer and west port classes have less slack
+than a spare gate with its wires adds.
+
+10.4 Release 1.4: the uncorrectable-error flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is layout S3 with one metal-only change: ``STATUS[2]`` is set by
+every lookup that counts an event in ``ECC_UNCORRECTED`` and held until the
+counters are cleared, and ``ID`` reads 0x46534602 (Frondelite-SF Interface,
+sections 4.2 and 4.3). ``make eco-layout`` rebuilds S3 where needed, checks
+its final DEF against the SHA-256 in ``eco/uncorrectable_flag/base.sha256``,
+and writes the changed layout to ``build/eco/layout``; ``make eco`` adds its
+checks, its timing at both grades and the sign-off runs of
+``frondelite_sf_eco`` and ``frondelite_sf_eco_1ghz``, and ``make signoff``
+runs all of it after the base. The views of release 1.4 are written from
+the changed layout into ``build/views/eco_900mhz`` and
+``build/views/eco_1ghz``.
+
+The change took 11 spare cells: ``dff_0``, ``nor2_0``, ``nor2_1``,
+``inv_0``, ``nand2_0``, ``aoi22_0``, ``buf4_0`` and ``tie_high`` of group
+g07, and ``aoi22_0``, ``inv_0`` and ``tie_high`` of group g09. The flag
+register is ``spare_g07_dff_0``, a functional flip-flop on no scan chain.
+Groups g07 and g09 keep their other cells (g07: ``nand2_1``, ``inv_1``,
+``xor2_0``, ``dff_1``, ``tie_low``; g09: ``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``inv_1``, ``xor2_0``, ``buf4_0``, ``dff_0``,
+``dff_1``, ``tie_low``), and the other 55 groups stand whole at the places
+of the table in section 10.1. A later change near the register port should
+take the free cells of g09 or the whole groups g06, g08 and g38 first: on
+the changed layout the worst distance from a standard cell to a whole group
+is 45.8 um, in the north-west corner, and to the nearest unused cell of
+each type 25.4 to 44.6 um.
 
 11 Not checked
 --------------

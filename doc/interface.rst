@@ -567,9 +567,12 @@ given in the table below.
 4.2 Register map
 ~~~~~~~~~~~~~~~~
 
-The registers are listed in the table below. All configuration and counters
-are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
-0 and ignore writes, and so do unlisted bits.
+The registers are listed in the table below. All configuration, counters
+and status flags are in ``core_clk`` and are reset by ``core_rst_n`` only.
+Other addresses read 0 and ignore writes, and so do unlisted bits. The
+layout's revision is the low byte of ``ID``: 0x01 in releases 1.0 to 1.3,
+0x02 in release 1.4. A field marked with a revision is present from that
+revision on and reads 0 before it.
 
 .. list-table::
    :header-rows: 1
@@ -583,9 +586,10 @@ are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
    * - 0x00
      - ``ID``
      - RO
-     - 0x46534601
+     - 0x465346 and the revision
      - [31:8] product code 0x465346; [7:0] revision, metal-programmable
-       (specification, section 17.3), 0x01 in this release
+       (specification, section 17.3). ``ID`` reads 0x46534601 in revision
+       0x01 and 0x46534602 in revision 0x02.
    * - 0x04
      - ``CTRL``
      - RW
@@ -607,7 +611,8 @@ are in ``core_clk`` and are reset by ``core_rst_n`` only. Other addresses read
      - ``STATUS``
      - RO
      - 0
-     - [0] sweep over, [1] quiet time over, [13:8] tracker entries not FREE,
+     - [0] sweep over, [1] quiet time over, [2] uncorrectable table error
+       seen (revision 0x02, section 4.3), [13:8] tracker entries not FREE,
        0 to 16 (one cycle late), [22:16] serializer slots in use
    * - 0x14
      - ``ERR_INJECT``
@@ -669,6 +674,17 @@ lookup reach their counters at the E6 edge. The BIRsp drop counters follow the p
 Frondelite-SF Specification, section 5.4, and the ECC counters count each
 faulty way once per lookup that reads it (Frondelite-SF Specification,
 section 4).
+
+From revision 0x02, ``STATUS[2]`` tells a host that polls for table errors
+that an uncorrectable error was seen, without the snapshot write that the
+counters need. It is set by every lookup that counts an event in
+``ECC_UNCORRECTED``, at the E6 edge at which the counter takes the event,
+and an access whose read is taken in ``core_clk`` after that edge reads 1.
+It stays set until a write of ``SNAPSHOT`` with bit 1 clears the counters,
+and it is cleared at the same edge as the counters. An event in the cycle of
+the clear leaves it set, as it is kept in the new count. Core reset clears
+it, and a register reset alone does not. Corrected errors and the
+initialization sweep never set it. In revision 0x01, ``STATUS[2]`` reads 0.
 
 4.4 Error injection
 ~~~~~~~~~~~~~~~~~~~

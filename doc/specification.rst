@@ -1639,11 +1639,16 @@ check measures on the final layout: the distance to a group is that to the
 farthest of its 13 cells.
 
 A spare gate's wires to the logic that it joins are therefore at most about
-30 um long, and a spare gate with two such wires adds some 30 to 40 ps to a
-path at SS. A fix on a path with less setup slack than that needs a stage
-of its own (a resynthesis and a new layout), not a metal-only change.
-The integration notes give the worst setup slack of each path class at
-1.0 GHz, so that a fix knows where a spare gate fits.
+30 um long. The spares are the kit's smallest gates, so a spare gate that
+drives such a wire itself takes 65 to 100 ps at SS, with an output slew
+near 200 ps, and one that drives a neighbour in its group takes 15 to 50
+ps. On the layout of release 1.4 (run E1, section 18.3) the eight spare gates
+of the change took 15 to 50 ps each at SS, the ``BUFx4`` that drives the
+change's one long wire (32 um) included. A fix on a path with less setup
+slack than its gates take needs a stage of its own (a resynthesis and a new
+layout), not a metal-only change. The integration notes give the worst
+setup slack of each path class at 1.0 GHz, so that a fix knows where a
+spare gate fits.
 
 The outline stays as in release 1.2. The counts, area and utilization of
 the release 1.3 layout are given in section 17.5.
@@ -1665,46 +1670,35 @@ corner. A project check counts the 16 cells and the 8 nets reaching the
 read registers after synthesis and on the final layout.
 
 The wrapper's parameter ``REVISION`` gives the connection of each bit. Its
-default, 0x01, may be set by the macro ``FSF_METAL_REVISION``, so that the
-description of a changed layout names its revision without a second copy of
-any RTL file. The revision stays 0x01 in release 1.3, since the function is
-unchanged; the first metal-only change that changes the function advances
-it.
+default, 0x01, may be set by the macro ``FSF_METAL_REVISION``. The revision
+stays 0x01 in release 1.3, since the function is unchanged. The first
+metal-only change that changes the function, that of release 1.4, advances
+it to 0x02 (section 18).
 
 17.4 Change stage and its sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change is a readable Tcl script in ``metal/`` that names the instances and
-pins that it reconnects, found by query. ``make metal`` runs it on a copy of
-the final database: incremental global routing, the reconnections, the old
-wiring of every touched net destroyed (design review, MO-2), global and
-detailed routing of those nets, and the variant's DEF, netlist, SPEF and
-GDS in a build folder of its own. The stage stops before writing where any
-instance changed its master, place or orientation, or where the router left
-a violation.
-
-The sign-off configuration ``frondelite_sf_metal`` signs off the changed
-copy at the 1.0 GHz grade, which on one layout is at least as strict as the
-900 MHz grade in every check that depends on the period. It includes the
-1.0 GHz grade's limits, describes the changed RTL by the revision macro,
-and has ``[frozen]`` with ``start`` at the base layout and ``keep`` holding
-``base_layers``, ``pins`` and ``outline``. It runs ``frozen``, ``equiv``,
-``rtl``, ``structure``, ``crossings``, ``placement``, ``routing``,
-``antenna``, ``lvs``, ``drc``, ``parasitics``, ``corners``, ``slack``,
-``electrical`` and ``faults``. It leaves out the bench, gate simulation,
-coverage, mutants, power and drop: the locked testbench reads revision
-0x01, and the base run covers those figures on the same cells. Its verdict
-is therefore SIGNOFF PARTIAL. Two faults show it catching wrong changes
-(design review, MO-3): one cell moved by one site must fail ``frozen``, and
-the changed layout described against the RTL of revision 0x01 must fail
-``rtl``.
+A change is a readable Tcl script that names the instances and pins that
+it reconnects, found by query. The change stage runs one or more of them,
+in order, on a copy of the final database: incremental global routing, the
+reconnections, the old wiring of every touched net destroyed (design
+review, MO-2), global and detailed routing of those nets, and the variant's
+database, DEF, netlist, SPEF and GDS in a build folder of its own. The
+stage stops before writing where any instance changed its master, place or
+orientation, or where the router left a violation.
 
 The first change, ``metal/revision_02.tcl``, sets the revision from 0x01 to
 0x02 by moving the loads of bit 0 to its tie-low cell and those of bit 1 to
-its tie-high cell. A gate-level read of ``ID`` with the kit's cell models
-gives 0x46534602 on the changed netlist and 0x46534601 on the base netlist.
-The released layout keeps revision 0x01; the changed copy stays in the
-build folder.
+its tie-high cell. In release 1.3 the configuration ``frondelite_sf_metal``
+signed off that change alone, at the 1.0 GHz grade and without the bench,
+gate simulation, coverage, mutants, power and drop, since the locked
+testbench reads revision 0x01 (run M1, SIGNOFF PARTIAL by design). Release
+1.4 folds it into the change of section 18, which runs the revision change
+first and is signed off whole at both grades by its own configurations;
+``frondelite_sf_metal`` is withdrawn. The two faults that showed it catching
+wrong changes (design review, MO-3) move to those configurations: one cell
+moved by one site must fail ``frozen``, and the changed layout described
+against the RTL of revision 0x01 must fail ``rtl``.
 
 17.5 Figures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1718,3 +1712,224 @@ stands within 27.1 um of a whole group. The outline stays at a core of
 314.28 x 157.14 um and a die of 318.60 x 161.46 um: the synthesized cells
 and macros fill 53.15% of the core at the floorplan (53.08% in release
 1.2), and 53.32% with the groups.
+
+18 Uncorrectable-error flag (release 1.4)
+-----------------------------------------
+
+Release 1.4 is the first change of function made on release 1.3's base
+layers alone. ``STATUS[2]`` becomes a sticky flag for uncorrectable table
+errors and the revision becomes 0x02, so that ``ID`` reads 0x46534602, and
+every cell of the change is a spare cell of layout S3. The change is an ECO
+on the frozen design. The repository keeps release 1.3's RTL, testbench and
+layout scripts, so ``make`` rebuilds S3 from the checkout, byte for byte.
+The ECO is a change script on a copy of S3's final database, its RTL and
+testbench changes are patches in ``eco/uncorrectable_flag`` that ``make``
+applies to a copy of the sources in ``build/eco/src``, and it has sign-off
+configurations of its own (design review, ME-1).
+
+18.1 Function
+~~~~~~~~~~~~~
+
+The flag is one register in ``fsf_csr``, ``uncorrected_seen``, beside the
+event counters, whose event and clear inputs it shares, so ``fsf_csr`` keeps
+its ports. Its next state is ``|inc_ecc_uncorrected | (flag & ~clear)``,
+where ``clear`` is the counter clear register that a ``SNAPSHOT`` write with
+bit 1 sets. Like the counters and every ``core_clk`` control register, it is
+reset synchronously by the synchronized core reset, so a register reset
+alone leaves it as it is. ``STATUS[2]`` reads it. The interface gives the
+edges (Frondelite-SF Interface, section 4.3). The event path has room at
+1.0 GHz (section 18.3), so the flag is set at the E6 edge at which the
+``ECC_UNCORRECTED`` counter takes the event, with no register stage.
+
+18.2 Cells and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change runs in the change stage of section 17.4, after
+``metal/revision_02.tcl``. It takes the cells listed in the table below
+from groups g07, at (31.6, 112.0) um beside the counters and the counter
+clear register, and g09, at (31.4, 143.6) um beside the read data register.
+The spare flip-flop has no reset pin and only a QN output, so the reset is
+folded into the next-state gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Spare cell
+     - Cell
+     - Function
+   * - ``spare_g07_dff_0``
+     - ``SDFHx1``
+     - The flag register; QN is ``~flag``
+   * - ``spare_g07_nor2_0``
+     - ``NOR2xp33``
+     - ``~event`` from the two increments of the counter
+   * - ``spare_g07_inv_0``
+     - ``INVx1``
+     - ``flag`` from QN
+   * - ``spare_g07_nand2_0``
+     - ``NAND2xp33``
+     - ``~(flag & ~clear)``, with ``~clear`` from the clear register's QN
+   * - ``spare_g07_aoi22_0``
+     - ``AOI22xp33``
+     - Next state, ``~(reset | (~event & ~(flag & ~clear)))``
+   * - ``spare_g07_tie_high``
+     - ``TIEHIx1``
+     - The constant 1 of that AOI22's reset term
+   * - ``spare_g07_nor2_1``
+     - ``NOR2xp33``
+     - ``flag & sel``, with ``~sel`` the STATUS decode of the base netlist
+   * - ``spare_g07_buf4_0``
+     - ``BUFx4``
+     - Drives ``flag & sel`` over the one long new wire, 32 um to g09
+   * - ``spare_g09_aoi22_0``
+     - ``AOI22xp33``
+     - ``~(read[2] | (flag & sel & access))``
+   * - ``spare_g09_tie_high``
+     - ``TIEHIx1``
+     - The constant 1 of that AOI22's first term
+   * - ``spare_g09_inv_0``
+     - ``INVx1``
+     - The new next state of ``read_data[2]``
+
+The read data register keeps its enable as the base netlist builds it: its
+old next state, ``access ? read_value[2] : read_data[2]``, becomes the
+AOI22's first term, so the flag reaches ``read_data[2]`` only in an access
+to ``STATUS``, where ``read_value[2]`` is 0. A flat netlist keeps only the
+registers' names, so the base nets that the gates read are found by their
+logic function. ``scripts/eco_nets.py`` propagates truth tables from the
+registers named below through the cells' Liberty functions and lists each
+net that computes a wanted function; of each list, the change takes the net
+with a pin nearest to the spare cell. The STATUS decode is such a net of the
+base netlist (the read multiplexer's ``~(access_addr == 4)``), so no spare
+gate rebuilds it from the address register's bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Function
+     - From the registers
+     - Net taken (layout S3)
+   * - ``inc[0]``, ``inc[1]``
+     - ``e5_valid & e5_double[0]``, ``e5_valid & e5_double[1]``
+     - ``net11926``, ``_038245_``
+   * - ``~clear``
+     - QN of ``clear_counters``
+     - ``_022329_``
+   * - Core reset, asserted high
+     - ``~(stage2 | test_mode)`` of the core reset synchronizer
+     - ``net12398``
+   * - ``access``
+     - ``request_toggle_sync ^ ack_toggle``
+     - ``net4881``
+   * - ``~sel``
+     - ``~(access_addr == 4)``
+     - ``net5537``
+
+The flag flip-flop's scan-enable and scan inputs stay on g07's tie net, so
+it is on no scan chain. Stitching it in would lengthen one chain and change
+the shift order that the base layout's chains are tested with, and no
+metal-only change can rebalance them. The scan check lists it by name as a
+functional flip-flop off the chains, beside the 113 spare flip-flops that
+stay unused.
+
+18.3 Timing
+~~~~~~~~~~~
+
+The changed copy is timed in the flow's own extraction before sign-off, at
+both grades, for setup at SS and hold at FF in ``func`` and ``shift``, with
+the worst path through every cell that the change took (``make
+eco-timing``). The figures of the layout of run E1 are given in the table
+below, as the least slack of the paths through the taken cells and the worst
+slack of the whole layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Grade
+     - Mode
+     - Setup, taken cells (ps)
+     - Setup, layout (ps)
+     - Hold, taken cells (ps)
+     - Hold, layout (ps)
+   * - 900 MHz
+     - ``func``
+     - +296.6
+     - +140.7
+     - +43.9
+     - +8.0
+   * - 900 MHz
+     - ``shift``
+     - +320.7
+     - +299.4
+     - +43.9
+     - +8.0
+   * - 1.0 GHz
+     - ``func``
+     - +185.6
+     - +29.7
+     - +43.9
+     - +8.0
+   * - 1.0 GHz
+     - ``shift``
+     - +209.7
+     - +188.4
+     - +43.9
+     - +8.0
+
+The least setup slack is that of the register port's read path into
+``read_data[2]``, from ``access_addr[0]`` through the read multiplexer and
+the two gates of g09, which add 57 ps to it. At SS the gates took 15 ps
+(``INVx1`` driving within its group) to 50 ps (``BUFx4`` driving the 32 um
+wire, with 1.5 ps on the wire), ``NAND2xp33`` 31 ps, ``NOR2xp33`` 36 and
+48 ps, ``AOI22xp33`` 35 ps, and the flag flip-flop 71 ps from clock to QN
+(design review, ME-2). At 1.0 GHz in ``func`` the layout's worst slacks
+equal those of S3 in the flow's final report (+29.7 ps setup at SS, +8.0 ps
+hold at FF), since no path that limits S3 passes through the change.
+
+18.4 Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 30 um reach of section 17.2 is a rule of the base layout, which the
+spare check holds on S3. On a changed layout the check lists the cells taken
+by the change, which must equal the change's own list, requires every other
+cell of each group in place with its inputs on the tie net, and gives the
+reach over the groups that stay whole and, for each cell type, the distance
+to the nearest unused cell of that type, without a limit (design review,
+ME-4). On the layout of run E1, 55 groups stay whole and the worst distance
+from a standard cell to one of them is 45.8 um, in the north-west corner
+beside g07 and g09. The nearest unused cell of each type is at most
+44.6 um away (``AOI22xp33``), 43.5 um (``TIEHIx1``), 31.1 um (``BUFx4`` and
+``NOR2xp33``), and 25.4 to 26.8 um for the other types.
+
+18.5 Sign-off
+~~~~~~~~~~~~~
+
+``frondelite_sf_eco`` and ``frondelite_sf_eco_1ghz`` sign off the changed
+layout at the two grades. Each includes its grade's locked limits and the
+common settings, describes the patched RTL and testbench in the copy
+(``design_eco.json``, ``design_eco_1ghz.json``), names the change stage's
+DEF and GDS and the patched RTL's synthesis, and has ``[frozen]`` with
+``start`` at the rebuilt S3's final DEF and ``keep`` holding
+``base_layers``, ``pins`` and ``outline``. Their own target is a metal-only
+change: no cell added, removed, resized or moved. Whole runs take every
+check, the patched testbench on the changed netlist included, so the spare
+cells' logic is simulated at gate level. The equivalence and RTL proofs
+match the RTL's ``uncorrected_seen`` to ``spare_g07_dff_0``. Both
+configurations carry the moved-cell fault and the fault of the changed
+layout described against the RTL of revision 0x01.
+
+The testbench patch changes the four files that read ``ID`` or ``STATUS``
+as a whole and nothing else, and puts the flag's tests into the existing
+runs' tasks, since the top bench's list of twelve runs is locked (design
+review, ME-3). The unit bench of the register port runs on the patched
+``fsf_csr`` with the flag in its model of ``STATUS``.
+
+Before the change, the stage compares the rebuilt base's final DEF with
+the SHA-256 of layout S3, 237263590d4dcb54694db480df53b7081c39aca904d7861b28c9049260852aa5,
+which ``eco/uncorrectable_flag/base.sha256`` holds, and stops on a
+difference (design review, ME-5). ``make signoff`` signs off the base layout
+S3 as ``frondelite_sf`` and ``frondelite_sf_1ghz`` and the changed layout as
+``frondelite_sf_eco`` and ``frondelite_sf_eco_1ghz``, one run at a time.
