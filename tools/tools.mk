@@ -108,6 +108,12 @@ define bench_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
 
+# $(call unit_simulation,LOG,FILES): the register block's unit bench
+define unit_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_csr_tb $(2) > $(1) 2>&1 \
+	    || { tail -n 20 $(1); exit 1; }
+endef
+
 # $(call credit_simulation,LOG,FILES,PLUSARGS): the credit-rate testbench, at
 # the period given in PLUSARGS
 define credit_simulation
