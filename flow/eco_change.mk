@@ -47,10 +47,7 @@ ECO_UNIT_RTL   := $(addprefix $(ECO_SRC)/rtl/,fsf_sync.v fsf_reset_sync.v fsf_me
 .PHONY: eco-unit eco-unit-fails
 
 # $(call eco_unit_simulation,LOG,CSR_FILE)
-define eco_unit_simulation
-	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_csr_tb $(ECO_UNIT_BENCH) $(2) $(ECO_UNIT_RTL) \
-	    $(CELL_MODELS) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
-endef
+eco_unit_simulation = $(call unit_simulation,$(1),$(ECO_UNIT_BENCH) $(2) $(ECO_UNIT_RTL) $(CELL_MODELS))
 
 eco-unit: $(ECO_APPLIED)
 	@mkdir -p $(ECO_UNIT_DIR)
