@@ -20,6 +20,24 @@ start  = "build/flow/final/frondelite_sf.def"
 keep   = ["base_layers", "pins", "outline"]
 reason = "a metal-only change keeps every instance of layout S3 with its master, place and orientation, fill and taps included, and its pins and outline"
 
+# ---------------------------------------------------------------- own targets
+# A metal-only change: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -11,10 +11,14 @@
 # one long new wire (about 32 um) up to g09.
 #
 #   next    = rst_n & (event | (flag & ~clear))
-#   D       = AOI22(~rst_n, 1, ~event, ~(flag & ~clear))
+#   D       = AOI22(~rst_n, ~rst_n, ~event, ~(flag & ~clear))
 #   ~event  = NOR2(inc[0], inc[1])
 #   read[2] = read[2] | (access & sel & flag)
-#           = INV(AOI22(read[2], 1, BUF(NOR2(~sel, ~flag)), access))
+#           = INV(AOI22(read[2], read[2], BUF(NOR2(~sel, ~flag)), access))
+#
+# Each AOI22's first pair takes one net on both pins, so the change needs no
+# tie-high cell. A tie-high cell has no net in the base layout, and sign-off's
+# netlist comparison would count one that gains a net as an added cell.
 #
 # The nets of the base netlist that the gates read (the two increments of
 # the counter, the clear register's QN, the synchronized core reset in its
@@ -103,10 +107,8 @@ proc eco_nearest {function inst_name} {
 # Flag register and next state (group g07)
 # ============================================================================
 
-set flop     [eco_take spare_g07_dff_0]
-set tie_high [eco_take spare_g07_tie_high]
-set flag_n   [eco_drive $flop QN eco_uncorrected_seen_n]
-set one      [eco_drive $tie_high H eco_g07_tie_high]
+set flop   [eco_take spare_g07_dff_0]
+set flag_n [eco_drive $flop QN eco_uncorrected_seen_n]
 
 # ~event from the counter's two increments
 set gate [eco_take spare_g07_nor2_0]
@@ -126,9 +128,10 @@ metal_connect $gate B [eco_nearest nclear $gate]
 set hold_n [eco_drive $gate Y eco_uncorrected_hold_n]
 
 # next state, forced low in core reset
-set gate [eco_take spare_g07_aoi22_0]
-metal_connect $gate A1 [eco_nearest nrst $gate]
-metal_connect $gate A2 $one
+set gate  [eco_take spare_g07_aoi22_0]
+set reset [eco_nearest nrst $gate]
+metal_connect $gate A1 $reset
+metal_connect $gate A2 $reset
 metal_connect $gate B1 $event_n
 metal_connect $gate B2 $hold_n
 set next [eco_drive $gate Y eco_uncorrected_seen_next]
@@ -150,13 +153,11 @@ set status_flag_far [eco_drive $gate Y eco_status_uncorrected_far]
 
 set read_register [eco_instance {u_csr.read_data\\\[2\\\]*}]
 set read_next     [[metal_find_iterm $read_register D] getNet]
-set tie_high      [eco_take spare_g09_tie_high]
-set one           [eco_drive $tie_high H eco_g09_tie_high]
 
 # ~(read[2] | access & sel & flag)
 set gate [eco_take spare_g09_aoi22_0]
 metal_connect $gate A1 $read_next
-metal_connect $gate A2 $one
+metal_connect $gate A2 $read_next
 metal_connect $gate B1 $status_flag_far
 metal_connect $gate B2 [eco_nearest access $gate]
 set read_n [eco_drive $gate Y eco_read_data_2_n]
