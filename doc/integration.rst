@@ -342,10 +342,13 @@ only.
 9 Views
 -------
 
-The views are written from the final layout S3 for one grade at a time.
-``make views GRADE=900mhz`` writes them into ``build/views/900mhz`` and
-``make views GRADE=1ghz`` into ``build/views/1ghz`` (``VIEWS_DIR``), and
-``GRADE`` is ``1ghz`` when it is not given. ``manifest.sha256`` beside the
+The views are written from a final layout for one grade at a time.
+``make views GRADE=900mhz`` writes those of layout S3 into
+``build/views/900mhz`` and ``make views GRADE=1ghz`` into
+``build/views/1ghz`` (``VIEWS_DIR``), and ``GRADE`` is ``1ghz`` when it is
+not given. The views of release 1.4, the changed layout, are written with
+``FINAL_DIR=build/eco/layout`` into ``build/views/eco_900mhz`` and
+``build/views/eco_1ghz``, which ``make signoff`` does and reads back. ``manifest.sha256`` beside the
 views holds their hashes. Each grade's folder holds the files listed in the
 table below, with a Liberty view for each corner and a constraints file for
 each mode and corner.
@@ -574,7 +577,7 @@ section 10.4 gives the change that they make.
 A spare gate that drives a neighbour in its group takes 15 to 50 ps at SS,
 and one that drives a wire of about 30 um takes 65 to 100 ps, so a long new
 wire is driven by a group's ``BUFx4``. On the changed layout of release 1.4
-(run E1) the change's eight gates took 15 to 50 ps each at SS, the
+(run E2) the change's eight gates took 15 to 50 ps each at SS, the
 ``BUFx4`` into a 32 um wire included (Frondelite-SF Specification, section
 18.3). The table below gives the worst setup slack of each path class at
 1.0 GHz, ``func``, SS, from the flow's own extraction of the final layout,
@@ -620,14 +623,14 @@ runs all of it after the base. The views of release 1.4 are written from
 the changed layout into ``build/views/eco_900mhz`` and
 ``build/views/eco_1ghz``.
 
-The change took 11 spare cells: ``dff_0``, ``nor2_0``, ``nor2_1``,
-``inv_0``, ``nand2_0``, ``aoi22_0``, ``buf4_0`` and ``tie_high`` of group
-g07, and ``aoi22_0``, ``inv_0`` and ``tie_high`` of group g09. The flag
+The change took 9 spare cells: ``dff_0``, ``nor2_0``, ``nor2_1``,
+``inv_0``, ``nand2_0``, ``aoi22_0`` and ``buf4_0`` of group g07, and
+``aoi22_0`` and ``inv_0`` of group g09. The flag
 register is ``spare_g07_dff_0``, a functional flip-flop on no scan chain.
 Groups g07 and g09 keep their other cells (g07: ``nand2_1``, ``inv_1``,
-``xor2_0``, ``dff_1``, ``tie_low``; g09: ``nand2_0``, ``nand2_1``,
+``xor2_0``, ``dff_1`` and the ties; g09: ``nand2_0``, ``nand2_1``,
 ``nor2_0``, ``nor2_1``, ``inv_1``, ``xor2_0``, ``buf4_0``, ``dff_0``,
-``dff_1``, ``tie_low``), and the other 55 groups stand whole at the places
+``dff_1`` and the ties), and the other 55 groups stand whole at the places
 of the table in section 10.1. A later change near the register port should
 take the free cells of g09 or the whole groups g06, g08 and g38 first: on
 the changed layout the worst distance from a standard cell to a whole group

@@ -1642,7 +1642,7 @@ A spare gate's wires to the logic that it joins are therefore at most about
 30 um long. The spares are the kit's smallest gates, so a spare gate that
 drives such a wire itself takes 65 to 100 ps at SS, with an output slew
 near 200 ps, and one that drives a neighbour in its group takes 15 to 50
-ps. On the layout of release 1.4 (run E1, section 18.3) the eight spare gates
+ps. On the layout of release 1.4 (run E2, section 18.3) the eight spare gates
 of the change took 15 to 50 ps each at SS, the ``BUFx4`` that drives the
 change's one long wire (32 um) included. A fix on a path with less setup
 slack than its gates take needs a stage of its own (a resynthesis and a new
@@ -1747,9 +1747,14 @@ edges (Frondelite-SF Interface, section 4.3). The event path has room at
 The change runs in the change stage of section 17.4, after
 ``metal/revision_02.tcl``. It takes the cells listed in the table below
 from groups g07, at (31.6, 112.0) um beside the counters and the counter
-clear register, and g09, at (31.4, 143.6) um beside the read data register.
+clear register, and g09, at (31.6, 143.6) um beside the read data register.
 The spare flip-flop has no reset pin and only a QN output, so the reset is
-folded into the next-state gate.
+folded into the next-state gate. Each AOI22 takes one net on both pins of
+its first pair, so the change needs no tie-high cell: the groups' tie-high
+cells have no net in S3, and sign-off's netlist comparison counts a cell
+without a net in the base as added once it gains one (run V1 read
+``cells_added`` 2 for a first version that used two of them, while
+``frozen`` found no change of any instance).
 
 .. list-table::
    :header-rows: 1
@@ -1772,10 +1777,8 @@ folded into the next-state gate.
      - ``~(flag & ~clear)``, with ``~clear`` from the clear register's QN
    * - ``spare_g07_aoi22_0``
      - ``AOI22xp33``
-     - Next state, ``~(reset | (~event & ~(flag & ~clear)))``
-   * - ``spare_g07_tie_high``
-     - ``TIEHIx1``
-     - The constant 1 of that AOI22's reset term
+     - Next state, ``~(reset | (~event & ~(flag & ~clear)))``, with the
+       reset on both pins of its first pair
    * - ``spare_g07_nor2_1``
      - ``NOR2xp33``
      - ``flag & sel``, with ``~sel`` the STATUS decode of the base netlist
@@ -1784,10 +1787,8 @@ folded into the next-state gate.
      - Drives ``flag & sel`` over the one long new wire, 32 um to g09
    * - ``spare_g09_aoi22_0``
      - ``AOI22xp33``
-     - ``~(read[2] | (flag & sel & access))``
-   * - ``spare_g09_tie_high``
-     - ``TIEHIx1``
-     - The constant 1 of that AOI22's first term
+     - ``~(read[2] | (flag & sel & access))``, with ``read[2]`` on both pins
+       of its first pair
    * - ``spare_g09_inv_0``
      - ``INVx1``
      - The new next state of ``read_data[2]``
@@ -1840,7 +1841,7 @@ stay unused.
 The changed copy is timed in the flow's own extraction before sign-off, at
 both grades, for setup at SS and hold at FF in ``func`` and ``shift``, with
 the worst path through every cell that the change took (``make
-eco-timing``). The figures of the layout of run E1 are given in the table
+eco-timing``). The figures of the layout of run E2 are given in the table
 below, as the least slack of the paths through the taken cells and the worst
 slack of the whole layout.
 
@@ -1856,35 +1857,35 @@ slack of the whole layout.
      - Hold, layout (ps)
    * - 900 MHz
      - ``func``
-     - +296.6
+     - +281.7
      - +140.7
-     - +43.9
+     - +43.3
      - +8.0
    * - 900 MHz
      - ``shift``
-     - +320.7
+     - +300.5
      - +299.4
-     - +43.9
+     - +43.3
      - +8.0
    * - 1.0 GHz
      - ``func``
-     - +185.6
+     - +170.7
      - +29.7
-     - +43.9
+     - +43.3
      - +8.0
    * - 1.0 GHz
      - ``shift``
-     - +209.7
+     - +189.5
      - +188.4
-     - +43.9
+     - +43.3
      - +8.0
 
 The least setup slack is that of the register port's read path into
-``read_data[2]``, from ``access_addr[0]`` through the read multiplexer and
-the two gates of g09, which add 57 ps to it. At SS the gates took 15 ps
-(``INVx1`` driving within its group) to 50 ps (``BUFx4`` driving the 32 um
-wire, with 1.5 ps on the wire), ``NAND2xp33`` 31 ps, ``NOR2xp33`` 36 and
-48 ps, ``AOI22xp33`` 35 ps, and the flag flip-flop 71 ps from clock to QN
+``read_data[2]``, from ``bit_a[2]`` of ``ERR_INJECT`` through the read
+multiplexer and the two gates of g09, which add 76 ps to it. At SS the
+gates took 15 ps (``INVx1`` driving within its group) to 50 ps (``BUFx4``
+driving the 32 um wire), ``NAND2xp33`` 31 ps, ``NOR2xp33`` 35 and 49 ps,
+``AOI22xp33`` 44 and 48 ps, and the flag flip-flop 71 ps from clock to QN
 (design review, ME-2). At 1.0 GHz in ``func`` the layout's worst slacks
 equal those of S3 in the flow's final report (+29.7 ps setup at SS, +8.0 ps
 hold at FF), since no path that limits S3 passes through the change.
@@ -1898,11 +1899,11 @@ by the change, which must equal the change's own list, requires every other
 cell of each group in place with its inputs on the tie net, and gives the
 reach over the groups that stay whole and, for each cell type, the distance
 to the nearest unused cell of that type, without a limit (design review,
-ME-4). On the layout of run E1, 55 groups stay whole and the worst distance
+ME-4). On the layout of run E2, 55 groups stay whole and the worst distance
 from a standard cell to one of them is 45.8 um, in the north-west corner
 beside g07 and g09. The nearest unused cell of each type is at most
-44.6 um away (``AOI22xp33``), 43.5 um (``TIEHIx1``), 31.1 um (``BUFx4`` and
-``NOR2xp33``), and 25.4 to 26.8 um for the other types.
+44.6 um away (``AOI22xp33``), 31.1 um (``BUFx4`` and ``NOR2xp33``), and
+25.4 to 26.8 um for the other types.
 
 18.5 Sign-off
 ~~~~~~~~~~~~~
@@ -1914,7 +1915,9 @@ common settings, describes the patched RTL and testbench in the copy
 DEF and GDS and the patched RTL's synthesis, and has ``[frozen]`` with
 ``start`` at the rebuilt S3's final DEF and ``keep`` holding
 ``base_layers``, ``pins`` and ``outline``. Their own target is a metal-only
-change: no cell added, removed, resized or moved. Whole runs take every
+change: no cell added, removed, resized or moved, which goals hold on
+sign-off's figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``. Whole runs take every
 check, the patched testbench on the changed netlist included, so the spare
 cells' logic is simulated at gate level. The equivalence and RTL proofs
 match the RTL's ``uncorrected_seen`` to ``spare_g07_dff_0``. Both

@@ -289,11 +289,29 @@ on. Area is that of the cells and macros.
      - 13 edges
      - 0 router (SO11)
      - 28,647
+   * - E1
+     - S3 with the first version of the change, two tie-high cells taken
+       (0561203, not kept)
+     - +29.7
+     - 0
+     - +8.0
+     - n/a
+     - 0 router (change stage)
+     - 28,647
+   * - E2
+     - S3 with the metal-only change of release 1.4
+     - +29.7
+     - 0
+     - +8.0
+     - n/a
+     - 0 router (change stage)
+     - 28,647
 
 A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
 constraints, so their slack is at 1.000 ns (record 12); B0 to S3 are those
-of release 1.3, built the same way (record 13). F13 has the
-settings of F11 and the same flow figures.
+of release 1.3, built the same way (record 13), and E1 and E2 are S3 with
+the metal-only change of release 1.4, timed the same way (record 14). F13 has
+the settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
 a few edges, each with free real tracks.
@@ -308,7 +326,10 @@ SO10 are the whole runs of release 1.2, each signing off both grades. RB1
 and RB2 rebuilt releases 1.0 and 1.1 from their commits. P1 and M0 are
 partial runs on layout S3 of release 1.3, RB3 rebuilt release 1.2, and
 SO11 is the whole run that wrote the record of release 1.3, SO12 its
-release run and M1 the metal-only change on the release layout.
+release run and M1 the metal-only change on the release layout. V1 and B1
+are partial runs of release 1.4's change, C1 its first CI run, and SO13 the
+whole run of release 1.4 (base and change at both grades) that wrote its
+record.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +439,23 @@ release run and M1 the metal-only change on the release layout.
      - ``frondelite_sf_metal``: 15 checks with the faults
      - PARTIAL by design, 14 passed, antenna not applicable
      - r13
+   * - V1
+     - E1, working build of 0561203
+     - ``frondelite_sf_eco`` and ``_1ghz``: 23 layout, logic and timing
+       checks, side by side
+     - 900 MHz: 22 passed, antenna not applicable; 1.0 GHz: killed by the
+       out-of-memory handler after 8 checks had passed
+     - r14
+   * - B1
+     - patched copy, working build
+     - ``frondelite_sf_eco_1ghz``: lock, design, bench, coverage, mutants
+     - PASS, 16 of 16; 100% / 99.5%; 29 of 30, 20 of 20
+     - r14
+   * - C1
+     - 23b18ff (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 18.8 minutes
+     - r14
 
 2 Records
 ---------
@@ -433,3 +471,4 @@ release run and M1 the metal-only change on the release layout.
    r11_release_1_1
    r12_release_1_2
    r13_release_1_3
+   r14_release_1_4

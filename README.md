@@ -13,81 +13,62 @@ replayed in order. The block is implemented flat on ASAP7, with 16
 replay-buffer macros, and is released in two speed grades from one layout:
 900 MHz and 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Layout of frondelite_sf, release 1.3](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, release 1.4](doc/figures/frondelite_sf_routed.png)
 
-The picture shows the final layout S3 of release 1.3 (`make picture`, run
-SO11) as placement density, without its wiring: four bank tiles of two way
-macros and a replay macro in each of the north and south bands, the lane in
-the central band, the link layer's pins on the west edge, the memory
-controller's on the east edge, and the register port and scan pins on the
-north edge. [doc/figures/frondelite_sf_spares.png](doc/figures/frondelite_sf_spares.png)
-marks the 57 spare groups on the same layout.
+The picture shows layout S3 (`make picture`, run SO11) as placement
+density, without its wiring: four bank tiles of two way macros and a replay
+macro in each of the north and south bands, the lane in the central band,
+the link layer's pins on the west edge, the memory controller's on the east
+edge, and the register port and scan pins on the north edge. Release 1.4 is
+S3 with a metal-only change, which keeps every cell in place, so its
+placement is the same.
+[doc/figures/frondelite_sf_eco_spares.png](doc/figures/frondelite_sf_eco_spares.png)
+marks the 57 spare groups and the 9 cells that the change took
+(`make eco-picture`, run E2).
 
 ## Status
 
-The block is signed off at both grades. Release 1.3 is commit 9a97a43
-(local tag `release-1.3`). `make signoff RECORD=1` from a clean checkout of
-commit 0eab546 (run SO11, 127 minutes on 8 threads) rebuilt layout S3 from
-synthesis to GDS, passed every project check at both grades, and gave
-SIGNOFF PASS for `frondelite_sf` and for `frondelite_sf_1ghz`, each with 28
-checks passed and 6 not applicable (frozen, antenna, rebuilt, levels,
-faults, record); it wrote the record in [runs/signoff.csv](runs/signoff.csv).
-The release commit adds to 0eab546 only documents, one sign-off setting of
-the metal-only configuration (a fault's name) and that record. `make
-signoff` from a clean checkout of the release commit (run SO12, 144
-minutes on 8 threads) rebuilt the same layout, byte for byte, passed every
-project check at both grades, and gave SIGNOFF PASS for both
-configurations, with 29 checks passed and 5 not applicable (frozen,
-antenna, rebuilt, levels, faults), its figures matching the record in 20
-of 20 items at 900 MHz and 20 of 20 items at 1.0 GHz. `make metal` in the same
-checkout (run M1) changed the revision to 0x02 on a copy of that layout:
-4 nets rerouted, no cell added, moved or changed, 0 router violations, and
-`frondelite_sf_metal` gave SIGNOFF PARTIAL with all 14 of its run checks
-passed (antenna not applicable) and both faults caught; the run leaves
-out the bench, gate simulation, coverage, mutants, power and drop by
-design, because the locked testbench reads revision 0x01 and SO12 covers
-them on the same cells. The gate-level read of `ID` gave 0x46534602 on the
-changed netlist and 0x46534601 on the base one. Nothing is open:
-[signoff/pending](signoff/pending) is empty. Later commits change only
-documents.
+Release 1.4 is the changed layout with revision 0x02: `ID` reads
+0x46534602, and `STATUS[2]` is a sticky flag for uncorrectable table errors
+(Frondelite-SF Interface, sections 4.2 and 4.3). It is the commit with the
+local tag `release-1.4`. Its sign-off runs are recorded in
+[runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
 
-Release 1.3 builds the base layers for metal-only changes, with no change
-of function (Frondelite-SF Specification, section 17). It differs from
-release 1.2 in the following:
+Release 1.4 is the first change of function on release 1.3's base layers,
+made as an ECO on the frozen design (Frondelite-SF Specification, section
+18). It differs from release 1.3 in the following:
 
-* The low byte of `ID` (the revision, 0x01) is driven by 16 tie cells in
-  the wrapper `fsf_metal_id` inside `fsf_csr`, a tie-high and a tie-low for
-  each bit, with the bit's net on one of them. Synthesis keeps all 16 and
-  the 8 bit nets into the read multiplexer; `make check-metal-id` counts
-  them after synthesis and on the final layout. This is the one RTL change
-  since the freeze; `ID` still reads 0x46534601 and the locked testbench
-  passes as it stands at both grades.
-* 57 spare groups of 13 LVT cells (two NAND2, two NOR2, two inverters,
-  AOI22, XOR2, BUFx4, two SDFHx1, tie-high, tie-low) are created after
-  global placement on a regular grid over the standard-cell regions: 741
-  cells, 83.1 um2. Every standard cell stands within 27.1 um of a whole
-  group (`make check-spares`, limit 30 um). The outline is fixed at release
-  1.2's; the utilization is 53.15% at the floorplan and 53.32% with the
-  groups.
-* `make metal` runs a change script of `metal/` on a copy of the final
-  database and signs off the changed copy with
-  `signoff/frondelite_sf_metal.toml` at the 1.0 GHz grade (SIGNOFF PARTIAL
-  by design: the bench, gate simulation, coverage, mutants, power and drop
-  are left to the base run, since the locked testbench reads revision 0x01).
-  The first change, `metal/revision_02.tcl`, sets the revision to 0x02.
-* Review findings MO-1 to MO-5 are in
-  [doc/design_review.rst](doc/design_review.rst), and the integration notes
-  have a section on metal-only changes with the group table and the worst
-  setup slack of each path class at 1.0 GHz.
+* The tree keeps release 1.3's RTL, testbench and layout scripts, and
+  `make` rebuilds layout S3 from the checkout, byte for byte (its SHA-256 is
+  in `eco/uncorrectable_flag/base.sha256`, which the ECO stage checks).
+  The RTL patch (the flag register in `fsf_csr`, revision 0x02) and the
+  testbench patch (the four files that read `ID` or `STATUS` as a whole)
+  are applied to a copy in `build/eco/src`.
+* The change script takes 9 spare cells of groups g07 and g09 (the flag
+  flip-flop, seven gates and a `BUFx4` for the one long new wire) and
+  reconnects them to nets of S3 that
+  `scripts/eco_nets.py` finds by logic function, the STATUS decode among
+  them. 22 nets are rerouted, with no cell added, removed, resized or
+  moved. The spare gates took 15 to 50 ps each at SS, and 732 spare cells
+  are left: 55 whole groups and 6 and 11 cells of g07 and g09.
+* `frondelite_sf_eco` and `frondelite_sf_eco_1ghz` sign the changed layout
+  off with `[frozen]` at S3, the patched bench and gate simulation
+  included, and carry the moved-cell and revision-0x01 faults;
+  `frondelite_sf_metal` and `make metal` of release 1.3 are withdrawn.
+  `frondelite_sf` and `frondelite_sf_1ghz` keep signing off S3.
+* Review findings ME-1 to ME-5 are in
+  [doc/design_review.rst](doc/design_review.rst). The integration notes
+  give the change, the spare cells left and the measured delay of a spare
+  gate.
 
-Release 1.2 remains commit 5eaad15 (runs SO9 and SO10, layout F13), release
-1.1 commit 6f2d463 (run SO7, layout F6) and release 1.0 commit 195245e (run
-SO5, layout F5). `make gds` on 8 threads from a clean checkout of 5eaad15
-(run RB3) rebuilt F13 in 2.5 minutes with a final DEF equal to SO9's; RB1
-and RB2 did the same for releases 1.0 and 1.1. A whole sign-off run of an
-older commit stops at its lock check, since the locked files are those of
-release 1.3. The runs of release 1.3 are recorded in
-[runs/r13_release_1_3.rst](runs/r13_release_1_3.rst).
+Release 1.3 remains commit 9a97a43 (runs SO11 and SO12, layout S3),
+release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13), release 1.1
+commit 6f2d463 (run SO7, layout F6) and release 1.0 commit 195245e (run
+SO5, layout F5). `make gds` from a clean clone of release 1.3's last commit
+rebuilt S3 with the recorded SHA-256. A whole sign-off run of an older
+commit stops at its lock check, since the locked files are those of the
+current release. The runs of release 1.4 are recorded in
+[runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
@@ -133,9 +114,12 @@ placement with scan, the equivalence proof of the placed netlist against
 the RTL, the floorplan and scan check, the scan shift through every chain,
 the check that no `fakeram_256x128` reaches a netlist or layout, the count
 of the revision ties in the synthesized netlist (each check also shown
-failing on a bad input), and `signoff run --early` of both grades on the
-placed DEF, spare groups included. It took 16 minutes on 8 threads from a clean clone of commit 02e0150,
-on a machine busy with a whole sign-off run.
+failing on a bad input), `signoff run --early` of both grades on the
+placed DEF, spare groups included, and, on the ECO's patched copy, `signoff
+run --only lock,design,bench` of `frondelite_sf_eco_1ghz` and the register
+block's unit bench with its failing case. It took 18.8 minutes on 8
+threads from a clean clone of commit 23b18ff (run C1), on a machine busy
+with a whole sign-off run.
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
@@ -152,14 +136,18 @@ constraints.
 | `make timing-classes` | the ends below `CLASS_SLACK` ps by path class, in each mode and corner of the grade |
 | `make check-slvt` | the SLVT share of the final layout; `make check-slvt-fails` shows it failing |
 | `make bank-mapping` | the macro placement table of [doc/bank_mapping.rst](doc/bank_mapping.rst), compared with the final DEF |
-| `make signoff` | everything to GDS, the project's own checks and the whole sign-off run of both grades (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything to GDS, the project's own checks, the ECO with its checks and views, and the whole sign-off runs of the base and the ECO at both grades, one at a time (`RECORD=1` renews `runs/signoff.csv`) |
 | `make proof` | the proof of the write buffer's bound; `make proof-fails` shows it failing |
 | `make model` | the two protocol models in rumur (outside CI) |
 | `make picture` | redraws the layout picture above and the picture of the spare groups |
 | `make check-metal-id` | the 16 revision ties and 8 bit nets after synthesis and on the final layout; `make check-metal-id-fails` shows it failing |
 | `make check-spares` | every spare group whole and every cell within 30 um of one; `make check-spares-fails` shows it failing |
 | `make spare-table` | the group table of [doc/integration.rst](doc/integration.rst), compared with the final DEF (`make spare-table-update` pastes it) |
-| `make metal` | after `make signoff`, in the same checkout: the metal-only change `METAL_CHANGE` (default `metal/revision_02.tcl`) on a copy of the final database, its own checks, the gate-level read of `ID`, and the partial sign-off run of `signoff/frondelite_sf_metal.toml` (70 minutes on 4 threads in run M1; too long for CI) |
+| `make eco-layout` | the ECO of release 1.4 on a copy of the final database, after checking the base's SHA-256, into `build/eco/layout` |
+| `make eco-checks` | the changed layout's revision ties, spare cells, scan chains and gate-level read of `ID`, each with its failing case |
+| `make eco-timing` | every cell that the change took, timed at both grades in both modes (setup at SS, hold at FF); `make eco-timing-fails` shows it failing |
+| `make eco-unit` | the register block's unit bench on the patched RTL; `make eco-unit-fails` shows it failing |
+| `make eco` | the above and the whole sign-off runs of `frondelite_sf_eco` and `frondelite_sf_eco_1ghz` |
 
 The project's own checks in `make signoff` that depend on the period run at
 both grades: the port-register skew at both corners, the skew of every
@@ -171,7 +159,9 @@ the floorplan, the west column, the bank mapping, the SLVT share of the
 final layout, the credit-rate testbench (which runs both periods itself),
 the 256x128 check on the final netlist, DEF and GDS, the revision ties on
 the synthesized and final netlists, the spare groups and their reach, and
-the group table of the integration notes. Each is also shown
+the group table of the integration notes. The ECO's checks, its timing at
+both grades and its unit bench follow, and the views of the changed layout
+are written and read back at both grades. Each check is also shown
 failing on a bad input. Every stage is redone when the content of its inputs
 changes. `build/` holds everything that is built and is never committed.
 
