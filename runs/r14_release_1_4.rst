@@ -176,3 +176,140 @@ C1: CI
 minutes (1,129 s), beside SO13's build and checks. It now also runs the
 ECO's ``lock``, ``design`` and ``bench`` at 1.0 GHz on the patched copy and
 the unit bench with its failing case.
+
+G1: gate simulation of E2
+-------------------------
+
+Before SO13, ``--only gatesim`` of ``frondelite_sf_eco_1ghz`` on E2, with
+the patched testbench, passed 24 of 24 items in 12 minutes on 2 threads:
+every run on the patched RTL's synthesis and on the changed final netlist,
+from three random starts and from all ones.
+
+SO13: whole run of release 1.4 with the record
+----------------------------------------------
+
+SO13 was ``make signoff RECORD=1`` on 8 threads from a clean checkout of
+the release commit 127861e, started at 00:31. It rebuilt layout S3 from
+synthesis (the final DEF with the recorded SHA-256, which the ECO stage
+confirmed), passed every project check of the base at both grades with
+SO11's figures, built the changed layout E2 (the same DEF as the working
+build's E2), passed the ECO's checks, its timing at both grades with the
+figures given above, its unit bench and every failing case, and wrote and
+read back the views of E2 at both grades. The sign-off runs then went one
+at a time:
+
+::
+
+   SIGNOFF PASS frondelite_sf: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record                          (00:57 to 02:00)
+   SIGNOFF PASS frondelite_sf_1ghz: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record                 (02:00 to 03:20)
+   SIGNOFF PASS frondelite_sf_eco: 30 passed; not applicable: antenna,
+   rebuilt, levels, record                                  (03:20 to 05:20)
+   figures: synth_cells=67161 power_mw=99.585 setup_slack_ns=0.1503
+            hold_slack_ns=0.007924 cells_added=0 cells_removed=0
+            cells_resized=0 cells_moved=0 nets_rerouted=31
+
+Each run took 63 to 85 minutes, most of it in sign-off's timing audit of
+the slow corner, which runs on one thread, and the faults of the ECO
+configurations added about an hour, since each rtl fault is followed by a
+clean rtl run. With the four runs one at a time, SO13 would have ended near
+06:00, too late for the session. So ``frondelite_sf_eco_1ghz`` was started
+by hand at 03:31 in SO13's checkout and build, with the command that the
+make uses (``signoff run signoff/frondelite_sf_eco_1ghz.toml --record``),
+on 4 threads, into ``build/signoff/eco_1ghz_side``, beside the make's
+900 MHz run of E2, with its out-of-memory score raised so that the kernel
+would stop it before the make's run. The machine peaked at 43.9 GB of its
+47 GB. The make was stopped when it reached its own run of
+``frondelite_sf_eco_1ghz``, so it printed no summary line. When this record was written (05:30), the 1.0 GHz run of E2 had passed 29
+checks (lock, size, design, structure, placement, equiv, frozen, lvs,
+crossings, grid, coverage, electrical, parasitics, slack, corners, bench,
+power, macros, rtl, gatesim, ir, routing, exceptions, clocks, constrained,
+sdc, drc, mutants and goals), antenna, rebuilt and levels were not
+applicable, and its faults were still running: the moved cell had been
+caught by ``frozen``, and the rtl fault and the clean runs that follow the
+faults had not ended. Release 1.4 is therefore signed off at 900 MHz and
+not yet at 1.0 GHz, and its 1.0 GHz figures are not in the record.
+
+Sign-off counts 31 rerouted nets against the 22 that the change stage
+destroyed and routed again; the router also moved wires of nets beside
+them. ``frozen`` found no change of base layers, pins or outline, and the
+goals read 0 cells added, removed, resized and moved.
+
+The faults of ``frondelite_sf_eco`` were caught for the reasons they were
+planted for:
+
+::
+
+   moved_cell: FAIL frozen: base_layers: 2 changes:
+       u_csr.u_metal_id.g_bit[2].u_tie_low (TIELOx1_ASAP7_75t_R gone from
+       40.392 111.78 MY), ... (new at 40.446 111.78 MY)
+   described_as_revision_01: FAIL rtl: registers: 3 of 22640 registers'
+       next states differ from the RTL: u_csr.read_data[0],
+       u_csr.read_data[1], u_csr.read_data[2]
+       (1 register of the final netlist has no partner: spare_g07_dff_0)
+
+Before and after
+----------------
+
+The main figures of release 1.3 (run SO11, layout S3) and release 1.4 at
+900 MHz (run SO13, ``frondelite_sf_eco`` on E2) are listed in the table
+below. Slack is in ps. SO13's runs of ``frondelite_sf`` and
+``frondelite_sf_1ghz`` on S3 gave SO11's figures again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.3, 900 MHz (S3)
+     - 1.4, 900 MHz (E2)
+   * - Setup, func (SS / TT / FF)
+     - 150.4 / 277.6 / 339.2
+     - 150.3 / 277.6 / 338.7
+   * - Setup, shift (SS / TT / FF)
+     - 323.2 / 575.5 / 718.8
+     - 323.7 / 575.9 / 719.0
+   * - Hold, func and shift (SS / TT / FF)
+     - 26.5 / 20.2 / 7.9
+     - 26.5 / 20.2 / 7.9
+   * - core_clk skew in sign-off, port-register skew in sign-off
+     - 37.6, 15.5
+     - 37.6, 15.6
+   * - Clock-pin slew at TT
+     - 32.0
+     - 32.0
+   * - Power at TT, macros (mW)
+     - 99.6, 69.1
+     - 99.6, 69.1
+   * - Static drop, VDD and VSS
+     - 1.06%, 1.09%
+     - 1.06%, 1.09%
+   * - Synthesized cells (the base RTL; the patched RTL)
+     - 67,697
+     - 67,161
+   * - Placed cells, spare cells taken
+     - 96,103, 0
+     - 96,103, 9
+   * - Coverage, mutants
+     - 100% / 99.5%, 29 of 30 and 20 of 20
+     - 100% / 99.5%, 29 of 30 and 20 of 20
+   * - Wire length (um)
+     - 901,893
+     - 902,004
+
+The change's setup figures move by at most 0.5 ps; its own paths have at
+least +281.7 ps at 900 MHz and +170.7 ps at 1.0 GHz in the flow's
+extraction. The synthesized count of the patched RTL is lower because the
+whole netlist is remapped; it serves the equivalence proof only.
+
+Not run or not finished
+-----------------------
+
+* The 1.0 GHz sign-off of E2 had not ended (above).
+* The views-check failing cases run on the views of S3 only; the views of
+  E2 are written and read back without them.
+* The own clock-skew and port-skew checks run on S3 only. The change
+  touches no clock net and no port register, and sign-off's ``clocks``
+  check on E2 gave S3's figures.
+* The flag flip-flop is on no scan chain, so the scan test does not cover
+  the flag's logic.

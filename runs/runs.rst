@@ -326,10 +326,10 @@ SO10 are the whole runs of release 1.2, each signing off both grades. RB1
 and RB2 rebuilt releases 1.0 and 1.1 from their commits. P1 and M0 are
 partial runs on layout S3 of release 1.3, RB3 rebuilt release 1.2, and
 SO11 is the whole run that wrote the record of release 1.3, SO12 its
-release run and M1 the metal-only change on the release layout. V1 and B1
-are partial runs of release 1.4's change, C1 its first CI run, and SO13 the
-whole run of release 1.4 (base and change at both grades) that wrote its
-record.
+release run and M1 the metal-only change on the release layout. V1, B1
+and G1 are partial runs of release 1.4's change, C1 and C2 its CI runs, and
+SO13 the whole run of release 1.4 (base and change at both grades) that
+wrote its record.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +455,21 @@ record.
      - 23b18ff (clean clone, empty HOME)
      - ``.ci/run``
      - passed in 18.8 minutes
+     - r14
+   * - G1
+     - E2, working build of 6063012
+     - ``frondelite_sf_eco_1ghz``: gatesim
+     - PASS, 24 of 24
+     - r14
+   * - C2
+     - 127861e (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 18.8 minutes
+     - r14
+   * - SO13
+     - S3 and E2, 127861e (clean checkout, release 1.4)
+     - whole, base and ECO at both grades, with ``--record``
+     - PASS for frondelite_sf, frondelite_sf_1ghz and frondelite_sf_eco; frondelite_sf_eco_1ghz (by hand, same checkout) 29 passed, faults not ended
      - r14
 
 2 Records

@@ -35,3 +35,21 @@ frondelite_sf_1ghz,setup_slack_ns,0.039377
 frondelite_sf_1ghz,synth_cells,67697
 frondelite_sf_1ghz,timed_endpoints,96008
 frondelite_sf_1ghz,wire_length_um,901893
+frondelite_sf_eco,bench_bireq_bisnp_cycles,4
+frondelite_sf_eco,bench_hit_latency_cycles,7
+frondelite_sf_eco,bench_miss_latency_cycles,7
+frondelite_sf_eco,bench_mixed_gbps,10.51
+frondelite_sf_eco,bench_write_gbps,57.61
+frondelite_sf_eco,cell_area_um2,14095.7
+frondelite_sf_eco,core_area_um2,49386
+frondelite_sf_eco,die_area_um2,51441.2
+frondelite_sf_eco,excepted_endpoints,480
+frondelite_sf_eco,exceptions,16
+frondelite_sf_eco,hold_slack_ns,0.007924
+frondelite_sf_eco,max_delays_ns,1.111
+frondelite_sf_eco,period_ns,1.111
+frondelite_sf_eco,power_mw,99.5854
+frondelite_sf_eco,setup_slack_ns,0.150298
+frondelite_sf_eco,synth_cells,67161
+frondelite_sf_eco,timed_endpoints,96010
+frondelite_sf_eco,wire_length_um,902004

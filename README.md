@@ -31,8 +31,15 @@ marks the 57 spare groups and the 9 cells that the change took
 Release 1.4 is the changed layout with revision 0x02: `ID` reads
 0x46534602, and `STATUS[2]` is a sticky flag for uncorrectable table errors
 (Frondelite-SF Interface, sections 4.2 and 4.3). It is the commit with the
-local tag `release-1.4`. Its sign-off runs are recorded in
+local tag `release-1.4`. `make signoff RECORD=1` from a clean checkout of
+it (run SO13) rebuilt layout S3 byte for byte, passed every project check
+of the base and of the change at both grades (the change's timing, spare,
+scan, revision and unit-bench checks and the views of the changed layout
+included), and gave SIGNOFF PASS for `frondelite_sf` and
+`frondelite_sf_1ghz` on S3, each with 28 checks passed and 6 not
+applicable, and `frondelite_sf_eco` on the changed layout E2 at 900 MHz, with 30 checks passed (frozen, the goals of a metal-only change and both faults included) and 4 not applicable (antenna, rebuilt, levels, record). The 1.0 GHz run of E2, `frondelite_sf_eco_1ghz`, was started by hand in the same checkout and build to finish within the session. When this was written it had passed 29 checks (frozen, rtl, gatesim, slack and the goals included) with 3 not applicable, and its faults were still running, so release 1.4 is signed off at 900 MHz and not yet at 1.0 GHz. The runs are recorded in
 [runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
+[signoff/pending](signoff/pending) is empty.
 
 Release 1.4 is the first change of function on release 1.3's base layers,
 made as an ECO on the frozen design (Frondelite-SF Specification, section
@@ -73,34 +80,37 @@ current release. The runs of release 1.4 are recorded in
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
-The table below gives each target of the specification at both grades
-against the figure measured on release 1.3 (layout S3), with the run that
-made it. Where one figure is given, it holds at both grades.
+The table below gives each target of the specification against the figures
+measured in run SO13: at 900 MHz on release 1.4's layout E2
+(`frondelite_sf_eco`), and at 1.0 GHz on layout S3 (`frondelite_sf_1ghz`),
+since the 1.0 GHz run of E2 had not ended when this was written (see the
+status above). Where one figure is given, it holds at both grades.
 
-| Target | Specification | 900 MHz | 1.0 GHz | Run |
+| Target | Specification | 900 MHz, E2 | 1.0 GHz, S3 | Run |
 |---|---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.4 ps | +39.4 ps | SO11 |
+| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 ps | +39.4 ps | SO13 |
 | Worst setup path | | func, SS, serializer list (`list_busy[0]` to `list_head[6][3]`) | the same | SO11, make timing-classes |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | the same | SO11 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO11 |
-| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO11 |
-| Clock skew over every sink, spare flip-flops included | <= 80 ps | core_clk 41.4 ps at SS, 35.1 at TT, 35.4 at FF (own check, 22,705 sinks); 37.6 ps in sign-off; reg_clk 1.3 ps | the same | SO11 |
-| West-east port-register skew | <= 80 ps | 32.3 ps at SS, 28.6 ps at FF (own check); 15.5 ps in sign-off | the same | SO11 |
-| Clock-pin slew | <= 60 ps | 32.0 ps at TT, 0 of 22,754 pins over | the same | SO11 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO11, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO11, test=latency |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO11, test=workload |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 in 2,000 | SO11, credit-rate |
-| Static IR drop per rail | <= 3% | 1.06% on VDD, 1.09% on VSS (estimate) | 1.18%, 1.20% (estimate) | SO11 |
-| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO11 |
-| DRC, LVS, equivalence, crossings, electrical | clean | pass | pass | SO11 |
-| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO11 |
-| Utilization | 53% at the floorplan | 53.15%, 53.32% with the spare groups | the same | floorplan check, SO11 |
-| SLVT share | <= 35% of cells | 2.3% of the final layout's 96,103 cells | the same | check-slvt, SO11 |
-| Cells | synthesized cells <= 150,000 | 67,697 synthesized; 96,103 placed cells, 741 of them spares | the same | SO11 |
-| Spare groups | every cell within 30 um of a group | 57 groups, worst 27.1 um | the same | check-spares, SO11 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO11 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | the same | SO11 |
+| Setup through the change's spare cells | >= 0 | +281.7 ps (func, SS) | +170.7 ps on E2 (func, SS) | SO13, make eco-timing |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +7.9 ps (FF) | SO13 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO13 |
+| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO13 |
+| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; on S3 41.4 ps at SS, 35.1 at TT, 35.4 at FF (own check, 22,705 sinks) | 37.6 ps in sign-off | SO13 |
+| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; on S3 32.3 ps at SS, 28.6 ps at FF (own check) | 15.5 ps in sign-off | SO13 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO13, test=latency |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13, test=latency |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO13, test=workload |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 in 2,000 | SO13, credit-rate |
+| Static IR drop per rail | <= 3% | 1.06% on VDD, 1.09% on VSS (estimate) | 1.18%, 1.20% (estimate) | SO13 |
+| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO13 |
+| DRC, LVS, equivalence, crossings, electrical | clean | pass | pass | SO13 |
+| Metal-only change | no cell added, removed, resized or moved | 0 added, 0 removed, 0 resized, 0 moved (goals); frozen: 0 changes of base layers, pins and outline | | SO13 |
+| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO13 |
+| Utilization | 53% at the floorplan | 53.15%, 53.32% with the spare groups | the same | floorplan check, SO13 |
+| SLVT share | <= 35% of cells | 2.3% of the final layout's 96,103 cells | the same | check-slvt, SO13 |
+| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL; 96,103 placed cells, 741 of them spares, 9 taken | 67,697 synthesized; 96,103 placed | SO13 |
+| Spare groups | every cell within 30 um of a group (base layout) | on S3: 57 groups, worst 27.1 um; on E2: 55 whole groups, worst 45.8 um (no limit after a change) | the same | check-spares, eco-checks, SO13 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 on the patched RTL | 29 of 30, 20 of 20 | SO13 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches on the patched RTL | 100% lines, 99.5% branches | SO13 |
 
 ## Building and testing
 
@@ -118,7 +128,7 @@ failing on a bad input), `signoff run --early` of both grades on the
 placed DEF, spare groups included, and, on the ECO's patched copy, `signoff
 run --only lock,design,bench` of `frondelite_sf_eco_1ghz` and the register
 block's unit bench with its failing case. It took 18.8 minutes on 8
-threads from a clean clone of commit 23b18ff (run C1), on a machine busy
+threads from a clean clone of the release commit 127861e (run C2), on a machine busy
 with a whole sign-off run.
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
