@@ -40,7 +40,8 @@ The figures that depend on the grade are listed in the table below. Latency
 and throughput follow from the cycle counts of the Frondelite-SF
 Specification, sections 15.7 and 16.1, and the measured figures come from
 run SO13: at 900 MHz from the sign-off of E2, at 1.0 GHz from that of S3,
-since the 1.0 GHz run of E2 had not ended when this was written. Power and
+since that column was written before E2's 1.0 GHz run ended (it gave
+110.3 mW, 76.7 mW in the SRAMs). Power and
 static drop rest on the SRAMs' typical views, so they are estimates.
 
 =====================================  =================  =================

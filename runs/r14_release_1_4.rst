@@ -221,15 +221,15 @@ on 4 threads, into ``build/signoff/eco_1ghz_side``, beside the make's
 900 MHz run of E2, with its out-of-memory score raised so that the kernel
 would stop it before the make's run. The machine peaked at 43.9 GB of its
 47 GB. The make was stopped when it reached its own run of
-``frondelite_sf_eco_1ghz``, so it printed no summary line. When this record was written (05:30), the 1.0 GHz run of E2 had passed 29
+``frondelite_sf_eco_1ghz``, so it printed no summary line. The by-hand run gave SIGNOFF PASS frondelite_sf_eco_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record (setup +39.3 ps, hold +7.9 ps, 110.3 mW, goals 0 cells added, removed, resized and moved; both faults caught). At 05:30, before it ended, it had passed 29
 checks (lock, size, design, structure, placement, equiv, frozen, lvs,
 crossings, grid, coverage, electrical, parasitics, slack, corners, bench,
 power, macros, rtl, gatesim, ir, routing, exceptions, clocks, constrained,
 sdc, drc, mutants and goals), antenna, rebuilt and levels were not
 applicable, and its faults were still running: the moved cell had been
 caught by ``frozen``, and the rtl fault and the clean runs that follow the
-faults had not ended. Release 1.4 is therefore signed off at 900 MHz and
-not yet at 1.0 GHz, and its 1.0 GHz figures are not in the record.
+faults had not ended. Its figures were
+written to the record when it ended.
 
 Sign-off counts 31 rerouted nets against the 22 that the change stage
 destroyed and routed again; the router also moved wires of nets beside
@@ -305,7 +305,7 @@ whole netlist is remapped; it serves the equivalence proof only.
 Not run or not finished
 -----------------------
 
-* The 1.0 GHz sign-off of E2 had not ended (above).
+* The 1.0 GHz sign-off of E2 ran by hand beside the make's 900 MHz run (above).
 * The views-check failing cases run on the views of S3 only; the views of
   E2 are written and read back without them.
 * The own clock-skew and port-skew checks run on S3 only. The change

@@ -469,7 +469,7 @@ wrote its record.
    * - SO13
      - S3 and E2, 127861e (clean checkout, release 1.4)
      - whole, base and ECO at both grades, with ``--record``
-     - PASS for frondelite_sf, frondelite_sf_1ghz and frondelite_sf_eco; frondelite_sf_eco_1ghz (by hand, same checkout) 29 passed, faults not ended
+     - PASS for frondelite_sf, frondelite_sf_1ghz and frondelite_sf_eco; frondelite_sf_eco_1ghz (by hand, same checkout) PASS, 30 passed
      - r14
 
 2 Records

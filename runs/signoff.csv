@@ -53,3 +53,21 @@ frondelite_sf_eco,setup_slack_ns,0.150298
 frondelite_sf_eco,synth_cells,67161
 frondelite_sf_eco,timed_endpoints,96010
 frondelite_sf_eco,wire_length_um,902004
+frondelite_sf_eco_1ghz,bench_bireq_bisnp_cycles,4
+frondelite_sf_eco_1ghz,bench_hit_latency_cycles,7
+frondelite_sf_eco_1ghz,bench_miss_latency_cycles,7
+frondelite_sf_eco_1ghz,bench_mixed_gbps,11.68
+frondelite_sf_eco_1ghz,bench_write_gbps,64
+frondelite_sf_eco_1ghz,cell_area_um2,14095.7
+frondelite_sf_eco_1ghz,core_area_um2,49386
+frondelite_sf_eco_1ghz,die_area_um2,51441.2
+frondelite_sf_eco_1ghz,excepted_endpoints,480
+frondelite_sf_eco_1ghz,exceptions,16
+frondelite_sf_eco_1ghz,hold_slack_ns,0.007924
+frondelite_sf_eco_1ghz,max_delays_ns,1
+frondelite_sf_eco_1ghz,period_ns,1
+frondelite_sf_eco_1ghz,power_mw,110.3
+frondelite_sf_eco_1ghz,setup_slack_ns,0.039298
+frondelite_sf_eco_1ghz,synth_cells,67161
+frondelite_sf_eco_1ghz,timed_endpoints,96010
+frondelite_sf_eco_1ghz,wire_length_um,902004

@@ -37,7 +37,7 @@ of the base and of the change at both grades (the change's timing, spare,
 scan, revision and unit-bench checks and the views of the changed layout
 included), and gave SIGNOFF PASS for `frondelite_sf` and
 `frondelite_sf_1ghz` on S3, each with 28 checks passed and 6 not
-applicable, and `frondelite_sf_eco` on the changed layout E2 at 900 MHz, with 30 checks passed (frozen, the goals of a metal-only change and both faults included) and 4 not applicable (antenna, rebuilt, levels, record). The 1.0 GHz run of E2, `frondelite_sf_eco_1ghz`, was started by hand in the same checkout and build to finish within the session. When this was written it had passed 29 checks (frozen, rtl, gatesim, slack and the goals included) with 3 not applicable, and its faults were still running, so release 1.4 is signed off at 900 MHz and not yet at 1.0 GHz. The runs are recorded in
+applicable, and `frondelite_sf_eco` on the changed layout E2 at 900 MHz, with 30 checks passed (frozen, the goals of a metal-only change and both faults included) and 4 not applicable (antenna, rebuilt, levels, record). The 1.0 GHz run of E2, `frondelite_sf_eco_1ghz`, was started by hand in the same checkout and build with the make's own command, beside the 900 MHz run, to finish within the session, and gave SIGNOFF PASS with 30 checks passed (frozen, the goals and both faults included) and 4 not applicable (antenna, rebuilt, levels, record): setup +39.3 ps, hold +7.9 ps. Release 1.4 is signed off at both grades. The runs are recorded in
 [runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
 [signoff/pending](signoff/pending) is empty.
 
@@ -83,8 +83,8 @@ power and the drop that follows from it) are estimates.
 The table below gives each target of the specification against the figures
 measured in run SO13: at 900 MHz on release 1.4's layout E2
 (`frondelite_sf_eco`), and at 1.0 GHz on layout S3 (`frondelite_sf_1ghz`),
-since the 1.0 GHz run of E2 had not ended when this was written (see the
-status above). Where one figure is given, it holds at both grades.
+since the 1.0 GHz column was written before E2's 1.0 GHz run ended; that
+run gave +39.3 ps of setup, +7.9 ps of hold and 110.3 mW. Where one figure is given, it holds at both grades.
 
 | Target | Specification | 900 MHz, E2 | 1.0 GHz, S3 | Run |
 |---|---|---|---|---|
