@@ -14,7 +14,7 @@
 // a changed layout sets it without a second copy of this file.
 
 `ifndef FSF_METAL_REVISION
-`define FSF_METAL_REVISION 8'h01
+`define FSF_METAL_REVISION 8'h10
 `endif
 
 module fsf_metal_id #(
