@@ -35,6 +35,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tb/credit.mk
+include tb/unit.mk
 include flow/metal.mk
 include flow/eco_change.mk
 include flow/eco.mk
