@@ -37,8 +37,6 @@ include flow/views.mk
 include tb/credit.mk
 include tb/unit.mk
 include flow/metal.mk
-include flow/eco_change.mk
-include flow/eco.mk
 
 # ---------------------------------------------------------------- function
 # The bench and its figures depend on the period, so each grade has a run.
@@ -65,16 +63,17 @@ ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fa
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
-    eco-bench eco-unit eco-unit-fails
+    unit unit-fails
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
 # and the whole sign-off run of each grade. Checks whose result depends on
 # the period run once for each grade. The scan shift runs at 100 MHz in both
-# grades, and the floorplan, macro, mapping and threshold-voltage checks
-# read the layout alone, so those run once. A failing check does not stop
-# the others; the target fails at the end if any did. RECORD=1 writes each
-# grade's figures to runs/signoff.csv, which later runs are compared with.
+# grades, the floorplan, macro, mapping, threshold-voltage and metal-change
+# checks read the layout alone, and the unit bench reads the RTL, so those
+# run once. A failing check does not stop the others; the target fails at
+# the end if any did. RECORD=1 writes each grade's figures to
+# runs/signoff.csv, which later runs are compared with.
 FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.def \
                build/flow/final/frondelite_sf.gds
 
@@ -82,23 +81,19 @@ LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan
                  check-floorplan check-macros-fails check-256x128 check-256x128-fails \
                  bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
                  credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
-                 check-spares check-spares-fails spare-table spare-table-fails
+                 check-spares check-spares-fails spare-table spare-table-fails \
+                 unit unit-fails $(METAL_STEPS)
 GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
                  four-state four-state-fails \
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
                  views views-check views-check-fails
 
-# The ECO of release 1.4 follows on a copy of the base: its layout, own
-# checks, timing and views, with the same checks of the period at each
-# grade. The four sign-off runs (base and ECO at both grades) then go
-# SIGNOFF_JOBS at a time, each on THREADS / SIGNOFF_JOBS threads. One at a
-# time is the default, because two whole runs side by side ran out of
-# memory on a 47 GB machine.
+# The sign-off runs go SIGNOFF_JOBS at a time, each on THREADS / SIGNOFF_JOBS
+# threads. One at a time is the default, because two whole runs side by
+# side ran out of memory on a 47 GB machine.
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS := $(shell echo $$(( $(THREADS) / $(SIGNOFF_JOBS) > 0 ? $(THREADS) / $(SIGNOFF_JOBS) : 1 )))
-SIGNOFF_RUNS    := $(addprefix signoff-base-,$(GRADES)) $(addprefix eco-signoff-,$(GRADES))
-ECO_STEPS       := eco-unit eco-unit-fails eco-checks eco-timing eco-timing-fails eco-picture
-ECO_GRADE_STEPS := views views-check
+SIGNOFF_RUNS    := $(addprefix signoff-base-,$(GRADES))
 
 signoff: gds
 	@failed=""; \
@@ -111,16 +106,6 @@ signoff: gds
 	    done; \
 	done; \
 	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \
-	for step in $(ECO_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
-	done; \
-	for grade in $(GRADES); do \
-	    for step in $(ECO_GRADE_STEPS); do \
-	        $(MAKE) --no-print-directory GRADE=$$grade FINAL_DIR=$(ECO_LAYOUT) VIEWS_DIR=build/views/eco_$$grade $$step \
-	            || failed="$$failed [eco $$grade $$step]"; \
-	    done; \
-	done; \
-	sh scripts/check_no_256x128.sh $(CHANGE_NETLIST) $(CHANGE_DEF) $(CHANGE_GDS) || failed="$$failed [check-256x128 eco]"; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(SIGNOFF_THREADS) \
 	    $(if $(RECORD),SIGNOFF_RECORD=--record) -k $(SIGNOFF_RUNS) || failed="$$failed [sign-off runs]"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

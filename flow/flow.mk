@@ -312,6 +312,7 @@ XPROP_DIR     := build/xprop/$(GRADE)
 SCAN_NETLIST  ?= $(PLACED_NETLIST)
 STITCH_LOG    ?= $(FLOW_DIR)/3_place.log
 SCAN_SEED     ?= 1
+SCAN_ON_CHAIN := u_csr.uncorrected_seen
 SCAN_RUN_DIR  := $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))
 CELL_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_MODELS  := sim/fakeram_256x64.v sim/fakeram7_64x256.v
@@ -324,15 +325,16 @@ NO_RESET_FILE := $(XPROP_DIR)/no_reset/fsf_egress.v
 # make scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) --out $(SCAN_RUN_DIR) \
-	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS)
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) --on-chain $(SCAN_ON_CHAIN)
 	$(call run_scan_shift,$(SCAN_RUN_DIR),$(SCAN_SEED))
 
 # Chain 3 is broken in its middle cell, once with its scan input cut, which
 # the trace must find, and once with its scan enable tied low, which only
 # the shift shows. The other chains must still shift clean. A third copy
-# holds the first macro's chip enable at 1.
+# holds the first macro's chip enable at 1, and a fourth has the first
+# named register taken off its chain, with the chain closed around it.
 scan-shift-fails: $(SCAN_NETLIST)
-	@mkdir -p $(SCAN_DIR)/cut_input $(SCAN_DIR)/open_enable $(SCAN_DIR)/macro_enabled
+	@mkdir -p $(SCAN_DIR)/cut_input $(SCAN_DIR)/open_enable $(SCAN_DIR)/macro_enabled $(SCAN_DIR)/off_chain
 	python3 scripts/scan_shift.py cut $(SCAN_NETLIST) --chain 3 --pin si --out $(SCAN_DIR)/cut_input/cut.v
 	! python3 scripts/scan_shift.py prepare $(SCAN_DIR)/cut_input/cut.v --out $(SCAN_DIR)/cut_input \
 	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) > $(SCAN_DIR)/cut_input/prepare.log
@@ -351,6 +353,13 @@ scan-shift-fails: $(SCAN_NETLIST)
 	! $(call scan_shift_simulation,$(SCAN_DIR)/macro_enabled,$(SCAN_SEED))
 	grep "^scan-shift: macro chip enable not 0" $(SCAN_DIR)/macro_enabled/shift.log
 	test $$(grep -cE "^scan-shift: chain .* misses 0$$" $(SCAN_DIR)/macro_enabled/shift.log) -eq 8
+
+	python3 scripts/scan_shift.py bypass $(SCAN_NETLIST) --register $(firstword $(SCAN_ON_CHAIN)) \
+	    --out $(SCAN_DIR)/off_chain/off_chain.v
+	! python3 scripts/scan_shift.py prepare $(SCAN_DIR)/off_chain/off_chain.v --out $(SCAN_DIR)/off_chain \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) --on-chain $(SCAN_ON_CHAIN) \
+	    > $(SCAN_DIR)/off_chain/prepare.log
+	grep "^scan-shift: FAIL register $(firstword $(SCAN_ON_CHAIN)) is on no chain" $(SCAN_DIR)/off_chain/prepare.log
 
 four-state:
 	@mkdir -p $(XPROP_DIR)/rtl

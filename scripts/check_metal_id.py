@@ -18,7 +18,7 @@
 # It prints the revision that the connections give and fails where that is
 # not the one expected.
 #
-#   check_metal_id.py check NETLIST --revision 0x01
+#   check_metal_id.py check NETLIST --revision 0x10
 #   check_metal_id.py propagate NETLIST --out BAD.v   (a copy with the ties
 #       removed and their constants put in their nets' place, for the check
 #       to fail on)
@@ -183,7 +183,7 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     run = sub.add_parser("check")
     run.add_argument("netlist")
-    run.add_argument("--revision", default="0x01")
+    run.add_argument("--revision", required=True)
     run.set_defaults(func=check)
     bad = sub.add_parser("propagate")
     bad.add_argument("netlist")

@@ -18,13 +18,6 @@
 # cell beyond the reach.
 #
 #   check_spares.py check DEF --lef CELLS.lef.. [--settings flow/settings.tcl]
-#       [--taken LIST]
-#       (after a metal-only change, LIST names the spare cells that the
-#        change took: they must be exactly the spare cells whose pins are
-#        off the tie net or drive a net, every other cell of each group must
-#        be in place, and the reach over the whole groups and the distance
-#        to the nearest unused cell of each type are given without a limit,
-#        as section 18 of the specification says)
 #   check_spares.py table DEF --lef .. --out TABLE [--check DOC | --update DOC]
 #       (the groups' positions by region, for the integration notes; the
 #        document's table, between its markers, is pasted from it)
@@ -150,33 +143,6 @@ def read_def(path, nets_wanted):
     return cells, nets
 
 
-def spare_connections(path):
-    """Every net pin of a spare cell, as (instance, pin) -> net."""
-    connections = {}
-    section = None
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                section = "nets"
-                continue
-            if line.startswith("END NETS"):
-                break
-            if section != "nets":
-                continue
-            match = NET_START.match(line)
-            if match:
-                current = match.group(1)
-                line = line[match.end():]
-            if current:
-                for inst, pin in NET_PIN.findall(line.split("+", 1)[0]):
-                    if GROUP.match(inst):
-                        connections[(inst, pin)] = current
-                if "+" in line or line.rstrip().endswith(";"):
-                    current = None
-    return connections
-
-
 def check(args):
     wanted = spare_cells(args.settings)
     sizes, inputs = read_lef(args.lef)
@@ -196,28 +162,7 @@ def check(args):
     tie_nets = {f"spare_g{index:02d}_tie_net" for index in groups}
     _, nets = read_def(args.def_file, tie_nets)
 
-    # Cells that a change took: listed, and only those in use
-    taken = set()
-    if args.taken:
-        try:
-            taken = {line.strip() for line in open(args.taken) if line.strip()}
-        except OSError as error:
-            fail(f"cannot read {args.taken}: {error}")
-        connections = spare_connections(args.def_file)
-        in_use = set()
-        for (inst, pin), net in connections.items():
-            index = int(GROUP.match(inst).group(1))
-            if net != f"spare_g{index:02d}_tie_net" and not inst.endswith("_tie_low"):
-                if not (pin == "CLK" and inst.split("_")[-2] == "dff"):
-                    in_use.add(inst)
-        for name in sorted(in_use - taken):
-            fail(f"{name} is connected to logic but not listed as taken")
-        for name in sorted(taken - in_use):
-            fail(f"{name} is listed as taken but not connected to logic")
-        print(f"spares: {len(taken)} cells taken by the change: {' '.join(sorted(taken))}")
-
     complete = []
-    free = defaultdict(list)
     problems = []
     for index in sorted(groups):
         members = groups[index]
@@ -229,11 +174,8 @@ def check(args):
             continue
         net = f"spare_g{index:02d}_tie_net"
         pins = {(inst, pin) for inst, pin in nets.get(net, [])}
-        pins = {(inst, pin) for inst, pin in pins if inst not in taken}
         expected = {(members["tie_low"][0], "L")}
         for cell, (name, master, _, _) in members.items():
-            if name in taken:
-                continue
             for pin, use in inputs[master].items():
                 if use != "CLOCK":
                     expected.add((name, pin))
@@ -241,19 +183,11 @@ def check(args):
             problems.append(f"group {index:02d}: tie net {net} joins {len(pins)} pins, "
                             f"expected {len(expected)} ({sorted(expected ^ pins)[:3]})")
             continue
-        for cell, (name, master, x, y) in members.items():
-            if name not in taken:
-                free[cell.rsplit("_", 1)[0] if cell[-1].isdigit() else cell].append(
-                    (x + sizes[master][0] / 2, y + sizes[master][1] / 2))
-        if any(name in taken for name, _, _, _ in members.values()):
-            continue
         centres = [(x + sizes[master][0] / 2, y + sizes[master][1] / 2)
                    for _, master, x, y in members.values()]
         complete.append((index, numpy.array(centres)))
 
-    used = len(groups) - len(complete) - len(problems)
-    print(f"spares: {len(groups)} groups, {len(complete)} whole, {used} used by a change, "
-          f"of {len(wanted)} cells each")
+    print(f"spares: {len(groups)} groups, {len(complete)} whole, of {len(wanted)} cells each")
     for problem in problems[:10]:
         print(f"spares: {problem}")
     if problems:
@@ -291,18 +225,6 @@ def check(args):
           f"at {names[worst]} ({points[worst][0]:.1f}, {points[worst][1]:.1f}), reach {args.reach:.1f} um")
     print(f"spares: mean distance {numpy.mean(best):.1f} um, {beyond} cells beyond the reach")
 
-    # After a change, the reach is a figure: the rule is the base layout's.
-    if args.taken:
-        for cell in sorted(free):
-            centres = numpy.array(free[cell])
-            nearest = numpy.full(len(points), numpy.inf)
-            for cx, cy in centres:
-                nearest = numpy.minimum(nearest, numpy.abs(points[:, 0] - cx) + numpy.abs(points[:, 1] - cy))
-            far = int(numpy.argmax(nearest))
-            print(f"spares: {cell:9s} {len(centres):3d} unused, worst distance to the nearest "
-                  f"{nearest[far]:.1f} um at {names[far]}")
-        print("spares: PASS the change's cells are listed and every other spare cell is in place")
-        return
     if beyond:
         fail(f"{beyond} standard cells stand beyond {args.reach:.1f} um of a whole group")
     print("spares: PASS")
@@ -442,7 +364,6 @@ def main():
     run.add_argument("--lef", nargs="+", required=True)
     run.add_argument("--settings", default="flow/settings.tcl")
     run.add_argument("--reach", type=float, default=REACH_UM)
-    run.add_argument("--taken", help="list of the spare cells that a change took")
     run.set_defaults(func=check)
     listing = sub.add_parser("table")
     listing.add_argument("def_file")

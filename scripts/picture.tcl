@@ -54,19 +54,6 @@ if {$spare_mode} {
         }
     }
     select -type Inst -name "spare_g*" -highlight 0
-
-    # PICTURE_TAKEN lists the cells that a metal-only change took, which
-    # are marked in a second colour and counted in their group's label.
-    set taken {}
-    if {[info exists ::env(PICTURE_TAKEN)]} {
-        set taken_file [open $::env(PICTURE_TAKEN)]
-        set taken [split [string trim [read $taken_file]] \n]
-        close $taken_file
-        foreach name $taken {
-            select -type Inst -name $name -highlight 1
-        }
-        puts "picture: [llength $taken] taken spare cells marked"
-    }
     dict for {group boxes} $groups {
         set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
         foreach box $boxes {
@@ -77,9 +64,7 @@ if {$spare_mode} {
         }
         set cx [expr {($x0 + $x1) / 2.0 / $dbu}]
         set cy [expr {($y0 + $y1) / 2.0 / $dbu}]
-        set count [llength [lsearch -all $taken "spare_g${group}_*"]]
-        set label [expr {$count ? "g$group, $count taken" : "g$group"}]
-        add_label -position [list $cx [expr {$cy + 3}]] -size 7 $label
+        add_label -position [list $cx [expr {$cy + 3}]] -size 7 "g$group"
     }
     puts "picture: [dict size $groups] spare groups marked"
 }

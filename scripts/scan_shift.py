@@ -114,6 +114,31 @@ def stitched_lengths(path):
     return lengths
 
 
+# Synthesis keeps a register's RTL name and adds a suffix after '$'
+# (u_csr.uncorrected_seen$_DFF_P_).
+def register_name(cell):
+    return cell.lstrip("\\").split("$", 1)[0]
+
+
+def find_register(chains, register):
+    for chain, (cells, _) in enumerate(chains):
+        for position, cell in enumerate(cells):
+            if register_name(cell) == register:
+                return chain, position, cell
+    return None
+
+
+def report_position(chains, register, netlist):
+    found = find_register(chains, register)
+    if found is None:
+        if any(register_name(name) == register for name in netlist.cells):
+            fail(f"register {register} is on no chain")
+        fail(f"no register {register} in the netlist")
+    chain, position, cell = found
+    print(f"scan-shift: register {register} is cell {position + 1} of {len(chains[chain][0])} "
+          f"from scan_in on chain {chain}")
+
+
 # ============================================================================
 # Simulation copy
 # ============================================================================
@@ -145,30 +170,24 @@ def prepare(args):
     chains = [trace_chain(netlist, chain) for chain in range(CHAINS)]
     on_chains = sum(len(cells) for cells, _ in chains)
 
+    for name in args.on_chain:
+        report_position(chains, name, netlist)
+
     # The spare flip-flops of the layout's spare groups are on no chain:
     # each is listed by name, and must have its data, scan-enable and scan
-    # inputs on its group's tie-low net. A spare flip-flop that a metal-only
-    # change made functional keeps its scan inputs there.
-    functional = dict(entry.split("=", 1) for entry in args.functional)
+    # inputs on its group's tie-low net.
     chained = {name for cells, _ in chains for name in cells}
     spares = sorted(name for name, (master, _) in netlist.cells.items()
                     if master.startswith("SDFH") and SPARE_FLOP.match(name))
-    for name in functional:
-        if name not in spares:
-            fail(f"functional flip-flop {name} is not a spare flip-flop of the netlist")
     for name in spares:
         group = SPARE_FLOP.match(name).group(1)
         pins = netlist.cells[name][1]
-        for pin in ("SE", "SI") if name in functional else ("D", "SE", "SI"):
+        for pin in ("D", "SE", "SI"):
             if pins.get(pin, "").lstrip("\\").strip() != f"spare_g{group}_tie_net":
                 fail(f"spare flip-flop {name} has {pin} on {pins.get(pin) or 'no net'}, not its tie-low net")
         if name in chained:
             fail(f"spare flip-flop {name} is on a chain")
-    for name, reason in functional.items():
-        print(f"scan-shift: functional flip-flop {name} on no chain: {reason}")
-    spares = [name for name in spares if name not in functional]
-    scan_cells_off = len(spares) + len(functional)
-    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values()) - scan_cells_off
+    scan_cells = sum(master.startswith("SDFH") for master, _ in netlist.cells.values()) - len(spares)
     if on_chains != scan_cells:
         fail(f"{on_chains} of {scan_cells} scan cells are on the chains")
     print(f"scan-shift: {len(spares)} spare flip-flops on no chain: {' '.join(spares)}")
@@ -211,6 +230,16 @@ def copy(args):
     write_simulation_copy(Netlist(args.netlist), args.models, args.out)
 
 
+def reconnect(text, cell, pin, net):
+    if net.startswith("\\"):
+        net += " "
+    pattern = re.compile(r"(?<=\s)(" + re.escape(cell) + r"\s*\([^;]*?\." + pin + r"\()([^)]*)(\))", re.S)
+    text, count = pattern.subn(lambda match: match.group(1) + net + match.group(3), text, count=1)
+    if count != 1:
+        fail(f"pin {pin} of {cell} not found")
+    return text
+
+
 # A copy of the netlist with one chain broken in its middle cell: the scan
 # input cut off (si), or the scan enable tied low (se).
 def cut(args):
@@ -218,13 +247,40 @@ def cut(args):
     cells, _ = trace_chain(netlist, args.chain)
     victim = cells[len(cells) // 2]
     pin = args.pin.upper()
-    pattern = re.compile(r"(" + re.escape(victim) + r"\s*\([^;]*?\." + pin + r"\()([^)]*)(\))", re.S)
-    text, count = pattern.subn(r"\g<1>1'b0\3", netlist.text, count=1)
-    if count != 1:
-        fail(f"pin {pin} of {victim} not found")
+    text = reconnect(netlist.text, victim, pin, "1'b0")
     with open(args.out, "w") as handle:
         handle.write(text)
     print(f"scan-shift: {pin} of {victim} on chain {args.chain} tied to 0 in {args.out}")
+
+
+# A copy of the netlist with one register taken off its chain: the chain is
+# closed around it, and its scan input is tied to 0.
+def bypass(args):
+    netlist = Netlist(args.netlist)
+    chains = [trace_chain(netlist, chain) for chain in range(CHAINS)]
+    found = find_register(chains, args.register)
+    if found is None:
+        fail(f"register {args.register} is on no chain")
+    chain, position, cell = found
+    cells = chains[chain][0]
+    if position + 1 == len(cells):
+        fail(f"register {args.register} is the last cell of chain {chain}")
+
+    # The next scan cell, or the buffer or inverter before it, takes the
+    # register's output.
+    taker, pin = cells[position + 1], "SI"
+    net = netlist.cells[taker][1].get(pin, "")
+    while netlist.driver[net][0] != cell:
+        taker, pin = netlist.driver[net][0], "A"
+        net = netlist.cells[taker][1].get(pin, "")
+
+    scan_input = netlist.cells[cell][1].get("SI", "")
+    text = reconnect(netlist.text, taker, pin, scan_input)
+    text = reconnect(text, cell, "SI", "1'b0")
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"scan-shift: {args.register} taken off chain {chain} at cell {position + 1}, "
+          f"its scan input tied to 0 in {args.out}")
 
 
 parser = argparse.ArgumentParser()
@@ -235,8 +291,7 @@ prepare_parser.add_argument("netlist")
 prepare_parser.add_argument("--out", required=True)
 prepare_parser.add_argument("--stitch-log")
 prepare_parser.add_argument("--models", nargs="+", required=True)
-prepare_parser.add_argument("--functional", nargs="*", default=[],
-                            help="NAME=REASON of a spare flip-flop that a change made functional")
+prepare_parser.add_argument("--on-chain", nargs="+", default=[], metavar="REGISTER")
 prepare_parser.set_defaults(run=prepare)
 
 copy_parser = commands.add_parser("copy")
@@ -251,6 +306,12 @@ cut_parser.add_argument("--out", required=True)
 cut_parser.add_argument("--chain", type=int, default=3)
 cut_parser.add_argument("--pin", choices=["si", "se"], default="si")
 cut_parser.set_defaults(run=cut)
+
+bypass_parser = commands.add_parser("bypass")
+bypass_parser.add_argument("netlist")
+bypass_parser.add_argument("--out", required=True)
+bypass_parser.add_argument("--register", required=True)
+bypass_parser.set_defaults(run=bypass)
 
 args = parser.parse_args()
 args.run(args)
