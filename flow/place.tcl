@@ -156,6 +156,18 @@ foreach port [$block getBTerms] {
 }
 puts "place: $held_ports port buffers and their pin nets held"
 
+# The spare flip-flops have no load, so repair would swap them to RVT for
+# area (layout N0 lost every one of them so). They are held through repair
+# and let go again ahead of the tree, which a dont_touch sink stops.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g\d+_dff_\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops $inst
+    }
+}
+puts "place: [llength $spare_flops] spare flip-flops held through repair"
+
 repair_design -case_ports
 detailed_placement
 report_stage "design repair"
@@ -164,6 +176,10 @@ repair_timing -setup
 detailed_placement
 check_placement
 report_stage "timing repair"
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
 
 # ============================================================================
 # Results
