@@ -14,7 +14,9 @@ gave finding SG-5.
 The spare cells and metal-only changes of release 1.3 were reviewed from the
 requirements and the plan's section on them (Frondelite-SF Architecture,
 section 11), looking for faults across the whole design that the change
-brings in or exposes, which gave findings MO-1 to MO-5.
+brings in or exposes, which gave findings MO-1 to MO-5. The ECO of release
+1.4 gave findings ME-1 to ME-5, and the plan of release 2.0 findings PR-1
+to PR-5, each reviewed in the same way from the requirements and the plan.
 Every finding below has a failing case, a severity, the fix as built, which
 the Frondelite-SF Specification and Interface describe, and the test or run
 that covers it.
@@ -741,3 +743,115 @@ findings of its review are listed in the table below.
        ``eco/uncorrectable_flag/base.sha256`` holds, and the ECO stage
        compares the rebuilt base with it before the change is applied.
      - The ECO stage's comparison in ``make signoff``
+
+10 Release 2.0: the flag in the RTL and power recovery
+------------------------------------------------------
+
+Release 2.0 takes release 1.4's function into the RTL, with the revision
+0x10, and then lowers the block's power on new base layers
+(Frondelite-SF Specification, section 19). Its plan was reviewed from the
+requirements and the plan alone, looking for faults in ordinary operation,
+at limits and mode changes, and against the budgets. The findings are
+listed in the table below. Runs of the power work (part 2) are named as
+planned and marked so until they exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Two of the planned power levers do not exist. The plan took the
+       2.4 mW of leakage as the standard cells' and moved LVT cells to RVT,
+       and it gated the lane's stages. The macros' Liberty views charge
+       1.345 pJ on every clock edge, whatever the chip enable, and leak
+       0.13 mW each: 18 x (2 x 1.345 pJ x 0.9 GHz + 0.13 mW) + 23.2 mW =
+       69.1 mW, the reported macro figure. 2.3 of the 2.4 mW of leakage is
+       the macros', so moving every LVT cell to RVT saves at most 0.05 mW
+       and slows each cell by about 25% at SS. The lane's stages are
+       already gated and load in every cycle of the workload.
+     - Medium
+     - No threshold-voltage step. The macros' clocks are gated in the
+       cycles in which they are not read or written, and the registers that
+       hold their value through the workload (about 5,000 in the banks, the
+       register block and the egress) get enable gates. The target becomes
+       at least 20% of the block's power and 5% of the standard cells' at
+       each grade.
+     - ``power`` in the whole runs of both grades with the target as goals,
+       and the run record's table by unit and cell class (part 2, planned)
+   * - PR-2
+     - The power target and its workload are outside the lock. The goals
+       stand in the configurations, and sign-off takes the workload from
+       the run named workload or from a ``[power]`` table, so a window that
+       leaves out the initialization sweep, or a raised bound, would meet
+       the target with no change to the design while the lock passes.
+     - Medium
+     - In part. The workload is release 1.4's (``+test=workload +seed=1``,
+       the whole run, no ``[power]`` table), and the whole testbench, the
+       workload's test among them, is locked at the end of part 1, before
+       any power work. The targets stay goals of the project rather than
+       locked limits, because a release's own targets would otherwise bind
+       every later release of the block; the configurations' power
+       settings and goals are compared with the plan when the release is
+       read.
+     - ``power`` and ``goals`` in the whole runs of both grades (part 2,
+       planned), and ``lock`` in every sign-off run from the end of part 1
+   * - PR-3
+     - Locking the new testbench ends release 1.4's sign-off. Release
+       1.4's commit holds the testbench files that expect ``ID``
+       0x46534601 and applies its change as a patch. Once the files of
+       release 2.0 (0x46534610) are locked, ``lock`` fails in a checkout
+       of release 1.4, all four of its configurations end in SIGNOFF FAIL,
+       and a metal-only fix on its base could not be signed off.
+     - High
+     - The lock of release 1.4 (its testbench files, pending list and both
+       limits files) is kept as it stood before this change, and release
+       1.4 is signed off again only beside it. ``make gds`` at release
+       1.4's commit still rebuilds layout S3 and the changed layout E2.
+     - The kept lock; a metal-only job on release 1.4's base would restore
+       it first
+   * - PR-4
+     - Power could be bought with the base's room for metal fixes. A change
+       is kept if it saves power without costing a target, and neither the
+       slack that spare-gate fixes need nor the clocking of the spare
+       flip-flops is a target. The register port's read path, with
+       +144.1 ps at 1.0 GHz, could go to RVT until it has none, and release
+       1.4's two spare gates on that path took 76 ps. The 114 spare
+       flip-flops could be left without a clock for about 0.1 mW, and a
+       metal-only change cannot add a balanced clock branch.
+     - Medium
+     - No threshold-voltage change for power. The spare flip-flops stay
+       ungated, balanced sinks of the ``core_clk`` tree, counted in the
+       skew over every sink.
+     - ``make check-clock-skew`` (every sink, spare flip-flops included),
+       and the metal-only revision change built on the new base with its
+       gate-level read of ``ID`` (``make metal``)
+   * - PR-5
+     - The revision byte's definition contradicts its values. The plan
+       defined bits 7:4 as a count of base-layer releases and bits 3:0 as
+       metal revisions on that base, but releases 1.0 to 1.3 each had base
+       layers of their own and read 0x01, and release 1.4, the first metal
+       revision, reads 0x02. A driver that decodes the fields as defined
+       reads every release wrongly, and a field added at 0x03 on release
+       1.4's base would seem present in 0x10 by numeric order.
+     - Low
+     - The revision byte is a table of values by release (0x01, 0x02, 0x10,
+       then 0x11 on for metal changes of release 2.0's base); its high
+       nibble is the RTL generation, and the interface lists the revisions
+       that carry each field (Frondelite-SF Interface, section 4.5).
+     - The read of ``ID`` in ``test=structures/register_map_words`` on the
+       RTL and in sign-off's gate simulation of the netlists, and the gate-level
+       read of ``ID`` after the metal-only revision change (``make metal``)
+
+At the head of the tree, release 1.4's ECO is retired, so the runs and
+targets that sections 8 and 9 name for it (``make eco-checks``,
+``make eco-timing``, ``frondelite_sf_metal``, ``frondelite_sf_eco`` and
+``frondelite_sf_eco_1ghz``) belong to release 1.4's commit. From release
+2.0, findings MO-1 to MO-3 are covered on the new base by ``make metal``:
+the revision change from 0x10 to 0x11 with its checks of every instance,
+the revision ties and the gate-level read of ``ID``, each with its failing
+case (Frondelite-SF Specification, section 19.3).

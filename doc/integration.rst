@@ -20,6 +20,12 @@ The change keeps every cell and reroutes 22 nets, none of them a clock net
 or a net of a port register. The figures of sections 4, 7, 8 and 10.3 are
 from runs SO11 and TC1 on S3, which SO13 gave again.
 
+Release 1.4 stands at commit 127861e, and ``make`` at that commit builds
+the files that these notes name. The head of the tree holds the first part
+of release 2.0, which is not released: the flag of section 10.4 is in the
+RTL, ``ID`` reads 0x46534610, release 1.4's change files are retired, and
+the layout is built anew (Frondelite-SF Specification, section 19).
+
 The main figures of the block are listed in the table below.
 
 =====================  ====================================================
@@ -350,9 +356,10 @@ The views are written from a final layout for one grade at a time.
 ``make views GRADE=900mhz`` writes those of layout S3 into
 ``build/views/900mhz`` and ``make views GRADE=1ghz`` into
 ``build/views/1ghz`` (``VIEWS_DIR``), and ``GRADE`` is ``1ghz`` when it is
-not given. The views of release 1.4, the changed layout, are written with
-``FINAL_DIR=build/eco/layout`` into ``build/views/eco_900mhz`` and
-``build/views/eco_1ghz``, which ``make signoff`` does and reads back. ``manifest.sha256`` beside the
+not given. At release 1.4's commit the views of the changed layout are
+written with ``FINAL_DIR=build/eco/layout`` into ``build/views/eco_900mhz``
+and ``build/views/eco_1ghz``, which its ``make signoff`` does and reads
+back. ``manifest.sha256`` beside the
 views holds their hashes. Each grade's folder holds the files listed in the
 table below, with a Liberty view for each corner and a constraints file for
 each mode and corner.
@@ -480,8 +487,12 @@ On the final layout S3 (run SO11) every standard cell stands within 27.1 um (Man
 to the farthest cell of a group) of a whole group, against the 30 um of the
 specification (``make check-spares``). The table below, written from the
 final DEF by ``make spare-table-update`` and compared with it by
-``make spare-table``, gives each group's centre and extent;
-``doc/figures/frondelite_sf_spares.png`` marks them on the layout.
+``make spare-table``, gives each group's centre and extent on the layout of
+the head of the tree, N1 of release 2.0's first part (record 20), where the
+worst distance is 27.0 um. The groups stand at the same grid points as on
+S3, and legalization moved their centres by at most 1.0 um in x or y; the table of
+S3 stands at release 1.4's commit. ``doc/figures/frondelite_sf_spares.png``
+marks the groups on S3.
 
 .. spare group table begin
 
@@ -490,59 +501,59 @@ Group  Region                     x (um)  y (um)  Extent (um)
 =====  =========================  ======  ======  ===========
 g00    west column                12.0    17.8    2.70 x 0.54
 g01    west column                31.6    17.8    2.70 x 0.54
-g02    west column                12.0    49.5    3.13 x 0.81
-g03    west column                31.6    49.4    3.02 x 1.08
-g04    west column                12.0    80.6    2.81 x 0.81
-g05    west column                31.7    80.7    2.86 x 0.54
-g06    west column                12.0    112.0   2.70 x 0.54
-g07    west column                31.6    112.0   3.35 x 1.08
+g02    west column                12.0    49.5    2.70 x 0.81
+g03    west column                31.6    49.4    2.92 x 1.08
+g04    west column                11.9    80.7    3.24 x 0.54
+g05    west column                31.6    80.7    2.92 x 0.54
+g06    west column                12.2    112.2   3.62 x 1.35
+g07    west column                31.6    112.2   2.92 x 1.35
 g08    west column                12.0    143.6   2.70 x 0.54
-g09    west column                31.6    143.6   2.70 x 0.54
-g10    east column                287.9   17.8    2.86 x 1.08
-g11    east column                306.9   18.0    3.51 x 1.35
+g09    west column                31.7    143.8   3.13 x 0.81
+g10    east column                287.9   17.8    3.02 x 1.08
+g11    east column                306.9   17.8    2.86 x 0.54
 g12    east column                287.9   49.5    2.81 x 0.81
-g13    east column                306.9   49.4    2.70 x 0.54
+g13    east column                307.0   49.4    2.75 x 0.54
 g14    east column                287.9   80.7    2.70 x 0.54
 g15    east column                306.9   80.7    2.70 x 0.54
-g16    east column                287.9   112.0   3.02 x 1.08
+g16    east column                287.9   112.0   2.92 x 1.08
 g17    east column                306.9   112.0   2.70 x 0.54
-g18    east column                287.8   143.9   3.40 x 1.08
-g19    east column                306.9   143.8   3.19 x 0.81
-g20    central band               54.6    57.0    2.86 x 0.54
-g21    central band               80.9    57.0    2.70 x 0.54
-g22    central band               107.3   57.2    3.89 x 1.62
-g23    central band               133.9   57.2    3.35 x 1.08
-g24    central band               160.1   57.1    3.24 x 1.35
-g25    central band               186.2   57.0    2.86 x 1.08
-g26    central band               212.6   57.0    3.08 x 1.08
-g27    central band               239.0   57.0    3.02 x 1.08
-g28    central band               265.3   57.0    2.86 x 0.54
-g29    central band               54.8    80.7    3.35 x 1.08
-g30    central band               80.9    80.6    2.92 x 1.35
-g31    central band               107.4   81.0    3.02 x 1.08
-g32    central band               133.5   81.0    2.86 x 1.08
-g33    central band               159.9   80.9    2.86 x 0.81
-g34    central band               186.2   80.7    3.19 x 1.08
-g35    central band               212.5   80.7    2.81 x 1.08
-g36    central band               237.9   81.1    5.40 x 2.43
-g37    central band               265.2   80.7    3.08 x 1.08
-g38    central band               54.6    104.1   3.13 x 1.35
-g39    central band               81.0    104.4   3.19 x 0.81
+g18    east column                288.0   143.8   3.08 x 1.35
+g19    east column                307.0   143.6   3.56 x 1.08
+g20    central band               54.6    57.1    4.05 x 0.81
+g21    central band               80.8    57.2    3.24 x 1.08
+g22    central band               107.8   57.0    3.89 x 0.54
+g23    central band               133.5   57.2    2.92 x 1.08
+g24    central band               159.8   57.1    3.24 x 0.81
+g25    central band               186.6   57.1    3.46 x 1.35
+g26    central band               212.5   57.2    3.08 x 1.62
+g27    central band               238.9   57.1    2.75 x 0.81
+g28    central band               265.2   57.0    2.70 x 0.54
+g29    central band               54.4    80.6    3.35 x 1.35
+g30    central band               81.1    80.9    3.13 x 0.81
+g31    central band               107.3   80.6    2.97 x 1.35
+g32    central band               133.5   80.7    2.92 x 0.54
+g33    central band               160.0   80.7    2.75 x 0.54
+g34    central band               186.3   80.9    3.19 x 1.35
+g35    central band               212.6   80.7    3.13 x 0.54
+g36    central band               238.9   80.6    3.02 x 1.35
+g37    central band               265.2   80.7    2.92 x 1.08
+g38    central band               54.7    104.2   3.08 x 1.08
+g39    central band               81.0    104.5   2.97 x 1.08
 g40    central band               107.4   104.4   3.19 x 0.81
-g41    central band               133.6   104.4   3.02 x 0.81
-g42    central band               159.9   104.2   2.86 x 1.08
-g43    central band               186.3   104.4   3.08 x 0.81
-g44    central band               212.7   104.2   3.51 x 1.08
-g45    central band               238.9   104.2   2.86 x 1.08
-g46    central band               265.2   104.2   2.70 x 0.54
-g47    south channel 60.1-72.2    66.2    23.6    2.70 x 0.81
-g48    south channel 109.6-121.6  115.3   24.0    3.29 x 1.08
-g49    south channel 159.0-171.0  165.1   23.9    3.02 x 0.81
-g50    south channel 208.5-220.5  214.3   23.8    3.35 x 1.08
-g51    south channel 237.2-243.2  240.2   23.8    1.73 x 1.62
-g52    north channel 60.1-72.2    66.2    137.7   2.70 x 0.54
-g53    north channel 109.6-121.6  115.9   137.7   3.29 x 1.08
-g54    north channel 159.0-171.0  165.1   137.7   2.75 x 0.54
+g41    central band               133.8   104.2   3.29 x 0.54
+g42    central band               160.4   104.9   4.27 x 1.35
+g43    central band               186.4   104.5   3.13 x 1.08
+g44    central band               212.8   104.4   3.40 x 0.81
+g45    central band               238.8   104.4   2.92 x 0.81
+g46    central band               265.1   104.2   2.92 x 0.54
+g47    south channel 60.1-72.2    66.2    23.8    2.70 x 0.54
+g48    south channel 109.6-121.6  115.6   23.8    2.70 x 0.54
+g49    south channel 159.0-171.0  165.0   23.8    2.70 x 0.54
+g50    south channel 208.5-220.5  214.3   24.2    3.62 x 0.81
+g51    south channel 237.2-243.2  240.2   24.0    1.73 x 1.08
+g52    north channel 60.1-72.2    66.1    137.7   2.86 x 0.54
+g53    north channel 109.6-121.6  115.6   137.7   2.70 x 0.54
+g54    north channel 159.0-171.0  165.0   137.7   2.70 x 1.08
 g55    north channel 208.5-220.5  214.5   137.7   2.70 x 0.54
 g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
 =====  =========================  ======  ======  ===========
@@ -553,7 +564,8 @@ g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
 ~~~~~~~~~~~~~~~~~~
 
 The low byte of ``ID`` is the revision: 0x01 on layout S3, 0x02 on the
-changed layout of release 1.4. Bit N is the net on one of the cells
+changed layout of release 1.4, and 0x10 in release 2.0 (Frondelite-SF
+Interface, section 4.5, gives the value of every release). Bit N is the net on one of the cells
 ``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin ``H``) and
 ``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which stand side by
 side in the north-west corner. On S3 bit 0 is on its tie-high cell and bits
@@ -566,17 +578,18 @@ loads to the other cell.
 
 A change is a Tcl script that calls ``metal_move_loads`` (every load of one
 pin's net onto another pin's net) or ``metal_connect`` (one pin onto a net),
-naming instances and pins, and finding the rest by query;
-``metal/revision_02.tcl`` and ``eco/uncorrectable_flag/change.tcl`` are the
-examples. The change stage, ``flow/metal.tcl``, runs its scripts in order on
+naming instances and pins, and finding the rest by query. Release 1.4's
+revision change and ``eco/uncorrectable_flag/change.tcl`` at its commit are
+the examples, and at the head of the tree ``metal/revision_11.tcl`` (0x10
+to 0x11, ``make metal``). The change stage, ``flow/metal.tcl``, runs its scripts in order on
 a copy of the final database, destroys the old wiring of every touched net
 before it routes them again, stops if any instance changed or the router
 left a violation, and writes the changed database, DEF, netlist, SPEF and
 GDS. A change of function keeps the repository's RTL and testbench as they
 are: its RTL and test changes are patches that ``make`` applies to a copy,
 and it has sign-off configurations of its own with ``[frozen]`` at the base
-layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` are the pattern, and
-section 10.4 gives the change that they make.
+layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` at release 1.4's
+commit are the pattern, and section 10.4 gives the change that they make.
 
 A spare gate that drives a neighbour in its group takes 15 to 50 ps at SS,
 and one that drives a wire of about 30 um takes 65 to 100 ps, so a long new
@@ -618,7 +631,8 @@ than a spare gate with its wires adds.
 Release 1.4 is layout S3 with one metal-only change: ``STATUS[2]`` is set by
 every lookup that counts an event in ``ECC_UNCORRECTED`` and held until the
 counters are cleared, and ``ID`` reads 0x46534602 (Frondelite-SF Interface,
-sections 4.2 and 4.3). ``make eco-layout`` rebuilds S3 where needed, checks
+sections 4.2 and 4.3). At release 1.4's commit, ``make eco-layout``
+rebuilds S3 where needed, checks
 its final DEF against the SHA-256 in ``eco/uncorrectable_flag/base.sha256``,
 and writes the changed layout to ``build/eco/layout``; ``make eco`` adds its
 checks, its timing at both grades and the sign-off runs of

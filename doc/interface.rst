@@ -570,9 +570,9 @@ given in the table below.
 The registers are listed in the table below. All configuration, counters
 and status flags are in ``core_clk`` and are reset by ``core_rst_n`` only.
 Other addresses read 0 and ignore writes, and so do unlisted bits. The
-layout's revision is the low byte of ``ID``: 0x01 in releases 1.0 to 1.3,
-0x02 in release 1.4. A field marked with a revision is present from that
-revision on and reads 0 before it.
+layout's revision is the low byte of ``ID``, with one value for each
+release (section 4.5). A field marked with revisions is present in exactly
+those revisions and reads 0 in the others.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +588,8 @@ revision on and reads 0 before it.
      - RO
      - 0x465346 and the revision
      - [31:8] product code 0x465346; [7:0] revision, metal-programmable
-       (specification, section 17.3). ``ID`` reads 0x46534601 in revision
-       0x01 and 0x46534602 in revision 0x02.
+       (specification, section 17.3). ``ID`` reads 0x46534610 in release
+       2.0.
    * - 0x04
      - ``CTRL``
      - RW
@@ -612,7 +612,8 @@ revision on and reads 0 before it.
      - RO
      - 0
      - [0] sweep over, [1] quiet time over, [2] uncorrectable table error
-       seen (revision 0x02, section 4.3), [13:8] tracker entries not FREE,
+       seen (revisions 0x02, 0x10 and 0x11 on, section 4.3), [13:8]
+       tracker entries not FREE,
        0 to 16 (one cycle late), [22:16] serializer slots in use
    * - 0x14
      - ``ERR_INJECT``
@@ -675,16 +676,18 @@ Frondelite-SF Specification, section 5.4, and the ECC counters count each
 faulty way once per lookup that reads it (Frondelite-SF Specification,
 section 4).
 
-From revision 0x02, ``STATUS[2]`` tells a host that polls for table errors
-that an uncorrectable error was seen, without the snapshot write that the
-counters need. It is set by every lookup that counts an event in
+``STATUS[2]`` tells a host that polls for table errors that an
+uncorrectable error was seen, without the snapshot write that the counters
+need. It is set by every lookup that counts an event in
 ``ECC_UNCORRECTED``, at the E6 edge at which the counter takes the event,
 and an access whose read is taken in ``core_clk`` after that edge reads 1.
 It stays set until a write of ``SNAPSHOT`` with bit 1 clears the counters,
 and it is cleared at the same edge as the counters. An event in the cycle of
 the clear leaves it set, as it is kept in the new count. Core reset clears
 it, and a register reset alone does not. Corrected errors and the
-initialization sweep never set it. In revision 0x01, ``STATUS[2]`` reads 0.
+initialization sweep never set it. The flag is present in revision 0x02,
+as a metal-only change of release 1.3's layout, and in the RTL from release
+2.0 on. In revision 0x01, ``STATUS[2]`` reads 0.
 
 4.4 Error injection
 ~~~~~~~~~~~~~~~~~~~
@@ -698,6 +701,42 @@ bits. A write to ``ERR_INJECT`` replaces an injection that has not been made,
 and a write in the cycle of an injection arms the next table write. Bit positions
 are those of the macro word (Frondelite-SF Specification, section 4). The
 initialization sweep is never injected.
+
+4.5 Revision byte
+~~~~~~~~~~~~~~~~~
+
+The revision byte of ``ID`` has one value for each release, given in the
+table below. Its high nibble is the RTL generation (0 up to release 1.4, 1
+from release 2.0), and its low nibble tells apart the releases of one
+generation. The values are not ordered by function: a driver must decide
+which fields are present from this table, never by comparing revisions.
+A metal-only change of release 2.0's base takes the next free value from
+0x11 on, and is added to the table with the fields that it brings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Revision
+     - Release
+     - Base layers
+     - Fields beyond revision 0x01
+   * - 0x01
+     - 1.0 to 1.3
+     - each release its own
+     - none
+   * - 0x02
+     - 1.4
+     - release 1.3's, with a metal-only change
+     - ``STATUS[2]``
+   * - 0x10
+     - 2.0
+     - release 2.0's
+     - ``STATUS[2]``
+   * - 0x11 on
+     - metal-only changes of release 2.0
+     - release 2.0's
+     - ``STATUS[2]``, and those of each change
 
 5 Where requests meet
 ---------------------

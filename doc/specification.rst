@@ -1558,8 +1558,10 @@ A block in a chip takes a late fix as a metal-only change: every base layer
 stays as it is, and only the interconnect changes. Release 1.3 builds the
 base layers for that, with no change of function: spare cell groups, a
 revision byte in ``ID`` that a metal change can set, and a scripted
-metal-only change stage that sign-off's ``frozen`` check judges. ``ID``
-still reads 0x46534601, and the locked testbench passes as it stands.
+metal-only change stage that sign-off's ``frozen`` check judges. In
+release 1.3 ``ID`` still read 0x46534601, and the locked testbench passed
+as it stood. The groups, the revision ties and the change stage stay in
+release 2.0 (section 19).
 
 17.1 What a metal-only change may do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1670,10 +1672,12 @@ corner. A project check counts the 16 cells and the 8 nets reaching the
 read registers after synthesis and on the final layout.
 
 The wrapper's parameter ``REVISION`` gives the connection of each bit. Its
-default, 0x01, may be set by the macro ``FSF_METAL_REVISION``. The revision
-stays 0x01 in release 1.3, since the function is unchanged. The first
-metal-only change that changes the function, that of release 1.4, advances
-it to 0x02 (section 18).
+default, the revision of the release, may be set by the macro
+``FSF_METAL_REVISION``. The revision stayed 0x01 in release 1.3, since the
+function was unchanged, and the metal-only change of release 1.4 advanced
+it to 0x02 (section 18). Release 2.0 sets 0x10 in the RTL (section 19).
+The value of each release is given in the Frondelite-SF Interface,
+section 4.5.
 
 17.4 Change stage and its sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1687,9 +1691,9 @@ database, DEF, netlist, SPEF and GDS in a build folder of its own. The
 stage stops before writing where any instance changed its master, place or
 orientation, or where the router left a violation.
 
-The first change, ``metal/revision_02.tcl``, sets the revision from 0x01 to
-0x02 by moving the loads of bit 0 to its tie-low cell and those of bit 1 to
-its tie-high cell. In release 1.3 the configuration ``frondelite_sf_metal``
+In release 1.3 the first change, a revision change from 0x01 to 0x02,
+moved the loads of bit 0 to its tie-low cell and those of bit 1 to its
+tie-high cell, and the configuration ``frondelite_sf_metal``
 signed off that change alone, at the 1.0 GHz grade and without the bench,
 gate simulation, coverage, mutants, power and drop, since the locked
 testbench reads revision 0x01 (run M1, SIGNOFF PARTIAL by design). Release
@@ -1698,7 +1702,9 @@ first and is signed off whole at both grades by its own configurations;
 ``frondelite_sf_metal`` is withdrawn. The two faults that showed it catching
 wrong changes (design review, MO-3) move to those configurations: one cell
 moved by one site must fail ``frozen``, and the changed layout described
-against the RTL of revision 0x01 must fail ``rtl``.
+against the RTL of revision 0x01 must fail ``rtl``. In release 2.0 the
+stage's change is the revision change from 0x10 to 0x11, checked by the
+project's own checks (section 19.3).
 
 17.5 Figures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1716,8 +1722,11 @@ and macros fill 53.15% of the core at the floorplan (53.08% in release
 18 Uncorrectable-error flag (release 1.4)
 -----------------------------------------
 
-Release 1.4 is the first change of function made on release 1.3's base
-layers alone. ``STATUS[2]`` becomes a sticky flag for uncorrectable table
+This section is the record of release 1.4, which stays at its own commit
+(127861e). From release 2.0 the flag is part of the RTL (section 19), and
+the ECO's patches, change script and configurations described here are no
+longer in the tree. Release 1.4 is the first change of function made on
+release 1.3's base layers alone. ``STATUS[2]`` becomes a sticky flag for uncorrectable table
 errors and the revision becomes 0x02, so that ``ID`` reads 0x46534602, and
 every cell of the change is a spare cell of layout S3. The change is an ECO
 on the frozen design. The repository keeps release 1.3's RTL, testbench and
@@ -1936,3 +1945,122 @@ which ``eco/uncorrectable_flag/base.sha256`` holds, and stops on a
 difference (design review, ME-5). ``make signoff`` signs off the base layout
 S3 as ``frondelite_sf`` and ``frondelite_sf_1ghz`` and the changed layout as
 ``frondelite_sf_eco`` and ``frondelite_sf_eco_1ghz``, one run at a time.
+
+19 Release 2.0
+--------------
+
+Release 2.0 is the next base-layer release of the slice. It takes the
+function of release 1.4 into the RTL and then lowers the block's power, with
+every target of both grades held. The work comes in two parts. Part 1
+changes the function only (the flag register, the revision and the
+testbench files that read ``ID`` or ``STATUS`` or model the counters), and
+the whole testbench is locked again when it lands, before any power work,
+so that power is gained from the design and never from the tests. Part 2
+recovers power, lays the block out anew and releases it. The tree holds
+part 1; release 1.4 stays at its own commit, 127861e, where ``make gds``
+rebuilds layout S3 and its change E2.
+
+19.1 Function and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``uncorrected_seen`` is a register of ``fsf_csr`` beside the event
+counters, with the edges that the interface gives for release 1.4
+(Frondelite-SF Interface, section 4.3). Its next state is
+``|inc_ecc_uncorrected | (uncorrected_seen & ~clear_counters)``, and like
+every ``core_clk`` control register it is reset synchronously by the
+synchronized core reset, so a register reset alone keeps it. It is an
+ordinary flip-flop of the netlist, swapped to a scan flip-flop and stitched
+into a chain like the others. The scan shift test names its chain and
+place.
+
+The revision ties read 0x10, so ``ID`` reads 0x46534610. The revision byte
+has one value for each release, given in the interface with the fields
+that each value carries (design review, PR-5). Its high nibble is the RTL
+generation.
+
+19.2 Testbench
+~~~~~~~~~~~~~~
+
+Five files of the testbench change in part 1: the register tests, the
+reset tests, the second-look tests, the register port's unit bench and the
+reference model. The flag's tests of release 1.4 move into the tree with
+every case: set by a double error and not by a single one, held over
+snapshots without a clear, cleared by a clear, kept by an event in the
+cycle of the clear, cleared by core reset alone in mid-traffic, kept by
+register reset alone, and read in the first access after each reset. The
+reference model predicts ``STATUS[2]`` from its own ``ECC_UNCORRECTED``
+events, and its counters clear at the slice's edge, so the top-level test
+of a clear ends with a real event in the cycle of the clear. Where the
+bench compares a read with the model, ``STATUS`` is compared whole. The
+other files of the testbench are unchanged.
+
+19.3 Metal-only changes on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's ECO is retired at the head of the tree: its patches, change
+script, design descriptions and sign-off configurations stay at release
+1.4's commit. The spare groups stay as in release 1.3 (57 groups, every
+standard cell within 30 um of a whole group), and the spare flip-flops stay
+ungated, balanced sinks of the ``core_clk`` tree (design review, PR-4).
+
+The change stage of section 17.4 stays as the base's tool for the next
+metal-only change. Its change on the new base is the revision change from
+0x10 to 0x11, ``metal/revision_11.tcl``, which moves the loads of bit 0 from
+its tie-low cell to its tie-high cell. ``make metal`` runs it on a copy of
+the final database and checks the result: the stage itself stops where an
+instance is added, removed, resized, moved or turned, or where the router
+leaves a violation; the revision ties of the changed netlist read 0x11; and
+a gate-level read of ``ID`` through the register port gives 0x46534611 on
+the changed netlist and 0x46534610 on the base. Each check has a failing
+case, run by ``make metal`` beside it. The stage must stop on a change
+script that also turns one revision tie in place, and on one that lays a
+fixed M2 shape across the rails of a row. The changed netlist checked
+against revision 0x10 must fail, and so must a read of the base netlist
+that expects 0x46534611. The turned tie stands for any instance change: a
+cell moved by one site overlaps its neighbour in this dense corner, so the
+router's check would stop the stage first and the instance comparison
+would not be seen failing. No sign-off configuration is kept for the
+stage, and ``make signoff`` runs these checks among the project's own.
+
+19.4 Power plan
+~~~~~~~~~~~~~~~
+
+On release 1.4's layout at TT, on the sign-off workload
+(``+test=workload +seed=1``, the whole run), the block draws 99.6 mW at
+900 MHz and 110.3 mW at 1.0 GHz. The macros take 69.1 and 76.7 mW of it.
+Their Liberty views charge 1.345 pJ on every edge of the macro's clock,
+whatever its chip enable, and 0.13 mW of leakage, and the limits add 1.2 mW
+for each ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_64x256``. About
+44 mW at 900 MHz is therefore clock energy of macros, most of it in cycles
+in which the macro is not accessed: a bank takes one lookup in eight at
+full rate, and the replay buffer is idle unless a request is parked. The
+standard cells draw 30.5 mW (clock tree 7.0, registers 16.5, other logic
+6.9) and leak almost nothing, since 2.3 of the 2.4 mW of leakage is the
+macros'. About 5,000 flip-flops are clocked in every cycle and hold their
+value through most of it: in each bank the syndromes and raw data of both
+ways, the lookup outputs, the drained copy and the write-buffer entries,
+the counters and snapshots of the register block, and the egress request
+header and completion queue.
+
+Part 2 gates the clock of each way macro pair and of each replay macro
+through ``fsf_clock_gate``, enabled in the cycles in which the macro is read
+or written, the initialization sweep included. The gates hang on the
+``core_clk`` tree like the other gates, so the macro paths keep a balanced
+clock. The registers listed above get enable gates where a gate drives
+enough flip-flops to pay for itself, and each gate is placed beside what it
+drives. Threshold voltages are not changed for power (design review,
+PR-1 and PR-4). Each change is measured from sign-off's per-instance power
+file, by unit and cell class, before and after, and kept only where it
+saves power without costing a target. The macro model charges its clock
+whatever the enable, so a real macro whose idle clock costs less would
+save less.
+
+The target is a block power at least 20% below release 1.4's at each grade
+on the same workload (at most 79.7 mW at 900 MHz and 88.2 mW at 1.0 GHz)
+and a standard-cell power (``power_mw - macro_power_mw``) at least 5% lower
+(at most 29.0 and 31.9 mW). Power at idle (clocks running, no traffic,
+after the initialization sweep) is measured by a run of the project's own
+on release 1.4's layout and on release 2.0's. Every other target of both
+grades holds. ``frondelite_sf`` and ``frondelite_sf_1ghz`` carry the power
+targets as goals and set no power workload or window of their own (design
+review, PR-2).
