@@ -1987,12 +1987,17 @@ reference model. The flag's tests of release 1.4 move into the tree with
 every case: set by a double error and not by a single one, held over
 snapshots without a clear, cleared by a clear, kept by an event in the
 cycle of the clear, cleared by core reset alone in mid-traffic, kept by
-register reset alone, and read in the first access after each reset. The
-reference model predicts ``STATUS[2]`` from its own ``ECC_UNCORRECTED``
-events, and its counters clear at the slice's edge, so the top-level test
-of a clear ends with a real event in the cycle of the clear. Where the
-bench compares a read with the model, ``STATUS`` is compared whole. The
-other files of the testbench are unchanged.
+register reset alone, and read in the first access after each reset. A
+miss that reads two faulty ways of one set is added, since a flag set from
+one way alone passed every other test. The reference model predicts
+``STATUS[2]`` from its own ``ECC_UNCORRECTED`` events. It follows the
+register port's handshake from the port's pins and copies or clears its
+counters at the slice's edge, so the top-level test of a clear ends with a
+real event in the cycle of the clear. Where the bench compares a read with
+the model, ``STATUS`` is compared whole; the model predicts it only with
+the slice settled, so the tests read ``STATUS`` between bursts of traffic.
+The other files of the testbench are unchanged, and the whole testbench is
+locked again as it stands at the end of part 1.
 
 19.3 Metal-only changes on the new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

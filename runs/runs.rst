@@ -306,11 +306,30 @@ on. Area is that of the cells and macros.
      - n/a
      - 0 router (change stage)
      - 28,647
+   * - N0
+     - final, release 2.0 part 1 RTL (aaec89a), spare flip-flops swapped to
+       RVT by placement repair (not kept)
+     - +18.0
+     - 0
+     - +7.8
+     - 15 edges
+     - 0 router
+     - 28,623
+   * - N1
+     - final, release 2.0 part 1 (3fcdbe1)
+     - +19.8
+     - 0
+     - +11.4
+     - 15 edges
+     - 0 router
+     - 28,568
 
 A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
 constraints, so their slack is at 1.000 ns (record 12); B0 to S3 are those
 of release 1.3, built the same way (record 13), and E1 and E2 are S3 with
-the metal-only change of release 1.4, timed the same way (record 14). F13 has
+the metal-only change of release 1.4, timed the same way (record 14). N0 and
+N1 are the layouts of release 2.0's first part, built the same way (record
+20). F13 has
 the settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
@@ -329,7 +348,9 @@ SO11 is the whole run that wrote the record of release 1.3, SO12 its
 release run and M1 the metal-only change on the release layout. V1, B1
 and G1 are partial runs of release 1.4's change, C1 and C2 its CI runs, and
 SO13 the whole run of release 1.4 (base and change at both grades) that
-wrote its record.
+wrote its record. P4 and P5 are the timing and electrical checks of layout
+N1 of release 2.0's first part, P6 sign-off's proofs on it, B2 its
+testbench runs and C3 its CI run.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +492,31 @@ wrote its record.
      - whole, base and ECO at both grades, with ``--record``
      - PASS for frondelite_sf, frondelite_sf_1ghz and frondelite_sf_eco; frondelite_sf_eco_1ghz (by hand, same checkout) PASS, 30 passed
      - r14
+   * - P4
+     - N1, working build of 3fcdbe1
+     - ``frondelite_sf``: slack, electrical
+     - PARTIAL, 2 passed; setup +136.9 ps, hold +11.8 ps
+     - r20
+   * - P5
+     - N1, working build of 3fcdbe1
+     - ``frondelite_sf_1ghz``: slack, electrical
+     - PARTIAL, 2 passed; setup +25.9 ps, hold +11.8 ps
+     - r20
+   * - P6
+     - N1, working build of 3fcdbe1
+     - ``frondelite_sf_1ghz``: equiv, rtl
+     - PARTIAL, 2 passed
+     - r20
+   * - B2
+     - bd45771, working build
+     - both grades: lock, design, bench; 1.0 GHz: coverage, mutants
+     - PASS, 16 of 16 at each grade; 100% / 99.5%; 29 of 30, 20 of 20
+     - r20
+   * - C3
+     - bd45771 (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 18.2 minutes
+     - r20
 
 2 Records
 ---------
@@ -487,3 +533,4 @@ wrote its record.
    r12_release_1_2
    r13_release_1_3
    r14_release_1_4
+   r20_release_2_0_part_1

@@ -15,102 +15,98 @@ replay-buffer macros, and is released in two speed grades from one layout:
 
 ![Layout of frondelite_sf, release 1.4](doc/figures/frondelite_sf_routed.png)
 
-The picture shows layout S3 (`make picture`, run SO11) as placement
-density, without its wiring: four bank tiles of two way macros and a replay
-macro in each of the north and south bands, the lane in the central band,
-the link layer's pins on the west edge, the memory controller's on the east
-edge, and the register port and scan pins on the north edge. Release 1.4 is
-S3 with a metal-only change, which keeps every cell in place, so its
-placement is the same.
-[doc/figures/frondelite_sf_eco_spares.png](doc/figures/frondelite_sf_eco_spares.png)
-marks the 57 spare groups and the 9 cells that the change took
-(`make eco-picture`, run E2).
+The picture shows layout S3 of release 1.3 and 1.4 (`make picture`, run
+SO11) as placement density, without its wiring: four bank tiles of two way
+macros and a replay macro in each of the north and south bands, the lane in
+the central band, the link layer's pins on the west edge, the memory
+controller's on the east edge, and the register port and scan pins on the
+north edge. The layout of the head of the tree, N1, has the same floorplan.
 
 ## Status
 
-Release 1.4 is the changed layout with revision 0x02: `ID` reads
-0x46534602, and `STATUS[2]` is a sticky flag for uncorrectable table errors
-(Frondelite-SF Interface, sections 4.2 and 4.3). It is the commit with the
-local tag `release-1.4`. `make signoff RECORD=1` from a clean checkout of
-it (run SO13) rebuilt layout S3 byte for byte, passed every project check
-of the base and of the change at both grades (the change's timing, spare,
-scan, revision and unit-bench checks and the views of the changed layout
-included), and gave SIGNOFF PASS for `frondelite_sf` and
-`frondelite_sf_1ghz` on S3, each with 28 checks passed and 6 not
-applicable, and `frondelite_sf_eco` on the changed layout E2 at 900 MHz, with 30 checks passed (frozen, the goals of a metal-only change and both faults included) and 4 not applicable (antenna, rebuilt, levels, record). The 1.0 GHz run of E2, `frondelite_sf_eco_1ghz`, was started by hand in the same checkout and build with the make's own command, beside the 900 MHz run, to finish within the session, and gave SIGNOFF PASS with 30 checks passed (frozen, the goals and both faults included) and 4 not applicable (antenna, rebuilt, levels, record): setup +39.3 ps, hold +7.9 ps. Release 1.4 is signed off at both grades. The runs are recorded in
-[runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
+The released block is release 1.4, commit 127861e (local tag
+`release-1.4`): layout S3 with a metal-only change (layout E2), in which
+`STATUS[2]` is a sticky flag for uncorrectable table errors and `ID` reads
+0x46534602. `make signoff RECORD=1` from a clean checkout of it (run SO13)
+gave SIGNOFF PASS for `frondelite_sf` and `frondelite_sf_1ghz` on S3 and for
+`frondelite_sf_eco` and `frondelite_sf_eco_1ghz` on E2, the last run by
+hand in the same checkout and build with the make's own command
+([runs/r14_release_1_4.rst](runs/r14_release_1_4.rst)). `make gds` at that
+commit rebuilds S3 and E2, and its ECO files (patches, change script, design
+descriptions and sign-off configurations) stand there. Its whole sign-off
+needs the lock of its own release, which differs from the current one,
+since the testbench files of release 2.0 expect `ID` 0x46534610.
+
+The head of the tree is the first part of release 2.0 and is not signed
+off. Release 2.0 is the next base-layer release: part 1 takes the function
+of release 1.4 into the RTL, and part 2 will lower the block's power on a
+new layout (Frondelite-SF Specification, section 19). Part 1 differs from
+release 1.4 in the following:
+
+* `STATUS[2]` is the register `u_csr.uncorrected_seen` of the RTL, with the
+  edges of release 1.4, reset with the other `core_clk` control registers
+  and on scan chain 0. The revision ties read 0x10, so `ID` reads
+  0x46534610; the interface gives the revision of every release and the
+  revisions that carry each field (Frondelite-SF Interface, sections 4.2,
+  4.3 and 4.5).
+* Five testbench files change: the register, reset and second-look tests,
+  the register port's unit bench and the reference model, which now
+  predicts `STATUS[2]` and clears its counters at the slice's edge. Every
+  other testbench file is as locked.
+* Release 1.4's ECO is retired from the tree. The metal-only change stage
+  stays, with the revision change from 0x10 to 0x11 as its change
+  (`make metal`, with its checks and their failing cases).
+* The layout N1 is built anew with release 1.3's flow and one fix: the spare
+  flip-flops are held through placement repair, which had swapped them to
+  RVT on the new netlist (layout N0).
+* Review findings PR-1 to PR-5 of release 2.0 are in
+  [doc/design_review.rst](doc/design_review.rst).
+
+No whole sign-off run was made of N1, so power, static drop, DRC, LVS,
+clocks and gate simulation are not measured on it. The runs of part 1 are
+recorded in [runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst).
 [signoff/pending](signoff/pending) is empty.
-
-Release 1.4 is the first change of function on release 1.3's base layers,
-made as an ECO on the frozen design (Frondelite-SF Specification, section
-18). It differs from release 1.3 in the following:
-
-* The tree keeps release 1.3's RTL, testbench and layout scripts, and
-  `make` rebuilds layout S3 from the checkout, byte for byte (its SHA-256 is
-  in `eco/uncorrectable_flag/base.sha256`, which the ECO stage checks).
-  The RTL patch (the flag register in `fsf_csr`, revision 0x02) and the
-  testbench patch (the four files that read `ID` or `STATUS` as a whole)
-  are applied to a copy in `build/eco/src`.
-* The change script takes 9 spare cells of groups g07 and g09 (the flag
-  flip-flop, seven gates and a `BUFx4` for the one long new wire) and
-  reconnects them to nets of S3 that
-  `scripts/eco_nets.py` finds by logic function, the STATUS decode among
-  them. 22 nets are rerouted, with no cell added, removed, resized or
-  moved. The spare gates took 15 to 50 ps each at SS, and 732 spare cells
-  are left: 55 whole groups and 6 and 11 cells of g07 and g09.
-* `frondelite_sf_eco` and `frondelite_sf_eco_1ghz` sign the changed layout
-  off with `[frozen]` at S3, the patched bench and gate simulation
-  included, and carry the moved-cell and revision-0x01 faults;
-  `frondelite_sf_metal` and `make metal` of release 1.3 are withdrawn.
-  `frondelite_sf` and `frondelite_sf_1ghz` keep signing off S3.
-* Review findings ME-1 to ME-5 are in
-  [doc/design_review.rst](doc/design_review.rst). The integration notes
-  give the change, the spare cells left and the measured delay of a spare
-  gate.
 
 Release 1.3 remains commit 9a97a43 (runs SO11 and SO12, layout S3),
 release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13), release 1.1
 commit 6f2d463 (run SO7, layout F6) and release 1.0 commit 195245e (run
-SO5, layout F5). `make gds` from a clean clone of release 1.3's last commit
-rebuilt S3 with the recorded SHA-256. A whole sign-off run of an older
-commit stops at its lock check, since the locked files are those of the
-current release. The runs of release 1.4 are recorded in
-[runs/r14_release_1_4.rst](runs/r14_release_1_4.rst).
+SO5, layout F5). A whole sign-off run of an older commit stops at its lock
+check, since the locked files are those of the current release.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates.
 
 The table below gives each target of the specification against the figures
-measured in run SO13: at 900 MHz on release 1.4's layout E2
-(`frondelite_sf_eco`), and at 1.0 GHz on layout S3 (`frondelite_sf_1ghz`),
-since the 1.0 GHz column was written before E2's 1.0 GHz run ended; that
-run gave +39.3 ps of setup, +7.9 ps of hold and 110.3 mW. Where one figure is given, it holds at both grades.
+of release 1.4, measured in run SO13 (at 900 MHz on E2, at 1.0 GHz on S3,
+whose figures E2's 1.0 GHz run gave again but for 0.1 ps of setup), and
+those measured so far on the head's layout N1. Where one figure is given,
+it holds at both grades; a dash marks a figure not measured on N1.
 
-| Target | Specification | 900 MHz, E2 | 1.0 GHz, S3 | Run |
+| Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Head (N1), 900 MHz / 1.0 GHz | Runs |
 |---|---|---|---|---|
-| core_clk setup, func and shift, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 ps | +39.4 ps | SO13 |
-| Worst setup path | | func, SS, serializer list (`list_busy[0]` to `list_head[6][3]`) | the same | SO11, make timing-classes |
-| Setup through the change's spare cells | >= 0 | +281.7 ps (func, SS) | +170.7 ps on E2 (func, SS) | SO13, make eco-timing |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +7.9 ps (FF) | SO13 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO13 |
-| Register-port crossing and raw resets | <= one core_clk period | 1.111 ns bound | 1.000 ns bound | SO13 |
-| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; on S3 41.4 ps at SS, 35.1 at TT, 35.4 at FF (own check, 22,705 sinks) | 37.6 ps in sign-off | SO13 |
-| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; on S3 32.3 ps at SS, 28.6 ps at FF (own check) | 15.5 ps in sign-off | SO13 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample (7.78 ns) | 7 and 7 (7.00 ns) | SO13, test=latency |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13, test=latency |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 GB/s | 64.00 GB/s | SO13, test=workload |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 in 2,000 | SO13, credit-rate |
-| Static IR drop per rail | <= 3% | 1.06% on VDD, 1.09% on VSS (estimate) | 1.18%, 1.20% (estimate) | SO13 |
-| Power at TT, workload | computed | 99.6 mW, 69.1 mW of it in the macros (estimate) | 110.3 mW, 76.7 mW in the macros (estimate) | SO13 |
-| DRC, LVS, equivalence, crossings, electrical | clean | pass | pass | SO13 |
-| Metal-only change | no cell added, removed, resized or moved | 0 added, 0 removed, 0 resized, 0 moved (goals); frozen: 0 changes of base layers, pins and outline | | SO13 |
-| Die area | <= 55,000 um2 | 51,441 um2 | the same | SO13 |
-| Utilization | 53% at the floorplan | 53.15%, 53.32% with the spare groups | the same | floorplan check, SO13 |
-| SLVT share | <= 35% of cells | 2.3% of the final layout's 96,103 cells | the same | check-slvt, SO13 |
-| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL; 96,103 placed cells, 741 of them spares, 9 taken | 67,697 synthesized; 96,103 placed | SO13 |
-| Spare groups | every cell within 30 um of a group (base layout) | on S3: 57 groups, worst 27.1 um; on E2: 55 whole groups, worst 45.8 um (no limit after a change) | the same | check-spares, eco-checks, SO13 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 on the patched RTL | 29 of 30, 20 of 20 | SO13 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches on the patched RTL | 100% lines, 99.5% branches | SO13 |
+| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +136.9 / +25.9 ps | SO13; P4, P5 |
+| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +400.2 / +289.2 ps | SO13; P4, P5 |
+| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class (`w_rwd_data[326]` to `head_data[454]`) | SO13; P5 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +11.8 ps (FF) | SO13; P4, P5 |
+| Slew, capacitance, port buffers | clean | pass | pass | SO13; P4, P5 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner (slack) | SO13; P4, P5 |
+| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 33.1 ps at SS, 20.3 ps at FF (flow report, 22,706 sinks) | SO13; N1 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample, RTL at both periods | SO13; B2 |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; B2 |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; B2 |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 messages in 2,000 cycles, RTL at both periods | SO13; C3 |
+| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | - | SO13 |
+| Power at TT, workload | computed | 99.6 / 110.3 mW, 69.1 / 76.7 mW of it in the macros (estimate) | - | SO13 |
+| DRC, LVS, crossings | clean | pass | - (router: 0 violations) | SO13; N1 |
+| Equivalence of the placed netlist | equivalent | pass | EQUIVALENT | SO13; N1 |
+| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; N1 |
+| Utilization | 53% at the floorplan | 53.15% | 53.03% | SO13; N1 |
+| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 4.0% of 94,595 cells | SO13; N1 |
+| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 66,687 synthesized | SO13; N1 |
+| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.0 um | SO13; N1 |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; N1, make metal |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO13; B2 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; B2 |
 
 ## Building and testing
 
@@ -121,15 +117,14 @@ periods and its failing copy, the bound assertions and their failing
 copies, the proof of the write buffer's bound and its failing copies, the
 four-state simulation, synthesis, the floorplan and its west-column check,
 placement with scan, the equivalence proof of the placed netlist against
-the RTL, the floorplan and scan check, the scan shift through every chain,
-the check that no `fakeram_256x128` reaches a netlist or layout, the count
-of the revision ties in the synthesized netlist (each check also shown
-failing on a bad input), `signoff run --early` of both grades on the
-placed DEF, spare groups included, and, on the ECO's patched copy, `signoff
-run --only lock,design,bench` of `frondelite_sf_eco_1ghz` and the register
-block's unit bench with its failing case. It took 18.8 minutes on 8
-threads from a clean clone of the release commit 127861e (run C2), on a machine busy
-with a whole sign-off run.
+the RTL, the floorplan and scan check, the scan shift through every chain
+with the flag register's place on its chain, the check that no
+`fakeram_256x128` reaches a netlist or layout, the count of the revision
+ties in the synthesized netlist, `signoff run --early` of both grades on the
+placed DEF, spare groups included, and the register block's unit bench
+(each check also shown failing on a bad input). It took 18.2 minutes on 8
+threads from a clean clone of commit bd45771 with an empty HOME (run C3),
+beside a four-thread sign-off run of the proofs.
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
@@ -139,25 +134,22 @@ constraints.
 |---|---|
 | `make ci` | the checks above |
 | `make place` | synthesis through placement with scan, into `build/flow` |
-| `make gds` | clock tree, routing, the ECO stage, final files and GDS |
+| `make gds` | clock tree, routing, the closing ECO stage, final files and GDS |
 | `make views` | the hand-off views of the grade into `build/views/GRADE`; `make views-check` reads them back |
 | `make bench` | the testbench at both periods |
 | `make credit-rate` | full east rate on 12 credits at both periods; `make credit-rate-fails` shows it failing |
 | `make timing-classes` | the ends below `CLASS_SLACK` ps by path class, in each mode and corner of the grade |
 | `make check-slvt` | the SLVT share of the final layout; `make check-slvt-fails` shows it failing |
 | `make bank-mapping` | the macro placement table of [doc/bank_mapping.rst](doc/bank_mapping.rst), compared with the final DEF |
-| `make signoff` | everything to GDS, the project's own checks, the ECO with its checks and views, and the whole sign-off runs of the base and the ECO at both grades, one at a time (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything to GDS, the project's own checks, the metal-only change with its checks, and the whole sign-off runs of both grades, one at a time (`RECORD=1` renews `runs/signoff.csv`) |
 | `make proof` | the proof of the write buffer's bound; `make proof-fails` shows it failing |
 | `make model` | the two protocol models in rumur (outside CI) |
 | `make picture` | redraws the layout picture above and the picture of the spare groups |
 | `make check-metal-id` | the 16 revision ties and 8 bit nets after synthesis and on the final layout; `make check-metal-id-fails` shows it failing |
 | `make check-spares` | every spare group whole and every cell within 30 um of one; `make check-spares-fails` shows it failing |
 | `make spare-table` | the group table of [doc/integration.rst](doc/integration.rst), compared with the final DEF (`make spare-table-update` pastes it) |
-| `make eco-layout` | the ECO of release 1.4 on a copy of the final database, after checking the base's SHA-256, into `build/eco/layout` |
-| `make eco-checks` | the changed layout's revision ties, spare cells, scan chains and gate-level read of `ID`, each with its failing case |
-| `make eco-timing` | every cell that the change took, timed at both grades in both modes (setup at SS, hold at FF); `make eco-timing-fails` shows it failing |
-| `make eco-unit` | the register block's unit bench on the patched RTL; `make eco-unit-fails` shows it failing |
-| `make eco` | the above and the whole sign-off runs of `frondelite_sf_eco` and `frondelite_sf_eco_1ghz` |
+| `make unit` | the register block's unit bench on the tree's RTL; `make unit-fails` shows it failing |
+| `make metal` | the revision change from 0x10 to 0x11 on a copy of the final layout into `build/metal`, with its checks: every instance kept, the revision ties, the gate-level read of `ID`, and a failing case for each |
 
 The project's own checks in `make signoff` that depend on the period run at
 both grades: the port-register skew at both corners, the skew of every
@@ -168,10 +160,9 @@ shift through every chain of the final netlist (100 MHz in both grades),
 the floorplan, the west column, the bank mapping, the SLVT share of the
 final layout, the credit-rate testbench (which runs both periods itself),
 the 256x128 check on the final netlist, DEF and GDS, the revision ties on
-the synthesized and final netlists, the spare groups and their reach, and
-the group table of the integration notes. The ECO's checks, its timing at
-both grades and its unit bench follow, and the views of the changed layout
-are written and read back at both grades. Each check is also shown
+the synthesized and final netlists, the spare groups and their reach, the
+group table of the integration notes, the register block's unit bench, and
+the metal-only change with its checks. Each check is also shown
 failing on a bad input. Every stage is redone when the content of its inputs
 changes. `build/` holds everything that is built and is never committed.
 
