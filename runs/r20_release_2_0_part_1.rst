@@ -1,11 +1,13 @@
-Release 2.0, part 1: the flag in the RTL, layouts N0 and N1, runs P4 to P6, B2 and C3
-=====================================================================================
+Release 2.0, part 1: the flag in the RTL, layouts N0 and N1, runs P4 to P6, B2, C3 and SO14
+============================================================================================
 
 Part 1 of release 2.0 takes release 1.4's uncorrectable-error flag into the
 RTL as the register ``u_csr.uncorrected_seen`` and sets the revision byte to
 0x10 (Frondelite-SF Specification, section 19). Nothing is done for power
 yet. The layout is built anew from the new RTL with the flow of release 1.3,
-to show what the change costs, and is not signed off.
+to show what the change costs. Its whole runs (SO14) pass every check of
+the design at both grades, and fail only the comparison with release 1.4's
+record, so it is not signed off.
 
 N0 and N1: layouts of the new RTL
 ---------------------------------
@@ -267,13 +269,93 @@ steps, and its scan shift reports the flag's place:
 
 Later commits change only documents and run records.
 
+SO14: whole runs of N1
+----------------------
+
+SO14 was ``make signoff`` on 8 threads from a clean checkout of fce13a3,
+without ``RECORD``, in 2 hours 16 minutes. It rebuilt N1 from synthesis
+(the same final DEF, byte for byte), passed every project check of the
+layout at both grades with every failing case caught (the metal-only
+change, the unit bench, the scan shift with the flag's place, the spare
+groups and their table, the revision ties, the skew checks, the views and
+their read-back among them), and then ran the two whole sign-off runs one
+at a time:
+
+::
+
+   SIGNOFF FAIL frondelite_sf (not signed off): 28 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL frondelite_sf_1ghz (not signed off): 28 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       19 of 20 items passed
+           fail wire_length_um: 8.7558e+05, recorded as 9.0189e+05 (within 1.8e+04)
+
+Every check of the design passed at both grades; ``record`` compares the
+figures with ``runs/signoff.csv``, which holds release 1.4's, and N1's
+wire is 2.9% shorter than S3's. The other 19 figures lie within their
+bands. The record is not renewed in part 1, since it is the released
+block's and part 2 lays the block out again, so the item stands in
+``signoff/pending`` for both grades with its figure.
+
+The figures of N1 against those of release 1.4 (run SO13, S3 at
+900 MHz, E2's power at 1.0 GHz) are listed in the table below. Power is at
+TT on the workload, and rests on the SRAMs' typical views, so it is an
+estimate, as is the drop that follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - S3, 900 MHz
+     - N1, 900 MHz
+     - 1.0 GHz, release 1.4
+     - N1, 1.0 GHz
+   * - Setup slack (ps)
+     - +150.4
+     - +136.9
+     - +39.4
+     - +25.9
+   * - Hold slack (ps)
+     - +7.9
+     - +11.8
+     - +7.9
+     - +11.8
+   * - Power (mW)
+     - 99.6
+     - 99.8
+     - 110.3
+     - 110.6
+   * - Of it in the macros (mW)
+     - 69.1
+     - 69.1
+     - 76.7
+     - 76.7
+   * - Static drop on ``VDD`` (%)
+     - 1.06
+     - 1.19
+     - 1.18
+     - 1.32
+   * - Clock skew in sign-off (ps)
+     - 37.6
+     - 32.8
+     - 37.6
+     - 32.8
+   * - Wire length (um)
+     - 901,890
+     - 875,580
+     - 901,890
+     - 875,580
+
+The standard cells draw 30.7 mW at 900 MHz on N1 (clock tree 7.2,
+registers 16.6, other logic 7.0), against 30.5 mW on release 1.4, and
+33.9 mW at 1.0 GHz. The flag adds one register and a few gates; the
+difference is within what a new placement moves.
+
 Not run
 -------
 
-No whole sign-off run was made of N1, so its power, static drop, DRC, LVS,
-clock, gate simulation and record figures are not measured, and N1 is not
-signed off. The hand-off views of N1 were not written. The views check, the
-clock-skew and port-skew checks of the project and the credit-rate bench
-were not run on N1 either; the flow's own report gives a ``core_clk`` skew
-of 33.1 ps at SS and 20.3 ps at FF over 22,706 sinks. Part 2 builds a new
-layout for power and signs it off whole.
+The record of ``runs/signoff.csv`` was not renewed, as said above. The
+whole runs of SO14 ran from one ``make signoff`` without ``RECORD``; no
+release run was made, and part 1 is not released. Power at idle, which
+part 2 measures, was not measured here.

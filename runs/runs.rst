@@ -350,7 +350,7 @@ and G1 are partial runs of release 1.4's change, C1 and C2 its CI runs, and
 SO13 the whole run of release 1.4 (base and change at both grades) that
 wrote its record. P4 and P5 are the timing and electrical checks of layout
 N1 of release 2.0's first part, P6 sign-off's proofs on it, B2 its
-testbench runs and C3 its CI run.
+testbench runs, C3 its CI run and SO14 its whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +516,11 @@ testbench runs and C3 its CI run.
      - bd45771 (clean clone, empty HOME)
      - ``.ci/run``
      - passed in 18.2 minutes
+     - r20
+   * - SO14
+     - N1, fce13a3 (clean checkout)
+     - whole, both grades, without ``--record``
+     - FAIL for frondelite_sf and frondelite_sf_1ghz, 28 passed each; only ``record`` failed (wire length 2.9% under release 1.4's), now pending
      - r20
 
 2 Records

@@ -62,10 +62,16 @@ release 1.4 in the following:
 * Review findings PR-1 to PR-5 of release 2.0 are in
   [doc/design_review.rst](doc/design_review.rst).
 
-No whole sign-off run was made of N1, so power, static drop, DRC, LVS,
-clocks and gate simulation are not measured on it. The runs of part 1 are
-recorded in [runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst).
-[signoff/pending](signoff/pending) is empty.
+`make signoff` from a clean checkout of commit fce13a3 (run SO14) rebuilt
+N1 byte for byte, passed every project check of the layout, the metal-only
+change included, and gave SIGNOFF FAIL for `frondelite_sf` and
+`frondelite_sf_1ghz` with 28 checks passed each and one failed: `record`,
+whose item `wire_length_um` is 2.9% under release 1.4's recorded figure
+against a band of 2%. N1 is a new layout, and the record stays the
+released block's until release 2.0 is signed off, so the item stands in
+[signoff/pending](signoff/pending). The head is therefore not signed off.
+The runs of part 1 are recorded in
+[runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst).
 
 Release 1.3 remains commit 9a97a43 (runs SO11 and SO12, layout S3),
 release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13), release 1.1
@@ -79,34 +85,35 @@ power and the drop that follows from it) are estimates.
 The table below gives each target of the specification against the figures
 of release 1.4, measured in run SO13 (at 900 MHz on E2, at 1.0 GHz on S3,
 whose figures E2's 1.0 GHz run gave again but for 0.1 ps of setup), and
-those measured so far on the head's layout N1. Where one figure is given,
-it holds at both grades; a dash marks a figure not measured on N1.
+those of the head's layout N1, measured in runs P4, P5, B2 and SO14.
+Where one figure is given, it holds at both grades.
 
 | Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Head (N1), 900 MHz / 1.0 GHz | Runs |
 |---|---|---|---|---|
-| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +136.9 / +25.9 ps | SO13; P4, P5 |
+| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +136.9 / +25.9 ps | SO13; P4, P5, SO14 |
 | core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +400.2 / +289.2 ps | SO13; P4, P5 |
 | Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class (`w_rwd_data[326]` to `head_data[454]`) | SO13; P5 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +11.8 ps (FF) | SO13; P4, P5 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +11.8 ps (FF) | SO13; P4, P5, SO14 |
 | Slew, capacitance, port buffers | clean | pass | pass | SO13; P4, P5 |
 | Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner (slack) | SO13; P4, P5 |
-| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 33.1 ps at SS, 20.3 ps at FF (flow report, 22,706 sinks) | SO13; N1 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample, RTL at both periods | SO13; B2 |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; B2 |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; B2 |
+| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 32.8 ps in sign-off; 33.1 ps at SS, 20.3 ps at FF (own check, 22,706 sinks) | SO13; SO14 |
+| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; 32.3 ps at SS (own check) | 17.2 ps in sign-off; 28.2 ps at SS, 14.9 ps at FF (own check) | SO13; SO14 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO13; SO14 |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; SO14 |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; SO14 |
 | Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 messages in 2,000 cycles, RTL at both periods | SO13; C3 |
-| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | - | SO13 |
-| Power at TT, workload | computed | 99.6 / 110.3 mW, 69.1 / 76.7 mW of it in the macros (estimate) | - | SO13 |
-| DRC, LVS, crossings | clean | pass | - (router: 0 violations) | SO13; N1 |
-| Equivalence of the placed netlist | equivalent | pass | EQUIVALENT | SO13; N1 |
+| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | 1.19% / 1.32% on VDD, 0.87% / 0.95% on VSS (estimate) | SO13; SO14 |
+| Power at TT, workload | computed | 99.6 / 110.3 mW, 69.1 / 76.7 mW of it in the macros (estimate) | 99.8 / 110.6 mW, 69.1 / 76.7 mW of it in the macros (estimate) | SO13; SO14 |
+| DRC, LVS, crossings, gate simulation | clean | pass | pass | SO13; SO14 |
+| Equivalence and RTL proofs | equivalent | pass | pass | SO13; SO14 |
 | Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; N1 |
 | Utilization | 53% at the floorplan | 53.15% | 53.03% | SO13; N1 |
 | SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 4.0% of 94,595 cells | SO13; N1 |
 | Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 66,687 synthesized | SO13; N1 |
 | Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.0 um | SO13; N1 |
 | Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; N1, make metal |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO13; B2 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; B2 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO13; B2, SO14 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; B2, SO14 |
 
 ## Building and testing
 
