@@ -85,7 +85,7 @@ power and the drop that follows from it) are estimates.
 The table below gives each target of the specification against the figures
 of release 1.4, measured in run SO13 (at 900 MHz on E2, at 1.0 GHz on S3,
 whose figures E2's 1.0 GHz run gave again but for 0.1 ps of setup), and
-those of the head's layout N1, measured in runs P4, P5, B2 and SO14.
+those of the head's layout N1, measured in runs P4, P5, B2, C3 and SO14.
 Where one figure is given, it holds at both grades.
 
 | Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Head (N1), 900 MHz / 1.0 GHz | Runs |
@@ -106,12 +106,12 @@ Where one figure is given, it holds at both grades.
 | Power at TT, workload | computed | 99.6 / 110.3 mW, 69.1 / 76.7 mW of it in the macros (estimate) | 99.8 / 110.6 mW, 69.1 / 76.7 mW of it in the macros (estimate) | SO13; SO14 |
 | DRC, LVS, crossings, gate simulation | clean | pass | pass | SO13; SO14 |
 | Equivalence and RTL proofs | equivalent | pass | pass | SO13; SO14 |
-| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; N1 |
-| Utilization | 53% at the floorplan | 53.15% | 53.03% | SO13; N1 |
-| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 4.0% of 94,595 cells | SO13; N1 |
-| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 66,687 synthesized | SO13; N1 |
-| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.0 um | SO13; N1 |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; N1, make metal |
+| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; SO14 |
+| Utilization | 53% at the floorplan | 53.15% | 53.03% | SO13; SO14 |
+| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 4.0% of 94,595 cells | SO13; SO14 |
+| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 66,687 synthesized | SO13; SO14 |
+| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.0 um | SO13; SO14 |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; SO14 (make metal) |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO13; B2, SO14 |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; B2, SO14 |
 
