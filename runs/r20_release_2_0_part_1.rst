@@ -267,7 +267,9 @@ steps, and its scan shift reports the flag's place:
    FIGURE credit_write_gbps 57.61        (1.111 ns)
    FIGURE credit_write_gbps 64.00        (1.000 ns)
 
-Later commits change only documents and run records.
+C4 repeated it on a clean clone of 569187f, which adds the pending rows of
+SO14, and passed in 18.2 minutes (1,091 s); the commit after it changes
+only the README.
 
 SO14: whole runs of N1
 ----------------------

@@ -350,7 +350,7 @@ and G1 are partial runs of release 1.4's change, C1 and C2 its CI runs, and
 SO13 the whole run of release 1.4 (base and change at both grades) that
 wrote its record. P4 and P5 are the timing and electrical checks of layout
 N1 of release 2.0's first part, P6 sign-off's proofs on it, B2 its
-testbench runs, C3 its CI run and SO14 its whole runs.
+testbench runs, C3 and C4 its CI runs and SO14 its whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,11 @@ testbench runs, C3 its CI run and SO14 its whole runs.
      - N1, fce13a3 (clean checkout)
      - whole, both grades, without ``--record``
      - FAIL for frondelite_sf and frondelite_sf_1ghz, 28 passed each; only ``record`` failed (wire length 2.9% under release 1.4's), now pending
+     - r20
+   * - C4
+     - 569187f (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 18.2 minutes
      - r20
 
 2 Records
