@@ -268,8 +268,8 @@ steps, and its scan shift reports the flag's place:
    FIGURE credit_write_gbps 64.00        (1.000 ns)
 
 C4 repeated it on a clean clone of 569187f, which adds the pending rows of
-SO14, and passed in 18.2 minutes (1,091 s); the commit after it changes
-only the README.
+SO14, and passed in 18.2 minutes (1,091 s); the commits after it change
+only the README and the run records.
 
 SO14: whole runs of N1
 ----------------------
