@@ -88,8 +88,20 @@ module fsf_bank (
     assign macro_addr = l1_valid ? l1_set : write_addr;
     assign macro_wdata = sweeping ? 64'b0 : entry_code[0];
 
+    // The pair shares one gate, open in every cycle in which either way is
+    // read or written. Both chip enables come from registers, so the gate
+    // takes no lookup result of its own cycle.
+    wire pair_clk;
+
+    fsf_clock_gate u_pair_gate (
+        .clk     (clk),
+        .enable  (way0_ce || way1_ce),
+        .scan_en (scan_en),
+        .gclk    (pair_clk)
+    );
+
     fsf_sram_256x64 u_way0 (
-        .clk   (clk),
+        .clk   (pair_clk),
         .ce    (way0_ce),
         .we    (way0_we),
         .addr  (macro_addr),
@@ -98,7 +110,7 @@ module fsf_bank (
     );
 
     fsf_sram_256x64 u_way1 (
-        .clk   (clk),
+        .clk   (pair_clk),
         .ce    (way1_ce),
         .we    (way1_we),
         .addr  (macro_addr),
@@ -185,14 +197,23 @@ module fsf_bank (
                 assign next_code = entry_code[slot];
             end
 
-            always @(posedge clk) begin
+            wire entry_clk;
+
+            fsf_clock_gate u_entry_gate (
+                .clk     (clk),
+                .enable  (push_slot[slot] || drain),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
                 if (push_slot[slot]) begin
                     entry_set[slot] <= e5_set;
                     entry_way[slot] <= e5_way;
                     entry_data[slot] <= e5_data[46:0];
                     entry_code[slot] <= push_code;
                 end
-                else if (drain) begin
+                else begin
                     entry_set[slot] <= next_set;
                     entry_way[slot] <= next_way;
                     entry_data[slot] <= next_data;
@@ -223,7 +244,16 @@ module fsf_bank (
         end
     end
 
-    always @(posedge clk) begin
+    wire drained_clk;
+
+    fsf_clock_gate u_drained_gate (
+        .clk     (clk),
+        .enable  (drain),
+        .scan_en (scan_en),
+        .gclk    (drained_clk)
+    );
+
+    always @(posedge drained_clk) begin
         drained_set <= entry_set[0];
         drained_way <= entry_way[0];
         drained_data <= entry_data[0];
@@ -233,14 +263,56 @@ module fsf_bank (
     // Lookup pipeline
     // ------------------------------------------------------------------------
 
+    // Each stage's registers load only behind a lookup of this bank, and
+    // the checker reads a bank's L4 outputs only for such a lookup.
+    reg        l2_valid;
+    reg        l3_valid;
     reg [7:0]  l2_set;
     reg [32:0] l2_tag;
     reg [7:0]  l3_set;
     reg [32:0] l3_tag;
+    wire       l2_clk;
+    wire       l3_clk;
+    wire       l4_clk;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            l2_valid <= 1'b0;
+            l3_valid <= 1'b0;
+        end
+        else begin
+            l2_valid <= l1_valid;
+            l3_valid <= l2_valid;
+        end
+    end
+
+    fsf_clock_gate u_l2_gate (
+        .clk     (clk),
+        .enable  (l1_valid),
+        .scan_en (scan_en),
+        .gclk    (l2_clk)
+    );
+
+    fsf_clock_gate u_l3_gate (
+        .clk     (clk),
+        .enable  (l2_valid),
+        .scan_en (scan_en),
+        .gclk    (l3_clk)
+    );
+
+    fsf_clock_gate u_l4_gate (
+        .clk     (clk),
+        .enable  (l3_valid),
+        .scan_en (scan_en),
+        .gclk    (l4_clk)
+    );
+
+    always @(posedge l2_clk) begin
         l2_set <= l1_set;
         l2_tag <= l1_tag;
+    end
+
+    always @(posedge l3_clk) begin
         l3_set <= l2_set;
         l3_tag <= l2_tag;
     end
@@ -279,7 +351,7 @@ module fsf_bank (
                 .data     (raw_data)
             );
 
-            always @(posedge clk) begin
+            always @(posedge l3_clk) begin
                 l3_syndrome <= syndrome;
                 l3_parity <= parity;
                 l3_data <= raw_data[46:0];
@@ -321,7 +393,7 @@ module fsf_bank (
     // L4 outputs
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge l4_clk) begin
         l4_hit <= merged_hit;
         l4_valid[0] <= merged[0][34:33] != 2'b00;
         l4_valid[1] <= merged[1][34:33] != 2'b00;

@@ -317,6 +317,19 @@ module fsf_csr (
                              1'b0, inc_birsp_nomatch,
                              1'b0, inc_wb_unowned};
 
+    // The counters and snapshots are clocked only in the cycles in which
+    // they can change. Their reset is synchronous, so reset opens the gates.
+    // The block has no scan enable, and test_mode, which is set through scan
+    // shift, holds the gates open instead.
+    wire snapshot_clk;
+
+    fsf_clock_gate u_snapshot_gate (
+        .clk     (core_clk),
+        .enable  (!core_reset_n || copy_counters),
+        .scan_en (test_mode),
+        .gclk    (snapshot_clk)
+    );
+
     // A clear keeps the events of its own cycle, so none is lost between
     // the snapshot and the cleared count. The sum is taken from two
     // incrementers, which are faster than a 32-bit adder.
@@ -329,6 +342,7 @@ module fsf_csr (
             wire [1:0]  increment;
             wire [31:0] plus_one;
             wire [31:0] plus_two;
+            wire        count_clk;
 
             assign increment = counter_events[2*index +: 2];
             assign plus_one  = count + 32'd1;
@@ -342,7 +356,14 @@ module fsf_csr (
                 endcase
             end
 
-            always @(posedge core_clk) begin
+            fsf_clock_gate u_count_gate (
+                .clk     (core_clk),
+                .enable  (!core_reset_n || clear_counters || (|increment)),
+                .scan_en (test_mode),
+                .gclk    (count_clk)
+            );
+
+            always @(posedge count_clk) begin
                 if (!core_reset_n) begin
                     count <= 32'd0;
                 end
@@ -354,11 +375,11 @@ module fsf_csr (
                 end
             end
 
-            always @(posedge core_clk) begin
+            always @(posedge snapshot_clk) begin
                 if (!core_reset_n) begin
                     snapshot <= 32'd0;
                 end
-                else if (copy_counters) begin
+                else begin
                     snapshot <= count;
                 end
             end

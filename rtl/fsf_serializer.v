@@ -328,8 +328,31 @@ module fsf_serializer #(
     assign macro_ce = !scan_en && (park_write || macro_read);
     assign macro_addr = park_write ? park_slot : (first_read ? pick_slot : head_slot);
 
+    // The replay macros are clocked while a slot is parked or a park is
+    // written. That covers every read, since a pick or a head needs a used
+    // slot, and it comes from registers ahead of the arbiter's grant.
+    wire replay_enable;
+    wire replay_low_clk;
+    wire replay_high_clk;
+
+    assign replay_enable = !scan_en && (park_write || slots_used != 7'd0);
+
+    fsf_clock_gate u_replay_low_gate (
+        .clk     (clk),
+        .enable  (replay_enable),
+        .scan_en (scan_en),
+        .gclk    (replay_low_clk)
+    );
+
+    fsf_clock_gate u_replay_high_gate (
+        .clk     (clk),
+        .enable  (replay_enable),
+        .scan_en (scan_en),
+        .gclk    (replay_high_clk)
+    );
+
     fsf_sram_64x256 u_replay_low (
-        .clk   (clk),
+        .clk   (replay_low_clk),
         .ce    (macro_ce),
         .we    (park_write),
         .addr  (macro_addr),
@@ -338,7 +361,7 @@ module fsf_serializer #(
     );
 
     fsf_sram_64x256 u_replay_high (
-        .clk   (clk),
+        .clk   (replay_high_clk),
         .ce    (macro_ce),
         .we    (park_write),
         .addr  (macro_addr),

@@ -4,7 +4,7 @@
 
 UNIT_DIR      := build/unit
 UNIT_BENCH    := tb/unit/fsf_csr_tb.sv
-UNIT_RTL      := $(addprefix rtl/,fsf_sync.v fsf_reset_sync.v fsf_metal_id.v)
+UNIT_RTL      := $(addprefix rtl/,fsf_sync.v fsf_reset_sync.v fsf_metal_id.v fsf_clock_gate.v)
 UNIT_NO_CLEAR := $(UNIT_DIR)/flag_ignores_clear/fsf_csr.v
 
 .PHONY: unit unit-fails
