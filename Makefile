@@ -36,6 +36,7 @@ include flow/flow.mk
 include flow/views.mk
 include tb/credit.mk
 include tb/unit.mk
+include tb/gates.mk
 include flow/metal.mk
 
 # ---------------------------------------------------------------- function
@@ -63,7 +64,7 @@ ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fa
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
-    unit unit-fails
+    unit unit-fails gate-assertions gate-assertions-fails
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
@@ -82,7 +83,7 @@ LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan
                  bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
                  credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
                  check-spares check-spares-fails spare-table spare-table-fails \
-                 unit unit-fails $(METAL_STEPS)
+                 unit unit-fails gate-assertions gate-assertions-fails gate-activity $(METAL_STEPS)
 GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
                  four-state four-state-fails \
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
