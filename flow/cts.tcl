@@ -27,15 +27,19 @@ proc report_stage {stage} {
 # SRAM clock pins
 # ============================================================================
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off the net here
-# and hung on the register tree once it is built.
+# The tree builder would give SRAMs on the port's own net a macro tree of
+# their own, clocked well ahead of the registers. Their clock pins are taken
+# off the net here and hung on the register tree once it is built. An SRAM
+# behind its clock gate stays there, and the gate is a node of the tree.
 set macro_clock_terms {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set iterm [$inst findITerm $macro_clock_pin]
+    if {[llength [[$iterm getNet] getBTerms]] == 0} {
+        continue
+    }
     lappend macro_clock_terms [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
 }

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/gates.tcl
 set_thread_count $::env(THREADS)
 
 read_db $flow_dir/5_3_eco.odb
@@ -63,6 +64,7 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $flow
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $flow_dir/6_final_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_dir/6_final_hold.txt
+write_gate_report $flow_dir/6_final_gates.txt
 
 # ============================================================================
 # Clock skew by corner

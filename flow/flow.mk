@@ -77,7 +77,7 @@ $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	$(call stamp,$(FLOORPLAN_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/gates.tcl flow/scan_stitch.tcl \
 	    flow/spares.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/cts.stamp: $(PLACED_DEF) FORCE
@@ -93,7 +93,7 @@ $(FLOW_DIR)/eco.stamp: $(ROUTED_DEF) FORCE
 	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/eco.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/final.stamp: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/finish.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(BACKEND_COMMON) flow/gates.tcl flow/finish.tcl,CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(FLOW_DIR)/equivalence.stamp: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB))

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/gates.tcl
 set_thread_count $::env(THREADS)
 
 read_db $flow_dir/2_floorplan.odb
@@ -81,6 +82,7 @@ puts [format "place: %d credit counter registers fenced into %.2f x %.2f um at (
 # ============================================================================
 
 global_placement -timing_driven -density $placement_density
+puts "place: [move_gates_to_sinks] clock gates moved to the centre of their sinks"
 
 report_stage "global placement"
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
@@ -204,6 +206,8 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $flow
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
     > $flow_dir/3_place_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $flow_dir/3_place_hold.txt
+
+write_gate_report $flow_dir/3_place_gates.txt
 
 write_db      $flow_dir/3_place.odb
 write_def     $flow_dir/3_place.def
