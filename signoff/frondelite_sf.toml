@@ -20,3 +20,17 @@ vars = { CORE_PERIOD = "1111" }
 name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
 vars = { CORE_PERIOD = "1111" }
+
+# ---------------------------------------------------------------- power goals
+# Release 2.0 draws at least 20% less than release 1.4 on the same
+# workload (99.6 mW), and its standard cells at least 5% less (30.5 mW). The
+# workload is the bench's whole run, with no window of its own
+# (Frondelite-SF Specification, section 19.4).
+[[goal]]
+figure = "power_mw"
+max    = 79.7
+
+[[goal]]
+figure = "std_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 29.0
