@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------------
 """Sums sign-off's per-instance power file by unit and by cell class.
 
-    power_table.py [--macro-mw CELL=MW ...] LABEL=power/instances.tsv ...
+    power_table.py [--macro-mw CELL=MW ...] [--group NAME=REGEX ...] LABEL=power/instances.tsv ...
 
 Each LABEL becomes a column, in mW. The fixed power that the limits add to
 each macro (--macro-mw) is counted under the macros' other power, so that
-the total matches sign-off's power_mw.
+the total matches sign-off's power_mw. Each --group sums the instances
+whose names match REGEX (Python syntax, searched), with their count.
 """
 
 import argparse
@@ -61,9 +62,10 @@ def class_of(name, cell):
     return "other logic"
 
 
-def read_run(path, macro_mw):
+def read_run(path, macro_mw, groups):
     by_unit = {}
     by_class = {}
+    by_group = {name: [0, 0.0] for name, _ in groups}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
         if header != COLUMNS:
@@ -87,10 +89,14 @@ def read_run(path, macro_mw):
             else:
                 by_class[kind] = by_class.get(kind, 0.0) + total
             by_unit[unit] = by_unit.get(unit, 0.0) + total
+            for group, pattern in groups:
+                if pattern.search(name):
+                    by_group[group][0] += 1
+                    by_group[group][1] += total
             rows += 1
     if rows == 0:
         sys.exit("power_table: %s holds no instance" % path)
-    return by_unit, by_class
+    return by_unit, by_class, by_group
 
 
 def print_table(title, order, runs):
@@ -111,9 +117,28 @@ def print_table(title, order, runs):
     print()
 
 
+def print_groups(names, counted, powered):
+    width = max(len("group (mW)"), max(len(name) for name in names))
+    columns = []
+    for (count_label, counts), (label, power) in zip(counted, powered):
+        columns.append((count_label, {name: "%d" % counts[name] for name in names}))
+        columns.append((label, {name: "%.3f" % power[name] for name in names}))
+    widths = [max(9, len(label)) for label, _ in columns]
+    rule = "=" * width + "  " + "  ".join("=" * size for size in widths)
+    print(rule)
+    print("group (mW)".ljust(width) + "  " + "  ".join(label.rjust(size) for (label, _), size in zip(columns, widths)))
+    print(rule)
+    for name in names:
+        print(name.ljust(width) + "  " + "  ".join(values[name].rjust(size)
+                                                  for (_, values), size in zip(columns, widths)))
+    print(rule)
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description="power by unit and cell class")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=REGEX")
     parser.add_argument("runs", nargs="+", metavar="LABEL=FILE")
     args = parser.parse_args()
 
@@ -122,19 +147,32 @@ def main():
         cell, value = entry.split("=")
         macro_mw[cell] = float(value)
 
+    groups = []
+    for entry in args.group:
+        name, pattern = entry.split("=", 1)
+        groups.append((name, re.compile(pattern)))
+
     units = []
     classes = []
+    group_rows = []
     for run in args.runs:
         label, path = run.split("=", 1)
-        by_unit, by_class = read_run(path, macro_mw)
+        by_unit, by_class, by_group = read_run(path, macro_mw, groups)
         extra = sorted(set(by_unit) - set(UNIT_ORDER))
         if extra:
             sys.exit("power_table: units outside the table: %s" % extra)
         units.append((label, by_unit))
         classes.append((label, by_class))
+        group_rows.append((label, by_group))
 
     print_table("unit (mW)", UNIT_ORDER, units)
     print_table("cell class (mW)", CLASS_ORDER, classes)
+    if groups:
+        names = [name for name, _ in groups]
+        counted = [(label + " cells", {name: float(by_group[name][0]) for name in names})
+                   for label, by_group in group_rows]
+        powered = [(label, {name: by_group[name][1] for name in names}) for label, by_group in group_rows]
+        print_groups(names, counted, powered)
 
 
 if __name__ == "__main__":
