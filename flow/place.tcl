@@ -111,11 +111,38 @@ source flow/spares.tcl
 # net is buffered only on request.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# buffer_ports passes over an input whose net timing-driven placement has
+# already split among buffers of its own, and repair may then put registers
+# on the pin (core_rst_n on layout N2). Every input other than a clock
+# whose net still has several loads gets its port buffer here, at the pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set core_box   [$block getCoreArea]
+set shared_inputs 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2
+        || [$port getName] in $clock_ports} {
+        continue
+    }
+    set pin_box [$port getBBox]
+    set pin_x [expr {min(max([$pin_box xCenter], [$core_box xMin]), [$core_box xMax])}]
+    set pin_y [expr {min(max([$pin_box yCenter], [$core_box yMin]), [$core_box yMax])}]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name port_buffer -net_name port_net
+    incr shared_inputs
+}
+puts "place: $shared_inputs inputs with several loads given a port buffer at the pin"
+
 # Timing-driven placement buffers some input nets itself, and may put that
 # first buffer far from its pin (188 um at one RwD data pin), which leaves a
 # long wire ahead of any buffer. Such a pin gets a port buffer of its own at
 # the pin.
-set core_box   [$block getCoreArea]
 set far_inputs 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
