@@ -263,12 +263,13 @@ timing-classes-%: $(FINAL_DEF)
 	    $(call run_layout,scripts/timing_classes.tcl,$(CHECK_DIR)/timing_classes_$*.log)
 	@grep -E "^timing_classes:" $(CHECK_DIR)/timing_classes_$*.log | cut -c 1-160
 
-# A copy of the final layout whose first SRAM clock buffer is a hold buffer,
-# which clocks that SRAM some 250 ps late, must fail the check.
+# A copy of the final layout whose SRAM clock leaves are the weakest buffer,
+# below the weakest gate, must fail the check at an SRAM's clock pin.
 check-clock-skew-fails: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	perl -0pe 's/(\n *- clkbuf_macro[0-9]+ )BUFx[0-9]+f?_ASAP7_75t_[RLS]+ /$$1HB1xp67_ASAP7_75t_R /' \
-	    $(FINAL_DEF) > $(CHECK_DIR)/check_clock_skew_bad.def
+	FINAL_ODB=$(FINAL_DIR)/frondelite_sf.odb BAD_DEF=$(CHECK_DIR)/check_clock_skew_bad.def \
+	    $(LAYOUT) tests/cases/clock_skew_slow_macros.tcl > $(CHECK_DIR)/check_clock_skew_bad_def.log 2>&1
+	grep -E "^clock_skew_slow_macros: [1-9][0-9]* SRAM clock buffers swapped" $(CHECK_DIR)/check_clock_skew_bad_def.log
 	! cmp -s $(FINAL_DEF) $(CHECK_DIR)/check_clock_skew_bad.def
 	! CORNER=ss CHECK_SDC=$(FUNC_SDC) FINAL_DEF=$(CHECK_DIR)/check_clock_skew_bad.def \
 	    SPEF_FILE=$(FINAL_DIR)/frondelite_sf.spef SDC_FILE=$(FUNC_SDC) \
