@@ -501,59 +501,59 @@ Group  Region                     x (um)  y (um)  Extent (um)
 =====  =========================  ======  ======  ===========
 g00    west column                12.0    17.8    2.70 x 0.54
 g01    west column                31.6    17.8    2.70 x 0.54
-g02    west column                12.0    49.5    2.70 x 0.81
-g03    west column                31.6    49.4    2.92 x 1.08
-g04    west column                11.9    80.7    3.24 x 0.54
-g05    west column                31.6    80.7    2.92 x 0.54
-g06    west column                12.2    112.2   3.62 x 1.35
-g07    west column                31.6    112.2   2.92 x 1.35
+g02    west column                12.0    49.8    3.08 x 1.35
+g03    west column                31.6    49.5    3.08 x 0.81
+g04    west column                12.0    80.7    3.08 x 1.08
+g05    west column                31.6    80.7    2.70 x 0.54
+g06    west column                11.9    112.2   4.00 x 0.81
+g07    west column                31.5    112.0   3.13 x 1.08
 g08    west column                12.0    143.6   2.70 x 0.54
-g09    west column                31.7    143.8   3.13 x 0.81
-g10    east column                287.9   17.8    3.02 x 1.08
-g11    east column                306.9   17.8    2.86 x 0.54
-g12    east column                287.9   49.5    2.81 x 0.81
-g13    east column                307.0   49.4    2.75 x 0.54
+g09    west column                31.6    143.6   2.70 x 0.54
+g10    east column                287.8   17.8    3.56 x 1.08
+g11    east column                306.8   18.0    3.08 x 1.35
+g12    east column                287.9   49.4    2.70 x 0.54
+g13    east column                306.9   49.4    2.70 x 0.54
 g14    east column                287.9   80.7    2.70 x 0.54
 g15    east column                306.9   80.7    2.70 x 0.54
-g16    east column                287.9   112.0   2.92 x 1.08
+g16    east column                287.4   112.2   3.83 x 1.35
 g17    east column                306.9   112.0   2.70 x 0.54
-g18    east column                288.0   143.8   3.08 x 1.35
-g19    east column                307.0   143.6   3.56 x 1.08
-g20    central band               54.6    57.1    4.05 x 0.81
-g21    central band               80.8    57.2    3.24 x 1.08
-g22    central band               107.8   57.0    3.89 x 0.54
-g23    central band               133.5   57.2    2.92 x 1.08
-g24    central band               159.8   57.1    3.24 x 0.81
-g25    central band               186.6   57.1    3.46 x 1.35
-g26    central band               212.5   57.2    3.08 x 1.62
-g27    central band               238.9   57.1    2.75 x 0.81
+g18    east column                288.0   143.6   2.97 x 1.08
+g19    east column                307.0   143.8   2.97 x 0.81
+g20    central band               54.7    57.1    3.51 x 0.81
+g21    central band               80.9    57.1    3.08 x 1.35
+g22    central band               107.2   57.0    2.92 x 1.08
+g23    central band               133.4   57.1    3.56 x 1.35
+g24    central band               160.0   57.0    2.86 x 0.54
+g25    central band               186.5   57.0    3.13 x 1.08
+g26    central band               212.8   57.1    3.13 x 0.81
+g27    central band               239.0   57.1    2.86 x 0.81
 g28    central band               265.2   57.0    2.70 x 0.54
-g29    central band               54.4    80.6    3.35 x 1.35
-g30    central band               81.1    80.9    3.13 x 0.81
-g31    central band               107.3   80.6    2.97 x 1.35
-g32    central band               133.5   80.7    2.92 x 0.54
-g33    central band               160.0   80.7    2.75 x 0.54
-g34    central band               186.3   80.9    3.19 x 1.35
-g35    central band               212.6   80.7    3.13 x 0.54
-g36    central band               238.9   80.6    3.02 x 1.35
-g37    central band               265.2   80.7    2.92 x 1.08
-g38    central band               54.7    104.2   3.08 x 1.08
-g39    central band               81.0    104.5   2.97 x 1.08
-g40    central band               107.4   104.4   3.19 x 0.81
-g41    central band               133.8   104.2   3.29 x 0.54
-g42    central band               160.4   104.9   4.27 x 1.35
-g43    central band               186.4   104.5   3.13 x 1.08
-g44    central band               212.8   104.4   3.40 x 0.81
-g45    central band               238.8   104.4   2.92 x 0.81
-g46    central band               265.1   104.2   2.92 x 0.54
-g47    south channel 60.1-72.2    66.2    23.8    2.70 x 0.54
-g48    south channel 109.6-121.6  115.6   23.8    2.70 x 0.54
+g29    central band               54.6    80.7    2.75 x 0.54
+g30    central band               81.0    80.9    2.86 x 0.81
+g31    central band               107.4   80.9    3.29 x 1.35
+g32    central band               133.6   80.6    2.70 x 0.81
+g33    central band               160.0   80.7    2.75 x 1.08
+g34    central band               186.2   80.7    2.92 x 1.08
+g35    central band               212.8   80.7    3.24 x 0.54
+g36    central band               239.0   80.6    2.75 x 0.81
+g37    central band               265.3   81.0    3.19 x 1.08
+g38    central band               54.6    104.5   2.92 x 1.08
+g39    central band               81.0    104.4   3.08 x 0.81
+g40    central band               107.2   104.4   2.97 x 0.81
+g41    central band               133.5   104.5   2.86 x 1.08
+g42    central band               160.0   104.4   3.13 x 0.81
+g43    central band               186.5   103.9   3.08 x 1.62
+g44    central band               212.9   104.4   3.40 x 0.81
+g45    central band               239.1   104.2   3.02 x 1.08
+g46    central band               265.2   104.2   2.70 x 0.54
+g47    south channel 60.1-72.2    66.2    23.9    2.70 x 0.81
+g48    south channel 109.6-121.6  115.7   23.8    2.92 x 0.54
 g49    south channel 159.0-171.0  165.0   23.8    2.70 x 0.54
-g50    south channel 208.5-220.5  214.3   24.2    3.62 x 0.81
-g51    south channel 237.2-243.2  240.2   24.0    1.73 x 1.08
-g52    north channel 60.1-72.2    66.1    137.7   2.86 x 0.54
+g50    south channel 208.5-220.5  214.9   23.8    3.78 x 1.08
+g51    south channel 237.2-243.2  240.2   24.0    1.73 x 1.62
+g52    north channel 60.1-72.2    66.2    137.7   2.70 x 0.54
 g53    north channel 109.6-121.6  115.6   137.7   2.70 x 0.54
-g54    north channel 159.0-171.0  165.0   137.7   2.70 x 1.08
+g54    north channel 159.0-171.0  165.0   137.7   2.70 x 0.54
 g55    north channel 208.5-220.5  214.5   137.7   2.70 x 0.54
 g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
 =====  =========================  ======  ======  ===========
