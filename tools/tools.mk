@@ -108,6 +108,17 @@ define bench_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top frondelite_sf_tb $(2) $(3) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
 
+# $(call idle_simulation,DIR,SEED,PLUSARGS): the idle testbench on
+# DIR/netlist.v at the core_clk period of the grade, writing DIR/idle.vcd.
+# The cells' state tables start from a random state drawn from SEED and every
+# other variable from 0, as in silicon, because the internal power of a
+# flip-flop's clock pin depends on its state and an unknown state has none.
+define idle_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) -nospecify -initreg random:$(2) --x-initial 0 \
+	    --top idle_power_tb tests/cases/idle_power_tb.sv $(1)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
+	    +period_ns=$(CORE_PERIOD_NS) +vcd=$(1)/idle.vcd $(3) > $(1)/idle_sim.log 2>&1
+endef
+
 # $(call unit_simulation,LOG,FILES): the register block's unit bench
 define unit_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_csr_tb $(2) > $(1) 2>&1 \
