@@ -37,6 +37,7 @@ include flow/views.mk
 include tb/credit.mk
 include tb/unit.mk
 include tb/gates.mk
+include flow/idle.mk
 include flow/metal.mk
 
 # ---------------------------------------------------------------- function
@@ -84,6 +85,9 @@ LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan
                  credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
                  check-spares check-spares-fails spare-table spare-table-fails \
                  unit unit-fails gate-assertions gate-assertions-fails gate-activity $(METAL_STEPS)
+# Power at idle reads the parasitics of each grade's sign-off run, so it
+# runs after them.
+IDLE_CHECKS   := idle-power idle-power-fails
 GRADE_CHECKS  := check-port-skew check-port-skew-fails check-clock-skew check-clock-skew-fails \
                  four-state four-state-fails \
                  "four-state-netlist SCAN_NETLIST=build/flow/final/frondelite_sf.v" \
@@ -109,6 +113,11 @@ signoff: gds
 	sh scripts/check_no_256x128.sh $(FINAL_FILES) || failed="$$failed [check-256x128 final]"; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(SIGNOFF_THREADS) \
 	    $(if $(RECORD),SIGNOFF_RECORD=--record) -k $(SIGNOFF_RUNS) || failed="$$failed [sign-off runs]"; \
+	for grade in $(GRADES); do \
+	    for step in $(IDLE_CHECKS); do \
+	        $(MAKE) --no-print-directory GRADE=$$grade $$step || failed="$$failed [$$grade $$step]"; \
+	    done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-base-%: $(FINAL_DEF) $(FINAL_GDS)
