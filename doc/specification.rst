@@ -919,13 +919,18 @@ The ``core_clk`` tree is rooted in the middle of the central band, below the
 clock pin, and balanced across the die, because the west and east port
 registers are nearly the core's width apart and their skew must stay within
 80 ps.
-Macro clock pins hang on the register tree, with no separate macro tree, so
-that the paths into and out of the macros see the same tree as their
-registers. ``reg_clk`` has a small tree in the north-west corner.
+Each SRAM is clocked behind its own clock gate (section 19.5), and the tree
+takes the gate as one of its nodes, with no separate macro tree, so that the
+paths into and out of the macros see the same tree as their registers.
+``reg_clk`` has a small tree in the north-west corner.
 
 Clock gates (``ICGx1`` and larger, behind ``fsf_clock_gate``) enable the data
-stages, tracker entries and serializer entries. Their test enable is
-``scan_en``.
+stages, tracker entries, serializer entries, the SRAMs and the holding
+registers of the banks and the register block. Each gate is placed at the
+centre of the clock pins that it drives. Their test enable is ``scan_en``,
+except in the register block, which has no scan enable and uses
+``test_mode``; both are 1 through scan shift, so every gate passes the
+clock there.
 
 14.2 Power grid
 ~~~~~~~~~~~~~~~
@@ -1956,9 +1961,9 @@ changes the function only (the flag register, the revision and the
 testbench files that read ``ID`` or ``STATUS`` or model the counters), and
 the whole testbench is locked again when it lands, before any power work,
 so that power is gained from the design and never from the tests. Part 2
-recovers power, lays the block out anew and releases it. The tree holds
-part 1; release 1.4 stays at its own commit, 127861e, where ``make gds``
-rebuilds layout S3 and its change E2.
+recovers power, lays the block out anew (layout N3) and releases it.
+Release 1.4 stays at its own commit, 127861e, where ``make gds`` rebuilds
+layout S3 and its change E2.
 
 19.1 Function and revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2027,8 +2032,8 @@ router's check would stop the stage first and the instance comparison
 would not be seen failing. No sign-off configuration is kept for the
 stage, and ``make signoff`` runs these checks among the project's own.
 
-19.4 Power plan
-~~~~~~~~~~~~~~~
+19.4 Where the power is
+~~~~~~~~~~~~~~~~~~~~~~~
 
 On release 1.4's layout at TT, on the sign-off workload
 (``+test=workload +seed=1``, the whole run), the block draws 99.6 mW at
@@ -2037,35 +2042,133 @@ Their Liberty views charge 1.345 pJ on every edge of the macro's clock,
 whatever its chip enable, and 0.13 mW of leakage, and the limits add 1.2 mW
 for each ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_64x256``. About
 44 mW at 900 MHz is therefore clock energy of macros, most of it in cycles
-in which the macro is not accessed: a bank takes one lookup in eight at
-full rate, and the replay buffer is idle unless a request is parked. The
-standard cells draw 30.5 mW (clock tree 7.0, registers 16.5, other logic
-6.9) and leak almost nothing, since 2.3 of the 2.4 mW of leakage is the
-macros'. About 5,000 flip-flops are clocked in every cycle and hold their
-value through most of it: in each bank the syndromes and raw data of both
-ways, the lookup outputs, the drained copy and the write-buffer entries,
-the counters and snapshots of the register block, and the egress request
-header and completion queue.
+in which the macro is not accessed. The standard cells draw 30.5 mW (clock
+tree 7.0, registers 16.5, other logic 6.9) and leak almost nothing, since
+2.3 of the 2.4 mW of leakage is the macros'. Threshold voltages are
+therefore not changed for power (design review, PR-1 and PR-4).
 
-Part 2 gates the clock of each way macro pair and of each replay macro
-through ``fsf_clock_gate``, enabled in the cycles in which the macro is read
-or written, the initialization sweep included. The gates hang on the
-``core_clk`` tree like the other gates, so the macro paths keep a balanced
-clock. The registers listed above get enable gates where a gate drives
-enough flip-flops to pay for itself, and each gate is placed beside what it
-drives. Threshold voltages are not changed for power (design review,
-PR-1 and PR-4). Each change is measured from sign-off's per-instance power
-file, by unit and cell class, before and after, and kept only where it
-saves power without costing a target. The macro model charges its clock
-whatever the enable, so a real macro whose idle clock costs less would
-save less.
+On the workload, which begins with reset and the initialization sweep,
+each way pair is read or written in 17.2% of the cycles after reset (7.2
+points of them the sweep), the replay macros in none, each bank's lookup
+stages load in 9.7% of the cycles, its write buffer and drained copy in
+less than 0.5%, and the register block's counters and snapshots in less
+than 0.1%. The lane's stages are already gated and load in every cycle of
+the workload.
 
-The target is a block power at least 20% below release 1.4's at each grade
-on the same workload (at most 79.7 mW at 900 MHz and 88.2 mW at 1.0 GHz)
-and a standard-cell power (``power_mw - macro_power_mw``) at least 5% lower
-(at most 29.0 and 31.9 mW). Power at idle (clocks running, no traffic,
-after the initialization sweep) is measured by a run of the project's own
-on release 1.4's layout and on release 2.0's. Every other target of both
-grades holds. ``frondelite_sf`` and ``frondelite_sf_1ghz`` carry the power
-targets as goals and set no power workload or window of their own (design
-review, PR-2).
+A clock gate pays for itself when it keeps enough clock edges from its
+flip-flops. At TT a closed ``ICGx1`` costs about 1.4 fJ per cycle (0.36 fJ
+of internal energy on its clock pin and 2.19 fF of pin capacitance at
+0.7 V), about the same as the clock pin of one ``SDFHx1`` (about 1.0 to
+1.25 fJ internal and 0.48 fF). A gate that drives N flip-flops, open in a
+share a of the cycles, saves roughly N(1 - a) flip-flop clock pins and
+costs about one, so it pays from two or three flip-flops at the shares
+above, before the leaf buffers of the gated branch, which stop as well.
+
+19.5 Power design
+~~~~~~~~~~~~~~~~~
+
+The gates of release 2.0 are listed in the table below. Every gate is an
+instance of ``fsf_clock_gate``. Each enable comes from registers through a
+few gates of logic, never from a lookup result of the same cycle, because a
+gate sits ahead of its sinks in the tree and its enable must be ready
+earlier than theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Gate
+     - Count
+     - Enable
+     - Clocks
+   * - ``u_pair_gate`` in each bank
+     - 8
+     - ``way0_ce | way1_ce``: a read, a sweep write or a drain of the
+       oldest write-buffer entry
+     - both way SRAMs of the bank
+   * - ``u_l2_gate``, ``u_l3_gate``, ``u_l4_gate`` in each bank
+     - 24
+     - the bank's ``l1_valid``, and its copies one and two cycles later
+       (``l2_valid``, ``l3_valid``)
+     - the L2 address and tag (41 flip-flops), the L3 address, tag,
+       syndromes, parities and raw data of both ways (149), the L4 outputs
+       (102)
+   * - ``u_drained_gate`` in each bank
+     - 8
+     - ``drain``
+     - the drained copy (56)
+   * - ``g_entry[s].u_entry_gate`` in each bank
+     - 16
+     - a push into slot s or a drain
+     - the slot's set, way, data and codeword (120 each)
+   * - ``u_replay_low_gate``, ``u_replay_high_gate``
+     - 2
+     - a park written or a slot in use (``slots_used != 0``)
+     - one replay SRAM each
+   * - ``g_counter[i].u_count_gate``
+     - 7
+     - the counter's event, a clear or core reset
+     - the counter (32)
+   * - ``u_snapshot_gate``
+     - 1
+     - a copy command or core reset
+     - the seven snapshots (224)
+
+The pair gate's enable is the OR of the two chip enables, which come from
+the bank's registered ``l1_valid``, the sweep and the write buffer, so the
+SRAMs see exactly the edges of the cycles in which they are read or
+written. The replay gates open on a superset of the replay SRAMs' accesses:
+a read needs a parked slot, and the superset comes from registers ahead of
+the arbiter's grant. The write buffer's hold multiplexers go, since a slot's
+clock now comes only with a push or a drain. The counters and snapshots are
+reset synchronously, so reset opens their gates, and the register block has
+no scan enable, so ``test_mode`` holds its gates open in scan shift. The
+spare flip-flops stay ungated, balanced sinks of the ``core_clk`` tree
+(design review, PR-4).
+
+The egress request header and completion queue are not gated. ``fsf_egress``
+has no scan enable, and a new port would be left unconnected in the locked
+unit bench of the egress, so its registers keep their hold multiplexers
+(about 0.9 mW at 900 MHz).
+
+Each gate's enable is checked by bound assertions outside the locked
+testbench, in both directions: the gate is open in every cycle that
+accesses or loads what it drives, and closed in every other cycle outside
+scan shift and reset. Each direction has a failing copy of the RTL that
+the check catches (``make gate-assertions gate-assertions-fails``), since a
+gate stuck open is invisible to a functional test.
+
+After global placement every clock gate is moved so that its output sits at
+the centre of the clock pins that it drives, and legalization finds it a
+site; the placed and final layouts list each gate's distance to the centre
+of its registers and SRAMs (``3_place_gates.txt``, ``6_final_gates.txt``).
+The tree takes the gates as nodes, and an SRAM behind its gate stays on the
+gated net.
+
+19.6 Results
+~~~~~~~~~~~~
+
+Layout N3 of the gated RTL keeps release 1.3's outline, floorplan, macro
+and pin placement and grid. Its power at TT on the sign-off workload, from
+sign-off's power check (runs P12 and P13), is listed in the table below
+beside release 1.4's.
+
+=====================  =================  =================
+Power at TT (mW)       900 MHz            1.0 GHz
+=====================  =================  =================
+Release 1.4, block     99.6               110.3
+Release 1.4, cells     30.5               33.6
+Release 2.0, block     55.6 (-44.2%)      61.3 (-44.4%)
+Release 2.0, cells     22.9 (-24.9%)      25.2 (-25.0%)
+Target, block          at most 79.7       at most 88.2
+Target, cells          at most 29.0       at most 31.9
+=====================  =================  =================
+
+The macros' clock energy falls from 43.6 to 7.1 mW at 900 MHz, and the
+standard cells save 5.5 mW in registers and 2.3 mW in the clock tree,
+whose gated branches stop with their gates. Setup at SS in ``func`` is
++137.9 ps at 900 MHz and +26.9 ps at 1.0 GHz, and hold at FF +8.5 ps,
+against +136.9, +25.9 and +11.8 ps on layout N1. The macro model charges
+the clock whatever the chip enable, so a real macro whose idle clock costs
+less would save less from its gate.
+

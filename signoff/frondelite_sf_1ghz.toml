@@ -25,7 +25,7 @@ vars = { CORE_PERIOD = "1000" }
 # Release 2.0 draws at least 20% less than release 1.4 on the same
 # workload (110.3 mW), and its standard cells at least 5% less (33.6 mW). The
 # workload is the bench's whole run, with no window of its own
-# (Frondelite-SF Specification, section 19.4).
+# (Frondelite-SF Specification, section 19.6).
 [[goal]]
 figure = "power_mw"
 max    = 88.2
