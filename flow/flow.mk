@@ -333,9 +333,14 @@ scan-shift: $(SCAN_NETLIST)
 # the trace must find, and once with its scan enable tied low, which only
 # the shift shows. The other chains must still shift clean. A third copy
 # holds the first macro's chip enable at 1, and a fourth has the first
-# named register taken off its chain, with the chain closed around it.
+# named register taken off its chain, with the chain closed around it. A
+# fifth ties low the test enable of one bank's L2 gate, whose registers then
+# miss shift edges, as a mutant of the gate's test enable would.
+SCAN_GATE := g_bank[6].u_bank.u_l2_gate.u_icg
+
 scan-shift-fails: $(SCAN_NETLIST)
-	@mkdir -p $(SCAN_DIR)/cut_input $(SCAN_DIR)/open_enable $(SCAN_DIR)/macro_enabled $(SCAN_DIR)/off_chain
+	@mkdir -p $(SCAN_DIR)/cut_input $(SCAN_DIR)/open_enable $(SCAN_DIR)/macro_enabled $(SCAN_DIR)/off_chain \
+	    $(SCAN_DIR)/closed_gate
 	python3 scripts/scan_shift.py cut $(SCAN_NETLIST) --chain 3 --pin si --out $(SCAN_DIR)/cut_input/cut.v
 	! python3 scripts/scan_shift.py prepare $(SCAN_DIR)/cut_input/cut.v --out $(SCAN_DIR)/cut_input \
 	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) > $(SCAN_DIR)/cut_input/prepare.log
@@ -361,6 +366,12 @@ scan-shift-fails: $(SCAN_NETLIST)
 	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS) --on-chain $(SCAN_ON_CHAIN) \
 	    > $(SCAN_DIR)/off_chain/prepare.log
 	grep "^scan-shift: FAIL register $(firstword $(SCAN_ON_CHAIN)) is on no chain" $(SCAN_DIR)/off_chain/prepare.log
+
+	python3 scripts/scan_shift.py gate $(SCAN_NETLIST) --gate '$(SCAN_GATE)' --out $(SCAN_DIR)/closed_gate/gate.v
+	python3 scripts/scan_shift.py prepare $(SCAN_DIR)/closed_gate/gate.v --out $(SCAN_DIR)/closed_gate \
+	    --stitch-log $(STITCH_LOG) --models $(CELL_MODELS) $(MACRO_MODELS)
+	! $(call scan_shift_simulation,$(SCAN_DIR)/closed_gate,$(SCAN_SEED))
+	grep -E "^scan-shift: chain [0-6] length [0-9]+ .* misses [1-9]" $(SCAN_DIR)/closed_gate/shift.log
 
 four-state:
 	@mkdir -p $(XPROP_DIR)/rtl

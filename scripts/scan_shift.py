@@ -253,6 +253,20 @@ def cut(args):
     print(f"scan-shift: {pin} of {victim} on chain {args.chain} tied to 0 in {args.out}")
 
 
+# A copy of the netlist in which one clock gate's test enable is tied low, so
+# that the gate stops the clock of its registers in scan shift.
+def gate(args):
+    netlist = Netlist(args.netlist)
+    found = [name for name, (master, _) in netlist.cells.items()
+             if name.lstrip("\\") == args.gate and master.startswith("ICG")]
+    if len(found) != 1:
+        fail(f"clock gate {args.gate} not found")
+    text = reconnect(netlist.text, found[0], "SE", "1'b0")
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"scan-shift: SE of clock gate {args.gate} tied to 0 in {args.out}")
+
+
 # A copy of the netlist with one register taken off its chain: the chain is
 # closed around it, and its scan input is tied to 0.
 def bypass(args):
@@ -293,6 +307,12 @@ prepare_parser.add_argument("--stitch-log")
 prepare_parser.add_argument("--models", nargs="+", required=True)
 prepare_parser.add_argument("--on-chain", nargs="+", default=[], metavar="REGISTER")
 prepare_parser.set_defaults(run=prepare)
+
+gate_parser = commands.add_parser("gate")
+gate_parser.add_argument("netlist")
+gate_parser.add_argument("--gate", required=True, metavar="INSTANCE")
+gate_parser.add_argument("--out", required=True)
+gate_parser.set_defaults(run=gate)
 
 copy_parser = commands.add_parser("copy")
 copy_parser.add_argument("netlist")

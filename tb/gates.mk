@@ -70,7 +70,7 @@ gate-activity:
 # case and must fail there with the expected message.
 GATE_FAILS := pair_stuck pair_read_only l2_stuck l2_late l3_stuck l3_late l4_stuck l4_early \
               drained_stuck drained_late entry_stuck entry_push_only count_stuck count_no_event \
-              snapshot_stuck snapshot_no_copy replay_stuck replay_no_park
+              count_events_only snapshot_stuck snapshot_no_copy replay_stuck replay_no_park
 
 # Way macro pair
 fail_file_pair_stuck          := fsf_bank.v
@@ -146,6 +146,13 @@ fail_file_count_no_event      := fsf_csr.v
 fail_edit_count_no_event      := s/\(!core_reset_n \|\| clear_counters \|\| \(\|increment\)\)/(!core_reset_n || clear_counters)/
 fail_run_count_no_event       := review:1
 fail_message_count_no_event   := count gate closed in a cycle with a counter event
+
+# The counter gate without its reset and clear terms, as the surviving
+# mutant of the sign-off draw (rtl/fsf_csr.v, control 94) has it
+fail_file_count_events_only      := fsf_csr.v
+fail_edit_count_events_only      := s/\(!core_reset_n \|\| clear_counters \|\| \(\|increment\)\)/((|increment))/
+fail_run_count_events_only       := workload:1
+fail_message_count_events_only   := count gate closed in a core reset cycle
 
 # Snapshots
 fail_file_snapshot_stuck      := fsf_csr.v
