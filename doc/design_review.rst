@@ -752,8 +752,8 @@ Release 2.0 takes release 1.4's function into the RTL, with the revision
 (Frondelite-SF Specification, section 19). Its plan was reviewed from the
 requirements and the plan alone, looking for faults in ordinary operation,
 at limits and mode changes, and against the budgets. The findings are
-listed in the table below. Runs of the power work (part 2) are named as
-planned and marked so until they exist.
+listed in the table below, with the runs of both parts that cover them
+(records 20 and 21).
 
 .. list-table::
    :header-rows: 1
@@ -781,8 +781,10 @@ planned and marked so until they exist.
        register block and the egress) get enable gates. The target becomes
        at least 20% of the block's power and 5% of the standard cells' at
        each grade.
-     - ``power`` in the whole runs of both grades with the target as goals,
-       and the run record's table by unit and cell class (part 2, planned)
+     - ``power`` and ``goals`` in the whole runs SO15 of both grades, with
+       the target as goals (55.6 and 61.3 mW, 22.9 and 25.2 mW in the
+       standard cells), and the run record's tables by unit, cell class and
+       gated group (runs P7, P8, P12 and P13, record 21)
    * - PR-2
      - The power target and its workload are outside the lock. The goals
        stand in the configurations, and sign-off takes the workload from
@@ -798,8 +800,10 @@ planned and marked so until they exist.
        every later release of the block; the configurations' power
        settings and goals are compared with the plan when the release is
        read.
-     - ``power`` and ``goals`` in the whole runs of both grades (part 2,
-       planned), and ``lock`` in every sign-off run from the end of part 1
+     - ``power`` and ``goals`` in the whole runs SO15 of both grades, whose
+       configurations set no ``[power]`` table and whose workload is the
+       bench's whole run, and ``lock`` in every sign-off run from the end of
+       part 1
    * - PR-3
      - Locking the new testbench ends release 1.4's sign-off. Release
        1.4's commit holds the testbench files that expect ``ID``
@@ -827,9 +831,11 @@ planned and marked so until they exist.
      - No threshold-voltage change for power. The spare flip-flops stay
        ungated, balanced sinks of the ``core_clk`` tree, counted in the
        skew over every sink.
-     - ``make check-clock-skew`` (every sink, spare flip-flops included),
-       and the metal-only revision change built on the new base with its
-       gate-level read of ``ID`` (``make metal``)
+     - ``make check-clock-skew`` on layout N3 in run SO15 (22,722 sinks,
+       the 114 spare flip-flops and 18 SRAMs among them, 26.6 ps at SS),
+       the register port's read path at +152.5 ps at 1.0 GHz (run P12), and
+       the metal-only revision change built on N3 with its gate-level read
+       of ``ID`` (``make metal`` in run SO15)
    * - PR-5
      - The revision byte's definition contradicts its values. The plan
        defined bits 7:4 as a count of base-layer releases and bits 3:0 as

@@ -10,21 +10,23 @@ inside. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
 mesh. Signal pins stand on the west, east and north edges, supply pins on M8
 and M9, and the south edge has no signal pins.
 
-Release 1.4 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
-RTL, the outline and the routed layout: release 1.3's layout S3 with the
-metal-only change of section 10.4 (layout E2). The layout is closed
-against the 1.0 GHz constraints and signed off at both grades
-(Frondelite-SF Specification, section 16), and holds 57 spare cell groups
-and a metal-programmable revision byte for metal-only changes (section 10).
-The change keeps every cell and reroutes 22 nets, none of them a clock net
-or a net of a port register. The figures of sections 4, 7, 8 and 10.3 are
-from runs SO11 and TC1 on S3, which SO13 gave again.
+Release 2.0 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
+RTL, the outline and the routed layout N3. Its function is that of release
+1.4, with the uncorrectable-error flag of section 10.4 in the RTL and ``ID``
+reading 0x46534610. Clock gating lowers its power: 66 more clock gates stop
+the clock of each way-macro pair, each replay macro, each bank's pipeline
+stages, write-buffer slots and drained copy, and the register block's
+counters and snapshots whenever they hold (Frondelite-SF Specification,
+section 19). The layout is closed against the 1.0 GHz constraints and
+signed off at both grades (Frondelite-SF Specification, section 16), and
+holds 57 spare cell groups and a metal-programmable revision byte for
+metal-only changes (section 10). The figures of sections 4 and 7 to 11 are
+those of N3 in run SO15, except where they are named as release 1.4's.
 
-Release 1.4 stands at commit 127861e, and ``make`` at that commit builds
-the files that these notes name. The head of the tree holds the first part
-of release 2.0, which is not released: the flag of section 10.4 is in the
-RTL, ``ID`` reads 0x46534610, release 1.4's change files are retired, and
-the layout is built anew (Frondelite-SF Specification, section 19).
+Release 2.0 stands at commit 89bbeda, with the local tag
+``release-2.0``, and ``make`` at that commit builds the files that these
+notes name. Release 1.4 stays at commit 127861e, where ``make gds``
+rebuilds its layout S3 and the metal-only change E2.
 
 The main figures of the block are listed in the table below.
 
@@ -39,16 +41,21 @@ Supply mesh            M8 horizontal, M9 vertical
 Clocks                 ``core_clk`` 900 MHz or 1.0 GHz, ``reg_clk`` 125 MHz
 Modes                  ``func`` and ``shift``
 SRAMs inside           16 ``fakeram_256x64``, 2 ``fakeram7_64x256``
-Layout                 E2 (S3 with the change of release 1.4)
+Layout                 N3
 =====================  ====================================================
 
-The figures that depend on the grade are listed in the table below. Latency
-and throughput follow from the cycle counts of the Frondelite-SF
-Specification, sections 15.7 and 16.1, and the measured figures come from
-run SO13: at 900 MHz from the sign-off of E2, at 1.0 GHz from that of S3,
-since that column was written before E2's 1.0 GHz run ended (it gave
-110.3 mW, 76.7 mW in the SRAMs). Power and
-static drop rest on the SRAMs' typical views, so they are estimates.
+The figures that depend on the grade are listed in the table below. The
+measured figures are from run SO15, and the latency and the sustained
+throughput follow from the cycle counts of the Frondelite-SF
+Specification, sections 15.7 and 16.1. The workload is that of sign-off's
+power check (``+test=workload +seed=1``). Idle is a window of 2,000
+``core_clk`` cycles after reset and the initialization sweep, with both
+clocks running, the ports open and no traffic. Sign-off measures power on the workload only, so idle power is
+measured by the project's own run (``make idle-power``) on the final
+netlist with sign-off's extraction at TT. The SRAM figures include the
+fixed power that the limits add for the SRAMs, 23.20 mW at 900 MHz and
+25.90 mW at 1.0 GHz. Power and static drop rest on the SRAMs' typical
+views, so they are estimates.
 
 =====================================  =================  =================
 Item                                   900 MHz            1.0 GHz
@@ -57,11 +64,21 @@ West-to-east latency, 7 cycles         7.78 ns            7.00 ns
 BI request to BISnp, at most 6 cycles  6.67 ns            6.00 ns
 Sustained write throughput             57.6 GB/s          64.0 GB/s
 Measured write throughput              57.61 GB/s         64.00 GB/s
-Power at TT, workload                  99.6 mW            110.3 mW
-Power in the SRAMs                     69.1 mW            76.7 mW
-Static drop on ``VDD``                 1.06% (7.43 mV)    1.18% (8.26 mV)
-Static drop on ``VSS``                 1.09% (7.66 mV)    1.20% (8.40 mV)
+Power at TT, workload                  55.60 mW           61.32 mW
+Workload power in the SRAMs            32.68 mW           36.11 mW
+Workload power in the standard cells   22.93 mW           25.21 mW
+Power at TT, idle                      31.60 mW           34.97 mW
+Idle power in the SRAMs                25.52 mW           28.22 mW
+Idle power in the standard cells       6.08 mW            6.75 mW
+Static drop on ``VDD``                 1.05% (7.34 mV)    1.15% (8.04 mV)
+Static drop on ``VSS``                 1.01% (7.08 mV)    1.11% (7.76 mV)
 =====================================  =================  =================
+
+The SRAM model's Liberty view charges every clock edge whatever the chip
+enable, so a real SRAM whose idle clock costs less would save less from its
+gate. Runs P13 and P12 and the idle run ID1 on N3 gave the same power.
+Release 1.4 drew 99.6 and 110.3 mW on the workload (run SO13) and 82.89
+and 91.95 mW at idle (run ID1).
 
 The testbench of each grade measured 7 cycles from west to east on every hit
 and miss and 4 cycles from BI request to BISnp.
@@ -129,48 +146,52 @@ Clock           Pin edge   ``func``          ``func``          ``shift``    Unce
 The clock trees are inside the block. The top delivers each clock to its pin
 and balances its own registers against the block's insertion delay, which runs
 from the pin to the clock pins of the block's registers and SRAMs, its sinks.
-``make check-clock-skew`` measures it on the final layout with one mode and
-one corner loaded, without derates and with an ideal edge at the pin, and
-fails where the skew over the sinks of a clock exceeds 80 ps. The figures of
-layout S3 in run SO11 are listed in the table below. They are the same in
-``func`` and ``shift`` and at both grades. The insertion range spans every
-sink of the clock, 22,687 registers (the 114 spare flip-flops among them) and
-18 SRAM clock pins of ``core_clk`` and 67 registers of ``reg_clk``, and gives
-their late arrivals.
+The SRAMs are clocked behind clock gates, one for the two way SRAMs of each
+bank and one for each replay SRAM, and the tree balances their clock pins
+with the registers. ``make check-clock-skew`` measures the insertion delay
+on the final layout with one mode and one corner loaded, without derates and
+with an ideal edge at the pin, and fails where the skew over the sinks of a
+clock exceeds 80 ps. The figures of layout N3 in run SO15 are listed in the
+table below. They are the same in ``func`` and ``shift`` and at both
+grades. The insertion range spans every sink of the clock, 22,704 registers
+(the 114 spare flip-flops among them) and 18 SRAM clock pins of
+``core_clk`` and 67 registers of ``reg_clk``, and gives their late
+arrivals.
 
 ======  ========  ===============  ===============  =====  ============================================
 Corner  Clock     Registers (ps)   SRAMs (ps)       Skew   Ends of the skew
 ======  ========  ===============  ===============  =====  ============================================
-SS      core_clk  280.5 to 321.9   304.7 to 317.1   41.4   ``u_ingress.u_rwd_skid.head_data[345]`` to
-                                                           ``u_serializer.g_slot[26].hdr_q[95]``
-TT      core_clk  207.5 to 242.7   224.9 to 236.5   35.1   ``u_ingress.u_rwd_skid.tail_data[121]`` to
-                                                           ``u_serializer.g_slot[56].hdr_q[118]``
-FF      core_clk  164.9 to 200.4   178.9 to 190.8   35.4   ``u_ingress.u_rwd_skid.tail_data[121]`` to
-                                                           ``u_serializer.g_slot[56].hdr_q[118]``
-SS      reg_clk   64.0 to 65.3     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
-TT      reg_clk   45.4 to 46.6     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
-FF      reg_clk   35.0 to 36.3     none             1.3    ``u_csr.u_ack_sync.stage2`` to ``u_csr.access_wdata[7]``
+SS      core_clk  294.6 to 321.3   302.0 to 317.6   26.6   ``u_checker.l3_data[270]`` to
+                                                           ``u_serializer.g_slot[9].hdr_q[41]``
+TT      core_clk  220.4 to 241.0   223.6 to 238.8   20.6   ``u_checker.l3_data[270]`` to
+                                                           ``u_serializer.g_slot[37].hdr_q[28]``
+FF      core_clk  179.0 to 197.4   179.5 to 195.2   18.4   ``u_ingress.u_rwd_skid.head_data[366]`` to
+                                                           ``u_serializer.g_slot[37].hdr_q[28]``
+SS      reg_clk   65.7 to 69.1     none             3.4    ``u_csr.u_core_rst_reg_sync.stage2`` to
+                                                           ``u_csr.access_wdata[7]``
+TT      reg_clk   47.9 to 49.9     none             2.0    ``u_csr.u_core_rst_reg_sync.stage2`` to
+                                                           ``u_csr.access_wdata[7]``
+FF      reg_clk   36.9 to 39.1     none             2.1    ``u_csr.busy`` to ``u_csr.access_wdata[7]``
 ======  ========  ===============  ===============  =====  ============================================
 
-Over the early arrivals the ``core_clk`` skew is 39.7, 31.4 and 31.1 ps at
-SS, TT and FF. The 131 clock gates of ``core_clk`` are not sinks. Their clock
-pins are reached at 110.8 to 268.8 ps at SS, 82.8 to 198.3 ps at TT and 67.3
-to 159.8 ps at FF. The latest sinks are header registers of serializer slots
-at the south-east end of the central band, whose slot clock gates stand some
-140 um to their west, so that each gated subtree crosses the band.
+Over the early arrivals the ``core_clk`` skew is 26.5, 20.9 and 18.1 ps at
+SS, TT and FF. The 197 clock gates of ``core_clk`` are not sinks. Their clock
+pins are reached at 135.5 to 284.0 ps at SS, 100.0 to 213.3 ps at TT and 80.8
+to 175.2 ps at FF. Each gate is placed at the centre of the clock pins that
+it drives (Frondelite-SF Specification, section 19.5).
 
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout S3 in run SO11, is given in the
+``make check-port-skew`` on the final layout N3 in run SO15, is given in the
 table below. The west and east columns give the mean arrival of each side. The
 limit is 80 ps at every corner, and the figures are the same at both grades.
 
 ======  ===========  ===========  ===========  ===========  ======
 Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
 ======  ===========  ===========  ===========  ===========  ======
-SS      307.5        302.9        32.3         3,143        pass
-FF      184.7        182.9        28.6         3,143        pass
+SS      325.1        317.9        21.8         3,143        pass
+FF      197.5        192.4        17.5         3,143        pass
 ======  ===========  ===========  ===========  ===========  ======
 
 5 Resets
@@ -227,28 +248,33 @@ both grades, because the grades share the RTL.
 
 Scan shift is entered with ``scan_en`` and ``test_mode`` at 1. Both clocks
 then run at 100 MHz, the SRAM chip enables are held at 0, and the
-synchronized resets are held inactive. The chains are listed in the table
-below. Each scan cell has only an inverted output, so a chain inverts its
-data when it holds an odd number of inversions.
+synchronized resets are held inactive. Every clock gate passes the clock in
+shift: the test enable of each gate is ``scan_en``, except in the register
+block, which has no scan enable and uses ``test_mode``. The chains are
+listed in the table below. Each scan cell has only an inverted output, so a
+chain inverts its data when it holds an odd number of inversions.
 
-=====  ============  ==============  ===============  ===========
-Chain  Clock         Scan input      Scan output      Length
-=====  ============  ==============  ===============  ===========
-0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,224      
-1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,224      
-2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,224      
-3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,224      
-4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,224      
-5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,223      
-6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,226      
-7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63         
-=====  ============  ==============  ===============  ===========
+=====  ============  ==============  ===============  ======  ========
+Chain  Clock         Scan input      Scan output      Length  Inverts
+=====  ============  ==============  ===============  ======  ========
+0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,226   no
+1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,227   yes
+2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,226   no
+3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,227   yes
+4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,226   no
+5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,226   no
+6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,228   no
+7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63      yes
+=====  ============  ==============  ===============  ======  ========
 
-On the final netlist of S3, ``make scan-shift`` in run SO11 finds that chains
-5 and 7 invert and chains 0 to 4 and 6 do not. The 114 spare flip-flops
-of the spare groups are on no chain, and the check lists them by name. The reset synchronizers are on no
-chain, no chain ends on a synchronizer's first stage, and every chain ends on
-a register with a reset, so every scan output is known after reset.
+The lengths and inversions are those that ``make scan-shift`` found on the
+final netlist of N3 in run SO15, which shifted every chain without a miss.
+The flag register ``u_csr.uncorrected_seen`` is cell 251 of chain 1,
+counted from ``scan_in[1]``. The 114 spare flip-flops of the spare groups
+are on no chain, and the check lists them by name. The reset synchronizers
+are on no chain, no chain ends on a synchronizer's first stage, and every
+chain ends on a register with a reset, so every scan output is known after
+reset.
 
 8 Port budgets
 --------------
@@ -286,8 +312,8 @@ extracted layout, so it holds the reference registers and arrivals of that
 corner. A late input delay is the budget plus the late arrival of the
 reference register, and an early input delay is the early arrival. A late
 output delay is the budget less the early arrival, and an early output delay
-is the late arrival negated. Between SS and FF the arrivals differ by up to
-122 ps, so a file is valid only at its own corner.
+is the late arrival negated. Between SS and FF the reference arrivals
+differ by up to 126.8 ps, so a file is valid only at its own corner.
 
 Sign-off credits each output path with the clock path that its launching
 register shares with the reference register (common-path pessimism removal),
@@ -297,20 +323,22 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout S3 in run SO11 and the range of the output
+The reference arrivals on layout N3 in run SO15 and the range of the output
 credit in ``func`` are listed in the table below. They are the same at both
-grades, and both modes have the same reference registers and the same
-credits. The reference register at SS is a spare flip-flop,
-``spare_g41_dff_1``, whose clock pin is an ordinary sink of the tree and
-lies nearest the mean arrival; it only fixes the numbers written.
+grades, and both modes have the same reference registers. The credits are
+the same in both modes but at TT, where the largest in ``shift`` is 16.3 ps.
+The reference register of a corner is the sink that lies nearest the mean
+arrival: ``u_serializer.link[51][5]`` at SS, ``u_checker.l4_hdr[45]`` at TT
+and ``u_serializer.g_slot[3].hdr_q[61]`` at FF. It only fixes the numbers
+written.
 
 ======  ============  ============  ============  ============  =============
 Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
         early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
-SS      265.13        312.61        56.02         67.98         7.3 to 30.0
-TT      198.67        231.81        40.55         48.43         4.6 to 25.2
-FF      161.27        187.12        31.78         37.64         3.3 to 8.6
+SS      276.54        324.70        59.21         71.56         6.8 to 33.8
+TT      208.90        242.47        43.05         51.48         4.4 to 19.5
+FF      170.32        197.92        33.78         39.94         3.0 to 12.6
 ======  ============  ============  ============  ============  =============
 
 With the credit folded in, every port has the same worst setup and hold
@@ -324,10 +352,12 @@ reset synchronizer, and ``e_bireq_ready`` by four registers in ``func`` and
 three in ``shift``. One number cannot give each register its own credit, so
 each of these outputs takes the credit that keeps its worst slack. A
 register that does not bind can read more slack than its own, by up to
-4.4 ps at SS, 3.1 ps at TT and 2.8 ps at FF in ``func`` on layout S3, but
-never less than the output's worst. On S3, 16 output checks in ``func`` and
-2 in ``shift`` have more than one launching register, and none reaches its
-worst slack through another register.
+9.9 ps at SS, 15.1 ps at TT and 9.4 ps at FF in ``func`` on layout N3, but
+never less than the output's worst. On N3, 16 output checks in ``func`` and
+2 in ``shift`` have more than one launching register, and every one keeps
+its worst slack. In one check of ``w_birsp_ready`` at each corner, its own
+register and the core reset synchronizer reach the same worst slack, which
+the written delay keeps.
 
 Sign-off extracts the layout again and may choose other registers near the
 mean. In release 1.0 its registers' arrivals differed from those of the
@@ -338,11 +368,11 @@ sign-off's registers.
 constraints and the model of each corner with the ``func`` file of that
 corner, so it covers the numbers too. The flat side keeps the common-path
 credit, as sign-off does. Besides the figures of section 9, outputs are
-compared by their worst setup and hold slack, and on layout S3 they
-differed by at most 0.88 ps in setup and 0.43 ps in hold at SS, 0.79 and
-0.46 ps at TT, and 0.52 and 0.40 ps at FF, at both grades.
+compared by their worst setup and hold slack, and on layout N3 they
+differed by at most 1.03 ps in setup and 0.28 ps in hold at SS, 1.15 and
+0.32 ps at TT, and 0.92 and 0.30 ps at FF, at both grades.
 ``make views-check-fails`` times the SS model with the FF file, which fails
-on 3,602 port checks (the ``w_req_hdr`` inputs read 125.5 ps more setup
+on 3,602 port checks (the ``w_req_hdr`` inputs read 126.8 ps more setup
 slack than flat timing, for example).
 
 The ``shift`` files are read back on the flat layout like the ``func`` files
@@ -353,16 +383,15 @@ only.
 -------
 
 The views are written from a final layout for one grade at a time.
-``make views GRADE=900mhz`` writes those of layout S3 into
+``make views GRADE=900mhz`` writes those of layout N3 into
 ``build/views/900mhz`` and ``make views GRADE=1ghz`` into
 ``build/views/1ghz`` (``VIEWS_DIR``), and ``GRADE`` is ``1ghz`` when it is
-not given. At release 1.4's commit the views of the changed layout are
+not given. At release 1.4's commit the views of its changed layout E2 are
 written with ``FINAL_DIR=build/eco/layout`` into ``build/views/eco_900mhz``
 and ``build/views/eco_1ghz``, which its ``make signoff`` does and reads
-back. ``manifest.sha256`` beside the
-views holds their hashes. Each grade's folder holds the files listed in the
-table below, with a Liberty view for each corner and a constraints file for
-each mode and corner.
+back. ``manifest.sha256`` beside the views holds their hashes. Each
+grade's folder holds the files listed in the table below, with a Liberty
+view for each corner and a constraints file for each mode and corner.
 
 ==============================  ======================================================
 File                            Content
@@ -387,8 +416,9 @@ File                            Content
 
 The constraints files of the two grades differ only in the ``core_clk``
 period and in the bound of the register-port crossing and the raw resets.
-Every other file, the Liberty views included, was the same in both folders
-in run SO11, byte for byte.
+In run SO15 every other file was the same in both folders, byte for byte,
+except the Liberty view at FF, whose ``core_clk`` minimum period reads
+578.26373 ps at 900 MHz and 578.26385 ps at 1.0 GHz.
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
 over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out
@@ -407,7 +437,7 @@ The SRAMs have a typical view only, which serves every corner under a 10%
 derate, so every figure that rests on an SRAM is an estimate. When the views
 are written, each corner is searched for port paths through an SRAM, and the
 comment of each Liberty view names the ports that have one and says whether
-its minimum period rests on an SRAM path. On the final layout S3 no port
+its minimum period rests on an SRAM path. On the final layout N3 no port
 has such a path at any corner.
 
 ``make views-check``, with the same ``GRADE``, reads the abstract and each
@@ -419,15 +449,15 @@ earliest clock-to-output. A port or arc that either side lacks, or a
 difference over 8 ps, fails the check. The 8 ps allow for the model's lumped
 pin capacitance, on which a driver sees a long port net at once, and stay
 below the 15 ps or more by which a driver in the arcs, a derate taken twice or
-a wrong corner would move them. The results on the final layout S3 in run SO11
+a wrong corner would move them. The results on the final layout N3 in run SO15
 are listed in the table below. They are the same at both grades.
 
 ======  ===========  ==========================  ===========
 Corner  Ports        Largest difference (ps)     Result
 ======  ===========  ==========================  ===========
-SS      1,919        0.9                         pass
-TT      1,919        0.8                         pass
-FF      1,919        0.7                         pass
+SS      1,919        1.0                         pass
+TT      1,919        1.2                         pass
+FF      1,919        0.9                         pass
 ======  ===========  ==========================  ===========
 
 ``make views-check`` also reads every hand-off file back on the routed layout,
@@ -436,18 +466,18 @@ loaded. Each port's worst setup and hold slack is compared with that of the
 project's constraints of the same mode and corner, with the common-path credit
 on. A difference over 1 ps, a port or path that either side lacks, or a line
 that the timer refuses or warns about fails the check. The written delays are
-rounded to 0.01 ps and the smallest output credit is 3.3 ps, so 1 ps passes
-the rounding and fails a port that lost its credit. The results on layout S3
-in run SO11 are listed in the table below, and they are the same at both
+rounded to 0.01 ps and the smallest output credit is 3.0 ps, so 1 ps passes
+the rounding and fails a port that lost its credit. The results on layout N3
+in run SO15 are listed in the table below, and they are the same at both
 grades. The two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
 Mode       Corner  Ports  Largest difference (ps)   Result
 =========  ======  =====  ========================  ======
-``func``   SS      1,919  0.01                      pass
+``func``   SS      1,919  0.00                      pass
 ``func``   TT      1,919  0.01                      pass
 ``func``   FF      1,919  0.01                      pass
-``shift``  SS      1,919  0.01                      pass
+``shift``  SS      1,919  0.00                      pass
 ``shift``  TT      1,919  0.01                      pass
 ``shift``  FF      1,919  0.01                      pass
 =========  ======  =====  ========================  ======
@@ -476,23 +506,24 @@ two ``NOR2xp33``, two ``INVx1``, one ``AOI22xp33``, one ``XOR2xp5``, one
 ``spare_gNN_nand2_0`` to ``spare_gNN_tie_low`` and its tie net
 ``spare_gNN_tie_net``, which joins every spare input but the flip-flops'
 clock pins to the tie-low cell. Outputs have no load. The combinational
-spares, the ties and the tie net are dont_touch; the flip-flops' clock pins
-are sinks of the ``core_clk`` tree, and the flip-flops are on no scan chain.
+spares, the ties and the tie net are dont_touch. The flip-flops' clock pins
+are ungated sinks of the ``core_clk`` tree, and the flip-flops are on no
+scan chain.
 
 Each standard-cell region has a regular grid with the fewest points that
 leave no point of the region more than 26 um from one: 2 by 5 groups in
 each of the west and east columns, 9 by 3 in the central band, and one in
 each of the eight tile channels and the two gaps beside the replay macros.
-On the final layout S3 (run SO11) every standard cell stands within 27.1 um (Manhattan,
-to the farthest cell of a group) of a whole group, against the 30 um of the
-specification (``make check-spares``). The table below, written from the
-final DEF by ``make spare-table-update`` and compared with it by
-``make spare-table``, gives each group's centre and extent on the layout of
-the head of the tree, N1 of release 2.0's first part (record 20), where the
-worst distance is 27.0 um. The groups stand at the same grid points as on
-S3, and legalization moved their centres by at most 1.0 um in x or y; the table of
-S3 stands at release 1.4's commit. ``doc/figures/frondelite_sf_spares.png``
-marks the groups on S3.
+On the final layout N3 (run SO15) all 57 groups are whole, and every one of
+the 94,777 standard cells stands within 27.1 um (Manhattan, to the farthest
+cell of a group) of a whole group, against the 30 um of the specification
+(``make check-spares``). The mean distance is 14.1 um. The table below,
+written from the final DEF by ``make spare-table-update`` and compared with
+it by ``make spare-table``, gives each group's centre and extent on N3. The
+groups stand at the same grid points as on release 1.4's layout S3, whose
+table stands at release 1.4's commit, and their centres differ from S3's by
+at most 1.1 um. ``doc/figures/frondelite_sf_spares.png`` marks the groups
+on N3.
 
 .. spare group table begin
 
@@ -565,13 +596,16 @@ g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
 
 The low byte of ``ID`` is the revision: 0x01 on layout S3, 0x02 on the
 changed layout of release 1.4, and 0x10 in release 2.0 (Frondelite-SF
-Interface, section 4.5, gives the value of every release). Bit N is the net on one of the cells
-``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin ``H``) and
-``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which stand side by
-side in the north-west corner. On S3 bit 0 is on its tie-high cell and bits
-1 to 7 on their tie-low cells; release 1.4 moves bit 0 to its tie-low cell
-and bit 1 to its tie-high cell. A change sets a bit by moving the bit's
-loads to the other cell.
+Interface, section 4.5, gives the value of every release). Bit N is the
+net on one of the cells ``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin
+``H``) and ``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which
+stand side by side. On N3 the cells of bits 4, 6 and 7 stand in the west
+column near (37, 125) um, and those of bits 0 to 3 and 5 in the central
+band between (92, 86) and (122, 87) um. Bit 4 is on its tie-high cell and
+the other bits on their tie-low cells. A change sets a bit by moving the
+bit's loads to the other cell. On S3 bit 0 was on its tie-high cell and
+bits 1 to 7 on their tie-low cells, and release 1.4 moved bit 0 to its
+tie-low cell and bit 1 to its tie-high cell.
 
 10.3 Making and signing off a change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,26 +614,38 @@ A change is a Tcl script that calls ``metal_move_loads`` (every load of one
 pin's net onto another pin's net) or ``metal_connect`` (one pin onto a net),
 naming instances and pins, and finding the rest by query. Release 1.4's
 revision change and ``eco/uncorrectable_flag/change.tcl`` at its commit are
-the examples, and at the head of the tree ``metal/revision_11.tcl`` (0x10
-to 0x11, ``make metal``). The change stage, ``flow/metal.tcl``, runs its scripts in order on
-a copy of the final database, destroys the old wiring of every touched net
-before it routes them again, stops if any instance changed or the router
-left a violation, and writes the changed database, DEF, netlist, SPEF and
-GDS. A change of function keeps the repository's RTL and testbench as they
-are: its RTL and test changes are patches that ``make`` applies to a copy,
-and it has sign-off configurations of its own with ``[frozen]`` at the base
-layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` at release 1.4's
+the examples, and at release 2.0's commit ``metal/revision_11.tcl`` (0x10
+to 0x11, ``make metal``). The change stage, ``flow/metal.tcl``, runs its
+scripts in order on a copy of the final database, destroys the old wiring
+of every touched net before it routes them again, stops if any instance
+changed or the router left a violation, and writes the changed database,
+DEF, netlist, SPEF and GDS. A change of function keeps the repository's
+RTL and testbench as they are: its RTL and test changes are patches that
+``make`` applies to a copy, and it has sign-off configurations of its own
+with ``[frozen]`` at the base layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` at release 1.4's
 commit are the pattern, and section 10.4 gives the change that they make.
+
+On N3 in run SO15, ``make metal`` moved the two loads of bit 0 onto its
+tie-high cell, rerouted the 2 nets of the bit without a router violation,
+and kept all 705,868 instances with their masters, places and orientations.
+The flow's timing of the changed layout at 1.0 GHz is that of N3, +29.3 ps
+of setup at SS and +10.9 ps of hold at FF. The changed netlist reads ``ID``
+as 0x46534611 at gate level and the base netlist as 0x46534610. Each
+failing case failed, as it must. The stage stopped on a script that also
+turns a revision tie (1 instance changed) and on one that lays an M2 shape
+across the rails (5 router violations), and the checks refused the changed
+netlist against revision 0x10 and a read of the base that expects
+0x46534611.
 
 A spare gate that drives a neighbour in its group takes 15 to 50 ps at SS,
 and one that drives a wire of about 30 um takes 65 to 100 ps, so a long new
 wire is driven by a group's ``BUFx4``. On the changed layout of release 1.4
 (run E2) the change's eight gates took 15 to 50 ps each at SS, the
 ``BUFx4`` into a 32 um wire included (Frondelite-SF Specification, section
-18.3). The table below gives the worst setup slack of each path class at
-1.0 GHz, ``func``, SS, from the flow's own extraction of the final layout,
-so that a fix knows where a spare gate fits; a path with less slack than a
-spare gate adds needs a stage of its own.
+18.3). A path with less slack than a spare gate adds needs a stage of its
+own. The table below gives the worst setup slack of each path class at
+1.0 GHz, ``func``, SS, from the flow's own extraction of release 1.4's
+layout S3.
 
 ==================  ======  ==============  ==================================================
 Path class          Ends    Worst (ps)      Worst path
@@ -619,23 +665,31 @@ Register port        1,177  +144.1          core reset synchronizer to ``g_count
 ==================  ======  ==============  ==================================================
 
 The figures are from ``make timing-classes GRADE=1ghz`` with
-``CLASS_SLACK=1000`` on the final layout S3 (run TC1, in the working build,
-which counts every end); sign-off's own extraction of the same layout gives
-+39.4 ps as the worst setup slack at SS (run SO11), so these are about 10 ps
-on the safe side. Only the serializer and west port classes have less slack
-than a spare gate with its wires adds.
+``CLASS_SLACK=1000`` on release 1.4's final layout S3 (run TC1, in the
+working build, which counts every end). Sign-off's own extraction of S3
+gave +39.4 ps as the worst setup slack at SS (run SO11), so these were
+about 10 ps on the safe side, and only the serializer and west port classes
+had less slack than a spare gate with its wires adds. The classes have not
+been timed on N3 with ``make timing-classes``. On N3 the worst setup slack
+at SS at 1.0 GHz is +29.3 ps in the flow's extraction and +26.9 ps in
+sign-off's (run SO15), so the flow's figures are 2.4 ps on the unsafe side
+there. The flow's ``core_clk`` ends below +40 ps are the west port
+registers (``u_ingress.w_rwd_ready`` at +29.3 ps, the RwD skid head from
++30.1 ps), the serializer's list heads from +32.9 ps, ``u_checker.e5_drop``
+at +39.7 ps and ``u_egress.req_credit_count[7]`` at +39.9 ps.
 
 10.4 Release 1.4: the uncorrectable-error flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is layout S3 with one metal-only change: ``STATUS[2]`` is set by
-every lookup that counts an event in ``ECC_UNCORRECTED`` and held until the
-counters are cleared, and ``ID`` reads 0x46534602 (Frondelite-SF Interface,
-sections 4.2 and 4.3). At release 1.4's commit, ``make eco-layout``
-rebuilds S3 where needed, checks
+Release 1.4 was layout S3 with one metal-only change, layout E2:
+``STATUS[2]`` is set by every lookup that counts an event in
+``ECC_UNCORRECTED`` and held until the counters are cleared, and ``ID``
+reads 0x46534602 (Frondelite-SF Interface, sections 4.2 and 4.3). Release
+2.0 has the flag in the RTL, and all 57 spare groups of N3 are whole. At
+release 1.4's commit, ``make eco-layout`` rebuilds S3 where needed, checks
 its final DEF against the SHA-256 in ``eco/uncorrectable_flag/base.sha256``,
-and writes the changed layout to ``build/eco/layout``; ``make eco`` adds its
-checks, its timing at both grades and the sign-off runs of
+and writes the changed layout to ``build/eco/layout``. ``make eco`` adds
+its checks, its timing at both grades and the sign-off runs of
 ``frondelite_sf_eco`` and ``frondelite_sf_eco_1ghz``, and ``make signoff``
 runs all of it after the base. The views of release 1.4 are written from
 the changed layout into ``build/views/eco_900mhz`` and
@@ -643,17 +697,16 @@ the changed layout into ``build/views/eco_900mhz`` and
 
 The change took 9 spare cells: ``dff_0``, ``nor2_0``, ``nor2_1``,
 ``inv_0``, ``nand2_0``, ``aoi22_0`` and ``buf4_0`` of group g07, and
-``aoi22_0`` and ``inv_0`` of group g09. The flag
-register is ``spare_g07_dff_0``, a functional flip-flop on no scan chain.
-Groups g07 and g09 keep their other cells (g07: ``nand2_1``, ``inv_1``,
-``xor2_0``, ``dff_1`` and the ties; g09: ``nand2_0``, ``nand2_1``,
-``nor2_0``, ``nor2_1``, ``inv_1``, ``xor2_0``, ``buf4_0``, ``dff_0``,
-``dff_1`` and the ties), and the other 55 groups stand whole at the places
-of the table in section 10.1. A later change near the register port should
-take the free cells of g09 or the whole groups g06, g08 and g38 first: on
-the changed layout the worst distance from a standard cell to a whole group
-is 45.8 um, in the north-west corner, and to the nearest unused cell of
-each type 25.4 to 44.6 um.
+``aoi22_0`` and ``inv_0`` of group g09. The flag register was
+``spare_g07_dff_0``, a functional flip-flop on no scan chain. Group g07
+kept ``nand2_1``, ``inv_1``, ``xor2_0``, ``dff_1`` and the ties, and group
+g09 kept ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_1``,
+``xor2_0``, ``buf4_0``, ``dff_0``, ``dff_1`` and the ties. The other 55
+groups stood whole at the places of S3. On E2 the worst distance from a
+standard cell to a whole group was 45.8 um, in the north-west corner, and
+to the nearest unused cell of each type 25.4 to 44.6 um, so a later change
+near the register port was to take the free cells of g09 or the whole
+groups g06, g08 and g38 first.
 
 11 Not checked
 --------------
@@ -667,8 +720,8 @@ The following are not checked by the views or their check:
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   bound of one ``core_clk`` period as a setup arc against the clock with the
   block's latency in it, so they are listed by the check but not compared.
-  On the final layout S3 in run SO11 the model reads 113.0 ps more slack
-  than flat timing at SS on ``core_rst_n`` and 44.3 ps on ``reg_rst_n``, at
+  On the final layout N3 in run SO15 the model reads 110.1 ps more slack
+  than flat timing at SS on ``core_rst_n`` and 50.9 ps on ``reg_rst_n``, at
   both grades.
 * The register port's crossing bounds. The model leaves out exceptions
   between clocks, which makes it tighter than the block on those paths.

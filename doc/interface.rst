@@ -738,6 +738,11 @@ A metal-only change of release 2.0's base takes the next free value from
      - release 2.0's
      - ``STATUS[2]``, and those of each change
 
+Release 2.0's clock gating (Frondelite-SF Specification, section 19.5)
+changes nothing that is seen at the ports or in the registers: every
+latency, handshake, register and reset of this document holds as
+written, and ``ID`` reads 0x46534610 as in the first part of the release.
+
 5 Where requests meet
 ---------------------
 

@@ -323,13 +323,39 @@ on. Area is that of the cells and macros.
      - 15 edges
      - 0 router
      - 28,568
+   * - T1
+     - final, N1's RTL with bank 0's way pair and L3 registers gated (trial,
+       not kept)
+     - +6.0
+     - 0
+     - +7.9
+     - 15 edges
+     - not run
+     - 28,755
+   * - N2
+     - final, release 2.0 gated RTL (e0a1b62), ``core_rst_n`` without a port
+       buffer (not kept)
+     - +33.1
+     - 0
+     - +9.1
+     - not recorded
+     - not run
+     - not recorded
+   * - N3
+     - final, release 2.0 (aeedeec, rebuilt by 89bbeda)
+     - +29.3
+     - 0
+     - +10.9
+     - 13 edges
+     - 0 router
+     - 28,561
 
 A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
 constraints, so their slack is at 1.000 ns (record 12); B0 to S3 are those
 of release 1.3, built the same way (record 13), and E1 and E2 are S3 with
 the metal-only change of release 1.4, timed the same way (record 14). N0 and
 N1 are the layouts of release 2.0's first part, built the same way (record
-20). F13 has
+20), and T1, N2 and N3 those of its second part (record 21). F13 has
 the settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
@@ -350,7 +376,12 @@ and G1 are partial runs of release 1.4's change, C1 and C2 its CI runs, and
 SO13 the whole run of release 1.4 (base and change at both grades) that
 wrote its record. P4 and P5 are the timing and electrical checks of layout
 N1 of release 2.0's first part, P6 sign-off's proofs on it, B2 its
-testbench runs, C3 and C4 its CI runs and SO14 its whole runs.
+testbench runs, C3 and C4 its CI runs and SO14 its whole runs. P7 to P13,
+GA1 and ID1 are the runs of release 2.0's power work: sign-off's power
+check on N1, T1 and N2, the timing, electrical, power and goals checks of
+N2 and N3, the gate assertions with the workload's activity, the project's
+own idle power runs and the mutant draw of the new RTL (M5). SO15 is the
+release run of release 2.0, which wrote its record.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +558,61 @@ testbench runs, C3 and C4 its CI runs and SO14 its whole runs.
      - ``.ci/run``
      - passed in 18.2 minutes
      - r20
+   * - P7
+     - N1, working build of a882d27
+     - power, both grades
+     - 99.82 / 110.56 mW, the before of the power work
+     - r21
+   * - P8
+     - T1, trial copy (bank 0 gated)
+     - power, both grades
+     - 96.05 / 106.35 mW; bank 0's macro clock energy 2.42 to 0.45 mW per macro
+     - r21
+   * - P9
+     - N2, working build of e0a1b62
+     - power and goals, both grades
+     - 55.40 / 61.09 mW; goals of bench and area not measured by the run
+     - r21
+   * - P10
+     - N2, working build of e0a1b62
+     - slack, electrical, clocks at 1.0 GHz
+     - FAIL electrical: ``core_rst_n`` has no port buffer; slack 39 of 39; clocks stopped
+     - r21
+   * - P11
+     - N2, working build of e0a1b62
+     - slack, electrical, clocks at 900 MHz
+     - stopped when N3 replaced N2
+     - r21
+   * - P12
+     - N3, working build of aeedeec
+     - slack, electrical, clocks, power, goals at 1.0 GHz
+     - slack 39 of 39, electrical 13 of 13, clocks 16 of 16, 61.32 mW; setup +26.9 ps, hold +8.5 ps
+     - r21
+   * - P13
+     - N3, working build of aeedeec
+     - slack, electrical, clocks, power, goals at 900 MHz
+     - slack 39 of 39, electrical 13 of 13, clocks 16 of 16, 55.60 mW; setup +137.9 ps, hold +8.5 ps
+     - r21
+   * - GA1
+     - RTL of 7b76598
+     - gate assertions, failing copies, workload activity (own)
+     - 179 cases met, 18 failing copies caught (19 with S10's)
+     - r21
+   * - M5
+     - RTL of 89bbeda
+     - mutants and coverage at 1.0 GHz
+     - PASS, 28 of 30 and 19 of 20; survivors S4, S9 and S10; 100% lines, 99.5% branches
+     - r21
+   * - SO15
+     - N3, 89bbeda (clean checkout, release 2.0)
+     - whole, both grades, with ``--record``, and the project's checks
+     - PASS at both grades, 28 passed each; 55.60 / 61.32 mW, goals met; 2 h 21 min
+     - r21
+   * - ID1
+     - E2, N1 and N3
+     - idle power at both grades (own)
+     - 82.89 / 91.95, 82.90 / 91.96 and 31.60 / 34.97 mW
+     - r21
 
 2 Records
 ---------
@@ -544,3 +630,4 @@ testbench runs, C3 and C4 its CI runs and SO14 its whole runs.
    r13_release_1_3
    r14_release_1_4
    r20_release_2_0_part_1
+   r21_release_2_0_part_2

@@ -13,107 +13,112 @@ replayed in order. The block is implemented flat on ASAP7, with 16
 replay-buffer macros, and is released in two speed grades from one layout:
 900 MHz and 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Layout of frondelite_sf, release 1.4](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, release 2.0](doc/figures/frondelite_sf_routed.png)
 
-The picture shows layout S3 of release 1.3 and 1.4 (`make picture`, run
-SO11) as placement density, without its wiring: four bank tiles of two way
-macros and a replay macro in each of the north and south bands, the lane in
-the central band, the link layer's pins on the west edge, the memory
-controller's on the east edge, and the register port and scan pins on the
-north edge. The layout of the head of the tree, N1, has the same floorplan.
+The picture shows layout N3 of release 2.0 (`make picture`, from the final
+DEF that run SO15 rebuilt) as placement density, without its wiring: four
+bank tiles of two way macros and a replay macro in each of the north and
+south bands, the lane in the central band, the link layer's pins on the
+west edge, the memory controller's on the east edge, and the register port
+and scan pins on the north edge.
 
 ## Status
 
-The released block is release 1.4, commit 127861e (local tag
-`release-1.4`): layout S3 with a metal-only change (layout E2), in which
-`STATUS[2]` is a sticky flag for uncorrectable table errors and `ID` reads
-0x46534602. `make signoff RECORD=1` from a clean checkout of it (run SO13)
-gave SIGNOFF PASS for `frondelite_sf` and `frondelite_sf_1ghz` on S3 and for
-`frondelite_sf_eco` and `frondelite_sf_eco_1ghz` on E2, the last run by
-hand in the same checkout and build with the make's own command
-([runs/r14_release_1_4.rst](runs/r14_release_1_4.rst)). `make gds` at that
-commit rebuilds S3 and E2, and its ECO files (patches, change script, design
-descriptions and sign-off configurations) stand there. Its whole sign-off
-needs the lock of its own release, which differs from the current one,
-since the testbench files of release 2.0 expect `ID` 0x46534610.
+The released block is release 2.0, commit 89bbeda (local tag
+`release-2.0`): layout N3. `make signoff RECORD=1` from a clean checkout of
+it (run SO15) gave SIGNOFF PASS for `frondelite_sf` and
+`frondelite_sf_1ghz`, 28 checks passed each, with the power goals met,
+`signoff/pending` empty and the record renewed for layout N3 in
+`runs/signoff.csv`. The project's own checks of the layout and of both
+grades passed in the same invocation, which took 2 hours 21 minutes on 8
+threads. The answers to two surviving mutants of the new RTL were added
+after the release commit and change no file that the layout is built from
+([tb/survivors.rst](tb/survivors.rst), rows S9 and S10).
 
-The head of the tree is the first part of release 2.0 and is not signed
-off. Release 2.0 is the next base-layer release: part 1 takes the function
-of release 1.4 into the RTL, and part 2 will lower the block's power on a
-new layout (Frondelite-SF Specification, section 19). Part 1 differs from
-release 1.4 in the following:
+Release 2.0 is a base-layer release. It differs from release 1.4 in the
+following (Frondelite-SF Specification, section 19):
 
 * `STATUS[2]` is the register `u_csr.uncorrected_seen` of the RTL, with the
   edges of release 1.4, reset with the other `core_clk` control registers
-  and on scan chain 0. The revision ties read 0x10, so `ID` reads
+  and on a scan chain. The revision ties read 0x10, so `ID` reads
   0x46534610; the interface gives the revision of every release and the
   revisions that carry each field (Frondelite-SF Interface, sections 4.2,
-  4.3 and 4.5).
-* Five testbench files change: the register, reset and second-look tests,
-  the register port's unit bench and the reference model, which now
-  predicts `STATUS[2]` and clears its counters at the slice's edge. Every
-  other testbench file is as locked.
+  4.3 and 4.5). Nothing else is seen at the ports or in the registers.
+* 66 clock gates lower the power: one for each way macro pair and each
+  replay macro, and enable gates for each bank's lookup stages, write-buffer
+  slots and drained copy and for the register block's counters and
+  snapshots. Each enable comes from registers, each gate stands at the
+  centre of what it clocks, and each is checked open and closed by bound
+  assertions with failing copies. The egress registers are not gated,
+  because a new test-enable port would be unconnected in the egress's
+  locked unit bench. The spare flip-flops stay ungated and threshold
+  voltages are not changed for power (design review, PR-1 and PR-4).
 * Release 1.4's ECO is retired from the tree. The metal-only change stage
   stays, with the revision change from 0x10 to 0x11 as its change
   (`make metal`, with its checks and their failing cases).
-* The layout N1 is built anew with release 1.3's flow and one fix: the spare
-  flip-flops are held through placement repair, which had swapped them to
-  RVT on the new netlist (layout N0).
-* Review findings PR-1 to PR-5 of release 2.0 are in
-  [doc/design_review.rst](doc/design_review.rst).
+* The layout N3 keeps release 1.3's outline, floorplan, macro and pin
+  placement and grid. Every input with several loads gets a port buffer at
+  its pin, and the clock skew check's failing case now slows the SRAMs'
+  clock leaves.
+* Power at idle is measured by the project's own run (`make idle-power`).
 
-`make signoff` from a clean checkout of commit fce13a3 (run SO14) rebuilt
-N1 byte for byte, passed every project check of the layout, the metal-only
-change included, and gave SIGNOFF FAIL for `frondelite_sf` and
-`frondelite_sf_1ghz` with 28 checks passed each and one failed: `record`,
-whose item `wire_length_um` is 2.9% under release 1.4's recorded figure
-against a band of 2%. N1 is a new layout, and the record stays the
-released block's until release 2.0 is signed off, so the item stands in
-[signoff/pending](signoff/pending). The head is therefore not signed off.
-The runs of part 1 are recorded in
-[runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst).
+The runs are recorded in
+[runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst) and
+[runs/r21_release_2_0_part_2.rst](runs/r21_release_2_0_part_2.rst), and the
+review findings PR-1 to PR-5 in [doc/design_review.rst](doc/design_review.rst).
 
-Release 1.3 remains commit 9a97a43 (runs SO11 and SO12, layout S3),
-release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13), release 1.1
-commit 6f2d463 (run SO7, layout F6) and release 1.0 commit 195245e (run
-SO5, layout F5). A whole sign-off run of an older commit stops at its lock
-check, since the locked files are those of the current release.
+Release 1.4 remains commit 127861e (local tag `release-1.4`, run SO13,
+layout S3 with the metal-only change E2). Its whole sign-off needs the lock
+of its own release, which is kept apart from this tree, since the testbench
+files of release 2.0 expect `ID` 0x46534610; `make gds` at that commit
+rebuilds S3 and E2. Release 1.3 remains commit 9a97a43 (runs SO11 and SO12,
+layout S3), release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13),
+release 1.1 commit 6f2d463 (run SO7, layout F6) and release 1.0 commit
+195245e (run SO5, layout F5). A whole sign-off run of an older commit stops
+at its lock check, since the locked files are those of the current release.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
-power and the drop that follows from it) are estimates.
+power and the drop that follows from it) are estimates. The SRAM model
+charges its clock on every edge whatever the chip enable, so a real SRAM
+whose idle clock costs less would save less from its gate.
 
 The table below gives each target of the specification against the figures
-of release 1.4, measured in run SO13 (at 900 MHz on E2, at 1.0 GHz on S3,
-whose figures E2's 1.0 GHz run gave again but for 0.1 ps of setup), and
-those of the head's layout N1, measured in runs P4, P5, B2, C3 and SO14.
-Where one figure is given, it holds at both grades.
+of release 1.4 (run SO13: at 900 MHz on E2, at 1.0 GHz on S3, whose
+figures E2's 1.0 GHz run gave again but for 0.1 ps of setup) and of
+release 2.0 (layout N3). The figures of release 2.0 come from run SO15, in
+which each grade has its own sign-off run, and the project's own checks of
+both grades ran on the same layout; where one figure is given, it holds at
+both grades.
 
-| Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Head (N1), 900 MHz / 1.0 GHz | Runs |
+| Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Release 2.0 (N3), 900 MHz / 1.0 GHz | Runs |
 |---|---|---|---|---|
-| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +136.9 / +25.9 ps | SO13; P4, P5, SO14 |
-| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +400.2 / +289.2 ps | SO13; P4, P5 |
-| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class (`w_rwd_data[326]` to `head_data[454]`) | SO13; P5 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +11.8 ps (FF) | SO13; P4, P5, SO14 |
-| Slew, capacitance, port buffers | clean | pass | pass | SO13; P4, P5 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner (slack) | SO13; P4, P5 |
-| Clock skew over every sink, spare flip-flops included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 32.8 ps in sign-off; 33.1 ps at SS, 20.3 ps at FF (own check, 22,706 sinks) | SO13; SO14 |
-| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; 32.3 ps at SS (own check) | 17.2 ps in sign-off; 28.2 ps at SS, 14.9 ps at FF (own check) | SO13; SO14 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO13; SO14 |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; SO14 |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; SO14 |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 messages in 2,000 cycles, RTL at both periods | SO13; C3 |
-| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | 1.19% / 1.32% on VDD, 0.87% / 0.95% on VSS (estimate) | SO13; SO14 |
-| Power at TT, workload | computed | 99.6 / 110.3 mW, 69.1 / 76.7 mW of it in the macros (estimate) | 99.8 / 110.6 mW, 69.1 / 76.7 mW of it in the macros (estimate) | SO13; SO14 |
-| DRC, LVS, crossings, gate simulation | clean | pass | pass | SO13; SO14 |
-| Equivalence and RTL proofs | equivalent | pass | pass | SO13; SO14 |
-| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; SO14 |
-| Utilization | 53% at the floorplan | 53.15% | 53.03% | SO13; SO14 |
-| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 4.0% of 94,595 cells | SO13; SO14 |
-| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 66,687 synthesized | SO13; SO14 |
-| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.0 um | SO13; SO14 |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; SO14 (make metal) |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | SO13; B2, SO14 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; B2, SO14 |
+| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +137.9 / +26.9 ps | SO13; SO15 |
+| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +263.5 / +152.5 ps | SO13; SO15 |
+| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class | SO13; SO15, P12 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +8.5 ps (FF) | SO13; SO15 |
+| Slew, capacitance, port buffers | clean | pass | pass | SO13; SO15 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO13; SO15 |
+| Clock skew over every sink, spare flip-flops and SRAMs included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 22.9 ps in sign-off; 26.6 ps at SS, 18.4 ps at FF (own check, 22,722 sinks) | SO13; SO15 |
+| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; 32.3 ps at SS (own check) | 10.0 ps in sign-off; 21.8 ps at SS, 17.5 ps at FF (own check) | SO13; SO15 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO13; SO15 |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; SO15 |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; SO15 |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 messages in 2,000 cycles at both periods | SO13; SO15 |
+| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | 1.05% / 1.15% on VDD, 1.01% / 1.11% on VSS (estimate) | SO13; SO15 |
+| Power at TT, workload (goal: 20% below release 1.4) | <= 79.7 / 88.2 mW | 99.6 / 110.3 mW | 55.6 / 61.3 mW (estimate) | SO13; SO15 |
+| Power in the standard cells, workload (goal: 5% below release 1.4) | <= 29.0 / 31.9 mW | 30.5 / 33.6 mW | 22.9 / 25.2 mW | SO13; SO15 |
+| Power in the macros, workload | computed | 69.1 / 76.7 mW (estimate) | 32.7 / 36.1 mW (estimate) | SO13; SO15 |
+| Power at TT, idle after the sweep | computed | 82.9 / 92.0 mW, 13.8 / 15.3 mW in the standard cells (E2, own run) | 31.6 / 35.0 mW, 6.1 / 6.8 mW in the standard cells (own run) | ID1; SO15 |
+| DRC, LVS, crossings, gate simulation | clean | pass | pass | SO13; SO15 |
+| Equivalence and RTL proofs | equivalent | pass | pass | SO13; SO15 |
+| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; SO15 |
+| Utilization | 53% at the floorplan | 53.15% | 52.93% | SO13; SO15 |
+| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 2.7% of 94,777 cells | SO13; SO15 |
+| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 65,961 synthesized | SO13; SO15 |
+| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.1 um | SO13; SO15 |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; SO15 (make metal) |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 (survivors answered in the survivors' list) | SO13; SO15 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; SO15 |
 
 ## Building and testing
 
@@ -128,8 +133,9 @@ the RTL, the floorplan and scan check, the scan shift through every chain
 with the flag register's place on its chain, the check that no
 `fakeram_256x128` reaches a netlist or layout, the count of the revision
 ties in the synthesized netlist, `signoff run --early` of both grades on the
-placed DEF, spare groups included, and the register block's unit bench
-(each check also shown failing on a bad input). It took 18.2 minutes on 8
+placed DEF, spare groups included, the register block's unit bench, and
+the bound checks of every clock gate of release 2.0 in both directions with
+their 19 failing copies (each check also shown failing on a bad input). It took 18.2 minutes on 8
 threads from a clean clone of commit bd45771 with an empty HOME (run C3),
 beside a four-thread sign-off run of the proofs.
 
@@ -156,6 +162,9 @@ constraints.
 | `make check-spares` | every spare group whole and every cell within 30 um of one; `make check-spares-fails` shows it failing |
 | `make spare-table` | the group table of [doc/integration.rst](doc/integration.rst), compared with the final DEF (`make spare-table-update` pastes it) |
 | `make unit` | the register block's unit bench on the tree's RTL; `make unit-fails` shows it failing |
+| `make gate-assertions` | the bench runs with every clock gate checked open when it must be and closed when it may be; `make gate-assertions-fails` shows each gate kind failing both ways, and `make gate-activity` counts the workload's accesses and loads |
+| `make idle-power` | power at idle of the final layout at the grade, after its sign-off run (`IDLE_LAYOUT`, `IDLE_NETLIST` and `IDLE_SPEF` name another layout); `make idle-power-fails` shows it failing |
+| `scripts/power_table.py` | sign-off's per-instance power summed by unit, cell class and named group |
 | `make metal` | the revision change from 0x10 to 0x11 on a copy of the final layout into `build/metal`, with its checks: every instance kept, the revision ties, the gate-level read of `ID`, and a failing case for each |
 
 The project's own checks in `make signoff` that depend on the period run at
@@ -168,10 +177,13 @@ the floorplan, the west column, the bank mapping, the SLVT share of the
 final layout, the credit-rate testbench (which runs both periods itself),
 the 256x128 check on the final netlist, DEF and GDS, the revision ties on
 the synthesized and final netlists, the spare groups and their reach, the
-group table of the integration notes, the register block's unit bench, and
-the metal-only change with its checks. Each check is also shown
-failing on a bad input. Every stage is redone when the content of its inputs
-changes. `build/` holds everything that is built and is never committed.
+group table of the integration notes, the register block's unit bench, the
+clock gates' bound checks with their failing copies and the workload's gate
+activity, and the metal-only change with its checks. After the sign-off
+runs, power at idle is measured at both grades with each run's
+parasitics. Each check is also shown failing on a bad input. Every stage is
+redone when the content of its inputs changes. `build/` holds everything
+that is built and is never committed.
 
 ## Tools
 
