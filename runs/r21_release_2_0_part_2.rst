@@ -629,6 +629,13 @@ measurement with its message. The drop falls with the power: at 900 MHz
 the worst ``VDD`` drop is 7.34 mV, against 7.43 mV on E2. ``make signoff`` took 8,456 s (2 hours 21
 minutes) on 8 threads, one sign-off run at a time.
 
+C5: CI
+------
+
+``.ci/run`` with an empty HOME on a clean clone of commit 8d4a1be, which
+holds the release and its record, passed in 10.1 minutes on 8 threads
+(C5), the gate checks and their failing copies included.
+
 What was not done
 -----------------
 

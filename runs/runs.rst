@@ -381,7 +381,8 @@ GA1 and ID1 are the runs of release 2.0's power work: sign-off's power
 check on N1, T1 and N2, the timing, electrical, power and goals checks of
 N2 and N3, the gate assertions with the workload's activity, the project's
 own idle power runs and the mutant draw of the new RTL (M5). SO15 is the
-release run of release 2.0, which wrote its record.
+release run of release 2.0, which wrote its record, and C5 the CI run on
+the commit that recorded it.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +608,11 @@ release run of release 2.0, which wrote its record.
      - N3, 89bbeda (clean checkout, release 2.0)
      - whole, both grades, with ``--record``, and the project's checks
      - PASS at both grades, 28 passed each; 55.60 / 61.32 mW, goals met; 2 h 21 min
+     - r21
+   * - C5
+     - 8d4a1be (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 10.1 minutes
      - r21
    * - ID1
      - E2, N1 and N3

@@ -94,7 +94,7 @@ both grades.
 |---|---|---|---|---|
 | core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +137.9 / +26.9 ps | SO13; SO15 |
 | core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +263.5 / +152.5 ps | SO13; SO15 |
-| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class | SO13; SO15, P12 |
+| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class (`w_rwd_data[264]` to `head_data[392]`) | SO13; SO15 |
 | Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +8.5 ps (FF) | SO13; SO15 |
 | Slew, capacitance, port buffers | clean | pass | pass | SO13; SO15 |
 | Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO13; SO15 |
@@ -135,9 +135,9 @@ with the flag register's place on its chain, the check that no
 ties in the synthesized netlist, `signoff run --early` of both grades on the
 placed DEF, spare groups included, the register block's unit bench, and
 the bound checks of every clock gate of release 2.0 in both directions with
-their 19 failing copies (each check also shown failing on a bad input). It took 18.2 minutes on 8
-threads from a clean clone of commit bd45771 with an empty HOME (run C3),
-beside a four-thread sign-off run of the proofs.
+their 19 failing copies (each check also shown failing on a bad input).
+It took 10.1 minutes on 8 threads from a clean clone of commit 8d4a1be with
+an empty HOME (run C5).
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
