@@ -213,7 +213,7 @@ Reset           Clock         Minimum length
 ``reg_rst_n`` alone resets only the register port's handshake. After
 ``core_rst_n`` the block sweeps its tables and waits out a quiet time before
 it opens its ports. Counted from the first ``core_clk`` edge at which
-``core_rst_n`` is sampled high, the ports open as listed in the table below.
+``core_rst_n`` is sampled high (edge 1), the ports open as listed in the table below.
 
 ==============================================  =========================
 Event                                           ``core_clk`` edge

@@ -319,8 +319,8 @@ The ready outputs are registers, loaded at each edge from the state that the
 slice will have after that edge, so a ready that is 1 guarantees room for a
 transfer at the next edge. Each ready is 1 only when all of its conditions in
 the table below hold. A request in flight is a Req or RwD from its west
-handshake up to the edge that loads E6, skid registers included, and it
-counts against the free serializer slots because it may still park.
+handshake, or a replay from the edge at which it enters L1, up to the edge
+that loads E6, skid registers included, and it counts against the free serializer slots because it may still park.
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +482,13 @@ The BISnp header is laid out as shown in the table below.
    * - 5:4
      - 2'b00
    * - 7:6
-     - ``CTRL`` slice field (``Addr[7:6]``)
+     - ``CTRL`` slice field (``Addr[7:6]``), as it stands when the BISnp is
+       loaded into the west output register
    * - 51:8
      - Line bits 45:2 of the entry (``Addr[51:8]``)
    * - 63:52
-     - ``BI_ID`` register
+     - ``BI_ID`` register, as it stands when the BISnp is loaded into the
+       west output register
    * - 75:64
      - BITag, with the generation in bits 75:70 and the entry index (0 to
        15) in bits 69:64. Generations are 0 after core reset and advance at
@@ -700,7 +702,10 @@ injection is made, and ``ERR_INJECT`` reads back the bit positions and the arm
 bits. A write to ``ERR_INJECT`` replaces an injection that has not been made,
 and a write in the cycle of an injection arms the next table write. Bit positions
 are those of the macro word (Frondelite-SF Specification, section 4). The
-initialization sweep is never injected.
+initialization sweep is never injected. A lookup that merges the injected
+write from the write buffer, the last-drained register or the E5 register
+takes the written content without the flipped bits, so only a read of the
+macro sees and counts the error.
 
 4.5 Revision byte
 ~~~~~~~~~~~~~~~~~
@@ -992,8 +997,12 @@ The outcomes when a resource is full are given in the table below.
        than the BI requests in B0 and B1 (section 2.3). A BI request that
        finds no free entry waits in B1.
    * - Tracker, at a miss into a full set or a holder recall
-     - E5 takes an entry only when two are free, or one is free and B2 does
-       not allocate at that edge. Otherwise the Req parks on the wait list
+     - E5 chooses in the decision cycle, among the entries FREE in that
+       cycle other than one that the E5 register is allocating. It takes the
+       highest when two are free, or when one is free and B2 does not
+       allocate at the edge that ends that cycle. The entry is allocated at
+       the next edge, and B2 does not take it in between. Otherwise the Req
+       parks on the wait list
        and nothing is written. The wait list replays one request at a time,
        in order, while an entry is free. Its order against newer requests
        for the same line is free.

@@ -404,9 +404,11 @@ The transitions of an entry are listed in the table below.
      - ANSWERED
      - West column
    * - ANSWERED
-     - Its list of parked requests is empty, no lookup that matched it (its
-       own BIRsp update included) or was replayed from it is in L1 to E5 or
-       in the replay pick and head registers, and, if it has a BI request, the completion queue has room.
+     - Its list of parked requests is empty, no lookup whose match it is
+       after any late match (its own BIRsp update included), and none that
+       was replayed from it, is in L1 to E5 or in the replay pick and head
+       registers, and, if it has a BI request, the completion queue has room
+       (section 9).
        The completion tag is then queued.
      - FREE
      - West column
@@ -668,8 +670,9 @@ A request that matches an ANSWERED entry during its replay joins the end of
 that entry's list. The order of replays from a superseded entry is given in
 the Frondelite-SF Interface, section 5.5.
 
-The wait list is picked only when a tracker entry was free at the previous
-edge and no earlier wait-list request is between the pick and the E6 edge, so
+The wait list is picked at an edge only when a tracker entry other than one
+that the E5 register is allocating was FREE in the cycle that ended at the
+previous edge, and no earlier wait-list request is between the pick and the E6 edge, so
 it replays one request at a time. A wait-list request that finds no entry
 again goes back to the front of the wait list, so the wait list keeps its
 order. The order between a request on the wait list and a newer request for
@@ -759,7 +762,9 @@ full rate is derived in section 15.9.
 
 Completions wait in a 32-entry queue, whose first entry is the
 ``e_bicmp_*`` output register, in the order in which their entries were
-freed. An entry with a BI request is freed only while the queue has room.
+freed. An entry with a BI request is freed only while fewer than 32
+completions are queued in that cycle; a completion taken at the same edge
+does not make room.
 
 10 Contention
 -------------
@@ -806,7 +811,7 @@ port opens when the sweep is over.
 
 The ready outputs are registered, and the core reset is released through two
 synchronizer stages. Counted from the first ``core_clk`` edge at which
-``core_rst_n`` is sampled high, the sweep writes its last set at edge 258,
+``core_rst_n`` is sampled high (edge 1), the sweep writes its last set at edge 258,
 ``w_birsp_ready`` can rise after edge 260, and with ``QUIET`` of 256 or more
 the Req, RwD and BI request ports can open after edge ``QUIET`` + 4, so that
 their first transfer is at edge ``QUIET`` + 5.
@@ -1313,7 +1318,8 @@ its buffered writes, and never exceeds 4.
 The serializer's 64 slots are the 64 rows of the replay buffer (two macros of
 256 bits each, 512 bits per row).
 
-Every Req and RwD from its west handshake to the E6 edge may still park, so
+Every Req and RwD from its west handshake, and every replay from its L1
+edge, to the E6 edge may still park, so
 the west ready rules keep a free slot for each of them (Frondelite-SF
 Interface, section 2.3). The ready outputs are registered and both channels
 can hand over a message at the same edge, so two slots are kept in hand. A
