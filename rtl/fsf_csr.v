@@ -120,12 +120,13 @@ module fsf_csr (
     assign start = csr_req && request_armed && !busy && !ack && reg_side_rst_n;
     assign done  = busy && (ack_toggle_sync == request_toggle);
 
-    // The arm flag has no reset. It is set whenever csr_req is low, and again
-    // when a reset cuts a taken request before its acknowledge, so a request
-    // still held high is served once both ends are out of reset. A request
-    // that was already acknowledged is never taken twice.
+    // The arm flag has no reset and never looks at one. It falls once csr_ack
+    // has been shown to a request that is still high and rises whenever
+    // csr_req is low. A request that a reset cuts before its acknowledge
+    // therefore stays armed and is served again, and one that was
+    // acknowledged is never taken twice, however the reset meets the edge.
     always @(posedge reg_clk) begin
-        request_armed <= (request_armed && !start) || !csr_req || (!reg_side_rst_n && busy);
+        request_armed <= !csr_req || (request_armed && !ack);
     end
 
     always @(posedge reg_clk) begin
@@ -177,20 +178,30 @@ module fsf_csr (
 
     wire request_toggle_sync;
     wire access;
+    reg  core_side_run;
+
+    // The core end's handshake takes its reset from this register, so the
+    // synchronizer and ack_toggle always clear at the same edge. The access
+    // decode is closed from the edge at which the register sees the reset,
+    // which is before a request_toggle cleared by the same reset can pass
+    // the synchronizer.
+    always @(posedge core_clk) begin
+        core_side_run <= core_side_rst_n;
+    end
 
     fsf_sync #(
         .WIDTH (1)
     ) u_request_sync (
         .clk   (core_clk),
-        .rst_n (core_side_rst_n),
+        .rst_n (core_side_run),
         .d     (request_toggle),
         .q     (request_toggle_sync)
     );
 
-    assign access = request_toggle_sync ^ ack_toggle;
+    assign access = core_side_run && (request_toggle_sync ^ ack_toggle);
 
     always @(posedge core_clk) begin
-        if (!core_side_rst_n) begin
+        if (!core_side_run) begin
             ack_toggle <= 1'b0;
         end
         else begin
