@@ -148,6 +148,8 @@ module frondelite_sf #(
     wire         rwd_credit_give;
     wire         replay_req_credit_ok;
     wire         replay_rwd_credit_ok;
+    wire         replay_req_picked;
+    wire         replay_rwd_picked;
     wire         replay_req_issue;
     wire         replay_rwd_issue;
     wire         fwd_req_valid;
@@ -284,6 +286,8 @@ module frondelite_sf #(
         .replay_rwd_credit_ok (replay_rwd_credit_ok),
         .replay_req_issue     (replay_req_issue),
         .replay_rwd_issue     (replay_rwd_issue),
+        .replay_req_picked    (replay_req_picked),
+        .replay_rwd_picked    (replay_rwd_picked),
         .lane_release         (lane_release),
         .head_ready           (head_ready),
         .head_rwd             (head_rwd),
@@ -564,6 +568,8 @@ module frondelite_sf #(
         .replay_rwd_credit_ok (replay_rwd_credit_ok),
         .replay_req_issue     (replay_req_issue),
         .replay_rwd_issue     (replay_rwd_issue),
+        .replay_req_picked    (replay_req_picked),
+        .replay_rwd_picked    (replay_rwd_picked),
         .head_ready           (head_ready),
         .head_rwd             (head_rwd),
         .head_from_wait       (head_from_wait),

@@ -40,6 +40,8 @@ module fsf_ingress #(
     output wire                     replay_rwd_credit_ok,
     input  wire                     replay_req_issue,
     input  wire                     replay_rwd_issue,
+    input  wire                     replay_req_picked,
+    input  wire                     replay_rwd_picked,
 
     // serializer room
     input  wire                     lane_release,
@@ -317,6 +319,16 @@ module fsf_ingress #(
     assign replay_req_credit_ok = req_credits > {7'd0, w_req_ready};
     assign replay_rwd_credit_ok = rwd_credits > {7'd0, w_rwd_ready};
 
+    // A picked replay that can't take its credit closes the west channel of
+    // its class until it loads. Otherwise a host that offers a message in
+    // every cycle takes each returned credit first, and with one credit the
+    // counter never exceeds the ready.
+    wire req_replay_waits;
+    wire rwd_replay_waits;
+
+    assign req_replay_waits = replay_req_picked && !replay_req_credit_ok;
+    assign rwd_replay_waits = replay_rwd_picked && !replay_rwd_credit_ok;
+
     // Credits after this edge must stay above zero. The thresholds come from
     // registers and the late single-bit terms only choose among them.
     assign req_credit_base = {1'b0, req_credits} + {8'd0, req_credit_give};
@@ -364,8 +376,8 @@ module fsf_ingress #(
             w_birsp_ready <= 1'b0;
         end
         else begin
-            w_req_ready <= sweep_done && quiet_over && req_room && req_headroom_ok && req_credit_ok;
-            w_rwd_ready <= sweep_done && quiet_over && rwd_room && headroom_ok && rwd_credit_ok;
+            w_req_ready <= sweep_done && quiet_over && req_room && req_headroom_ok && req_credit_ok && !req_replay_waits;
+            w_rwd_ready <= sweep_done && quiet_over && rwd_room && headroom_ok && rwd_credit_ok && !rwd_replay_waits;
             w_birsp_ready <= sweep_done && birsp_room;
         end
     end

@@ -33,6 +33,8 @@ module fsf_serializer #(
     input  wire                     replay_rwd_credit_ok,
     output wire                     replay_req_issue,
     output wire                     replay_rwd_issue,
+    output wire                     replay_req_picked,
+    output wire                     replay_rwd_picked,
 
     // replay head beside L1
     output wire                     head_ready,
@@ -285,6 +287,8 @@ module fsf_serializer #(
                        && (pick_rwd ? (replay_rwd_credit_ok && !park_write) : replay_req_credit_ok);
     assign replay_req_issue = head_load && !pick_rwd;
     assign replay_rwd_issue = head_load && pick_rwd;
+    assign replay_req_picked = pick_valid && !pick_rwd;
+    assign replay_rwd_picked = pick_valid && pick_rwd;
 
     always @(posedge clk) begin
         if (!rst_n) begin
