@@ -331,10 +331,13 @@ that loads E6, skid registers included, and it counts against the free serialize
    * - ``w_req_ready``
      - Out of reset, sweep over, quiet time over, room in the Req skid
        register, Req credit counter above 0, and free serializer slots
-       minus requests in flight at least 10
+       minus requests in flight at least 10. In the cycle before: no Req
+       replay in the pick register whose credit counter did not exceed
+       ``w_req_ready``.
    * - ``w_rwd_ready``
-     - As ``w_req_ready``, with the RwD skid register and RwD credit
-       counter, and free serializer slots minus requests in flight at least 2
+     - As ``w_req_ready``, with the RwD skid register, RwD credit counter
+       and RwD replays, and free serializer slots minus requests in flight
+       at least 2
    * - ``w_birsp_ready``
      - Out of reset, sweep over, room in the BIRsp skid register. BIRsps
        taken in the quiet time are dropped and counted.

@@ -146,6 +146,17 @@ of each reset is given in the table below.
      - As ``core_rst_n`` alone. The register port accepts an access once both
        resets are released.
 
+An asynchronously asserted reset can reach two flip-flops on either side of
+the same clock edge, so the handshake never relies on two of them taking it
+at one edge. The ``reg_clk`` arm flag, which has no reset, is cleared when
+``csr_ack`` has been 1 for a request that is still high and set while
+``csr_req`` is 0, and it reads neither the reset nor ``busy``. The
+``core_clk`` end takes its reset through one register (``core_side_run``),
+from which the request synchronizer and the acknowledge toggle clear at the
+same edge, and no access is decoded while that register is 0. A
+``request_toggle`` cleared by the same reset passes the two synchronizer
+stages, so it reaches the decode only after that register has fallen.
+
 Every ready and valid output of the ``core_clk`` domain is gated by the
 synchronized core reset, whose assertion is asynchronous, so no port takes a
 transfer while the logic behind it is in reset. What the host sees of an
@@ -161,9 +172,10 @@ Each reset, alone or with the other, must be held low for at least 4
 The length is set by the register port's handshake, which must be cleared in
 ``reg_clk`` as well as in ``core_clk``. Every synchronized reset asserts as
 soon as its raw reset falls and stays low until the second edge of its clock
-after the release. The handshake flip-flops clear synchronously at an edge
-while the synchronized reset is low, so a reset of one ``reg_clk`` cycle
-(8 ns) clears the handshake at both ends. The other 3 cycles are margin.
+after the release. The ``reg_clk`` handshake flip-flops clear synchronously
+at an edge while the synchronized reset is low, and the ``core_clk`` ones at
+the edge after ``core_side_run`` takes it, so a reset of one ``reg_clk``
+cycle (8 ns) clears the handshake at both ends. The other 3 cycles are margin.
 Every ``core_clk`` pipeline stage and control register is cleared the same
 way, at a ``core_clk`` edge.
 
@@ -657,7 +669,11 @@ among the ANSWERED entries with parked requests and the wait list. At a later
 edge the request loads the replay head register beside L1 and takes its east
 credit. A replay loads only while its class's credit counter exceeds that
 channel's present west ready (0 or 1), so that a west handshake at the same
-edge still has its credit. The head can enter L1 from the next cycle on.
+edge still has its credit. In a cycle in which the pick register holds a
+replay that fails this test, the west ready of its class is loaded 0 at the
+edge, so no west handshake of that class can take a credit before the
+replay does, whatever the number of credits and the west traffic. The head
+can enter L1 from the next cycle on.
 
 The data of an RwD replay is read from the replay buffer at the edge at which
 its head loads, and goes from the macros straight into the L1 data register.
