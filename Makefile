@@ -41,6 +41,12 @@ include flow/idle.mk
 include flow/metal.mk
 
 # ---------------------------------------------------------------- function
+# Cases of the locked runs that tb/pending lists as misses, by run. Such a
+# run still runs every case, so the project's checks that bind assertions
+# into it pass when nothing else fails in it.
+BENCH_MISSES_review := f2_superseded_replay_order
+BENCH_MISSES_models := model_stale_record_drop model_replayed_writeback rule_replayed_writeback_passes
+
 # The bench and its figures depend on the period, so each grade has a run.
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(GRADE) -j $(THREADS)

@@ -5,8 +5,10 @@
 """Usage: check_bench_misses.py LOG [CASE ...]
 
 Exit 0 when the run ended in BENCH PASS, or when it ended in BENCH FAIL and
-every failing case, and every error line, belongs to a listed case. The
-closing line that counts the errors must give the sum of those cases.
+every failing case, and every error line, belongs to a listed case. Inside a
+listed case only the bench's own check lines (ERROR: edge N: ...) may stand,
+so a bound assertion that fires there still fails the run. The closing line
+that counts the errors must give the sum of those cases.
 """
 
 import re
@@ -14,6 +16,7 @@ import sys
 
 ERROR_LINE = re.compile(r"^(%Error|Error|ERROR)\b")
 GATE_LINE = re.compile(r"gate (open|closed) in ")
+CASE_ERROR = re.compile(r"^ERROR: edge \d+: ")
 CASE_START = re.compile(r"^edge \d+: case (\S+)$")
 CASE_END = re.compile(r"^CASE (\S+) (PASS|FAIL)(?: \((\d+) errors\))?$")
 ERROR_COUNT = re.compile(r"\b(\d+) errors$")
@@ -61,6 +64,8 @@ def main():
                 closing.append(line)
             elif current not in misses:
                 stray.append(f"line {number}, outside a listed case: {line}")
+            elif not CASE_ERROR.match(line):
+                stray.append(f"line {number}, not a check of the case: {line}")
 
     # Verdict and case bookkeeping
     if verdict is None:

@@ -36,24 +36,26 @@ endef
 gate-assertions: $(foreach run,$(GATE_RUNS),gate-run-$(call gate_test,$(run)))
 	$(call gate_cases,$(foreach run,$(GATE_RUNS),$(GATE_DIR)/runs/$(call gate_test,$(run)).log))
 
-# Cases of the locked runs that tb/pending lists as misses. Such a run still
-# runs every case, so it counts for the gates when nothing else fails in it.
-GATE_MISSES_review := f2_superseded_replay_order
-GATE_MISSES_models := model_stale_record_drop model_replayed_writeback rule_replayed_writeback_passes
-
 gate-run-%:
 	@mkdir -p $(GATE_DIR)/runs
 	test -n "$(DESIGN_FILES)" && test -n "$(BENCH_FILES)" && test -n "$(call gate_seed,$*)"
 	$(call gate_simulation,$(GATE_DIR)/runs/$*.log,$(DESIGN_FILES),$(GATE_ASSERTIONS),$*:$(call gate_seed,$*)) \
-	    || test -n "$(GATE_MISSES_$*)" \
+	    || test -n "$(BENCH_MISSES_$*)" \
 	    || { grep -m 10 "gate_assertions" $(GATE_DIR)/runs/$*.log; tail -n 20 $(GATE_DIR)/runs/$*.log; exit 1; }
-	python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/$*.log $(GATE_MISSES_$*)
+	python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/$*.log $(BENCH_MISSES_$*)
 	test $$(grep -c "^GATE-CASES " $(GATE_DIR)/runs/$*.log) -eq $(GATE_CASES)
 
-# The review run's log must fail the check once its missed case is not listed.
+# The review run's log must fail the check once its missed case is not
+# listed, and a copy with a gate assertion inside the listed case must fail
+# with it listed.
 bench-misses-fails: gate-run-review
 	! python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/review.log > $(GATE_DIR)/runs/review_misses.txt
 	grep "case f2_superseded_replay_order failed and is not listed" $(GATE_DIR)/runs/review_misses.txt
+	awk '{ print } !done && /^ERROR: edge [0-9]+: f2 round 0/ { print "ERROR: u_l2_gate: L2 gate closed in a load cycle"; done = 1 }' \
+	    $(GATE_DIR)/runs/review.log > $(GATE_DIR)/runs/review_asserted.log
+	! python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/review_asserted.log $(BENCH_MISSES_review) \
+	    > $(GATE_DIR)/runs/review_asserted.txt
+	grep "L2 gate closed in a load cycle" $(GATE_DIR)/runs/review_asserted.txt
 
 # ============================================================================
 # Activity
