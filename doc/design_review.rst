@@ -861,3 +861,67 @@ targets that sections 8 and 9 name for it (``make eco-checks``,
 the revision change from 0x10 to 0x11 with its checks of every instance,
 the revision ties and the gate-level read of ``ID``, each with its failing
 case (Frondelite-SF Specification, section 19.3).
+
+11 Repairs of the replay credit rule and the register port's resets
+--------------------------------------------------------------------
+
+Three defects of release 2.0's RTL were mended: a replay that never got an
+east credit of its class with one credit, or with two or three under a
+busy west channel, and two splits of an asynchronously asserted reset in
+the register port's handshake (Frondelite-SF Specification, sections 2.2
+and 7). The changed rules were reviewed from the requirements, the
+documents and the RTL by a reader who had no part in the change, looking
+for deadlock, lost or repeated accesses, throughput, latency and timing.
+The findings are listed in the table below (record 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - The specification claimed that no west handshake can take a credit
+       before a waiting replay. The ready is loaded from the cycle before,
+       so in the cycle in which a replay enters the pick register the
+       channel is still open: with 3 Req credits returned 3 cycles late and
+       a Req offered in every cycle, a credit returned at edge 2591 went to
+       the host at edge 2592 and the replay loaded at 2593. A replay held
+       behind the replay head does not close the channel either.
+     - Low
+     - Section 7 states the bound as it is: west handshakes of the class
+       stop one cycle after the replay starts to wait, and once the head is
+       free the replay takes the next credit returned.
+     - The four replay cases of the limits run (replays 11 to 17 cycles
+       after the BIRsp)
+   * - RC-2
+     - ``csr_ack`` can be 1 for one cycle after the first ``reg_clk`` edge
+       that follows a reset's fall. The ``ack`` flip-flop takes the
+       asynchronously asserted reset synchronously, so a fall inside its
+       setup window at an edge with ``done`` set leaves the acknowledge up
+       for one more cycle. Release 2.0 behaves the same. The outcome table
+       of interface section 4.1 still holds, because the arm flag follows
+       the acknowledge that the host was shown and the read data were
+       taken with it.
+     - Low
+     - None in the RTL. Gating ``csr_ack`` with the reset would let the
+       host and the arm flag see different values at one edge, which is
+       the fault that was mended.
+     - The unit bench's reset trials (every reset, every phase), which pass
+   * - RC-3
+     - ``core_side_run`` is one flip-flop that samples the asynchronously
+       falling reset and gates the write decode directly. If it resolves
+       late from metastability, the configuration registers written by an
+       access in that cycle could split. The flip-flop has about 198 ps of
+       resolution time at SS, 1.0 GHz, and release 2.0 had the same
+       exposure at ``ack_toggle`` and the synchronizer's last stage.
+     - Low
+     - None. A registered access strobe would add a second stage of
+       resolution at the cost of one ``core_clk`` cycle per access and a
+       shift of every write against the traffic that the locked testbench
+       times, so it is left as a metastability exposure of the same order
+       as every control register that samples a synchronized reset.
+     - Not covered by a test; zero-delay simulation cannot show it
