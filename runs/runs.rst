@@ -349,13 +349,23 @@ on. Area is that of the cells and macros.
      - 13 edges
      - 0 router
      - 28,561
+   * - N4
+     - final, release 2.0 with three RTL defects mended (0275ddc, rebuilt by
+       26f5f59)
+     - +38.7
+     - 0
+     - +11.4
+     - 15 edges
+     - 0 router
+     - 28,450
 
 A1 to F13 and H1 are the layouts of release 1.2, built with the 1.0 GHz
 constraints, so their slack is at 1.000 ns (record 12); B0 to S3 are those
 of release 1.3, built the same way (record 13), and E1 and E2 are S3 with
 the metal-only change of release 1.4, timed the same way (record 14). N0 and
 N1 are the layouts of release 2.0's first part, built the same way (record
-20), and T1, N2 and N3 those of its second part (record 21). F13 has
+20), and T1, N2 and N3 those of its second part (record 21). N4 is the
+layout of the mended RTL, built the same way (record 22). F13 has
 the settings of F11 and the same flow figures.
 
 The remaining overflow is one track over the reduced global-route capacity at
@@ -382,7 +392,10 @@ check on N1, T1 and N2, the timing, electrical, power and goals checks of
 N2 and N3, the gate assertions with the workload's activity, the project's
 own idle power runs and the mutant draw of the new RTL (M5). SO15 is the
 release run of release 2.0, which wrote its record, and C5 the CI run on
-the commit that recorded it.
+the commit that recorded it. B3, G2, C6 and SO16 are the runs of the RTL
+with three defects mended: the testbench and the gate simulation of the
+mended RTL, its CI run and the whole runs of layout N4, which renewed the
+record.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +632,31 @@ the commit that recorded it.
      - idle power at both grades (own)
      - 82.89 / 91.95, 82.90 / 91.96 and 31.60 / 34.97 mW
      - r21
+   * - B3
+     - RTL of 0275ddc and f0497f2
+     - lock, design and bench at 1.0 GHz; the new limits and unit bench cases
+       on release 2.0's RTL and on the mended RTL
+     - OPEN, 14 of 16 runs pass; review and models fail 4 locked cases; the
+       11 new cases fail on release 2.0's RTL and pass
+     - r22
+   * - G2
+     - N4 as built in the working tree (same DEF as SO16)
+     - gatesim at 1.0 GHz
+     - FAIL before the pending rows, 20 of 24 items; the review and models
+       runs fail their listed cases on both netlists
+     - r22
+   * - C6
+     - 3dbba41 (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 11.7 minutes
+     - r22
+   * - SO16
+     - N4, 26f5f59 (clean checkout)
+     - whole, both grades, with ``--record``, and the project's checks
+     - OPEN at both grades, 24 passed each, bench, gatesim, coverage and
+       mutants open; 55.72 / 61.44 mW; spare table of the notes failed,
+       pasted after; 1 h 49 min
+     - r22
 
 2 Records
 ---------
@@ -637,3 +675,4 @@ the commit that recorded it.
    r14_release_1_4
    r20_release_2_0_part_1
    r21_release_2_0_part_2
+   r22_defect_repairs

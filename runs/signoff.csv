@@ -4,39 +4,39 @@ frondelite_sf,bench_hit_latency_cycles,7
 frondelite_sf,bench_miss_latency_cycles,7
 frondelite_sf,bench_mixed_gbps,10.51
 frondelite_sf,bench_write_gbps,57.61
-frondelite_sf,cell_area_um2,14010.1
+frondelite_sf,cell_area_um2,13899.3
 frondelite_sf,core_area_um2,49386
 frondelite_sf,die_area_um2,51441.2
 frondelite_sf,excepted_endpoints,480
 frondelite_sf,exceptions,16
-frondelite_sf,hold_slack_ns,0.00852
+frondelite_sf,hold_slack_ns,0.010952
 frondelite_sf,max_delays_ns,1.111
 frondelite_sf,period_ns,1.111
-frondelite_sf,power_mw,55.6041
-frondelite_sf,setup_slack_ns,0.137927
-frondelite_sf,std_cell_power_mw,22.9275
-frondelite_sf,synth_cells,65961
-frondelite_sf,timed_endpoints,92450
-frondelite_sf,wire_length_um,884759
+frondelite_sf,power_mw,55.7163
+frondelite_sf,setup_slack_ns,0.159983
+frondelite_sf,std_cell_power_mw,23.0406
+frondelite_sf,synth_cells,65627
+frondelite_sf,timed_endpoints,92474
+frondelite_sf,wire_length_um,877957
 frondelite_sf_1ghz,bench_bireq_bisnp_cycles,4
 frondelite_sf_1ghz,bench_hit_latency_cycles,7
 frondelite_sf_1ghz,bench_miss_latency_cycles,7
 frondelite_sf_1ghz,bench_mixed_gbps,11.68
 frondelite_sf_1ghz,bench_write_gbps,64
-frondelite_sf_1ghz,cell_area_um2,14010.1
+frondelite_sf_1ghz,cell_area_um2,13899.3
 frondelite_sf_1ghz,core_area_um2,49386
 frondelite_sf_1ghz,die_area_um2,51441.2
 frondelite_sf_1ghz,excepted_endpoints,480
 frondelite_sf_1ghz,exceptions,16
-frondelite_sf_1ghz,hold_slack_ns,0.00852
+frondelite_sf_1ghz,hold_slack_ns,0.010952
 frondelite_sf_1ghz,max_delays_ns,1
 frondelite_sf_1ghz,period_ns,1
-frondelite_sf_1ghz,power_mw,61.3224
-frondelite_sf_1ghz,setup_slack_ns,0.026926
-frondelite_sf_1ghz,std_cell_power_mw,25.2146
-frondelite_sf_1ghz,synth_cells,65961
-frondelite_sf_1ghz,timed_endpoints,92450
-frondelite_sf_1ghz,wire_length_um,884759
+frondelite_sf_1ghz,power_mw,61.4444
+frondelite_sf_1ghz,setup_slack_ns,0.048983
+frondelite_sf_1ghz,std_cell_power_mw,25.3376
+frondelite_sf_1ghz,synth_cells,65627
+frondelite_sf_1ghz,timed_endpoints,92474
+frondelite_sf_1ghz,wire_length_um,877957
 frondelite_sf_eco,bench_bireq_bisnp_cycles,4
 frondelite_sf_eco,bench_hit_latency_cycles,7
 frondelite_sf_eco,bench_miss_latency_cycles,7

@@ -13,69 +13,66 @@ replayed in order. The block is implemented flat on ASAP7, with 16
 replay-buffer macros, and is released in two speed grades from one layout:
 900 MHz and 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Layout of frondelite_sf, release 2.0](doc/figures/frondelite_sf_routed.png)
+![Layout of frondelite_sf, layout N4](doc/figures/frondelite_sf_routed.png)
 
-The picture shows layout N3 of release 2.0 (`make picture`, from the final
-DEF that run SO15 rebuilt) as placement density, without its wiring: four
-bank tiles of two way macros and a replay macro in each of the north and
-south bands, the lane in the central band, the link layer's pins on the
-west edge, the memory controller's on the east edge, and the register port
-and scan pins on the north edge.
+The picture shows layout N4 (`make picture`, from the final DEF that run
+SO16 rebuilt) as placement density, without its wiring: four bank tiles of
+two way macros and a replay macro in each of the north and south bands, the
+lane in the central band, the link layer's pins on the west edge, the
+memory controller's on the east edge, and the register port and scan pins
+on the north edge.
 
 ## Status
 
-The released block is release 2.0, commit 89bbeda (local tag
-`release-2.0`): layout N3. `make signoff RECORD=1` from a clean checkout of
-it (run SO15) gave SIGNOFF PASS for `frondelite_sf` and
-`frondelite_sf_1ghz`, 28 checks passed each, with the power goals met,
-`signoff/pending` empty and the record renewed for layout N3 in
-`runs/signoff.csv`. The project's own checks of the layout and of both
-grades passed in the same invocation, which took 2 hours 21 minutes on 8
-threads. The answers to two surviving mutants of the new RTL were added
-after the release commit and change no file that the layout is built from
-([tb/survivors.rst](tb/survivors.rst), rows S9 and S10).
+The head of the tree is not signed off. It holds release 2.0's function
+with three RTL defects mended, and builds layout N4 (record
+[runs/r22_defect_repairs.rst](runs/r22_defect_repairs.rst)):
 
-Release 2.0 is a base-layer release. It differs from release 1.4 in the
-following (Frondelite-SF Specification, section 19):
+* A parked request whose class had one east credit was never replayed once
+  the host went quiet, and with two or three credits a busy west channel
+  took every returned credit. A replay that waits for its credit now closes
+  the west ready of its class until it takes one (Frondelite-SF
+  Specification, section 7, and Interface, section 2.3).
+* A reset that reached two handshake flip-flops of the register port on
+  either side of one clock edge could leave a taken access without an
+  acknowledge, or perform the last register write again under `reg_rst_n`
+  alone. The arm flag now follows the acknowledge shown to the host, and the
+  `core_clk` end takes its reset through one register (Specification,
+  sections 2.2 and 2.3).
 
-* `STATUS[2]` is the register `u_csr.uncorrected_seen` of the RTL, with the
-  edges of release 1.4, reset with the other `core_clk` control registers
-  and on a scan chain. The revision ties read 0x10, so `ID` reads
-  0x46534610; the interface gives the revision of every release and the
-  revisions that carry each field (Frondelite-SF Interface, sections 4.2,
-  4.3 and 4.5). Nothing else is seen at the ports or in the registers.
-* 66 clock gates lower the power: one for each way macro pair and each
-  replay macro, and enable gates for each bank's lookup stages, write-buffer
-  slots and drained copy and for the register block's counters and
-  snapshots. Each enable comes from registers, each gate stands at the
-  centre of what it clocks, and each is checked open and closed by bound
-  assertions with failing copies. The egress registers are not gated,
-  because a new test-enable port would be unconnected in the egress's
-  locked unit bench. The spare flip-flops stay ungated and threshold
-  voltages are not changed for power (design review, PR-1 and PR-4).
-* Release 1.4's ECO is retired from the tree. The metal-only change stage
-  stays, with the revision change from 0x10 to 0x11 as its change
-  (`make metal`, with its checks and their failing cases).
-* The layout N3 keeps release 1.3's outline, floorplan, macro and pin
-  placement and grid. Every input with several loads gets a port buffer at
-  its pin, and the clock skew check's failing case now slows the SRAMs'
-  clock leaves.
-* Power at idle is measured by the project's own run (`make idle-power`).
+`make signoff RECORD=1` from a clean checkout of commit 26f5f59 (run SO16)
+rebuilt N4 and gave SIGNOFF OPEN for `frondelite_sf` and
+`frondelite_sf_1ghz`: 24 checks passed each, and bench, gate simulation,
+coverage and mutants stand open on the rows of [tb/pending](tb/pending).
+Four cases of the locked testbench (`f2_superseded_replay_order` of the
+review run, and `model_stale_record_drop`, `model_replayed_writeback` and
+`rule_replayed_writeback_passes` of the models run) expect a replay to wait
+on one east credit, which is the first defect, so those two runs fail on the
+RTL and on both netlists. Sign-off measures coverage and mutants only when
+every run passes, so neither has a figure on the mended RTL. The project's
+own checks passed in the same invocation but for the spare group table of
+the integration notes, which still held N3's groups; it was pasted from N4
+afterwards (`make spare-table-update`) and `make spare-table` passes. The
+invocation took 1 hour 49 minutes on 8 threads.
 
-The runs are recorded in
-[runs/r20_release_2_0_part_1.rst](runs/r20_release_2_0_part_1.rst) and
-[runs/r21_release_2_0_part_2.rst](runs/r21_release_2_0_part_2.rst), and the
-review findings PR-1 to PR-5 in [doc/design_review.rst](doc/design_review.rst).
+The released, signed-off block remains release 2.0, commit 89bbeda (local
+tag `release-2.0`, run SO15, layout N3), with SIGNOFF PASS at both grades.
+Release 2.0 took release 1.4's uncorrectable-error flag into the RTL
+(`ID` 0x46534610) and lowered the power with 66 clock gates on new base
+layers (Specification, section 19, record
+[runs/r21_release_2_0_part_2.rst](runs/r21_release_2_0_part_2.rst)). N4
+keeps its outline, floorplan, macro and pin placement, grid, clock gates
+and spare groups, and `ID` still reads 0x46534610. The metal-only change
+stage (`make metal`, revision 0x10 to 0x11) runs on N4 as on N3, so no
+script or patch of an earlier change is left unused.
 
 Release 1.4 remains commit 127861e (local tag `release-1.4`, run SO13,
-layout S3 with the metal-only change E2). Its whole sign-off needs the lock
-of its own release, which is kept apart from this tree, since the testbench
-files of release 2.0 expect `ID` 0x46534610; `make gds` at that commit
-rebuilds S3 and E2. Release 1.3 remains commit 9a97a43 (runs SO11 and SO12,
-layout S3), release 1.2 commit 5eaad15 (runs SO9 and SO10, layout F13),
-release 1.1 commit 6f2d463 (run SO7, layout F6) and release 1.0 commit
-195245e (run SO5, layout F5). A whole sign-off run of an older commit stops
-at its lock check, since the locked files are those of the current release.
+layout S3 with the metal-only change E2), release 1.3 commit 9a97a43 (runs
+SO11 and SO12, layout S3), release 1.2 commit 5eaad15 (runs SO9 and SO10,
+layout F13), release 1.1 commit 6f2d463 (run SO7, layout F6) and release 1.0
+commit 195245e (run SO5, layout F5). A whole sign-off run of an older commit
+stops at its lock check, since the locked files are those of the current
+tree.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM paths, the macro
 power and the drop that follows from it) are estimates. The SRAM model
@@ -83,42 +80,42 @@ charges its clock on every edge whatever the chip enable, so a real SRAM
 whose idle clock costs less would save less from its gate.
 
 The table below gives each target of the specification against the figures
-of release 1.4 (run SO13: at 900 MHz on E2, at 1.0 GHz on S3, whose
-figures E2's 1.0 GHz run gave again but for 0.1 ps of setup) and of
-release 2.0 (layout N3). The figures of release 2.0 come from run SO15, in
-which each grade has its own sign-off run, and the project's own checks of
-both grades ran on the same layout; where one figure is given, it holds at
-both grades.
+of release 2.0 (layout N3, run SO15) and of the head (layout N4, run SO16).
+Each grade has its own sign-off run, and the project's own checks of both
+grades ran on the same layout; where one figure is given, it holds at both
+grades.
 
-| Target | Specification | Release 1.4, 900 MHz / 1.0 GHz | Release 2.0 (N3), 900 MHz / 1.0 GHz | Runs |
+| Target | Specification | Release 2.0 (N3), 900 MHz / 1.0 GHz | Head (N4), 900 MHz / 1.0 GHz | Runs |
 |---|---|---|---|---|
-| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +150.3 / +39.4 ps | +137.9 / +26.9 ps | SO13; SO15 |
-| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +323.2 / +212.2 ps | +263.5 / +152.5 ps | SO13; SO15 |
-| Worst setup path | | func, SS, west RwD data into the RwD skid head | the same class (`w_rwd_data[264]` to `head_data[392]`) | SO13; SO15 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +7.9 ps (FF) | +8.5 ps (FF) | SO13; SO15 |
-| Slew, capacitance, port buffers | clean | pass | pass | SO13; SO15 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO13; SO15 |
-| Clock skew over every sink, spare flip-flops and SRAMs included | <= 80 ps | 37.6 ps in sign-off; 41.4 ps at SS (own check) | 22.9 ps in sign-off; 26.6 ps at SS, 18.4 ps at FF (own check, 22,722 sinks) | SO13; SO15 |
-| West-east port-register skew | <= 80 ps | 15.6 ps in sign-off; 32.3 ps at SS (own check) | 10.0 ps in sign-off; 21.8 ps at SS, 17.5 ps at FF (own check) | SO13; SO15 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO13; SO15 |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO13; SO15 |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO13; SO15 |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles | 2,000 messages in 2,000 cycles at both periods | SO13; SO15 |
-| Static IR drop per rail | <= 3% | 1.06% / 1.18% on VDD, 1.09% / 1.20% on VSS (estimate) | 1.05% / 1.15% on VDD, 1.01% / 1.11% on VSS (estimate) | SO13; SO15 |
-| Power at TT, workload (goal: 20% below release 1.4) | <= 79.7 / 88.2 mW | 99.6 / 110.3 mW | 55.6 / 61.3 mW (estimate) | SO13; SO15 |
-| Power in the standard cells, workload (goal: 5% below release 1.4) | <= 29.0 / 31.9 mW | 30.5 / 33.6 mW | 22.9 / 25.2 mW | SO13; SO15 |
-| Power in the macros, workload | computed | 69.1 / 76.7 mW (estimate) | 32.7 / 36.1 mW (estimate) | SO13; SO15 |
-| Power at TT, idle after the sweep | computed | 82.9 / 92.0 mW, 13.8 / 15.3 mW in the standard cells (E2, own run) | 31.6 / 35.0 mW, 6.1 / 6.8 mW in the standard cells (own run) | ID1; SO15 |
-| DRC, LVS, crossings, gate simulation | clean | pass | pass | SO13; SO15 |
-| Equivalence and RTL proofs | equivalent | pass | pass | SO13; SO15 |
-| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO13; SO15 |
-| Utilization | 53% at the floorplan | 53.15% | 52.93% | SO13; SO15 |
-| SLVT share | <= 35% of cells | 2.3% of 96,103 cells | 2.7% of 94,777 cells | SO13; SO15 |
-| Cells | synthesized cells <= 150,000 | 67,161 synthesized from the patched RTL | 65,961 synthesized | SO13; SO15 |
-| Spare groups | every cell within 30 um of a whole group | 57 groups on S3, worst 27.1 um | 57 groups, worst 27.1 um | SO13; SO15 |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0 on E2 (goals) | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | SO13; SO15 (make metal) |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 (survivors answered in the survivors' list) | SO13; SO15 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO13; SO15 |
+| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +137.9 / +26.9 ps | +160.0 / +49.0 ps | SO15; SO16 |
+| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +263.5 / +152.5 ps | +325.7 / +214.7 ps | SO15; SO16 |
+| Worst setup path | | func, SS, `w_rwd_data[264]` to `head_data[392]` | func, SS, `w_rwd_valid` to `w_req_ready` | SO15; SO16 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +8.5 ps (FF) | +11.0 ps (FF) | SO15; SO16 |
+| Slew, capacitance, port buffers | clean | pass | pass | SO15; SO16 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO15; SO16 |
+| Clock skew over every sink, spare flip-flops and SRAMs included | <= 80 ps | 22.9 ps in sign-off; 26.6 ps at SS, 18.4 ps at FF (own check) | 26.3 ps in sign-off; 27.9 ps at SS, 22.7 ps at FF (own check, 22,723 sinks) | SO15; SO16 |
+| West-east port-register skew | <= 80 ps | 10.0 ps in sign-off; 21.8 ps at SS, 17.5 ps at FF (own check) | 14.4 ps in sign-off; 24.7 ps at SS, 23.9 ps at FF (own check) | SO15; SO16 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO15; SO16 |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO15; SO16 |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO15; SO16 |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles at both periods | 2,000 messages in 2,000 cycles at both periods | SO15; SO16 |
+| A waiting replay gets its east credit | every credit count from 1 | not met (no replay with 1 credit) | replays 11 to 17 cycles after the BIRsp with 1, 2 and 3 credits (limits run) | B3; SO16 |
+| Static IR drop per rail | <= 3% | 1.05% / 1.15% on VDD, 1.01% / 1.11% on VSS (estimate) | 0.93% / 1.02% on VDD, 0.99% / 1.08% on VSS (estimate) | SO15; SO16 |
+| Power at TT, workload (goal: 20% below release 1.4) | <= 79.7 / 88.2 mW | 55.6 / 61.3 mW (estimate) | 55.7 / 61.4 mW (estimate) | SO15; SO16 |
+| Power in the standard cells, workload (goal: 5% below release 1.4) | <= 29.0 / 31.9 mW | 22.9 / 25.2 mW | 23.0 / 25.3 mW | SO15; SO16 |
+| Power in the macros, workload | computed | 32.7 / 36.1 mW (estimate) | 32.7 / 36.1 mW (estimate) | SO15; SO16 |
+| Power at TT, idle after the sweep | computed | 31.6 / 35.0 mW, 6.1 / 6.8 mW in the standard cells (own run) | 31.7 / 35.1 mW, 6.2 / 6.9 mW in the standard cells (own run) | SO15; SO16 |
+| DRC, LVS, crossings | clean | pass | pass | SO15; SO16 |
+| Gate simulation | every run passes | pass | open: the review and models runs fail their listed cases on both netlists, as on the RTL | SO15; SO16 |
+| Equivalence and RTL proofs | equivalent | pass | pass | SO15; SO16 |
+| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO15; SO16 |
+| Utilization | 53% at the floorplan | 52.93% | 52.89% | SO15; SO16 |
+| SLVT share | <= 35% of cells | 2.7% of 94,777 cells | 4.9% of 93,010 cells | SO15; SO16 |
+| Cells | synthesized cells <= 150,000 | 65,961 synthesized | 65,627 synthesized | SO15; SO16 |
+| Spare groups | every cell within 30 um of a whole group | 57 groups, worst 27.1 um | 57 groups, worst 27.0 um | SO15; SO16 |
+| Metal-only change | no cell added, removed, resized or moved | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | the same on N4 (707,702 instances kept) | SO15; SO16 (make metal) |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors answered in the survivors' list) | not measured (open) | SO15; SO16 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | not measured (open) | SO15; SO16 |
 
 ## Building and testing
 
@@ -136,8 +133,13 @@ ties in the synthesized netlist, `signoff run --early` of both grades on the
 placed DEF, spare groups included, the register block's unit bench, and
 the bound checks of every clock gate of release 2.0 in both directions with
 their 19 failing copies (each check also shown failing on a bad input).
-It took 10.1 minutes on 8 threads from a clean clone of commit 8d4a1be with
-an empty HOME (run C5).
+The sign-off runs end in SIGNOFF PARTIAL with bench, coverage and mutants
+open on the rows of `tb/pending`. The checks that bind assertions into the
+review and models runs accept a run whose only failing cases are the
+misses that the Makefile lists (`BENCH_MISSES_<run>`), read by
+`scripts/check_bench_misses.py`, which `make bench-misses-fails` shows
+failing. It took 11.7 minutes on 8 threads from a clean clone of commit
+3dbba41 with an empty HOME (run C6).
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
