@@ -81,14 +81,13 @@ macros stand at the east end of the two bands with their pins facing east
 toward the serializer. ``u_replay_low`` holds bits 255:0 of each 512-bit
 replay row and ``u_replay_high`` bits 511:256.
 
-The placement of every macro in the final layout N3 (release 2.0, run
-SO15) is given in the table below, with x and y at the lower-left corner of
-the macro in um. The macros stand where they stood in layouts S3 and N1,
-and each way pair is now clocked behind its own clock gate, placed between
-the pair's two clock pins (Frondelite-SF Specification, section 19.5). The
-table is written by ``scripts/bank_mapping.py`` from the final DEF, and
-``make bank-mapping`` writes it again and fails where it differs from this
-page.
+The placement of every macro in the final layout N4 (run SO16) is given in
+the table below, with x and y at the lower-left corner of the macro in um.
+The macros stand where they stood in layouts S3 and N1, and each way pair is
+now clocked behind its own clock gate, placed between the pair's two clock
+pins (Frondelite-SF Specification, section 19.5). The table is written by
+``scripts/bank_mapping.py`` from the final DEF, and ``make bank-mapping``
+writes it again and fails where it differs from this page.
 
 .. placement table begin
 

@@ -10,23 +10,28 @@ inside. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
 mesh. Signal pins stand on the west, east and north edges, supply pins on M8
 and M9, and the south edge has no signal pins.
 
-Release 2.0 comes in two speed grades, 900 MHz and 1.0 GHz, which share the
-RTL, the outline and the routed layout N3. Its function is that of release
-1.4, with the uncorrectable-error flag of section 10.4 in the RTL and ``ID``
-reading 0x46534610. Clock gating lowers its power: 66 more clock gates stop
-the clock of each way-macro pair, each replay macro, each bank's pipeline
-stages, write-buffer slots and drained copy, and the register block's
-counters and snapshots whenever they hold (Frondelite-SF Specification,
-section 19). The layout is closed against the 1.0 GHz constraints and
-signed off at both grades (Frondelite-SF Specification, section 16), and
-holds 57 spare cell groups and a metal-programmable revision byte for
-metal-only changes (section 10). The figures of sections 4 and 7 to 11 are
-those of N3 in run SO15, except where they are named as release 1.4's.
+The block comes in two speed grades, 900 MHz and 1.0 GHz, which share the
+RTL, the outline and the routed layout N4. Its function is that of release
+2.0 with the mended replay credit and register port rules (Frondelite-SF
+Specification, sections 2.2 and 7), and ``ID`` reads 0x46534610. Clock
+gating lowers its power: 66 more clock gates stop the clock of each
+way-macro pair, each replay macro, each bank's pipeline stages, write-buffer
+slots and drained copy, and the register block's counters and snapshots
+whenever they hold (Frondelite-SF Specification, section 19). The layout is
+closed against the 1.0 GHz constraints (Frondelite-SF Specification,
+section 16) and holds 57 spare cell groups and a metal-programmable revision
+byte for metal-only changes (section 10). The figures of sections 4 and 7
+to 11 are those of N4 in run SO16, except where another layout or run is
+named.
 
-Release 2.0 stands at commit 89bbeda, with the local tag
-``release-2.0``, and ``make`` at that commit builds the files that these
-notes name. Release 1.4 stays at commit 127861e, where ``make gds``
-rebuilds its layout S3 and the metal-only change E2.
+N4 is not signed off. In run SO16 sign-off passed 24 checks at each grade
+and left four open: the bench, coverage, mutants and gate-level simulation.
+Cases of the locked review and models runs expect the replay credit rule of
+release 2.0, and ``tb/pending`` lists them.
+
+Release 2.0 stands at commit 89bbeda, with the local tag ``release-2.0``,
+where ``make`` builds its layout N3. Release 1.4 stays at commit 127861e,
+where ``make gds`` rebuilds its layout S3 and the metal-only change E2.
 
 The main figures of the block are listed in the table below.
 
@@ -41,18 +46,18 @@ Supply mesh            M8 horizontal, M9 vertical
 Clocks                 ``core_clk`` 900 MHz or 1.0 GHz, ``reg_clk`` 125 MHz
 Modes                  ``func`` and ``shift``
 SRAMs inside           16 ``fakeram_256x64``, 2 ``fakeram7_64x256``
-Layout                 N3
+Layout                 N4
 =====================  ====================================================
 
 The figures that depend on the grade are listed in the table below. The
-measured figures are from run SO15, and the latency and the sustained
-throughput follow from the cycle counts of the Frondelite-SF
-Specification, sections 15.7 and 16.1. The workload is that of sign-off's
-power check (``+test=workload +seed=1``). Idle is a window of 2,000
-``core_clk`` cycles after reset and the initialization sweep, with both
-clocks running, the ports open and no traffic. Sign-off measures power on the workload only, so idle power is
-measured by the project's own run (``make idle-power``) on the final
-netlist with sign-off's extraction at TT. The SRAM figures include the
+measured figures are from run SO16, and the latency and the sustained
+throughput follow from the cycle counts of the Frondelite-SF Specification,
+sections 15.7 and 16.1. The workload is that of sign-off's power check
+(``+test=workload +seed=1``). Idle is a window of 2,000 ``core_clk`` cycles
+after reset and the initialization sweep, with both clocks running, the
+ports open and no traffic. Sign-off measures power on the workload only, so
+idle power is measured by the project's own run (``make idle-power``) on the
+final netlist with sign-off's extraction at TT. The SRAM figures include the
 fixed power that the limits add for the SRAMs, 23.20 mW at 900 MHz and
 25.90 mW at 1.0 GHz. Power and static drop rest on the SRAMs' typical
 views, so they are estimates.
@@ -64,24 +69,24 @@ West-to-east latency, 7 cycles         7.78 ns            7.00 ns
 BI request to BISnp, at most 6 cycles  6.67 ns            6.00 ns
 Sustained write throughput             57.6 GB/s          64.0 GB/s
 Measured write throughput              57.61 GB/s         64.00 GB/s
-Power at TT, workload                  55.60 mW           61.32 mW
+Power at TT, workload                  55.72 mW           61.44 mW
 Workload power in the SRAMs            32.68 mW           36.11 mW
-Workload power in the standard cells   22.93 mW           25.21 mW
-Power at TT, idle                      31.60 mW           34.97 mW
+Workload power in the standard cells   23.04 mW           25.34 mW
+Power at TT, idle                      31.70 mW           35.07 mW
 Idle power in the SRAMs                25.52 mW           28.22 mW
-Idle power in the standard cells       6.08 mW            6.75 mW
-Static drop on ``VDD``                 1.05% (7.34 mV)    1.15% (8.04 mV)
-Static drop on ``VSS``                 1.01% (7.08 mV)    1.11% (7.76 mV)
+Idle power in the standard cells       6.18 mW            6.85 mW
+Static drop on ``VDD``                 0.93% (6.50 mV)    1.02% (7.12 mV)
+Static drop on ``VSS``                 0.99% (6.92 mV)    1.08% (7.58 mV)
 =====================================  =================  =================
 
 The SRAM model's Liberty view charges every clock edge whatever the chip
 enable, so a real SRAM whose idle clock costs less would save less from its
-gate. Runs P13 and P12 and the idle run ID1 on N3 gave the same power.
-Release 1.4 drew 99.6 and 110.3 mW on the workload (run SO13) and 82.89
-and 91.95 mW at idle (run ID1).
+gate. Runs P12 and P13 and the idle run ID1 measured N3 and were not
+repeated on N4. Release 1.4 drew 99.6 and 110.3 mW on the workload (run
+SO13) and 82.89 and 91.95 mW at idle (run ID1).
 
-The testbench of each grade measured 7 cycles from west to east on every hit
-and miss and 4 cycles from BI request to BISnp.
+In run SO16 the testbench of each grade measured 7 cycles from west to east
+on every hit and miss and 4 cycles from BI request to BISnp.
 
 2 Pins
 ------
@@ -151,9 +156,9 @@ bank and one for each replay SRAM, and the tree balances their clock pins
 with the registers. ``make check-clock-skew`` measures the insertion delay
 on the final layout with one mode and one corner loaded, without derates and
 with an ideal edge at the pin, and fails where the skew over the sinks of a
-clock exceeds 80 ps. The figures of layout N3 in run SO15 are listed in the
+clock exceeds 80 ps. The figures of layout N4 in run SO16 are listed in the
 table below. They are the same in ``func`` and ``shift`` and at both
-grades. The insertion range spans every sink of the clock, 22,704 registers
+grades. The insertion range spans every sink of the clock, 22,705 registers
 (the 114 spare flip-flops among them) and 18 SRAM clock pins of
 ``core_clk`` and 67 registers of ``reg_clk``, and gives their late
 arrivals.
@@ -161,37 +166,38 @@ arrivals.
 ======  ========  ===============  ===============  =====  ============================================
 Corner  Clock     Registers (ps)   SRAMs (ps)       Skew   Ends of the skew
 ======  ========  ===============  ===============  =====  ============================================
-SS      core_clk  294.6 to 321.3   302.0 to 317.6   26.6   ``u_checker.l3_data[270]`` to
-                                                           ``u_serializer.g_slot[9].hdr_q[41]``
-TT      core_clk  220.4 to 241.0   223.6 to 238.8   20.6   ``u_checker.l3_data[270]`` to
-                                                           ``u_serializer.g_slot[37].hdr_q[28]``
-FF      core_clk  179.0 to 197.4   179.5 to 195.2   18.4   ``u_ingress.u_rwd_skid.head_data[366]`` to
-                                                           ``u_serializer.g_slot[37].hdr_q[28]``
-SS      reg_clk   65.7 to 69.1     none             3.4    ``u_csr.u_core_rst_reg_sync.stage2`` to
-                                                           ``u_csr.access_wdata[7]``
-TT      reg_clk   47.9 to 49.9     none             2.0    ``u_csr.u_core_rst_reg_sync.stage2`` to
-                                                           ``u_csr.access_wdata[7]``
-FF      reg_clk   36.9 to 39.1     none             2.1    ``u_csr.busy`` to ``u_csr.access_wdata[7]``
+SS      core_clk  271.7 to 299.6   281.8 to 291.9   27.9   ``u_ingress.u_rwd_skid.tail_data[376]`` to
+                                                           ``u_serializer.g_slot[13].hdr_q[4]``
+TT      core_clk  198.6 to 222.2   210.1 to 217.3   23.7   ``u_ingress.u_rwd_skid.tail_data[158]`` to
+                                                           ``u_serializer.g_slot[36].hdr_q[82]``
+FF      core_clk  158.7 to 181.4   168.4 to 176.7   22.7   ``u_ingress.u_rwd_skid.tail_data[158]`` to
+                                                           ``u_ingress.u_req_skid.head_data[117]``
+SS      reg_clk   80.0 to 84.1     none             4.1    ``u_csr.u_core_rst_reg_sync.stage2`` to
+                                                           ``u_csr.access_addr[3]``
+TT      reg_clk   58.1 to 61.3     none             3.1    ``u_csr.u_core_rst_reg_sync.stage2`` to
+                                                           ``u_csr.access_addr[3]``
+FF      reg_clk   45.8 to 48.5     none             2.8    ``u_csr.u_core_rst_reg_sync.stage2`` to
+                                                           ``u_csr.access_addr[3]``
 ======  ========  ===============  ===============  =====  ============================================
 
-Over the early arrivals the ``core_clk`` skew is 26.5, 20.9 and 18.1 ps at
+Over the early arrivals the ``core_clk`` skew is 24.6, 21.7 and 21.1 ps at
 SS, TT and FF. The 197 clock gates of ``core_clk`` are not sinks. Their clock
-pins are reached at 135.5 to 284.0 ps at SS, 100.0 to 213.3 ps at TT and 80.8
-to 175.2 ps at FF. Each gate is placed at the centre of the clock pins that
+pins are reached at 135.9 to 261.4 ps at SS, 101.9 to 192.5 ps at TT and 83.7
+to 157.1 ps at FF. Each gate is placed at the centre of the clock pins that
 it drives (Frondelite-SF Specification, section 19.5).
 
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout N3 in run SO15, is given in the
+``make check-port-skew`` on the final layout N4 in run SO16, is given in the
 table below. The west and east columns give the mean arrival of each side. The
 limit is 80 ps at every corner, and the figures are the same at both grades.
 
 ======  ===========  ===========  ===========  ===========  ======
 Corner  West (ps)    East (ps)    Spread (ps)  Registers    Result
 ======  ===========  ===========  ===========  ===========  ======
-SS      325.1        317.9        21.8         3,143        pass
-FF      197.5        192.4        17.5         3,143        pass
+SS      296.8        296.0        24.7         3,143        pass
+FF      178.2        178.4        23.9         3,143        pass
 ======  ===========  ===========  ===========  ===========  ======
 
 5 Resets
@@ -259,17 +265,17 @@ Chain  Clock         Scan input      Scan output      Length  Inverts
 =====  ============  ==============  ===============  ======  ========
 0      ``core_clk``  ``scan_in[0]``  ``scan_out[0]``  3,226   no
 1      ``core_clk``  ``scan_in[1]``  ``scan_out[1]``  3,227   yes
-2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,226   no
-3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,227   yes
-4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,226   no
+2      ``core_clk``  ``scan_in[2]``  ``scan_out[2]``  3,227   yes
+3      ``core_clk``  ``scan_in[3]``  ``scan_out[3]``  3,226   no
+4      ``core_clk``  ``scan_in[4]``  ``scan_out[4]``  3,227   yes
 5      ``core_clk``  ``scan_in[5]``  ``scan_out[5]``  3,226   no
 6      ``core_clk``  ``scan_in[6]``  ``scan_out[6]``  3,228   no
 7      ``reg_clk``   ``scan_in[7]``  ``scan_out[7]``  63      yes
 =====  ============  ==============  ===============  ======  ========
 
 The lengths and inversions are those that ``make scan-shift`` found on the
-final netlist of N3 in run SO15, which shifted every chain without a miss.
-The flag register ``u_csr.uncorrected_seen`` is cell 251 of chain 1,
+final netlist of N4 in run SO16, which shifted every chain without a miss.
+The flag register ``u_csr.uncorrected_seen`` is cell 95 of chain 1,
 counted from ``scan_in[1]``. The 114 spare flip-flops of the spare groups
 are on no chain, and the check lists them by name. The reset synchronizers
 are on no chain, no chain ends on a synchronizer's first stage, and every
@@ -313,7 +319,7 @@ corner. A late input delay is the budget plus the late arrival of the
 reference register, and an early input delay is the early arrival. A late
 output delay is the budget less the early arrival, and an early output delay
 is the late arrival negated. Between SS and FF the reference arrivals
-differ by up to 126.8 ps, so a file is valid only at its own corner.
+differ by up to 121.6 ps, so a file is valid only at its own corner.
 
 Sign-off credits each output path with the clock path that its launching
 register shares with the reference register (common-path pessimism removal),
@@ -323,22 +329,21 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout N3 in run SO15 and the range of the output
+The reference arrivals on layout N4 in run SO16 and the range of the output
 credit in ``func`` are listed in the table below. They are the same at both
-grades, and both modes have the same reference registers. The credits are
-the same in both modes but at TT, where the largest in ``shift`` is 16.3 ps.
-The reference register of a corner is the sink that lies nearest the mean
-arrival: ``u_serializer.link[51][5]`` at SS, ``u_checker.l4_hdr[45]`` at TT
-and ``u_serializer.g_slot[3].hdr_q[61]`` at FF. It only fixes the numbers
-written.
+grades, and both modes have the same reference registers and the same
+credits. The reference register of a corner is the sink that lies nearest
+the mean arrival: ``g_bank[2].u_bank.entry_set[1][0]`` at SS,
+``u_serializer.g_slot[35].hdr_q[124]`` at TT and ``u_checker.l4_hdr[47]``
+at FF. It only fixes the numbers written.
 
 ======  ============  ============  ============  ============  =============
 Corner  ``core_clk``  ``core_clk``  ``reg_clk``   ``reg_clk``   Output
         early (ps)    late (ps)     early (ps)    late (ps)     credit (ps)
 ======  ============  ============  ============  ============  =============
-SS      276.54        324.70        59.21         71.56         6.8 to 33.8
-TT      208.90        242.47        43.05         51.48         4.4 to 19.5
-FF      170.32        197.92        33.78         39.94         3.0 to 12.6
+SS      256.19        301.02        72.47         87.04         6.7 to 18.3
+TT      191.40        223.08        53.45         63.31         4.3 to 19.8
+FF      155.95        179.40        42.55         49.93         3.0 to 10.0
 ======  ============  ============  ============  ============  =============
 
 With the credit folded in, every port has the same worst setup and hold
@@ -352,10 +357,10 @@ reset synchronizer, and ``e_bireq_ready`` by four registers in ``func`` and
 three in ``shift``. One number cannot give each register its own credit, so
 each of these outputs takes the credit that keeps its worst slack. A
 register that does not bind can read more slack than its own, by up to
-9.9 ps at SS, 15.1 ps at TT and 9.4 ps at FF in ``func`` on layout N3, but
-never less than the output's worst. On N3, 16 output checks in ``func`` and
+6.5 ps at SS, 11.7 ps at TT and 3.9 ps at FF in ``func`` on layout N4, but
+never less than the output's worst. On N4, 16 output checks in ``func`` and
 2 in ``shift`` have more than one launching register, and every one keeps
-its worst slack. In one check of ``w_birsp_ready`` at each corner, its own
+its worst slack. In the hold check of ``w_birsp_ready`` at FF, its own
 register and the core reset synchronizer reach the same worst slack, which
 the written delay keeps.
 
@@ -368,11 +373,11 @@ sign-off's registers.
 constraints and the model of each corner with the ``func`` file of that
 corner, so it covers the numbers too. The flat side keeps the common-path
 credit, as sign-off does. Besides the figures of section 9, outputs are
-compared by their worst setup and hold slack, and on layout N3 they
-differed by at most 1.03 ps in setup and 0.28 ps in hold at SS, 1.15 and
-0.32 ps at TT, and 0.92 and 0.30 ps at FF, at both grades.
+compared by their worst setup and hold slack, and on layout N4 they
+differed by at most 0.85 ps in setup and 0.39 ps in hold at SS, 0.87 and
+0.36 ps at TT, and 0.63 and 0.34 ps at FF, at both grades.
 ``make views-check-fails`` times the SS model with the FF file, which fails
-on 3,602 port checks (the ``w_req_hdr`` inputs read 126.8 ps more setup
+on 3,602 port checks (the ``w_req_hdr`` inputs read 121.6 ps more setup
 slack than flat timing, for example).
 
 The ``shift`` files are read back on the flat layout like the ``func`` files
@@ -383,7 +388,7 @@ only.
 -------
 
 The views are written from a final layout for one grade at a time.
-``make views GRADE=900mhz`` writes those of layout N3 into
+``make views GRADE=900mhz`` writes those of layout N4 into
 ``build/views/900mhz`` and ``make views GRADE=1ghz`` into
 ``build/views/1ghz`` (``VIEWS_DIR``), and ``GRADE`` is ``1ghz`` when it is
 not given. At release 1.4's commit the views of its changed layout E2 are
@@ -416,9 +421,9 @@ File                            Content
 
 The constraints files of the two grades differ only in the ``core_clk``
 period and in the bound of the register-port crossing and the raw resets.
-In run SO15 every other file was the same in both folders, byte for byte,
-except the Liberty view at FF, whose ``core_clk`` minimum period reads
-578.26373 ps at 900 MHz and 578.26385 ps at 1.0 GHz.
+In run SO16 every other file was the same in both folders, byte for byte,
+except the Liberty view at SS, in which one entry of the ``core_clk``
+minimum pulse width reads 135.94 ps at 900 MHz and 135.93 ps at 1.0 GHz.
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
 over the whole outline, and gives M8 and M9 as supply pins only. Both netlists leave out
@@ -437,7 +442,7 @@ The SRAMs have a typical view only, which serves every corner under a 10%
 derate, so every figure that rests on an SRAM is an estimate. When the views
 are written, each corner is searched for port paths through an SRAM, and the
 comment of each Liberty view names the ports that have one and says whether
-its minimum period rests on an SRAM path. On the final layout N3 no port
+its minimum period rests on an SRAM path. On the final layout N4 no port
 has such a path at any corner.
 
 ``make views-check``, with the same ``GRADE``, reads the abstract and each
@@ -449,15 +454,15 @@ earliest clock-to-output. A port or arc that either side lacks, or a
 difference over 8 ps, fails the check. The 8 ps allow for the model's lumped
 pin capacitance, on which a driver sees a long port net at once, and stay
 below the 15 ps or more by which a driver in the arcs, a derate taken twice or
-a wrong corner would move them. The results on the final layout N3 in run SO15
+a wrong corner would move them. The results on the final layout N4 in run SO16
 are listed in the table below. They are the same at both grades.
 
 ======  ===========  ==========================  ===========
 Corner  Ports        Largest difference (ps)     Result
 ======  ===========  ==========================  ===========
-SS      1,919        1.0                         pass
-TT      1,919        1.2                         pass
-FF      1,919        0.9                         pass
+SS      1,919        1.1                         pass
+TT      1,919        1.4                         pass
+FF      1,919        1.2                         pass
 ======  ===========  ==========================  ===========
 
 ``make views-check`` also reads every hand-off file back on the routed layout,
@@ -467,19 +472,19 @@ project's constraints of the same mode and corner, with the common-path credit
 on. A difference over 1 ps, a port or path that either side lacks, or a line
 that the timer refuses or warns about fails the check. The written delays are
 rounded to 0.01 ps and the smallest output credit is 3.0 ps, so 1 ps passes
-the rounding and fails a port that lost its credit. The results on layout N3
-in run SO15 are listed in the table below, and they are the same at both
+the rounding and fails a port that lost its credit. The results on layout N4
+in run SO16 are listed in the table below, and they are the same at both
 grades. The two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
 Mode       Corner  Ports  Largest difference (ps)   Result
 =========  ======  =====  ========================  ======
-``func``   SS      1,919  0.00                      pass
+``func``   SS      1,919  0.01                      pass
 ``func``   TT      1,919  0.01                      pass
-``func``   FF      1,919  0.01                      pass
-``shift``  SS      1,919  0.00                      pass
+``func``   FF      1,919  0.00                      pass
+``shift``  SS      1,919  0.01                      pass
 ``shift``  TT      1,919  0.01                      pass
-``shift``  FF      1,919  0.01                      pass
+``shift``  FF      1,919  0.00                      pass
 =========  ======  =====  ========================  ======
 
 ``make views-check-fails`` reads back two copies of the ``shift`` file at
@@ -514,16 +519,16 @@ Each standard-cell region has a regular grid with the fewest points that
 leave no point of the region more than 26 um from one: 2 by 5 groups in
 each of the west and east columns, 9 by 3 in the central band, and one in
 each of the eight tile channels and the two gaps beside the replay macros.
-On the final layout N3 (run SO15) all 57 groups are whole, and every one of
-the 94,777 standard cells stands within 27.1 um (Manhattan, to the farthest
+On the final layout N4 (run SO16) all 57 groups are whole, and every one of
+the 93,010 standard cells stands within 27.0 um (Manhattan, to the farthest
 cell of a group) of a whole group, against the 30 um of the specification
-(``make check-spares``). The mean distance is 14.1 um. The table below,
+(``make check-spares``). The mean distance is 14.0 um. The table below,
 written from the final DEF by ``make spare-table-update`` and compared with
-it by ``make spare-table``, gives each group's centre and extent on N3. The
+it by ``make spare-table``, gives each group's centre and extent on N4. The
 groups stand at the same grid points as on release 1.4's layout S3, whose
 table stands at release 1.4's commit, and their centres differ from S3's by
-at most 1.1 um. ``doc/figures/frondelite_sf_spares.png`` marks the groups
-on N3.
+at most 1.2 um. ``doc/figures/frondelite_sf_spares.png`` marks the groups
+on N4 (``make picture``, run SO16).
 
 .. spare group table begin
 
@@ -532,58 +537,58 @@ Group  Region                     x (um)  y (um)  Extent (um)
 =====  =========================  ======  ======  ===========
 g00    west column                12.0    17.8    2.70 x 0.54
 g01    west column                31.6    17.8    2.70 x 0.54
-g02    west column                12.0    49.8    3.08 x 1.35
-g03    west column                31.6    49.5    3.08 x 0.81
-g04    west column                12.0    80.7    3.08 x 1.08
-g05    west column                31.6    80.7    2.70 x 0.54
-g06    west column                11.9    112.2   4.00 x 0.81
-g07    west column                31.5    112.0   3.13 x 1.08
+g02    west column                12.0    49.4    2.97 x 1.08
+g03    west column                31.6    49.7    3.08 x 1.08
+g04    west column                11.9    81.0    2.92 x 0.54
+g05    west column                31.6    80.7    3.29 x 1.08
+g06    west column                11.8    112.6   3.13 x 1.62
+g07    west column                31.2    111.8   3.35 x 1.08
 g08    west column                12.0    143.6   2.70 x 0.54
 g09    west column                31.6    143.6   2.70 x 0.54
-g10    east column                287.8   17.8    3.56 x 1.08
-g11    east column                306.8   18.0    3.08 x 1.35
+g10    east column                287.8   17.8    2.97 x 0.54
+g11    east column                306.9   17.8    2.92 x 1.08
 g12    east column                287.9   49.4    2.70 x 0.54
 g13    east column                306.9   49.4    2.70 x 0.54
 g14    east column                287.9   80.7    2.70 x 0.54
 g15    east column                306.9   80.7    2.70 x 0.54
-g16    east column                287.4   112.2   3.83 x 1.35
+g16    east column                287.9   112.0   2.86 x 1.08
 g17    east column                306.9   112.0   2.70 x 0.54
-g18    east column                288.0   143.6   2.97 x 1.08
-g19    east column                307.0   143.8   2.97 x 0.81
-g20    central band               54.7    57.1    3.51 x 0.81
-g21    central band               80.9    57.1    3.08 x 1.35
-g22    central band               107.2   57.0    2.92 x 1.08
-g23    central band               133.4   57.1    3.56 x 1.35
-g24    central band               160.0   57.0    2.86 x 0.54
-g25    central band               186.5   57.0    3.13 x 1.08
-g26    central band               212.8   57.1    3.13 x 0.81
-g27    central band               239.0   57.1    2.86 x 0.81
+g18    east column                288.1   143.9   3.40 x 1.08
+g19    east column                306.9   143.8   3.08 x 0.81
+g20    central band               54.5    57.0    3.02 x 1.08
+g21    central band               81.2    57.4    3.29 x 1.35
+g22    central band               107.3   57.0    2.97 x 1.08
+g23    central band               133.5   57.0    3.02 x 0.54
+g24    central band               159.9   57.2    2.92 x 1.08
+g25    central band               186.1   57.4    3.29 x 1.35
+g26    central band               212.7   57.2    3.51 x 1.62
+g27    central band               238.9   57.0    3.24 x 1.08
 g28    central band               265.2   57.0    2.70 x 0.54
-g29    central band               54.6    80.7    2.75 x 0.54
-g30    central band               81.0    80.9    2.86 x 0.81
-g31    central band               107.4   80.9    3.29 x 1.35
-g32    central band               133.6   80.6    2.70 x 0.81
-g33    central band               160.0   80.7    2.75 x 1.08
-g34    central band               186.2   80.7    2.92 x 1.08
-g35    central band               212.8   80.7    3.24 x 0.54
-g36    central band               239.0   80.6    2.75 x 0.81
-g37    central band               265.3   81.0    3.19 x 1.08
-g38    central band               54.6    104.5   2.92 x 1.08
-g39    central band               81.0    104.4   3.08 x 0.81
-g40    central band               107.2   104.4   2.97 x 0.81
-g41    central band               133.5   104.5   2.86 x 1.08
-g42    central band               160.0   104.4   3.13 x 0.81
-g43    central band               186.5   103.9   3.08 x 1.62
-g44    central band               212.9   104.4   3.40 x 0.81
-g45    central band               239.1   104.2   3.02 x 1.08
+g29    central band               54.4    81.0    3.19 x 1.08
+g30    central band               80.9    80.9    2.92 x 0.81
+g31    central band               107.2   80.9    3.24 x 0.81
+g32    central band               133.5   80.7    2.86 x 0.54
+g33    central band               160.2   81.0    3.02 x 1.08
+g34    central band               185.6   80.7    3.51 x 1.08
+g35    central band               211.8   81.0    2.43 x 1.62
+g36    central band               239.1   80.9    3.46 x 1.35
+g37    central band               265.2   81.0    2.81 x 1.08
+g38    central band               54.5    104.2   3.13 x 1.08
+g39    central band               81.2    104.2   3.46 x 1.08
+g40    central band               107.3   104.2   2.86 x 0.54
+g41    central band               133.6   104.5   3.40 x 1.08
+g42    central band               160.1   104.1   3.02 x 1.35
+g43    central band               186.3   104.2   2.97 x 1.08
+g44    central band               212.5   104.4   2.70 x 1.35
+g45    central band               239.5   104.4   2.97 x 0.81
 g46    central band               265.2   104.2   2.70 x 0.54
-g47    south channel 60.1-72.2    66.2    23.9    2.70 x 0.81
-g48    south channel 109.6-121.6  115.7   23.8    2.92 x 0.54
-g49    south channel 159.0-171.0  165.0   23.8    2.70 x 0.54
-g50    south channel 208.5-220.5  214.9   23.8    3.78 x 1.08
-g51    south channel 237.2-243.2  240.2   24.0    1.73 x 1.62
+g47    south channel 60.1-72.2    66.2    23.8    2.70 x 0.54
+g48    south channel 109.6-121.6  115.7   23.8    3.08 x 0.54
+g49    south channel 159.0-171.0  165.0   23.9    3.19 x 0.81
+g50    south channel 208.5-220.5  214.4   23.9    3.19 x 0.81
+g51    south channel 237.2-243.2  240.2   23.9    1.73 x 1.89
 g52    north channel 60.1-72.2    66.2    137.7   2.70 x 0.54
-g53    north channel 109.6-121.6  115.6   137.7   2.70 x 0.54
+g53    north channel 109.6-121.6  115.6   137.8   2.70 x 0.81
 g54    north channel 159.0-171.0  165.0   137.7   2.70 x 0.54
 g55    north channel 208.5-220.5  214.5   137.7   2.70 x 0.54
 g56    north channel 237.2-243.2  240.2   137.7   1.73 x 1.08
@@ -599,9 +604,9 @@ changed layout of release 1.4, and 0x10 in release 2.0 (Frondelite-SF
 Interface, section 4.5, gives the value of every release). Bit N is the
 net on one of the cells ``u_csr.u_metal_id.g_bit[N].u_tie_high`` (pin
 ``H``) and ``u_csr.u_metal_id.g_bit[N].u_tie_low`` (pin ``L``), which
-stand side by side. On N3 the cells of bits 4, 6 and 7 stand in the west
-column near (37, 125) um, and those of bits 0 to 3 and 5 in the central
-band between (92, 86) and (122, 87) um. Bit 4 is on its tie-high cell and
+stand side by side. On N4 the cells of bits 4, 6 and 7 stand in the west
+column near (36, 121) um, and those of bits 0 to 3 and 5 in the central
+band between (84, 89) and (93, 95) um. Bit 4 is on its tie-high cell and
 the other bits on their tie-low cells. A change sets a bit by moving the
 bit's loads to the other cell. On S3 bit 0 was on its tie-high cell and
 bits 1 to 7 on their tie-low cells, and release 1.4 moved bit 0 to its
@@ -625,15 +630,15 @@ RTL and testbench as they are: its RTL and test changes are patches that
 with ``[frozen]`` at the base layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` at release 1.4's
 commit are the pattern, and section 10.4 gives the change that they make.
 
-On N3 in run SO15, ``make metal`` moved the two loads of bit 0 onto its
+On N4 in run SO16, ``make metal`` moved the two loads of bit 0 onto its
 tie-high cell, rerouted the 2 nets of the bit without a router violation,
-and kept all 705,868 instances with their masters, places and orientations.
-The flow's timing of the changed layout at 1.0 GHz is that of N3, +29.3 ps
-of setup at SS and +10.9 ps of hold at FF. The changed netlist reads ``ID``
+and kept all 707,702 instances with their masters, places and orientations.
+The flow's timing of the changed layout at 1.0 GHz is that of N4, +38.7 ps
+of setup at SS and +11.4 ps of hold at FF. The changed netlist reads ``ID``
 as 0x46534611 at gate level and the base netlist as 0x46534610. Each
 failing case failed, as it must. The stage stopped on a script that also
 turns a revision tie (1 instance changed) and on one that lays an M2 shape
-across the rails (5 router violations), and the checks refused the changed
+across the rails (4 router violations), and the checks refused the changed
 netlist against revision 0x10 and a read of the base that expects
 0x46534611.
 
@@ -643,40 +648,35 @@ wire is driven by a group's ``BUFx4``. On the changed layout of release 1.4
 (run E2) the change's eight gates took 15 to 50 ps each at SS, the
 ``BUFx4`` into a 32 um wire included (Frondelite-SF Specification, section
 18.3). A path with less slack than a spare gate adds needs a stage of its
-own. The table below gives the worst setup slack of each path class at
-1.0 GHz, ``func``, SS, from the flow's own extraction of release 1.4's
-layout S3.
+own. The table below gives the worst setup slack of each path class of N4
+at 1.0 GHz, ``func``, SS, from the flow's own extraction.
 
-==================  ======  ==============  ==================================================
+==================  ======  ==============  ===========================================================
 Path class          Ends    Worst (ps)      Worst path
-==================  ======  ==============  ==================================================
-Serializer          18,787  +29.7           ``u_serializer.list_busy[0]`` to ``list_head[6][3]``
-West ports           1,753  +31.2           ``w_rwd_data[370]`` to the RwD skid head register
-Write-buffer merge   1,632  +43.9           ``entry_set[0][6]`` to ``l4_hit[1]`` in bank 7
-Egress credits          32  +46.4           ``w_rwd_valid`` to ``u_egress.rwd_credit_count[7]``
-Checker              5,532  +48.7           ``u_tracker.b1_valid`` to ``u_checker.e5_b1_same``
-Tracker match        3,350  +51.5           ``u_tracker.fifo_read[2]`` to ``out_line[32]``
-Other                2,663  +57.2           ``u_egress.queue_count[0]`` to ``scan_out[5]``
-Bank                 8,336  +69.1           BIRsp skid head to ``count[2]`` in bank 1
-Lane arbitration     2,988  +93.5           BIRsp skid head to the L1 data clock gate's enable
-Bank read              864  +113.9          way 0 macro of bank 6 to ``l3_parity``
-East ports             853  +128.6          ``e_bireq_valid`` to ``u_egress.b0_data[52]``
-Register port        1,177  +144.1          core reset synchronizer to ``g_counter[0].count[26]``
-==================  ======  ==============  ==================================================
+==================  ======  ==============  ===========================================================
+West ports           1,750  +37.5           ``w_rwd_valid`` to ``u_ingress.w_req_ready``
+Egress credits          32  +38.7           ``w_req_valid`` to ``u_egress.req_credit_count[6]``
+Serializer          18,789  +46.9           ``u_serializer.list_busy[6]`` to ``list_head[16][3]``
+Checker              5,532  +56.0           ``u_checker.l4_hdr[8]`` to ``e5_record_state[0]``
+Other                2,658  +62.1           ``u_tracker.s4_index[0]`` to ``u_egress.queue_count[3]``
+Tracker match        3,350  +62.3           ``g_entry[4].line_q[28]`` to the tag clock gate of entry 13
+Write-buffer merge   1,632  +67.9           ``l3_set[5]`` to ``l4_hit[1]`` in bank 0
+Bank                 8,424  +69.9           BIRsp skid head to ``count[2]`` in bank 7
+Register port        1,189  +97.3           ``g_counter[2].count[0]`` to ``count[27]``
+Lane arbitration     2,991  +108.7          ``u_serializer.head_rwd`` to ``u_ingress.l1_data[497]``
+East ports             858  +114.7          ``e_bicmp_ready`` to ``u_egress.head_tag[3]``
+Bank read              864  +115.8          way 1 macro of bank 6 to its ``l3_syndrome[0]``
+==================  ======  ==============  ===========================================================
 
 The figures are from ``make timing-classes GRADE=1ghz`` with
-``CLASS_SLACK=1000`` on release 1.4's final layout S3 (run TC1, in the
-working build, which counts every end). Sign-off's own extraction of S3
-gave +39.4 ps as the worst setup slack at SS (run SO11), so these were
-about 10 ps on the safe side, and only the serializer and west port classes
-had less slack than a spare gate with its wires adds. The classes have not
-been timed on N3 with ``make timing-classes``. On N3 the worst setup slack
-at SS at 1.0 GHz is +29.3 ps in the flow's extraction and +26.9 ps in
-sign-off's (run SO15), so the flow's figures are 2.4 ps on the unsafe side
-there. The flow's ``core_clk`` ends below +40 ps are the west port
-registers (``u_ingress.w_rwd_ready`` at +29.3 ps, the RwD skid head from
-+30.1 ps), the serializer's list heads from +32.9 ps, ``u_checker.e5_drop``
-at +39.7 ps and ``u_egress.req_credit_count[7]`` at +39.9 ps.
+``CLASS_SLACK=1000``, which counts every end, on the final layout of the
+working build, whose DEF is that of N4 (run TC2). The worst end reads 1.2 ps
+less than in the flow's final timing (+38.7 ps), because the two sessions
+count the port budgets of section 8 from reference arrivals 1.2 ps apart.
+Sign-off's own extraction of N4 gives +49.0 ps as the worst setup slack at
+SS (run SO16), so these figures are 11.5 ps on the safe side. The west port,
+egress credit and serializer classes have less than the 50 ps that a spare
+gate driving a neighbour may take.
 
 10.4 Release 1.4: the uncorrectable-error flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,8 +684,8 @@ at +39.7 ps and ``u_egress.req_credit_count[7]`` at +39.9 ps.
 Release 1.4 was layout S3 with one metal-only change, layout E2:
 ``STATUS[2]`` is set by every lookup that counts an event in
 ``ECC_UNCORRECTED`` and held until the counters are cleared, and ``ID``
-reads 0x46534602 (Frondelite-SF Interface, sections 4.2 and 4.3). Release
-2.0 has the flag in the RTL, and all 57 spare groups of N3 are whole. At
+reads 0x46534602 (Frondelite-SF Interface, sections 4.2 and 4.3). The RTL
+of N4 holds the flag, and all 57 spare groups of N4 are whole. At
 release 1.4's commit, ``make eco-layout`` rebuilds S3 where needed, checks
 its final DEF against the SHA-256 in ``eco/uncorrectable_flag/base.sha256``,
 and writes the changed layout to ``build/eco/layout``. ``make eco`` adds
@@ -720,8 +720,8 @@ The following are not checked by the views or their check:
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   bound of one ``core_clk`` period as a setup arc against the clock with the
   block's latency in it, so they are listed by the check but not compared.
-  On the final layout N3 in run SO15 the model reads 110.1 ps more slack
-  than flat timing at SS on ``core_rst_n`` and 50.9 ps on ``reg_rst_n``, at
+  On the final layout N4 in run SO16 the model reads 127.65 ps more slack
+  than flat timing at SS on ``core_rst_n`` and 60.97 ps on ``reg_rst_n``, at
   both grades.
 * The register port's crossing bounds. The model leaves out exceptions
   between clocks, which makes it tighter than the block on those paths.

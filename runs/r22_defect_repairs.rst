@@ -1,5 +1,5 @@
-Repairs of three RTL defects of release 2.0: layout N4, runs B3, G2, C6 and SO16
-================================================================================
+Repairs of three RTL defects of release 2.0: layout N4, runs B3, G2, TC2, C6 and SO16
+=====================================================================================
 
 Three defects of release 2.0's RTL were mended in one change, and the block
 was laid out once more from the mended RTL (layout N4) and signed off at
@@ -133,6 +133,9 @@ release 2.0. The flow's own timing is given in the table below, beside N3.
      - 28,561 um2
      - 28,450 um2
 
+``make timing-classes`` on N4 (TC2) puts the west ports worst at +37.5 ps
+at 1.0 GHz in the flow's extraction, then the egress credits at +38.7 ps
+and the serializer at +46.9 ps; the integration notes give every class.
 The new path from the pick register to the ready registers crosses the
 die from the serializer to the ingress. On N4 at SS and 1.000 ns,
 ``pick_slot`` to ``w_req_ready`` has +169.4 ps and ``pick_valid`` to

@@ -392,10 +392,10 @@ check on N1, T1 and N2, the timing, electrical, power and goals checks of
 N2 and N3, the gate assertions with the workload's activity, the project's
 own idle power runs and the mutant draw of the new RTL (M5). SO15 is the
 release run of release 2.0, which wrote its record, and C5 the CI run on
-the commit that recorded it. B3, G2, C6 and SO16 are the runs of the RTL
-with three defects mended: the testbench and the gate simulation of the
-mended RTL, its CI run and the whole runs of layout N4, which renewed the
-record.
+the commit that recorded it. B3, G2, TC2, C6 and SO16 are the runs of the
+RTL with three defects mended: the testbench and the gate simulation of the
+mended RTL, the path classes of layout N4, its CI run and the whole runs of
+N4, which renewed the record.
 
 .. list-table::
    :header-rows: 1
@@ -644,6 +644,11 @@ record.
      - gatesim at 1.0 GHz
      - FAIL before the pending rows, 20 of 24 items; the review and models
        runs fail their listed cases on both netlists
+     - r22
+   * - TC2
+     - N4, working build (same DEF as SO16)
+     - make timing-classes at 1.0 GHz, func, SS
+     - every end by class, west ports worst at +37.5 ps
      - r22
    * - C6
      - 3dbba41 (clean clone, empty HOME)
