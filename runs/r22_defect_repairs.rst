@@ -1,5 +1,5 @@
-Repairs of three RTL defects of release 2.0: layout N4, runs B3, G2, TC2, C6 and SO16
-=====================================================================================
+Repairs of three RTL defects of release 2.0: layout N4, runs B3, G2, TC2, C6, C7 and SO16
+=========================================================================================
 
 Three defects of release 2.0's RTL were mended in one change, and the block
 was laid out once more from the mended RTL (layout N4) and signed off at
@@ -237,6 +237,16 @@ away, and ``make metal`` with 707,702 instances kept), but for one:
 group table of N3. The table was pasted from N4 with ``make
 spare-table-update`` afterwards, and ``make spare-table`` then passed on the
 same DEF. ``make signoff`` took 1 hour 49 minutes.
+
+C6 and C7: CI
+-------------
+
+``.ci/run`` with an empty HOME passed on a clean clone of commit 3dbba41,
+which holds every change to the RTL, the tests and the checks, in 11.7
+minutes on 8 threads (C6), and on a clean clone of bcdc9f2, which adds the
+documents and this record, in 12.0 minutes (C7). The sign-off runs inside
+it end in SIGNOFF PARTIAL with bench, coverage and mutants open on
+``tb/pending``.
 
 What was not done
 -----------------

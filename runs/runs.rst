@@ -392,10 +392,10 @@ check on N1, T1 and N2, the timing, electrical, power and goals checks of
 N2 and N3, the gate assertions with the workload's activity, the project's
 own idle power runs and the mutant draw of the new RTL (M5). SO15 is the
 release run of release 2.0, which wrote its record, and C5 the CI run on
-the commit that recorded it. B3, G2, TC2, C6 and SO16 are the runs of the
-RTL with three defects mended: the testbench and the gate simulation of the
-mended RTL, the path classes of layout N4, its CI run and the whole runs of
-N4, which renewed the record.
+the commit that recorded it. B3, G2, TC2, C6, C7 and SO16 are the runs of
+the RTL with three defects mended: the testbench and the gate simulation of
+the mended RTL, the path classes of layout N4, its CI runs and the whole
+runs of N4, which renewed the record.
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +654,11 @@ N4, which renewed the record.
      - 3dbba41 (clean clone, empty HOME)
      - ``.ci/run``
      - passed in 11.7 minutes
+     - r22
+   * - C7
+     - bcdc9f2 (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 12.0 minutes
      - r22
    * - SO16
      - N4, 26f5f59 (clean checkout)

@@ -138,8 +138,8 @@ open on the rows of `tb/pending`. The checks that bind assertions into the
 review and models runs accept a run whose only failing cases are the
 misses that the Makefile lists (`BENCH_MISSES_<run>`), read by
 `scripts/check_bench_misses.py`, which `make bench-misses-fails` shows
-failing. It took 11.7 minutes on 8 threads from a clean clone of commit
-3dbba41 with an empty HOME (run C6).
+failing. It took 12.0 minutes on 8 threads from a clean clone of commit
+bcdc9f2 with an empty HOME (run C7).
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
