@@ -892,9 +892,8 @@ The findings are listed in the table below (record 22).
        the host at edge 2592 and the replay loaded at 2593. A replay held
        behind the replay head does not close the channel either.
      - Low
-     - Section 7 states the bound as it is: west handshakes of the class
-       stop one cycle after the replay starts to wait, and once the head is
-       free the replay takes the next credit returned.
+     - Section 7 states when west handshakes of the class stop while a
+       replay waits, and when its ready is loaded from its other conditions.
      - The four replay cases of the limits run (replays 11 to 17 cycles
        after the BIRsp)
    * - RC-2

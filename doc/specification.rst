@@ -672,9 +672,10 @@ channel's present west ready (0 or 1), so that a west handshake at the same
 edge still has its credit. In a cycle in which the pick register holds a
 replay that fails this test, the west ready of its class is loaded 0 at the
 edge. West handshakes of that class therefore stop one cycle after the
-replay starts to wait, and once the replay head is free the replay takes
-the next credit of its class that is returned, whatever the number of
-credits and the west traffic. The head can enter L1 from the next cycle on.
+replay starts to wait. A cycle in which the replay passes the test but does
+not load, because the head is not free or an RwD park write has the replay
+buffer, lets the ready be loaded from its other conditions at that edge.
+The head can enter L1 from the next cycle on.
 
 The data of an RwD replay is read from the replay buffer at the edge at which
 its head loads, and goes from the macros straight into the L1 data register.

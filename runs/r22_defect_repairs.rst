@@ -35,7 +35,7 @@ release 2.0's RTL:
 The fix lets the serializer tell the ingress which class the pick register
 holds. While a picked replay fails its credit test, the ready of its class
 is loaded 0, so the west channel stops one cycle after the replay starts to
-wait and the replay takes the next credit returned. On the mended RTL the
+wait. On the mended RTL the
 replays leave 11 to 17 cycles after the BIRsp in all four cases.
 
 The register port's handshake had two reset races. ``request_armed``, which

@@ -30,9 +30,9 @@ with three RTL defects mended, and builds layout N4 (record
 
 * A parked request whose class had one east credit was never replayed once
   the host went quiet, and with two or three credits a busy west channel
-  took every returned credit. A replay that waits for its credit now closes
-  the west ready of its class until it takes one (Frondelite-SF
-  Specification, section 7, and Interface, section 2.3).
+  took every returned credit. A replay that fails its credit test in the pick
+  register now closes the west ready of its class at the edge
+  (Frondelite-SF Specification, section 7, and Interface, section 2.3).
 * A reset that reached two handshake flip-flops of the register port on
   either side of one clock edge could leave a taken access without an
   acknowledge, or perform the last register write again under `reg_rst_n`
