@@ -41,12 +41,6 @@ include flow/idle.mk
 include flow/metal.mk
 
 # ---------------------------------------------------------------- function
-# Cases of the locked runs that tb/pending lists as misses, by run. Such a
-# run still runs every case, so the project's checks that bind assertions
-# into it pass when nothing else fails in it.
-BENCH_MISSES_review := f2_superseded_replay_order
-BENCH_MISSES_models := model_stale_record_drop model_replayed_writeback rule_replayed_writeback_passes
-
 # The bench and its figures depend on the period, so each grade has a run.
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(GRADE) -j $(THREADS)
@@ -71,7 +65,7 @@ ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fa
     four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
-    unit unit-fails gate-assertions gate-assertions-fails bench-misses-fails
+    unit unit-fails gate-assertions gate-assertions-fails
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the project's own checks
@@ -90,7 +84,7 @@ LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan
                  bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
                  credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
                  check-spares check-spares-fails spare-table spare-table-fails \
-                 unit unit-fails gate-assertions gate-assertions-fails bench-misses-fails gate-activity $(METAL_STEPS)
+                 unit unit-fails gate-assertions gate-assertions-fails gate-activity $(METAL_STEPS)
 # Power at idle reads the parasitics of each grade's sign-off run, so it
 # runs after them.
 IDLE_CHECKS   := idle-power idle-power-fails

@@ -407,8 +407,8 @@ assertions-%:
 	test -n "$(BENCH_FILES)" && test -n "$(call assertion_seed,$*)"
 	$(call bench_simulation,$(ASSERTION_DIR)/$*.log,$(MACRO_MODELS) $(CELL_MODELS) $(DESIGN_FILES) \
 	    $(BENCH_FILES) $(ASSERTION_FILE),+test=$* +seed=$(call assertion_seed,$*)) \
-	    || test -n "$(BENCH_MISSES_$*)" || { tail -n 20 $(ASSERTION_DIR)/$*.log; exit 1; }
-	python3 scripts/check_bench_misses.py $(ASSERTION_DIR)/$*.log $(BENCH_MISSES_$*)
+	    || { tail -n 20 $(ASSERTION_DIR)/$*.log; exit 1; }
+	grep -E "^BENCH PASS" $(ASSERTION_DIR)/$*.log
 
 # A copy of the tracker whose bad-ID drop pulse has lost its reset, which no
 # port shows, must fail the tracker's assertion. A copy whose banks admit up

@@ -13,7 +13,7 @@ gate_test        = $(firstword $(subst :, ,$(1)))
 GATE_CASES      := 179
 GATE_LINES      := 74
 
-.PHONY: gate-assertions gate-activity gate-assertions-fails gate-cases-fails bench-misses-fails
+.PHONY: gate-assertions gate-activity gate-assertions-fails gate-cases-fails
 
 # $(call gate_simulation,LOG,DESIGN_FILES,BOUND_FILES,TEST:SEED)
 gate_simulation = $(call bench_simulation,$(1),$(MACRO_MODELS) $(CELL_MODELS) $(2) $(BENCH_FILES) $(3),+test=$(call gate_test,$(4)) +seed=$(word 2,$(subst :, ,$(4))))
@@ -40,22 +40,10 @@ gate-run-%:
 	@mkdir -p $(GATE_DIR)/runs
 	test -n "$(DESIGN_FILES)" && test -n "$(BENCH_FILES)" && test -n "$(call gate_seed,$*)"
 	$(call gate_simulation,$(GATE_DIR)/runs/$*.log,$(DESIGN_FILES),$(GATE_ASSERTIONS),$*:$(call gate_seed,$*)) \
-	    || test -n "$(BENCH_MISSES_$*)" \
 	    || { grep -m 10 "gate_assertions" $(GATE_DIR)/runs/$*.log; tail -n 20 $(GATE_DIR)/runs/$*.log; exit 1; }
-	python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/$*.log $(BENCH_MISSES_$*)
+	grep -x "BENCH PASS" $(GATE_DIR)/runs/$*.log
+	! grep -E "^(%Error|Error|ERROR)|gate (open|closed) in " $(GATE_DIR)/runs/$*.log
 	test $$(grep -c "^GATE-CASES " $(GATE_DIR)/runs/$*.log) -eq $(GATE_CASES)
-
-# The review run's log must fail the check once its missed case is not
-# listed, and a copy with a gate assertion inside the listed case must fail
-# with it listed.
-bench-misses-fails: gate-run-review
-	! python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/review.log > $(GATE_DIR)/runs/review_misses.txt
-	grep "case f2_superseded_replay_order failed and is not listed" $(GATE_DIR)/runs/review_misses.txt
-	awk '{ print } !done && /^ERROR: edge [0-9]+: f2 round 0/ { print "ERROR: u_l2_gate: L2 gate closed in a load cycle"; done = 1 }' \
-	    $(GATE_DIR)/runs/review.log > $(GATE_DIR)/runs/review_asserted.log
-	! python3 scripts/check_bench_misses.py $(GATE_DIR)/runs/review_asserted.log $(BENCH_MISSES_review) \
-	    > $(GATE_DIR)/runs/review_asserted.txt
-	grep "L2 gate closed in a load cycle" $(GATE_DIR)/runs/review_asserted.txt
 
 # ============================================================================
 # Activity
