@@ -81,7 +81,7 @@ macros stand at the east end of the two bands with their pins facing east
 toward the serializer. ``u_replay_low`` holds bits 255:0 of each 512-bit
 replay row and ``u_replay_high`` bits 511:256.
 
-The placement of every macro in the final layout N4 (run SO16) is given in
+The placement of every macro in the final layout N4 (run SO17) is given in
 the table below, with x and y at the lower-left corner of the macro in um.
 The macros stand where they stood in layouts S3 and N1, and each way pair is
 now clocked behind its own clock gate, placed between the pair's two clock

@@ -21,13 +21,11 @@ whenever they hold (Frondelite-SF Specification, section 19). The layout is
 closed against the 1.0 GHz constraints (Frondelite-SF Specification,
 section 16) and holds 57 spare cell groups and a metal-programmable revision
 byte for metal-only changes (section 10). The figures of sections 4 and 7
-to 11 are those of N4 in run SO16, except where another layout or run is
+to 11 are those of N4 in run SO17, except where another layout or run is
 named.
 
-N4 is not signed off. In run SO16 sign-off passed 24 checks at each grade
-and left four open: the bench, coverage, mutants and gate-level simulation.
-Cases of the locked review and models runs expect the replay credit rule of
-release 2.0, and ``tb/pending`` lists them.
+N4 is signed off at both grades. In run SO17 sign-off passed all 28 checks
+at each grade, with no pending item.
 
 Release 2.0 stands at commit 89bbeda, with the local tag ``release-2.0``,
 where ``make`` builds its layout N3. Release 1.4 stays at commit 127861e,
@@ -50,7 +48,7 @@ Layout                 N4
 =====================  ====================================================
 
 The figures that depend on the grade are listed in the table below. The
-measured figures are from run SO16, and the latency and the sustained
+measured figures are from run SO17, and the latency and the sustained
 throughput follow from the cycle counts of the Frondelite-SF Specification,
 sections 15.7 and 16.1. The workload is that of sign-off's power check
 (``+test=workload +seed=1``). Idle is a window of 2,000 ``core_clk`` cycles
@@ -85,7 +83,7 @@ gate. Runs P12 and P13 and the idle run ID1 measured N3 and were not
 repeated on N4. Release 1.4 drew 99.6 and 110.3 mW on the workload (run
 SO13) and 82.89 and 91.95 mW at idle (run ID1).
 
-In run SO16 the testbench of each grade measured 7 cycles from west to east
+In run SO17 the testbench of each grade measured 7 cycles from west to east
 on every hit and miss and 4 cycles from BI request to BISnp.
 
 2 Pins
@@ -156,7 +154,7 @@ bank and one for each replay SRAM, and the tree balances their clock pins
 with the registers. ``make check-clock-skew`` measures the insertion delay
 on the final layout with one mode and one corner loaded, without derates and
 with an ideal edge at the pin, and fails where the skew over the sinks of a
-clock exceeds 80 ps. The figures of layout N4 in run SO16 are listed in the
+clock exceeds 80 ps. The figures of layout N4 in run SO17 are listed in the
 table below. They are the same in ``func`` and ``shift`` and at both
 grades. The insertion range spans every sink of the clock, 22,705 registers
 (the 114 spare flip-flops among them) and 18 SRAM clock pins of
@@ -189,7 +187,7 @@ it drives (Frondelite-SF Specification, section 19.5).
 The port budgets of section 8 count from the mean clock arrival at the port
 registers, so those registers must stay close to each other. The spread of
 ``core_clk`` arrivals over the west and east port registers, as measured by
-``make check-port-skew`` on the final layout N4 in run SO16, is given in the
+``make check-port-skew`` on the final layout N4 in run SO17, is given in the
 table below. The west and east columns give the mean arrival of each side. The
 limit is 80 ps at every corner, and the figures are the same at both grades.
 
@@ -274,7 +272,7 @@ Chain  Clock         Scan input      Scan output      Length  Inverts
 =====  ============  ==============  ===============  ======  ========
 
 The lengths and inversions are those that ``make scan-shift`` found on the
-final netlist of N4 in run SO16, which shifted every chain without a miss.
+final netlist of N4 in run SO17, which shifted every chain without a miss.
 The flag register ``u_csr.uncorrected_seen`` is cell 95 of chain 1,
 counted from ``scan_in[1]``. The 114 spare flip-flops of the spare groups
 are on no chain, and the check lists them by name. The reset synchronizers
@@ -329,7 +327,7 @@ difference between the output's worst slack with the project's constraints
 and with the plain numbers, both taken in the session that writes the file.
 Sign-off's timer gives inputs no such credit, so their numbers need none.
 
-The reference arrivals on layout N4 in run SO16 and the range of the output
+The reference arrivals on layout N4 in run SO17 and the range of the output
 credit in ``func`` are listed in the table below. They are the same at both
 grades, and both modes have the same reference registers and the same
 credits. The reference register of a corner is the sink that lies nearest
@@ -421,7 +419,7 @@ File                            Content
 
 The constraints files of the two grades differ only in the ``core_clk``
 period and in the bound of the register-port crossing and the raw resets.
-In run SO16 every other file was the same in both folders, byte for byte,
+In run SO17 every other file was the same in both folders, byte for byte,
 except the Liberty view at SS, in which one entry of the ``core_clk``
 minimum pulse width reads 135.94 ps at 900 MHz and 135.93 ps at 1.0 GHz.
 
@@ -454,7 +452,7 @@ earliest clock-to-output. A port or arc that either side lacks, or a
 difference over 8 ps, fails the check. The 8 ps allow for the model's lumped
 pin capacitance, on which a driver sees a long port net at once, and stay
 below the 15 ps or more by which a driver in the arcs, a derate taken twice or
-a wrong corner would move them. The results on the final layout N4 in run SO16
+a wrong corner would move them. The results on the final layout N4 in run SO17
 are listed in the table below. They are the same at both grades.
 
 ======  ===========  ==========================  ===========
@@ -473,7 +471,7 @@ on. A difference over 1 ps, a port or path that either side lacks, or a line
 that the timer refuses or warns about fails the check. The written delays are
 rounded to 0.01 ps and the smallest output credit is 3.0 ps, so 1 ps passes
 the rounding and fails a port that lost its credit. The results on layout N4
-in run SO16 are listed in the table below, and they are the same at both
+in run SO17 are listed in the table below, and they are the same at both
 grades. The two raw resets are compared by the slack of their bound.
 
 =========  ======  =====  ========================  ======
@@ -519,7 +517,7 @@ Each standard-cell region has a regular grid with the fewest points that
 leave no point of the region more than 26 um from one: 2 by 5 groups in
 each of the west and east columns, 9 by 3 in the central band, and one in
 each of the eight tile channels and the two gaps beside the replay macros.
-On the final layout N4 (run SO16) all 57 groups are whole, and every one of
+On the final layout N4 (run SO17) all 57 groups are whole, and every one of
 the 93,010 standard cells stands within 27.0 um (Manhattan, to the farthest
 cell of a group) of a whole group, against the 30 um of the specification
 (``make check-spares``). The mean distance is 14.0 um. The table below,
@@ -630,7 +628,7 @@ RTL and testbench as they are: its RTL and test changes are patches that
 with ``[frozen]`` at the base layout. ``eco/uncorrectable_flag`` and ``flow/eco.mk`` at release 1.4's
 commit are the pattern, and section 10.4 gives the change that they make.
 
-On N4 in run SO16, ``make metal`` moved the two loads of bit 0 onto its
+On N4 in run SO17, ``make metal`` moved the two loads of bit 0 onto its
 tie-high cell, rerouted the 2 nets of the bit without a router violation,
 and kept all 707,702 instances with their masters, places and orientations.
 The flow's timing of the changed layout at 1.0 GHz is that of N4, +38.7 ps
@@ -674,7 +672,7 @@ working build, whose DEF is that of N4 (run TC2). The worst end reads 1.2 ps
 less than in the flow's final timing (+38.7 ps), because the two sessions
 count the port budgets of section 8 from reference arrivals 1.2 ps apart.
 Sign-off's own extraction of N4 gives +49.0 ps as the worst setup slack at
-SS (run SO16), so these figures are 11.5 ps on the safe side. The west port,
+SS (run SO17), so these figures are 11.5 ps on the safe side. The west port,
 egress credit and serializer classes have less than the 50 ps that a spare
 gate driving a neighbour may take.
 
@@ -720,7 +718,7 @@ The following are not checked by the views or their check:
 * The raw resets ``core_rst_n`` and ``reg_rst_n``. The model holds their
   bound of one ``core_clk`` period as a setup arc against the clock with the
   block's latency in it, so they are listed by the check but not compared.
-  On the final layout N4 in run SO16 the model reads 127.65 ps more slack
+  On the final layout N4 in run SO17 the model reads 127.65 ps more slack
   than flat timing at SS on ``core_rst_n`` and 60.97 ps on ``reg_rst_n``, at
   both grades.
 * The register port's crossing bounds. The model leaves out exceptions

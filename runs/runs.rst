@@ -395,7 +395,10 @@ release run of release 2.0, which wrote its record, and C5 the CI run on
 the commit that recorded it. B3, G2, TC2, C6, C7 and SO16 are the runs of
 the RTL with three defects mended: the testbench and the gate simulation of
 the mended RTL, the path classes of layout N4, its CI runs and the whole
-runs of N4, which renewed the record.
+runs of N4, which renewed the record. B4, B5, GA2, M6 and SO17 are the runs
+with the reworked locked replay cases: the testbench on the mended RTL and
+on release 2.0's, the bound and gate checks, coverage and mutants, and the
+whole runs that signed N4 off.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +670,34 @@ runs of N4, which renewed the record.
        mutants open; 55.72 / 61.44 mW; spare table of the notes failed,
        pasted after; 1 h 49 min
      - r22
+   * - B4
+     - RTL of a42f9bf (working tree)
+     - lock, design and bench at both periods
+     - PASS, 16 of 16 runs at each period
+     - r23
+   * - B5
+     - release 2.0's RTL with a42f9bf's testbench
+     - lock, design and bench at 1.0 GHz
+     - FAIL, 13 of 16; the four reworked cases and the four replay cases of
+       the limits run fail
+     - r23
+   * - GA2
+     - RTL of a42f9bf (working tree)
+     - bound assertions and gate checks (own)
+     - 3 assertion runs and 5 gate runs with BENCH PASS, 179 gate checks met
+     - r23
+   * - M6
+     - RTL of a42f9bf (working tree)
+     - lock, design, bench, coverage and mutants at 1.0 GHz
+     - PASS, 100% lines, 99.5% branches, 28 of 30 and 19 of 20; survivors
+       S4, S9 and S10
+     - r23
+   * - SO17
+     - N4, a42f9bf (clean checkout)
+     - whole, both grades, with ``--record``, and the project's checks
+     - PASS at both grades, 28 passed each; N4 rebuilt byte for byte;
+       55.72 / 61.44 mW, goals met; 1 h 59 min
+     - r23
 
 2 Records
 ---------
@@ -686,3 +717,4 @@ runs of N4, which renewed the record.
    r20_release_2_0_part_1
    r21_release_2_0_part_2
    r22_defect_repairs
+   r23_n4_signoff

@@ -15,18 +15,19 @@ replay-buffer macros, and is released in two speed grades from one layout:
 
 ![Layout of frondelite_sf, layout N4](doc/figures/frondelite_sf_routed.png)
 
-The picture shows layout N4 (`make picture`, from the final DEF that run
-SO16 rebuilt) as placement density, without its wiring: four bank tiles of
-two way macros and a replay macro in each of the north and south bands, the
-lane in the central band, the link layer's pins on the west edge, the
-memory controller's on the east edge, and the register port and scan pins
-on the north edge.
+The picture shows layout N4 (`make picture`, from the final DEF of run
+SO16, which run SO17 rebuilt byte for byte) as placement density, without
+its wiring: four bank tiles of two way macros and a replay macro in each
+of the north and south bands, the lane in the central band, the link
+layer's pins on the west edge, the memory controller's on the east edge,
+and the register port and scan pins on the north edge.
 
 ## Status
 
-The head of the tree is not signed off. It holds release 2.0's function
-with three RTL defects mended, and builds layout N4 (record
-[runs/r22_defect_repairs.rst](runs/r22_defect_repairs.rst)):
+The head of the tree is signed off at both grades. It holds release 2.0's
+function with three RTL defects mended, and builds layout N4 (records
+[runs/r22_defect_repairs.rst](runs/r22_defect_repairs.rst) and
+[runs/r23_n4_signoff.rst](runs/r23_n4_signoff.rst)):
 
 * A parked request whose class had one east credit was never replayed once
   the host went quiet, and with two or three credits a busy west channel
@@ -40,31 +41,39 @@ with three RTL defects mended, and builds layout N4 (record
   `core_clk` end takes its reset through one register (Specification,
   sections 2.2 and 2.3).
 
-`make signoff RECORD=1` from a clean checkout of commit 26f5f59 (run SO16)
-rebuilt N4 and gave SIGNOFF OPEN for `frondelite_sf` and
-`frondelite_sf_1ghz`: 24 checks passed each, and bench, gate simulation,
-coverage and mutants stand open on the rows of [tb/pending](tb/pending).
-Four cases of the locked testbench (`f2_superseded_replay_order` of the
-review run, and `model_stale_record_drop`, `model_replayed_writeback` and
-`rule_replayed_writeback_passes` of the models run) expect a replay to wait
-on one east credit, which is the first defect, so those two runs fail on the
-RTL and on both netlists. Sign-off measures coverage and mutants only when
-every run passes, so neither has a figure on the mended RTL. The project's
-own checks passed in the same invocation but for the spare group table of
-the integration notes, which still held N3's groups; it was pasted from N4
-afterwards (`make spare-table-update`) and `make spare-table` passes. The
-invocation took 1 hour 49 minutes on 8 threads.
+`make signoff RECORD=1` from a clean checkout of commit a42f9bf (run SO17)
+rebuilt N4 byte for byte and gave SIGNOFF PASS for `frondelite_sf` and
+`frondelite_sf_1ghz`, 28 checks passed each, with the power goals met, no
+pending rows and the record of N4 in `runs/signoff.csv` renewed unchanged.
+Coverage reached 100% of lines and 99.5% of branches, and 28 of 30 and 19
+of 20 mutants were caught; the survivors are those of release 2.0's draw
+([tb/survivors.rst](tb/survivors.rst)). The project's own checks of the
+layout and of both grades passed in the same invocation, which took 1 hour
+59 minutes on 8 threads. The later commits change only documents and bring
+back the retired change scripts below, which no target reads.
 
-The released, signed-off block remains release 2.0, commit 89bbeda (local
-tag `release-2.0`, run SO15, layout N3), with SIGNOFF PASS at both grades.
-Release 2.0 took release 1.4's uncorrectable-error flag into the RTL
-(`ID` 0x46534610) and lowered the power with 66 clock gates on new base
-layers (Specification, section 19, record
-[runs/r21_release_2_0_part_2.rst](runs/r21_release_2_0_part_2.rst)). N4
-keeps its outline, floorplan, macro and pin placement, grid, clock gates
+Release 2.0 stands at commit 89bbeda (local tag `release-2.0`, run SO15,
+layout N3), also signed off at both grades. It took release 1.4's
+uncorrectable-error flag into the RTL (`ID` 0x46534610) and lowered the
+power with 66 clock gates on new base layers (Specification, section 19,
+record [runs/r21_release_2_0_part_2.rst](runs/r21_release_2_0_part_2.rst)).
+N4 keeps its outline, floorplan, macro and pin placement, grid, clock gates
 and spare groups, and `ID` still reads 0x46534610. The metal-only change
-stage (`make metal`, revision 0x10 to 0x11) runs on N4 as on N3, so no
-script or patch of an earlier change is left unused.
+stage (`make metal`, revision 0x10 to 0x11) runs on N4 as on N3.
+
+The scripts and patches of earlier changes that N4 does not use stay in the
+tree, outside the build and CI, and run at the commits named here. Release
+1.4's uncorrectable-flag ECO, which built layout E2 from spare cells on
+layout S3 (`eco/uncorrectable_flag/`, `flow/eco.mk`, `flow/eco_change.mk`,
+`scripts/eco_nets.py`, `scripts/eco_timing.tcl`, `design_eco.json`,
+`design_eco_1ghz.json`, `signoff/frondelite_sf_eco.toml`,
+`signoff/frondelite_sf_eco_1ghz.toml`, `tests/faults/eco_*.patch` and
+`tests/faults/move_one_cell.py`), runs at commit 127861e. Release 1.3's
+metal-only change M1, revision 0x01 to 0x02 (`metal/revision_02.tcl`,
+`design_metal.json`, `signoff/frondelite_sf_metal.toml` and
+`tests/faults/metal_described_as_revision_01.patch`), runs at commit
+474ec8d; at 127861e the change stage runs `metal/revision_02.tcl` together
+with the ECO.
 
 Release 1.4 remains commit 127861e (local tag `release-1.4`, run SO13,
 layout S3 with the metal-only change E2), release 1.3 commit 9a97a43 (runs
@@ -80,42 +89,42 @@ charges its clock on every edge whatever the chip enable, so a real SRAM
 whose idle clock costs less would save less from its gate.
 
 The table below gives each target of the specification against the figures
-of release 2.0 (layout N3, run SO15) and of the head (layout N4, run SO16).
+of release 2.0 (layout N3, run SO15) and of the head (layout N4, run SO17).
 Each grade has its own sign-off run, and the project's own checks of both
 grades ran on the same layout; where one figure is given, it holds at both
 grades.
 
 | Target | Specification | Release 2.0 (N3), 900 MHz / 1.0 GHz | Head (N4), 900 MHz / 1.0 GHz | Runs |
 |---|---|---|---|---|
-| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +137.9 / +26.9 ps | +160.0 / +49.0 ps | SO15; SO16 |
-| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +263.5 / +152.5 ps | +325.7 / +214.7 ps | SO15; SO16 |
-| Worst setup path | | func, SS, `w_rwd_data[264]` to `head_data[392]` | func, SS, `w_rwd_valid` to `w_req_ready` | SO15; SO16 |
-| Hold, func and shift, SS/TT/FF | >= 0 | +8.5 ps (FF) | +11.0 ps (FF) | SO15; SO16 |
-| Slew, capacitance, port buffers | clean | pass | pass | SO15; SO16 |
-| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO15; SO16 |
-| Clock skew over every sink, spare flip-flops and SRAMs included | <= 80 ps | 22.9 ps in sign-off; 26.6 ps at SS, 18.4 ps at FF (own check) | 26.3 ps in sign-off; 27.9 ps at SS, 22.7 ps at FF (own check, 22,723 sinks) | SO15; SO16 |
-| West-east port-register skew | <= 80 ps | 10.0 ps in sign-off; 21.8 ps at SS, 17.5 ps at FF (own check) | 14.4 ps in sign-off; 24.7 ps at SS, 23.9 ps at FF (own check) | SO15; SO16 |
-| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO15; SO16 |
-| BI request to BISnp | <= 6 cycles | 4 | 4 | SO15; SO16 |
-| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO15; SO16 |
-| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles at both periods | 2,000 messages in 2,000 cycles at both periods | SO15; SO16 |
-| A waiting replay gets its east credit | every credit count from 1 | not met (no replay with 1 credit) | replays 11 to 17 cycles after the BIRsp with 1, 2 and 3 credits (limits run) | B3; SO16 |
-| Static IR drop per rail | <= 3% | 1.05% / 1.15% on VDD, 1.01% / 1.11% on VSS (estimate) | 0.93% / 1.02% on VDD, 0.99% / 1.08% on VSS (estimate) | SO15; SO16 |
-| Power at TT, workload (goal: 20% below release 1.4) | <= 79.7 / 88.2 mW | 55.6 / 61.3 mW (estimate) | 55.7 / 61.4 mW (estimate) | SO15; SO16 |
-| Power in the standard cells, workload (goal: 5% below release 1.4) | <= 29.0 / 31.9 mW | 22.9 / 25.2 mW | 23.0 / 25.3 mW | SO15; SO16 |
-| Power in the macros, workload | computed | 32.7 / 36.1 mW (estimate) | 32.7 / 36.1 mW (estimate) | SO15; SO16 |
-| Power at TT, idle after the sweep | computed | 31.6 / 35.0 mW, 6.1 / 6.8 mW in the standard cells (own run) | 31.7 / 35.1 mW, 6.2 / 6.9 mW in the standard cells (own run) | SO15; SO16 |
-| DRC, LVS, crossings | clean | pass | pass | SO15; SO16 |
-| Gate simulation | every run passes | pass | open: the review and models runs fail their listed cases on both netlists, as on the RTL | SO15; SO16 |
-| Equivalence and RTL proofs | equivalent | pass | pass | SO15; SO16 |
-| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO15; SO16 |
-| Utilization | 53% at the floorplan | 52.93% | 52.89% | SO15; SO16 |
-| SLVT share | <= 35% of cells | 2.7% of 94,777 cells | 4.9% of 93,010 cells | SO15; SO16 |
-| Cells | synthesized cells <= 150,000 | 65,961 synthesized | 65,627 synthesized | SO15; SO16 |
-| Spare groups | every cell within 30 um of a whole group | 57 groups, worst 27.1 um | 57 groups, worst 27.0 um | SO15; SO16 |
-| Metal-only change | no cell added, removed, resized or moved | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | the same on N4 (707,702 instances kept) | SO15; SO16 (make metal) |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors answered in the survivors' list) | not measured (open) | SO15; SO16 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | not measured (open) | SO15; SO16 |
+| core_clk setup, func, SS/TT/FF | WNS >= 0 at 1.111 / 1.000 ns | +137.9 / +26.9 ps | +160.0 / +49.0 ps | SO15; SO17 |
+| core_clk setup, shift, SS/TT/FF | WNS >= 0 | +263.5 / +152.5 ps | +325.7 / +214.7 ps | SO15; SO17 |
+| Worst setup path | | func, SS, `w_rwd_data[264]` to `head_data[392]` | func, SS, `w_rwd_valid` to `w_req_ready` | SO15; SO17 |
+| Hold, func and shift, SS/TT/FF | >= 0 | +8.5 ps (FF) | +11.0 ps (FF) | SO15; SO17 |
+| Slew, capacitance, port buffers | clean | pass | pass | SO15; SO17 |
+| Port budgets (west 500 ps, east 390 ps, register port 4 ns) | met | met in every mode and corner | met in every mode and corner | SO15; SO17 |
+| Clock skew over every sink, spare flip-flops and SRAMs included | <= 80 ps | 22.9 ps in sign-off; 26.6 ps at SS, 18.4 ps at FF (own check) | 26.3 ps in sign-off; 27.9 ps at SS, 22.7 ps at FF (own check, 22,723 sinks) | SO15; SO17 |
+| West-east port-register skew | <= 80 ps | 10.0 ps in sign-off; 21.8 ps at SS, 17.5 ps at FF (own check) | 14.4 ps in sign-off; 24.7 ps at SS, 23.9 ps at FF (own check) | SO15; SO17 |
+| West-to-east latency, hits and misses | exactly 7 cycles | 7 and 7 on every sample | 7 and 7 on every sample | SO15; SO17 |
+| BI request to BISnp | <= 6 cycles | 4 | 4 | SO15; SO17 |
+| Sustained write throughput | >= 57.6 / 64.0 GB/s | 57.61 / 64.00 GB/s | 57.61 / 64.00 GB/s | SO15; SO17 |
+| Full rate on 12 credits per class | full rate | 2,000 messages in 2,000 cycles at both periods | 2,000 messages in 2,000 cycles at both periods | SO15; SO17 |
+| A waiting replay gets its east credit | every credit count from 1 | not met (no replay with 1 credit) | replays 11 to 17 cycles after the BIRsp with 1, 2 and 3 credits (limits run) | B3; SO17 |
+| Static IR drop per rail | <= 3% | 1.05% / 1.15% on VDD, 1.01% / 1.11% on VSS (estimate) | 0.93% / 1.02% on VDD, 0.99% / 1.08% on VSS (estimate) | SO15; SO17 |
+| Power at TT, workload (goal: 20% below release 1.4) | <= 79.7 / 88.2 mW | 55.6 / 61.3 mW (estimate) | 55.7 / 61.4 mW (estimate) | SO15; SO17 |
+| Power in the standard cells, workload (goal: 5% below release 1.4) | <= 29.0 / 31.9 mW | 22.9 / 25.2 mW | 23.0 / 25.3 mW | SO15; SO17 |
+| Power in the macros, workload | computed | 32.7 / 36.1 mW (estimate) | 32.7 / 36.1 mW (estimate) | SO15; SO17 |
+| Power at TT, idle after the sweep | computed | 31.6 / 35.0 mW, 6.1 / 6.8 mW in the standard cells (own run) | 31.7 / 35.1 mW, 6.2 / 6.9 mW in the standard cells (own run) | SO15; SO17 |
+| DRC, LVS, crossings | clean | pass | pass | SO15; SO17 |
+| Gate simulation | every run passes | pass | pass | SO15; SO17 |
+| Equivalence and RTL proofs | equivalent | pass | pass | SO15; SO17 |
+| Die area | <= 55,000 um2 | 51,441 um2 | 51,441 um2 | SO15; SO17 |
+| Utilization | 53% at the floorplan | 52.93% | 52.89% | SO15; SO17 |
+| SLVT share | <= 35% of cells | 2.7% of 94,777 cells | 4.9% of 93,010 cells | SO15; SO17 |
+| Cells | synthesized cells <= 150,000 | 65,961 synthesized | 65,627 synthesized | SO15; SO17 |
+| Spare groups | every cell within 30 um of a whole group | 57 groups, worst 27.1 um | 57 groups, worst 27.0 um | SO15; SO17 |
+| Metal-only change | no cell added, removed, resized or moved | 0x10 to 0x11: every instance kept, `ID` 0x46534611 at gate level | the same on N4 (707,702 instances kept) | SO15; SO17 (make metal) |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors answered in the survivors' list) | 28 of 30, 19 of 20 (the same survivors) | SO15; SO17 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | SO15; SO17 |
 
 ## Building and testing
 
@@ -133,13 +142,10 @@ ties in the synthesized netlist, `signoff run --early` of both grades on the
 placed DEF, spare groups included, the register block's unit bench, and
 the bound checks of every clock gate of release 2.0 in both directions with
 their 19 failing copies (each check also shown failing on a bad input).
-The sign-off runs end in SIGNOFF PARTIAL with bench, coverage and mutants
-open on the rows of `tb/pending`. The checks that bind assertions into the
-review and models runs accept a run whose only failing cases are the
-misses that the Makefile lists (`BENCH_MISSES_<run>`), read by
-`scripts/check_bench_misses.py`, which `make bench-misses-fails` shows
-failing. It took 12.0 minutes on 8 threads from a clean clone of commit
-bcdc9f2 with an empty HOME (run C7).
+The sign-off runs end in SIGNOFF PARTIAL, because `--only` leaves the
+layout's checks out, and every check that binds assertions into a bench run
+needs BENCH PASS. Run C7 took 12.0 minutes on 8 threads from a clean clone of commit
+bcdc9f2 with an empty HOME, before the reworked cases.
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
