@@ -1,5 +1,5 @@
-Sign-off of layout N4 with the reworked locked replay cases: runs B4, B5, GA2, M6 and SO17
-==========================================================================================
+Sign-off of layout N4 with the reworked locked replay cases: runs B4, B5, GA2, M6, SO17 and C8
+==============================================================================================
 
 Layout N4 ended in SIGNOFF OPEN at both grades in run SO16 (record 22),
 because four cases of the locked testbench expected the replay credit rule
@@ -121,6 +121,16 @@ netlist, views read back within their tolerances, SLVT 4.9% of 93,010
 cells, 57 whole spare groups with the worst cell 27.0 um away, ``make
 metal`` with 707,702 instances kept, and idle power 31.70 and 35.07 mW.
 ``make signoff`` took 1 hour 59 minutes.
+
+C8: CI
+------
+
+``.ci/run`` with an empty HOME passed on a clean clone of commit 926082d,
+which adds the documents and this record, in 15.2 minutes on 8 threads.
+Its sign-off runs end in SIGNOFF PARTIAL, because ``--only`` leaves the
+layout's checks out, and its 1.0 GHz run measured coverage and mutants
+with the rest (bench 16 of 16, coverage 3 of 3, mutants 2 of 2). It took
+3 minutes longer than C7, which drew no mutant.
 
 What was not done
 -----------------

@@ -395,10 +395,10 @@ release run of release 2.0, which wrote its record, and C5 the CI run on
 the commit that recorded it. B3, G2, TC2, C6, C7 and SO16 are the runs of
 the RTL with three defects mended: the testbench and the gate simulation of
 the mended RTL, the path classes of layout N4, its CI runs and the whole
-runs of N4, which renewed the record. B4, B5, GA2, M6 and SO17 are the runs
-with the reworked locked replay cases: the testbench on the mended RTL and
-on release 2.0's, the bound and gate checks, coverage and mutants, and the
-whole runs that signed N4 off.
+runs of N4, which renewed the record. B4, B5, GA2, M6, SO17 and C8 are the
+runs with the reworked locked replay cases: the testbench on the mended RTL
+and on release 2.0's, the bound and gate checks, coverage and mutants, the
+whole runs that signed N4 off, and CI.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +697,11 @@ whole runs that signed N4 off.
      - whole, both grades, with ``--record``, and the project's checks
      - PASS at both grades, 28 passed each; N4 rebuilt byte for byte;
        55.72 / 61.44 mW, goals met; 1 h 59 min
+     - r23
+   * - C8
+     - 926082d (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 15.2 minutes
      - r23
 
 2 Records
