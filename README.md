@@ -144,8 +144,8 @@ the bound checks of every clock gate of release 2.0 in both directions with
 their 19 failing copies (each check also shown failing on a bad input).
 The sign-off runs end in SIGNOFF PARTIAL, because `--only` leaves the
 layout's checks out, and every check that binds assertions into a bench run
-needs BENCH PASS. It took 15.2 minutes on 8 threads from a clean clone of commit 926082d
-with an empty HOME (run C8).
+needs BENCH PASS. It took 15.2 minutes on 8 threads from a clean clone of
+commit 926082d with an empty HOME (run C8).
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
