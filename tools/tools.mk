@@ -131,6 +131,12 @@ define credit_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_credit_tb $(2) $(3) > $(1) 2>&1
 endef
 
+# $(call threshold_simulation,LOG,FILES,PLUSARGS): the slot-threshold
+# testbench, at the period given in PLUSARGS
+define threshold_simulation
+	timeout $(SIMULATION_SECONDS) $(SIMULATOR) --top fsf_threshold_tb $(2) $(3) > $(1) 2>&1
+endef
+
 # $(call four_state_simulation,DIR,OPTIONS,DESIGN_FILES)
 define four_state_simulation
 	timeout $(SIMULATION_SECONDS) $(SIMULATOR) $(2) --top four_state_tb \
