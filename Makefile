@@ -35,6 +35,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tb/credit.mk
+include tb/threshold.mk
 include tb/unit.mk
 include tb/gates.mk
 include flow/idle.mk
@@ -61,8 +62,8 @@ model:
 	bash protocol/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-ci: function bench-900mhz credit-rate credit-rate-fails assertions assertions-fails proof proof-fails \
-    four-state four-state-fails \
+ci: function bench-900mhz credit-rate credit-rate-fails slot-threshold slot-threshold-fails \
+    assertions assertions-fails proof proof-fails four-state four-state-fails \
     check-256x128 check-256x128-fails place equivalence check-floorplan check-floorplan-fails \
     check-macros-fails scan-shift scan-shift-fails check-metal-id-synth check-metal-id-fails early \
     unit unit-fails gate-assertions gate-assertions-fails
@@ -82,7 +83,8 @@ FINAL_FILES := build/flow/final/frondelite_sf.v build/flow/final/frondelite_sf.d
 LAYOUT_CHECKS := "scan-shift SCAN_NETLIST=build/flow/final/frondelite_sf.v" scan-shift-fails \
                  check-floorplan check-macros-fails check-256x128 check-256x128-fails \
                  bank-mapping bank-mapping-fails check-slvt check-slvt-fails \
-                 credit-rate credit-rate-fails check-metal-id check-metal-id-fails \
+                 credit-rate credit-rate-fails slot-threshold slot-threshold-fails \
+                 check-metal-id check-metal-id-fails \
                  check-spares check-spares-fails spare-table spare-table-fails \
                  unit unit-fails gate-assertions gate-assertions-fails gate-activity $(METAL_STEPS)
 # Power at idle reads the parasitics of each grade's sign-off run, so it

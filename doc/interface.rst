@@ -318,7 +318,8 @@ slice, the receiver must return its full count again.
 The ready outputs are registers, loaded at each edge from the state that the
 slice will have after that edge, so a ready that is 1 guarantees room for a
 transfer at the next edge. Each ready is 1 only when all of its conditions in
-the table below hold. A request in flight is a Req or RwD from its west
+the table below hold, and ``w_req_ready`` and ``w_rwd_ready`` are 1 in every
+cycle in which all of theirs hold. A request in flight is a Req or RwD from its west
 handshake, or a replay from the edge at which it enters L1, up to the edge
 that loads E6, skid registers included, and it counts against the free serializer slots because it may still park.
 

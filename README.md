@@ -131,7 +131,8 @@ grades.
 The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` of the 1.0 GHz grade and `--only
 lock,design,bench` of the 900 MHz grade, the credit-rate testbench at both
-periods and its failing copy, the bound assertions and their failing
+periods and its failing copy, the slot-threshold testbench at both periods
+and its failing copy, the bound assertions and their failing
 copies, the proof of the write buffer's bound and its failing copies, the
 four-state simulation, synthesis, the floorplan and its west-column check,
 placement with scan, the equivalence proof of the placed netlist against
@@ -159,6 +160,7 @@ constraints.
 | `make views` | the hand-off views of the grade into `build/views/GRADE`; `make views-check` reads them back |
 | `make bench` | the testbench at both periods |
 | `make credit-rate` | full east rate on 12 credits at both periods; `make credit-rate-fails` shows it failing |
+| `make slot-threshold` | `w_req_ready` on both sides of the serializer slot threshold, with a Req alone, a Req and an RwD, or nothing handed over, at both periods; `make slot-threshold-fails` shows it failing |
 | `make timing-classes` | the ends below `CLASS_SLACK` ps by path class, in each mode and corner of the grade |
 | `make check-slvt` | the SLVT share of the final layout; `make check-slvt-fails` shows it failing |
 | `make bank-mapping` | the macro placement table of [doc/bank_mapping.rst](doc/bank_mapping.rst), compared with the final DEF |
@@ -182,16 +184,16 @@ and on the final netlist, and the views and their read-back. The others run
 once, because they read the layout alone or run at a fixed clock: the scan
 shift through every chain of the final netlist (100 MHz in both grades),
 the floorplan, the west column, the bank mapping, the SLVT share of the
-final layout, the credit-rate testbench (which runs both periods itself),
-the 256x128 check on the final netlist, DEF and GDS, the revision ties on
-the synthesized and final netlists, the spare groups and their reach, the
-group table of the integration notes, the register block's unit bench, the
-clock gates' bound checks with their failing copies and the workload's gate
-activity, and the metal-only change with its checks. After the sign-off
-runs, power at idle is measured at both grades with each run's
-parasitics. Each check is also shown failing on a bad input. Every stage is
-redone when the content of its inputs changes. `build/` holds everything
-that is built and is never committed.
+final layout, the credit-rate and slot-threshold testbenches (which run
+both periods themselves), the 256x128 check on the final netlist, DEF and
+GDS, the revision ties on the synthesized and final netlists, the spare
+groups and their reach, the group table of the integration notes, the
+register block's unit bench, the clock gates' bound checks with their
+failing copies and the workload's gate activity, and the metal-only change
+with its checks. After the sign-off runs, power at idle is measured at both
+grades with each run's parasitics. Each check is also shown failing on a
+bad input. Every stage is redone when the content of its inputs changes.
+`build/` holds everything that is built and is never committed.
 
 ## Tools
 
@@ -213,5 +215,5 @@ equivalence tools, their versions and the step that each runs are listed in
 | [doc/bank_mapping.rst](doc/bank_mapping.rst) | the old banks mapped to their macro pairs, and their placement |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and tests |
 | [doc/protocol_model.rst](doc/protocol_model.rst) | the two protocol models and what they found |
-| [tb/survivors.rst](tb/survivors.rst) | surviving mutants and the tests or assertions that answer them |
+| [tb/survivors.rst](tb/survivors.rst) | surviving mutants, faults that passed CI, and the tests or assertions that answer them |
 | [runs/runs.rst](runs/runs.rst) | the run table and the records of runs that decided something |
