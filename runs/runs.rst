@@ -703,6 +703,17 @@ whole runs that signed N4 off, and CI.
      - ``.ci/run``
      - passed in 15.2 minutes
      - r23
+   * - T1
+     - RTL of e03c653 (working tree)
+     - make slot-threshold and slot-threshold-fails
+     - BENCH PASS at 1.111 and 1.000 ns; the copy with fault F1 fails with
+       53 parked
+     - r24
+   * - C9
+     - e03c653 (clean clone, empty HOME)
+     - ``.ci/run``
+     - passed in 11.4 minutes
+     - r24
 
 2 Records
 ---------
@@ -723,3 +734,4 @@ whole runs that signed N4 off, and CI.
    r21_release_2_0_part_2
    r22_defect_repairs
    r23_n4_signoff
+   r24_slot_threshold

@@ -49,8 +49,12 @@ Coverage reached 100% of lines and 99.5% of branches, and 28 of 30 and 19
 of 20 mutants were caught; the survivors are those of release 2.0's draw
 ([tb/survivors.rst](tb/survivors.rst)). The project's own checks of the
 layout and of both grades passed in the same invocation, which took 1 hour
-59 minutes on 8 threads. The later commits change only documents and bring
-back the retired change scripts below, which no target reads.
+59 minutes on 8 threads. The later commits change no RTL or flow file: they
+bring back the retired change scripts below, which no target reads, and add
+the slot-threshold testbench, which answers a fault that had passed CI
+(row F1 of the survivors' list, runs T1 and C9, record
+[runs/r24_slot_threshold.rst](runs/r24_slot_threshold.rst)). SO17 did not
+run that bench.
 
 Release 2.0 stands at commit 89bbeda (local tag `release-2.0`, run SO15,
 layout N3), also signed off at both grades. It took release 1.4's
@@ -145,8 +149,8 @@ the bound checks of every clock gate of release 2.0 in both directions with
 their 19 failing copies (each check also shown failing on a bad input).
 The sign-off runs end in SIGNOFF PARTIAL, because `--only` leaves the
 layout's checks out, and every check that binds assertions into a bench run
-needs BENCH PASS. It took 15.2 minutes on 8 threads from a clean clone of
-commit 926082d with an empty HOME (run C8).
+needs BENCH PASS. It took 11.4 minutes on 8 threads from a clean clone of
+commit e03c653 with an empty HOME (run C9).
 
 `GRADE=900mhz` or `GRADE=1ghz` (the default) selects the grade of a check
 or a sign-off run. The flow always builds the layout with the 1.0 GHz
