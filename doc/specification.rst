@@ -665,7 +665,9 @@ that found no free tracker entry. A slot is freed when its replay enters L1.
 
 A replay passes two registers before L1. The pick register takes the front
 request of one list, chosen round robin, starting after the list chosen last,
-among the ANSWERED entries with parked requests and the wait list. At a later
+among the ANSWERED entries with parked requests and the wait list. The lists
+are taken in order of entry index, with the wait list after the highest entry,
+and after core reset entry 0's list counts as the one chosen last. At a later
 edge the request loads the replay head register beside L1 and takes its east
 credit. A replay loads only while its class's credit counter exceeds that
 channel's present west ready (0 or 1), so that a west handshake at the same
